@@ -1,0 +1,277 @@
+Dammam-WGE implementation plan
+==============================
+
+Dammam-WGE is the weight-gradient engine of the on-device training NPU. It takes one step of a rank-1
+update per cycle, an eight-wide slice of block floating-point activations and four rows of quantized
+errors, and adds the 32 products into a 4 x 8 tile of accumulators. After 256 steps the tile is converted to
+FP32 and added into one of 32 gradient slots, which you read out on a stream. The block is hardened flat on
+ASAP7 at 850 MHz at the SS corner (0.63 V, 100 C), with nine SRAM macros. The NPU holds four copies.
+
+What is seen at the ports and registers, and the exact arithmetic, is specified in *Dammam-WGE interface*.
+This document gives the structure, the sizes and margins and how they were derived, the clocking, the
+floorplan and the power grid.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``wge_act_in``
+     - Activation skid buffer. Writes each step's eight mantissas into the filling activation tile SRAM
+       and pushes the step exponent into a 64-entry register FIFO. Takes the tile header from step 0.
+   * - ``wge_err_quant``
+     - Error skid buffer and quantizer. Writes one step a cycle into one half of a 64 x 64 register file
+       while it tracks each row's largest exponent and non-finite flag. Reads the other half back, aligns,
+       rounds and saturates, and writes four mantissas and the matching activation exponent into the
+       filling error tile SRAM. Block exponents go to the row exponent registers of that set.
+   * - ``wge_tile_ctrl``
+     - State of the two tile sets (filling, full, computing), step counter, drain sequencing, the
+       three-entry header queue, the idle flag and the counters.
+   * - ``wge_feeder``
+     - Reads both SRAMs of the computing set, forms each row's product exponent and registers one
+       broadcast copy of the step for each array row.
+   * - ``wge_mac_array``
+     - ``ARRAY_ROWS`` x 8 ``wge_mac_cell`` and the drain multiplexers.
+   * - ``wge_grad_acc``
+     - Two drain lanes. Each cycle one bank word is read, its two gradients are added to two converted
+       accumulators, and the word is written back.
+   * - ``wge_grad_out``
+     - Reads two banks a cycle into 128-bit beats, with a skid buffer, and owns the banks' read ports.
+   * - ``wge_apb_regs``
+     - APB registers in the ``apb_clk`` domain and the crossings to and from the core.
+
+Core pipeline
+~~~~~~~~~~~~~
+
+The array is fed by a five-stage pipeline: F0 drives the step address, F1 captures the SRAM words in the
+feeder, F2 forms the product exponents and loads the per-row broadcast registers, C1 multiplies and C2
+accumulates. Only C2 is a loop. The broadcast registers are duplicates, one set per array row, so that each
+broadcast net spans one row. Synthesis is told to keep them.
+
+A tile takes 256 accumulate cycles and a drain of ``4 x ARRAY_ROWS`` cycles, in which the two lanes read
+two accumulators a cycle. The feeder starts the next tile's reads during the drain, and the next tile's step
+0 loads its product into the drained accumulator, so no clear cycle is needed. With four rows a tile takes
+272 cycles, 32 x 256 / 272 = 30.1 multiply-accumulates per cycle on average, and exactly 32 in every
+accumulate cycle.
+
+Input pacing
+~~~~~~~~~~~~
+
+The activation side writes one step a cycle, so a tile fills in 256 cycles. The error stream carries two
+steps a beat and the quantizer writes one step a cycle, so it accepts one beat every two cycles. Its register
+file holds two 32-step blocks, so the quantizer can run two blocks ahead while it waits for a set.
+
+A set is released at F0 of its step 255. The array then takes 4 more cycles to accumulate that step,
+drains for 16, computes the tile in the other set and needs the refilled set at F0 of the tile after it,
+289 cycles after the release. Both sides write a set in 256 cycles plus a pipeline of a few cycles, so a
+tile is complete more than 20 cycles before the array needs it. The array, not the input side, sets the period.
+
+Arithmetic widths
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Quantity
+     - Bits
+     - Reason
+   * - Product ``p``
+     - 16
+     - Largest magnitude 128 x 127 = 16,256
+   * - Product exponent
+     - 9
+     - 255 + 254 = 509
+   * - Accumulator
+     - 24
+     - Product at the top with 8 guard bits. Three equal products of full size overflow, so the rescale is
+       reached in short tests
+   * - Accumulator exponent
+     - 10
+     - A tile's sum is at most 256 x 2^14 times its largest product's weight, so the exponent rises at most
+       10 above 509
+   * - Gradient
+     - 32
+     - FP32. A 24-bit accumulator converts exactly, so only the add rounds
+
+The quantizer shifts an 8-bit significand right by 1 to 254 places. A shift of 9 or more gives 0, so the
+shifter needs four control bits and a saturation flag.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 8 14 28
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Word
+   * - Quantizer double buffer
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - One step, four BF16 rows
+   * - Activation tile, ping-pong
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - Eight mantissas
+   * - Error tile, ping-pong
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - Four mantissas and the activation exponent
+   * - Gradient banks
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - Two FP32 gradients
+
+The macros take 4,167 um2. Each sits behind a wrapper (``wge_sram_256x64``, ``wge_rf_64x64``,
+``wge_rf_128x64``), and the project has its own simulation model of each, because the kit's register-file
+models have the wrong ports and its RAM model ORs each write into the old word. Slot ``s``, word ``w`` lives
+in bank ``w mod 4`` at address ``4s + w / 4``, so the drain touches the four banks in turn and a readout beat
+reads two of them.
+
+The kit ships typical-corner Liberty alone for these macros. Timing derates them by 10%, and every figure
+that rests on them is an estimate.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``core_clk``
+     - 1.176 ns
+     - Everything but the APB side
+   * - ``apb_clk``
+     - 5.0 ns
+     - APB registers and the APB half of each crossing
+   * - Scan shift
+     - 10 ns
+     - Both clocks
+
+The clocks are asynchronous. ``CONTROL.ENABLE`` crosses as a level through a two-flop ``wge_sync``. Commands
+and reads cross as one four-phase request and acknowledge: the request's select and command bits are held
+in ``apb_clk`` registers while the request is high, the core acts on the rise of its synchronized request,
+and it loads an answer register that has no reset and loads only when it takes a request. The core's reset is
+synchronized into the APB domain as a flag that ends core accesses with an error. Every crossing is bounded
+in the constraints by ``set_max_delay -ignore_clock_latency`` and has no hold check.
+
+Each domain has a reset synchronizer that asserts asynchronously and releases after two edges. All other
+registers use synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. The
+stream handshakes and ``apb_pready`` are ANDed with the synchronizer outputs, so they fall as soon as a reset
+is asserted. ``test_mode`` bypasses both synchronizers.
+
+Scan is full scan in eight chains. Functional flops are swapped for ``SDFH`` cells after the floorplan and
+stitched by location after the first global placement. The ``apb_clk`` registers form chain 7 and the core
+registers are balanced over chains 0 to 6, so that no chain crosses between the clocks and no lockup latch
+is needed. No chain ends on a synchronizer's first stage. Clock gates are ASAP7 ``ICG`` cells behind
+``wge_clock_gate``, with the test enable on ``scan_en``. They gate the array by row and stage, the feeder,
+the quantizer, the FIFO, the row exponent registers, the drain lanes and the readout.
+
+The flow times and repairs with one constraint file in which ``scan_en`` and ``test_mode`` are free, so that
+shift paths behind the clock gates get hold repair. The sign-off modes hold them by case analysis:
+``func`` with both at 0, ``scan`` with both at 1 and both clocks at 10 ns.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Budget
+   * - Accumulate loop
+     - 1,176 ps less 35 ps uncertainty, about 110 ps for the scan flop's clock-to-output and setup, and
+       about 30 ps of derate on the launch and capture clock paths leaves about 1,000 ps. The 5% derate on
+       the logic leaves about 950 ps for compare, shift, add and rescale, about 20 gate levels at SS LVT
+   * - Stream inputs
+     - 1,176 - 590 - 35 leaves about 550 ps from the pin to the first register, less setup. The skid
+       registers sit within 40 um of their pins
+   * - Stream outputs
+     - ``tready`` has the same 590 ps and ``grad_*`` 470 ps: about 600 ps from the register's clock to the
+       pin, counted from the mean clock arrival, less that register's offset from the mean (at most 50 ps)
+   * - APB
+     - 2,250 ps of 5,000 ps each way
+   * - SRAM read
+     - 218 ps typical clock-to-output, 240 ps derated, captured directly in a register
+   * - Cells
+     - About 50,000 planned at ``ARRAY_ROWS`` = 4, with a ceiling of 100,000
+   * - Threshold voltage
+     - LVT first, SLVT at most 25% of instances
+
+Floorplan
+---------
+
+.. code-block:: text
+
+     north: test ports
+    +-------+---------+-------+---------+---------------------+--------+-------+
+    | ACT   | input   | ERR   | feeder  |    MAC array        | drain  | GB    |
+    | tile  | skid,   | tile  | and     |    ARRAY_ROWS x 8   | lanes, | banks |  east:
+    | SRAMs | quant,  | SRAMs | row     |    (row r = error   | FP32   | 2 x 2 |  gradient
+    | col   | RF,     | col   | copies  |     row r)          | adders |       |  stream
+    |       | FIFO    |       |         |                     |        |       |
+    +-------+---------+-------+---------+---------------------+--------+-------+
+      core_clk at the SW corner          south: APB
+     west: act stream (upper half), err stream (lower half)
+
+The outline is set by the first synthesis at 54% starting utilization in a rectangle of about 1.3:1, and
+is frozen with the RTL. The figures of the current outline are in the README and runs/.
+
+The activation tile SRAMs stand in a column near the west edge and the error tile SRAMs in a second column
+east of them, mirrored so that their pins (all on one edge, on M4) face east. The input skid buffers, the
+quantizer with its register file and the exponent FIFO sit in the channel between the columns. Nets from
+the outer column cross the inner one on M6, above the macros' M1 to M4 obstructions, while M5 and M7 carry
+nets north and south over the macros. The four gradient banks stand in two columns of two at the east edge,
+pins facing west. Every macro sits on the placement grid with a halo.
+
+The array is placed from guides in the middle, row ``r`` beside the feeder's copy for row ``r``, so that
+each broadcast net spans one row. The drain multiplexers sit on the east side of the array, next to the
+lanes.
+
+Pins are placed by edge. The west edge carries 262 stream pins in 120 um or so, which fits on M4 and M6
+with room to spare.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the southwest corner, shared with the neighbouring engine. The tree builder builds one
+tree from that pin with clock wires estimated on M5 and BUFx12 buffers, because a hand-built trunk leaves
+gated and ungated branches unbalanced. The SRAM clock pins are taken off the builder's macro tree and hung on
+the register tree. Insertion delay must stay within 350 ps and skew within 80 ps over all core registers and
+SRAM clock pins at every corner, and the registers on port paths within 50 ps of the mean arrival. The
+project's own clock script measures all three.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps over the core and over the macros' M4 supply pins, M7 straps,
+and M8 and M9 meshes. The M7 straps are needed because M6 and M8 are both horizontal, so an M8 mesh alone
+would reach nothing below it. A VDD and VSS pair at about 10.8 um pitch takes about 12% of the M7 tracks.
+Block supply pins are on M9. Signals route on M1 to M7 only. Static IR drop must stay within 3% per rail,
+with 2.5 mW for each macro.
+
+Verification
+------------
+
+The reference model and the specification came before the RTL. The testbench is written from the
+specification, compares every gradient of every readout with the model, and has one run for each of: the
+sustained workload, random stalls on all three streams, each reset alone in mid-traffic with an access in
+the first cycle after it, non-finite and subnormal errors, rounding ties and saturation, accumulator
+overflow and exponent extremes, FP32 saturation, the readout rules and the register map. The workload run
+prints ``FIGURE macs_per_cycle`` and ``FIGURE tile_cycles`` and gives the activity for power.

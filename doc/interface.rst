@@ -146,9 +146,10 @@ otherwise ignored. With ``ARRAY_ROWS`` = 3 the formats are unchanged and row 3 i
 
 The quantizer writes one step a cycle, so it accepts at most one beat every two cycles. The n-th tile of the
 error stream since a core reset is paired with the n-th tile of the activation stream. The streams may run
-at different paces. Either may run up to 64 steps ahead of the other. Beyond that its ``tready`` is held
-low until the other stream catches up, so a source that holds back one stream until the other has gone
-further will stall both.
+at different paces, and either may run ahead of the other by up to 64 steps. Beyond that its ``tready`` is
+held low until the other stream catches up. The activation stream can be held from 32 steps ahead, because
+its exponents wait until the error stream completes the 32-step block that they belong to. A source that
+holds back one stream until the other has gone further will therefore stall both.
 
 Gradient stream
 ---------------
@@ -377,7 +378,7 @@ A core reset alone:
 - ends a running readout without ``grad_tlast``. No readout starts again without a new command;
 - clears ``STATUS`` and the counters, and leaves ``CONTROL`` and the gradient banks as they are;
 - makes every access to a core register, new or already waiting, end with ``apb_pslverr`` once the APB side
-  has seen the reset, within three ``apb_clk`` cycles. An access that starts in the first ``apb_clk``
+  has seen the reset, within four ``apb_clk`` cycles. An access that starts in the first ``apb_clk``
   cycle after ``core_rst_n`` rises either is refused or completes normally with a correct value. None hangs.
 
 An APB reset alone:

@@ -1,0 +1,20 @@
+// Level synchronizer
+
+module wge_sync (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Resample the foreign level twice
+  always_ff @(posedge clk) begin
+    first_stage  <= data_in;
+    second_stage <= first_stage;
+  end
+
+  assign data_out = second_stage;
+
+endmodule

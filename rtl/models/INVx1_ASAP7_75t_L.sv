@@ -1,0 +1,10 @@
+// Inverter, simulation model
+
+module INVx1_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule

@@ -1,0 +1,93 @@
+# Scan shift mode
+
+# Clocks
+# The tester shifts both domains at 100 MHz.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros have a typical view only, so they get 10%.
+foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Test controls held on while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port environment
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# Budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# Activation stream
+set act_inputs [get_ports {act_tvalid act_tdata[*] act_tlast}]
+set_input_delay {*}$core_outside -max 590 $act_inputs
+set_input_delay {*}$core_outside -min 0 $act_inputs
+set_output_delay {*}$core_outside -max 590 [get_ports act_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports act_tready]
+
+# Error stream
+set err_inputs [get_ports {err_tvalid err_tdata[*] err_tlast}]
+set_input_delay {*}$core_outside -max 590 $err_inputs
+set_input_delay {*}$core_outside -min 0 $err_inputs
+set_output_delay {*}$core_outside -max 590 [get_ports err_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports err_tready]
+
+# Gradient stream
+set grad_outputs [get_ports {grad_tvalid grad_tdata[*] grad_tlast}]
+set_output_delay {*}$core_outside -max 470 $grad_outputs
+set_output_delay {*}$core_outside -min 0 $grad_outputs
+set_input_delay {*}$core_outside -max 470 [get_ports grad_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports grad_tready]
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 2250 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 2250 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan chain ends
+# The tester's own pins take 4 ns of the 10 ns shift cycle, which leaves the chain ends 6 ns.
+# Chain 7 holds the apb_clk registers and chains 0 to 6 the core_clk registers.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 4000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 4000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
+
+# Asynchronous resets
+# core_rst_n only clears the core reset synchronizer, so bound its skew to one core cycle and drop hold.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+# apb_rst_n only clears the APB reset synchronizer, so bound its skew to one APB cycle and drop hold.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]
+
+# Clock domain crossings
+# Configuration and command levels reach wge_sync first stages and registers qualified by them.
+# Bound the bits' skew to one core cycle and drop hold, which the synchronizers cover.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# Requests, acknowledges and the answer register reach the APB side. The answer register holds
+# still while its acknowledge is synchronized, so one core cycle of skew is enough here too.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

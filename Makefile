@@ -1,0 +1,139 @@
+# Dammam-WGE build
+
+include tools/tools.mk
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOOKS
+
+TOP := dammam_wge
+BUILD := build/flow
+SIGNOFF_CONFIG := signoff/dammam_wge.toml
+RTL_FILES := $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wildcard rtl/*.sv)))
+MODES := flow func scan
+
+# Sign-off groups run in CI; add mutants once the testbench passes
+FUNCTION_CHECKS ?= lock,design,bench
+
+.SECONDEXPANSION:
+.PHONY: all synth floorplan power_grid scan global_place place reports flow-checks equivalence \
+  signoff-function signoff-early check-floorplan check-placed check-selftest picture ci-flow ci clean FORCE
+
+all: place
+
+# Stage inputs, hashed so that a stage is redone only when their content changes
+COMMON := flow/settings.tcl flow/load.tcl $(PNR_FILES)
+INPUTS_synth := $(RTL_FILES) constraints/flow.sdc flow/settings.tcl $(SYNTH_FILES)
+INPUTS_floorplan := $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/guides.tcl constraints/flow.sdc $(COMMON)
+INPUTS_power_grid := $(BUILD)/floorplan/$(TOP).odb flow/power_grid.tcl $(COMMON)
+INPUTS_scan := $(BUILD)/power_grid/$(TOP).odb flow/scan.tcl $(COMMON)
+INPUTS_global_place := $(BUILD)/scan/$(TOP).odb flow/global_place.tcl constraints/flow.sdc $(COMMON)
+INPUTS_detail_place := $(BUILD)/global_place/$(TOP).odb flow/detail_place.tcl constraints/flow.sdc $(COMMON)
+
+$(BUILD)/%/inputs.sha256: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
+
+# Synthesis
+synth: $(BUILD)/synth/$(TOP).v
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	@echo "synth: $(words $(RTL_FILES)) RTL files"
+	@SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
+	  $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@if grep -F '$(SYNTH_SDC_WARNING)' $(@D)/synth.log; then echo "synth: a constraint was not applied"; exit 1; fi
+	@echo "synth: done, $$(grep -c ';' $@) lines of netlist"
+
+# Layout stages, each from the checkpoint before it
+define layout_stage
+$(1): $(BUILD)/$(1)/$(TOP).odb
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha256
+	@echo "$(1): running"
+	@STAGE_IN=$(BUILD)/$(2)/$(TOP).$(3) NETLIST=$(BUILD)/synth/$(TOP).v STAGE_DIR=$(BUILD)/$(1) \
+	  $(PNR) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@echo "$(1): done"
+$(BUILD)/$(1)/$(TOP).def: $(BUILD)/$(1)/$(TOP).odb ;
+endef
+$(eval $(call layout_stage,floorplan,synth,v))
+$(eval $(call layout_stage,power_grid,floorplan,odb))
+$(eval $(call layout_stage,scan,power_grid,odb))
+$(eval $(call layout_stage,global_place,scan,odb))
+$(eval $(call layout_stage,detail_place,global_place,odb))
+$(BUILD)/global_place/$(TOP).v $(BUILD)/detail_place/$(TOP).v: %.v: %.odb ;
+
+# Timing at SS in every mode, two sessions side by side
+define timing_report
+$(BUILD)/%/timing_$(1).rpt: $(BUILD)/%/$(TOP).odb constraints/$(1).sdc flow/report_timing.tcl
+	@STAGE_IN=$$< SDC=constraints/$(1).sdc MODE=$(1) REPORT=$$@ \
+	  $(PNR_SIDE) flow/report_timing.tcl > $$(@:.rpt=.log) 2>&1 || { tail -20 $$(@:.rpt=.log); exit 1; }
+	@echo "$$*: $(1): $$$$(sed -n 's/_ps / /p' $$@ | tr '\n' ' ')"
+endef
+$(foreach mode,$(MODES),$(eval $(call timing_report,$(mode))))
+
+place: $(BUILD)/detail_place/$(TOP).odb reports $(BUILD)/detail_place/check_layout.rpt check-placed
+reports: $(foreach stage,global_place detail_place,$(foreach mode,$(MODES),$(BUILD)/$(stage)/timing_$(mode).rpt))
+
+# Flow checks on the placed design: legal macros, joined supplies, constraints that match, no
+# unconstrained endpoint in functional mode
+flow-checks: $(BUILD)/global_place/check_layout.rpt $(foreach mode,$(MODES),$(BUILD)/global_place/check_sdc_$(mode).rpt)
+$(BUILD)/%/check_layout.rpt: $(BUILD)/%/$(TOP).odb flow/check_layout.tcl
+	@STAGE_IN=$< LEGAL=$(if $(filter detail_place,$*),1,0) REPORT=$@.new $(PNR_SIDE) flow/check_layout.tcl \
+	  > $(@:.rpt=.log) 2>&1 || { grep FAIL $@.new; tail -5 $(@:.rpt=.log); exit 1; }
+	@echo "$*: check_layout: $$(grep -c PASS $@.new) passed"
+	@mv $@.new $@
+$(BUILD)/global_place/check_sdc_%.rpt: $(BUILD)/global_place/$(TOP).odb constraints/%.sdc flow/check_sdc.tcl
+	@STAGE_IN=$< SDC=constraints/$*.sdc CHECK_ENDPOINTS=$(if $(filter func,$*),1,0) REPORT=$@.new \
+	  $(PNR_SIDE) flow/check_sdc.tcl > $(@:.rpt=.log) 2>&1 || { grep FAIL $@.new; tail -5 $(@:.rpt=.log); exit 1; }
+	@sed 's/^/check_sdc $*: /' $@.new
+	@mv $@.new $@
+
+ci-flow: flow-checks $(foreach mode,$(MODES),$(BUILD)/global_place/timing_$(mode).rpt)
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(BUILD)/equivalence/pass
+$(BUILD)/equivalence/pass: $(BUILD)/global_place/$(TOP).v $(RTL_FILES) $(EQUIV)
+	@rm -f $@
+	@EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) $< $(BUILD)/equivalence $(BUILD)/synth/stages $(RTL_FILES)
+	@touch $@
+
+# Sign-off runs
+SIGNOFF_JOBS := 8
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff_function
+
+signoff-early: $(BUILD)/global_place/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff_early
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(BUILD)/floorplan/$(TOP).def --placed $(BUILD)/global_place/$(TOP).def
+
+check-placed: $(BUILD)/floorplan/$(TOP).def $(BUILD)/detail_place/$(TOP).def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --legal \
+	  --floorplan $(BUILD)/floorplan/$(TOP).def --placed $(BUILD)/detail_place/$(TOP).def
+
+# Picture of the placed design, drawn from the DEF
+picture: $(BUILD)/detail_place/$(TOP).png
+$(BUILD)/detail_place/$(TOP).png: $(BUILD)/detail_place/$(TOP).def scripts/picture.tcl
+	DEF=$< IMAGE=$@ $(PICTURE) scripts/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -5 $(@D)/picture.log; exit 1; }
+
+# Each own check fails once on a broken copy
+check-selftest: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).odb $(BUILD)/global_place/$(TOP).def
+	PNR="$(PNR_SIDE)" scripts/test_checks.sh
+
+# CI: every step runs, and any failure fails the whole
+CI_STEPS := signoff-function ci-flow equivalence signoff-early check-floorplan
+ci: tool-versions
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
+	echo "ci: PASS"
+
+clean:
+	rm -rf $(BUILD) build/signoff_function build/signoff_early
+
+FORCE:

@@ -146,10 +146,12 @@ otherwise ignored. With ``ARRAY_ROWS`` = 3 the formats are unchanged and row 3 i
 
 The quantizer writes one step a cycle, so it accepts at most one beat every two cycles. The n-th tile of the
 error stream since a core reset is paired with the n-th tile of the activation stream. The streams may run
-at different paces, and either may run ahead of the other by up to 64 steps. Beyond that its ``tready`` is
-held low until the other stream catches up. The activation stream can be held from 32 steps ahead, because
-its exponents wait until the error stream completes the 32-step block that they belong to. A source that
-holds back one stream until the other has gone further will therefore stall both.
+at different paces. Neither is accepted more than 64 steps ahead of the other. The error stream is
+accepted until it is exactly 64 steps ahead. The activation stream is accepted at least until it is 64
+steps ahead of the last complete 32-step block of the error stream, because its exponents wait in a 64-entry
+queue until the quantizer writes their block, so it can be held from 32 steps ahead. Where it stops between
+these two bounds is free. Beyond them ``tready`` is held low until the other stream catches up. A source that
+holds back one stream until the other has gone further can therefore stall both.
 
 Gradient stream
 ---------------

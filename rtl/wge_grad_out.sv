@@ -154,6 +154,6 @@ module wge_grad_out #(
 
   assign grad_tvalid = entry_valid[0];
   assign grad_tdata = g_entry[0].data[127:0];
-  assign grad_tlast = g_entry[0].data[128];
+  assign grad_tlast = entry_valid[0] && g_entry[0].data[128];
 
 endmodule

@@ -1,0 +1,130 @@
+# Own checks of the targets that sign-off does not measure
+
+include tools/sim.mk
+
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS := build/checks
+CHECK_OUT ?= $(CHECKS)
+CHECK_TIMEOUT := 1800
+
+# Layout under check: the database after the ECO with the hand-off DEF and netlist, or one stage's
+# own files when CHECK_DIR names its folder
+ifdef CHECK_DIR
+CHECK_ODB ?= $(CHECK_DIR)/dammam_wge.odb
+CHECK_DEF ?= $(CHECK_DIR)/dammam_wge.def
+CHECK_NETLIST ?= $(CHECK_DIR)/dammam_wge.v
+else
+CHECK_ODB ?= build/flow/eco/dammam_wge.odb
+CHECK_DEF ?= build/flow/final/dammam_wge.def
+CHECK_NETLIST ?= build/flow/final/dammam_wge.v
+endif
+FLOORPLAN_DEF ?= build/flow/floorplan/dammam_wge.def
+CLOCK_CORNERS := ss ff
+
+# Simulation sources
+XPROP_RTL ?= $(RTL_FILES)
+RTL_MODELS := $(wildcard rtl/models/*.sv)
+MACRO_MODELS := $(wildcard rtl/models/fake*.sv)
+CELL_MODELS := $(CHECKS)/models/cells.v
+SCAN_TABLE ?=
+
+# Stop when an input is missing. The layout's files are not made from here, so that a check never
+# starts a flow stage.
+require = for file in $(1); do [ -f $$file ] || { echo "$@: FAIL, no $$file"; exit 1; }; done
+
+OWN_CHECKS := check-clock-tree check-vt-share check-utilization check-scan-chains check-scan-shift check-xprop
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
+
+# Run every check, and fail if any fails
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# Clock tree at each corner, one session a corner
+check-clock-tree: scripts/check_clock_tree.tcl
+	@$(call require,$(CHECK_ODB))
+	@mkdir -p $(CHECK_OUT)/clock_tree
+	@failed=""; \
+	for corner in $(CLOCK_CORNERS); do \
+	  echo "clock_tree $$corner: $(CHECK_ODB)"; \
+	  CORNER=$$corner CHECK_LAYOUT=$(CHECK_ODB) REPORT=$(CHECK_OUT)/clock_tree/$$corner.rpt \
+	    timeout $(CHECK_TIMEOUT) $(PNR_SIDE) scripts/check_clock_tree.tcl \
+	    > $(CHECK_OUT)/clock_tree/$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  grep '^clock_tree' $(CHECK_OUT)/clock_tree/$$corner.log || tail -5 $(CHECK_OUT)/clock_tree/$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-clock-tree: FAIL at$$failed"; exit 1; fi
+
+# Threshold voltage share of the standard cells
+check-vt-share: scripts/check_vt_share.py
+	@$(call require,$(CHECK_DEF))
+	@timeout $(CHECK_TIMEOUT) python3 scripts/check_vt_share.py --def $(CHECK_DEF)
+
+# Starting utilization and aspect, and the final utilization
+check-utilization: scripts/check_utilization.py scripts/check_floorplan.py
+	@$(call require,$(FLOORPLAN_DEF) $(CHECK_DEF))
+	@timeout $(CHECK_TIMEOUT) python3 scripts/check_utilization.py --settings flow/settings.tcl \
+	  --floorplan $(FLOORPLAN_DEF) --final $(CHECK_DEF)
+
+# Scan chains traced through the netlist
+check-scan-chains: scripts/check_scan_chains.py scripts/netlist.py
+	@$(call require,$(CHECK_NETLIST))
+	@mkdir -p $(CHECK_OUT)/scan_chains
+	@timeout $(CHECK_TIMEOUT) python3 scripts/check_scan_chains.py --netlist $(CHECK_NETLIST) \
+	  --table $(CHECK_OUT)/scan_chains/chains.tsv --order $(CHECK_OUT)/scan_chains/order.tsv
+
+# Cell models in every flavor
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+# Shift a pattern through every chain of the netlist
+# The chain lengths and inversions come from tracing the same netlist, unless SCAN_TABLE names
+# another table. Only the table is used here: check-scan-chains gives the tracing's verdict.
+check-scan-shift: $(CELL_MODELS) tests/scan/scan_shift_tb.sv scripts/check_scan_chains.py
+	@$(call require,$(CHECK_NETLIST) $(SCAN_TABLE))
+	@mkdir -p $(CHECK_OUT)/scan_shift
+	@table=$(SCAN_TABLE); \
+	if [ -z "$$table" ]; then \
+	  table=$(CHECK_OUT)/scan_shift/chains.tsv; \
+	  timeout $(CHECK_TIMEOUT) python3 scripts/check_scan_chains.py --netlist $(CHECK_NETLIST) \
+	    --table $$table --order $(CHECK_OUT)/scan_shift/order.tsv > $(CHECK_OUT)/scan_shift/trace.log 2>&1; \
+	fi; \
+	echo "scan_shift: $(CHECK_NETLIST), $$(($$(wc -l < $$table) - 1)) chains in $$table"; \
+	plusargs=$$(awk 'NR > 1 { printf "+chain%d_length=%d +chain%d_inverting=%d ", $$1, $$2, $$1, $$3 }' $$table); \
+	status=0; \
+	timeout $(CHECK_TIMEOUT) $(call simulate_gates,scan_shift_tb,tests/scan/scan_shift_tb.sv $(CELL_MODELS) \
+	  $(MACRO_MODELS) $(CHECK_NETLIST),$$plusargs,$(CHECK_OUT)/scan_shift/sim.log) || status=$$?; \
+	grep '^scan_shift' $(CHECK_OUT)/scan_shift/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^scan_shift: PASS' $(CHECK_OUT)/scan_shift/sim.log; then \
+	  tail -3 $(CHECK_OUT)/scan_shift/sim.log; echo "check-scan-shift: FAIL"; exit 1; fi
+
+# Four-state reset simulation of the RTL and of the netlist
+check-xprop: $(XPROP_RTL) $(CELL_MODELS) tests/xprop/xprop_tb.sv
+	@$(call require,$(CHECK_NETLIST))
+	@mkdir -p $(CHECK_OUT)/xprop
+	@echo "xprop rtl: $(words $(XPROP_RTL)) files"
+	@rtl=ok; \
+	timeout $(CHECK_TIMEOUT) $(call simulate,xprop_tb,tests/xprop/xprop_tb.sv $(RTL_MODELS) $(XPROP_RTL),,$(CHECK_OUT)/xprop/rtl.log) \
+	  || rtl=failed; \
+	grep -q '^xprop: PASS' $(CHECK_OUT)/xprop/rtl.log || rtl=failed; \
+	grep '^xprop' $(CHECK_OUT)/xprop/rtl.log | sed 's/^xprop/xprop rtl/'; \
+	echo "xprop netlist: $(CHECK_NETLIST)"; \
+	netlist=ok; \
+	timeout $(CHECK_TIMEOUT) $(call simulate_gates,xprop_tb,tests/xprop/xprop_tb.sv $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(CHECK_NETLIST),,$(CHECK_OUT)/xprop/netlist.log) || netlist=failed; \
+	grep -q '^xprop: PASS' $(CHECK_OUT)/xprop/netlist.log || netlist=failed; \
+	grep '^xprop' $(CHECK_OUT)/xprop/netlist.log | sed 's/^xprop/xprop netlist/'; \
+	if [ $$rtl != ok ] || [ $$netlist != ok ]; then \
+	  echo "check-xprop: FAIL, rtl $$rtl, netlist $$netlist"; exit 1; fi
+
+# Each check fails once on a broken copy of its input
+own-checks-selftest:
+	@$(call require,$(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(FLOORPLAN_DEF))
+	@CHECKS_MAKE="$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE)" PNR="$(PNR_SIDE)" WORK=$(CHECKS)/selftest \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	  RTL_FILES="$(RTL_FILES)" scripts/test_own_checks.sh

@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# Broken-copy tests of the own checks
+set -uo pipefail
+
+work=$WORK
+rm -rf "$work"
+mkdir -p "$work"
+failures=0
+
+# Run a check on the real input and on a broken copy. The broken copy must fail with the
+# finding, and the real input must not show that finding, whatever else it may fail on.
+expect_failure() {
+  local name=$1 finding=$2 good_args=$3 bad_args=$4
+  eval "$CHECKS_MAKE $good_args CHECK_OUT=$work/$name/good" > "$work/$name.good.log" 2>&1
+  if eval "$CHECKS_MAKE $bad_args CHECK_OUT=$work/$name/bad" > "$work/$name.log" 2>&1; then
+    echo "selftest $name: FAIL, the check passed on a broken input"
+    failures=$((failures + 1))
+  elif ! grep -Eq "$finding" "$work/$name.log"; then
+    echo "selftest $name: FAIL, the check failed without '$finding'"
+    tail -5 "$work/$name.log"
+    failures=$((failures + 1))
+  elif grep -Eq "$finding" "$work/$name.good.log"; then
+    echo "selftest $name: FAIL, the real input shows '$finding' too"
+    failures=$((failures + 1))
+  else
+    echo "selftest $name: ok, $(grep -Em1 "$finding" "$work/$name.log")"
+  fi
+}
+
+# Clock tree: eight buffers ahead of a register on the gradient stream
+echo "selftest: breaking the clock tree of $CHECK_ODB"
+if env CHECK_LAYOUT="$CHECK_ODB" OUT=$work/clock_tree.odb timeout 1800 $PNR scripts/break_clock_tree.tcl \
+    > $work/break_clock_tree.log 2>&1; then
+  expect_failure clock_tree 'FAIL port_register_offset' "check-clock-tree" \
+    "check-clock-tree CHECK_ODB=$work/clock_tree.odb"
+else
+  echo "selftest clock_tree: FAIL, could not write the broken database"
+  tail -5 $work/break_clock_tree.log
+  failures=$((failures + 1))
+fi
+
+# Threshold voltage: every third logic cell turned into its SLVT twin
+python3 - "$CHECK_DEF" $work/slvt.def <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+count = 0
+def swap(match):
+    global count
+    count += 1
+    if count % 3 or re.match(r'(TAPCELL|FILLER|DECAP)', match.group(2)):
+        return match.group(0)
+    return f'{match.group(1)}{match.group(2)}_ASAP7_75t_SL'
+head, rest = text.split('\nCOMPONENTS ', 1)
+body, tail = rest.split('END COMPONENTS', 1)
+body = re.sub(r'^(\s*-\s+\S+\s+)(\w+)_ASAP7_75t_(L|R|SL)\b', swap, body, flags=re.M)
+open(sys.argv[2], 'w').write(f'{head}\nCOMPONENTS {body}END COMPONENTS{tail}')
+PY
+expect_failure vt_share 'FAIL, SLVT' "check-vt-share" "check-vt-share CHECK_DEF=$work/slvt.def"
+
+# Utilization: a floorplan that lost a tenth of its cells
+python3 - "$FLOORPLAN_DEF" $work/sparse.def <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+head, rest = text.split('\nCOMPONENTS ', 1)
+count, rest = rest.split(' ;', 1)
+body, tail = rest.split('END COMPONENTS', 1)
+entries = [entry for entry in body.split(';') if entry.strip()]
+kept = [entry for number, entry in enumerate(entries) if 'fake' in entry or number % 10]
+open(sys.argv[2], 'w').write(f"{head}\nCOMPONENTS {len(kept)} ;{';'.join(kept)};\nEND COMPONENTS{tail}")
+PY
+expect_failure utilization 'FAIL starting_utilization' "check-utilization" \
+  "check-utilization FLOORPLAN_DEF=$work/sparse.def"
+
+# Scan chains: chain 3 cut in the middle, its shift input tied back to its own output
+mkdir -p $work/trace
+python3 scripts/check_scan_chains.py --netlist "$CHECK_NETLIST" --table $work/trace/chains.tsv \
+  --order $work/trace/order.tsv > $work/trace.log 2>&1
+if python3 scripts/break_netlist.py --netlist "$CHECK_NETLIST" --order $work/trace/order.tsv --chain 3 \
+    --output $work/cut.v > $work/break_netlist.log 2>&1; then
+  cat $work/break_netlist.log
+  expect_failure scan_chains 'FAIL chain3:' "check-scan-chains" "check-scan-chains CHECK_NETLIST=$work/cut.v"
+
+  # Shift: the cut netlist against the chains traced in the real one
+  expect_failure scan_shift 'scan_shift: chain 3, [0-9]+ flops, [a-z ]+: [1-9][0-9]* samples wrong' \
+    "check-scan-shift" "check-scan-shift CHECK_NETLIST=$work/cut.v SCAN_TABLE=$work/trace/chains.tsv"
+else
+  echo "selftest scan_chains: FAIL, could not cut a chain"
+  cat $work/trace.log $work/break_netlist.log | tail -5
+  failures=$((failures + 2))
+fi
+
+# Four states: the RTL with the readout queue's valid flags left without reset
+mkdir -p $work/rtl
+rtl_files=""
+for file in $RTL_FILES; do
+  cp "$file" $work/rtl/
+  rtl_files="$rtl_files $work/rtl/$(basename "$file")"
+done
+sed -i "s/entry_valid\[i\] <= 1'b0;/entry_valid[i] <= entry_valid[i];/" $work/rtl/wge_grad_out.sv
+if cmp -s rtl/wge_grad_out.sv $work/rtl/wge_grad_out.sv; then
+  echo "selftest xprop: FAIL, found no reset of entry_valid to remove"
+  failures=$((failures + 1))
+else
+  expect_failure xprop 'xprop rtl: grad_tvalid first unknown' "check-xprop" "check-xprop XPROP_RTL='$rtl_files'"
+fi
+
+if [ $failures -ne 0 ]; then
+  echo "selftest: FAIL, $failures checks did not catch their broken input"
+  exit 1
+fi
+echo "selftest: PASS"

@@ -7,6 +7,7 @@ export FLOW_HOOKS
 
 TOP := dammam_wge
 BUILD := build/flow
+FINAL := $(BUILD)/final
 SIGNOFF_CONFIG := signoff/dammam_wge.toml
 RTL_FILES := $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wildcard rtl/*.sv)))
 MODES := flow func scan
@@ -16,7 +17,9 @@ FUNCTION_CHECKS ?= lock,design,bench
 
 .SECONDEXPANSION:
 .PHONY: all synth floorplan power_grid scan global_place place reports flow-checks equivalence \
-  signoff-function signoff-early check-floorplan check-placed check-selftest picture ci-flow ci clean FORCE
+  signoff-function signoff-early check-floorplan check-placed check-selftest picture ci-flow ci clean FORCE \
+  scan_chains clock_tree global_route detail_route fill eco route views check-final signoff \
+  signoff-timing
 
 all: place
 
@@ -28,6 +31,12 @@ INPUTS_power_grid := $(BUILD)/floorplan/$(TOP).odb flow/power_grid.tcl $(COMMON)
 INPUTS_scan := $(BUILD)/power_grid/$(TOP).odb flow/scan.tcl $(COMMON)
 INPUTS_global_place := $(BUILD)/scan/$(TOP).odb flow/global_place.tcl constraints/flow.sdc $(COMMON)
 INPUTS_detail_place := $(BUILD)/global_place/$(TOP).odb flow/detail_place.tcl constraints/flow.sdc $(COMMON)
+INPUTS_scan_chains := $(BUILD)/detail_place/$(TOP).odb flow/scan_chains.tcl constraints/flow.sdc $(COMMON)
+INPUTS_clock_tree := $(BUILD)/scan_chains/$(TOP).odb flow/clock_tree.tcl constraints/flow.sdc $(COMMON)
+INPUTS_global_route := $(BUILD)/clock_tree/$(TOP).odb flow/global_route.tcl constraints/flow.sdc $(COMMON)
+INPUTS_detail_route := $(BUILD)/global_route/$(TOP).odb flow/detail_route.tcl constraints/flow.sdc $(COMMON)
+INPUTS_fill := $(BUILD)/detail_route/$(TOP).odb flow/fill.tcl $(COMMON)
+INPUTS_eco := $(BUILD)/fill/$(TOP).odb flow/eco.tcl constraints/flow.sdc $(COMMON)
 
 $(BUILD)/%/inputs.sha256: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -58,7 +67,14 @@ $(eval $(call layout_stage,power_grid,floorplan,odb))
 $(eval $(call layout_stage,scan,power_grid,odb))
 $(eval $(call layout_stage,global_place,scan,odb))
 $(eval $(call layout_stage,detail_place,global_place,odb))
+$(eval $(call layout_stage,scan_chains,detail_place,odb))
+$(eval $(call layout_stage,clock_tree,scan_chains,odb))
+$(eval $(call layout_stage,global_route,clock_tree,odb))
+$(eval $(call layout_stage,detail_route,global_route,odb))
+$(eval $(call layout_stage,fill,detail_route,odb))
+$(eval $(call layout_stage,eco,fill,odb))
 $(BUILD)/global_place/$(TOP).v $(BUILD)/detail_place/$(TOP).v: %.v: %.odb ;
+$(BUILD)/scan_chains/chains.tsv $(BUILD)/scan_chains/order.tsv: $(BUILD)/scan_chains/$(TOP).odb ;
 
 # Timing at SS in every mode, two sessions side by side
 define timing_report
@@ -95,6 +111,41 @@ $(BUILD)/equivalence/pass: $(BUILD)/global_place/$(TOP).v $(RTL_FILES) $(EQUIV)
 	@EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) $< $(BUILD)/equivalence $(BUILD)/synth/stages $(RTL_FILES)
 	@touch $@
 
+# Hand-off views from the routed design after the ECO
+route: $(BUILD)/eco/$(TOP).odb
+views: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc \
+  $(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ff.lib $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef
+
+$(FINAL)/$(TOP).def: $(BUILD)/eco/$(TOP).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/merge_gds.py flow/settings.tcl
+	python3 flow/merge_gds.py --def $< --gds $@.new --settings flow/settings.tcl > $(FINAL)/merge_gds.log 2>&1 \
+	  || { tail -5 $(FINAL)/merge_gds.log; exit 1; }
+	@mv $@.new $@
+	@grep '^merge_gds' $(FINAL)/merge_gds.log
+
+# The timing views take the functional constraints without the port drivers, which the integrator's
+# own cells replace, so that no arc counts the driver twice.
+$(FINAL)/views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+define corner_views
+$(FINAL)/$(TOP)_$(2).lib $(FINAL)/$(TOP)_$(2).spef $(3) &: $(BUILD)/eco/$(TOP).odb $(FINAL)/views.sdc flow/views.tcl $(COMMON)
+	@echo "views: $(1) corner"
+	@CORNER=$(1) STAGE_IN=$$< SDC=$(FINAL)/views.sdc VIEW_DIR=$(FINAL) $(PNR) flow/views.tcl \
+	  > $(FINAL)/views_$(2).log 2>&1 || { tail -20 $(FINAL)/views_$(2).log; exit 1; }
+endef
+$(eval $(call corner_views,slow,ss,$(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc))
+$(eval $(call corner_views,fast,ff,))
+
+# Scan flops and the floorplan rules on the final layout
+check-final: $(BUILD)/floorplan/$(TOP).def $(FINAL)/$(TOP).def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --legal \
+	  --floorplan $(BUILD)/floorplan/$(TOP).def --placed $(FINAL)/$(TOP).def
+
 # Sign-off runs
 SIGNOFF_JOBS := 8
 signoff-function:
@@ -102,6 +153,17 @@ signoff-function:
 
 signoff-early: $(BUILD)/global_place/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff_early
+
+# Timing alone on the routed layout, between layouts
+signoff-timing: views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff_timing
+
+# Everything from a clean checkout: layout, views, the whole sign-off, then the project's own checks
+signoff: views check-final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).def
@@ -134,6 +196,9 @@ ci: tool-versions
 	echo "ci: PASS"
 
 clean:
-	rm -rf $(BUILD) build/signoff_function build/signoff_early
+	rm -rf $(BUILD) build/signoff_function build/signoff_early build/signoff_timing build/signoff_full
+
+# The project's own checks
+-include scripts/checks.mk
 
 FORCE:

@@ -100,6 +100,16 @@ place_macro -macro_name $quant_rf -location [list $rf_x $rf_y] -orientation MY
 lassign [macro_size [lindex $grad_banks 0]] bank_width bank_height
 set bank_east_x [snap [expr {$core_right - $bank_width}] $grid_x]
 set bank_west_x [snap [expr {$bank_east_x - $macro_gap - $bank_width}] $grid_x]
+# Step the west column further west until its pins' west edge lies on an M5 track. With a track
+# through the middle of the 24 nm pins the router drops a via onto every pin on that one track,
+# and the vias of neighbouring pins collide.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] track_origin - track_pitch
+set site_dbu [expr {round($grid_x * $dbu)}]
+set west_dbu [expr {round($bank_west_x * $dbu)}]
+while {($west_dbu - $track_origin) % $track_pitch != 0} {
+  incr west_dbu -$site_dbu
+}
+set bank_west_x [expr {double($west_dbu) / $dbu}]
 set bank_north_y [snap [expr {$core_top - $bank_height}] $grid_y]
 place_macro -macro_name [lindex $grad_banks 0] -location [list $bank_east_x $bank_north_y] -orientation R0
 place_macro -macro_name [lindex $grad_banks 1] -location [list $bank_east_x $south_y] -orientation R0

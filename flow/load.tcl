@@ -7,8 +7,23 @@ foreach file $cell_lefs {
 foreach file $macro_lefs {
   read_lef $file
 }
-foreach file $liberty_files {
-  read_liberty $file
+
+# Read the Liberty sets, at SS alone unless the stage names its corners
+if {![info exists timing_corners]} {
+  set timing_corners slow
+}
+set corner_liberty [dict create slow $liberty_files fast $fast_liberty_files]
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach file [dict get $corner_liberty $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [dict get $corner_liberty $timing_corners] {
+    read_liberty $file
+  }
 }
 
 # Set the wire models

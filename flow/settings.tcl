@@ -10,6 +10,8 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
 set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set cell_gds [lmap flavor {L R SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds }]
+set layer_tech $platform_dir/KLayout/asap7.lyt
 
 # Liberty at SS, LVT first and the macros last so that ps and fF stay the units
 set liberty_files {}
@@ -23,6 +25,20 @@ foreach flavor {LVT RVT SLVT} {
 }
 foreach master $macro_masters {
   lappend liberty_files $platform_dir/lib/NLDM/$master.lib
+}
+
+# Liberty at FF in the same order, with the macros' typical views again
+set fast_liberty_files {}
+foreach flavor {LVT RVT SLVT} {
+  lappend fast_liberty_files \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_FF_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavor}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavor}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend fast_liberty_files $platform_dir/lib/NLDM/$master.lib
 }
 
 # Cells kept out of the netlist
@@ -58,8 +74,11 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
 set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
 set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+# M8 carries no signals, so its pairs stand every 10.8 um. At 21.6 um each gradient bank drew its
+# 10 mA through a single M8 pair, and static drop reached 5.4% of VDD at the banks.
+set m8_strap {width 1.6 spacing 1.0 pitch 10.8 offset 4.0}
+# M9 pairs every 10.8 um as well, so that the block pins that the parent feeds stand twice as dense
+set m9_strap {width 1.6 spacing 1.0 pitch 10.8 offset 4.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 # Half the rows' halo, so that the core straps still reach the rails beside each macro
 set macro_grid_halo 1.08
@@ -76,9 +95,46 @@ set scan_twins {
   DFFLQNx3 SDFLx3
 }
 set scan_exempt_masters {DFFASRHQNx1}
+# Chains are walked in bands of eight rows, about the spacing of the flops in the array.
+set scan_band_height 2.16
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Placement
 set place_density 0.62
 set signal_layer_bottom M2
 set signal_layer_top M7
 set clock_layer_bottom M4
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+# Half the 80 ps budget, which leaves room for the SRAM clock pins, the routes and the fast corner.
+set clock_max_skew 40
+set clock_ndr half
+# Leaf clusters of at most 24 registers within 10 um keep the edge at the registers near 50 ps at SS.
+# The leaf wire alone of the default clusters slows it to 100 ps, past the 60 ps allowed at TT.
+set clock_cluster_size 24
+set clock_cluster_diameter 10
+# Leaves whose registers are reached this many ps ahead of the mean get one more buffer
+set clock_leaf_lead 15
+# Each micron between an SRAM and the leaf that it hangs beside counts as this many ps of lateness
+set clock_sram_wire_ps 0.5
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set rcx_rules $platform_dir/rcx_patterns.rules
+# Pairs of layers and the share of their tracks that global routing keeps free for the router
+set route_adjustments {M2-M7 0.25}
+# Plain fillers in each threshold flavour, to match the implant of the cells beside them. Decap cells
+# are left out because their first metal can break spacing to wires that are already routed.
+set filler_cells {}
+foreach flavor {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# ECO
+# Margins that the routed repair keeps in hand for what sign-off extraction reads differently
+set eco_setup_margin 5
+set eco_hold_margin 5

@@ -8,6 +8,58 @@ synth = "build/flow/synth/dammam_wge.v"
 def = "build/flow/final/dammam_wge.def"
 gds = "build/flow/final/dammam_wge.gds"
 
+# Static drop, fed where the top level's grid lands on the M9 pins: three points along each strap,
+# about 50 um apart
+[power]
+sources.VDD = [
+  ["M9", 8.76, 8.4], ["M9", 8.76, 58.2], ["M9", 8.76, 108.0],
+  ["M9", 30.36, 8.4], ["M9", 30.36, 58.2], ["M9", 30.36, 108.0],
+  ["M9", 51.96, 8.4], ["M9", 51.96, 58.2], ["M9", 51.96, 108.0],
+  ["M9", 73.56, 8.4], ["M9", 73.56, 58.2], ["M9", 73.56, 108.0],
+  ["M9", 95.16, 8.4], ["M9", 95.16, 58.2], ["M9", 95.16, 108.0],
+  ["M9", 116.76, 8.4], ["M9", 116.76, 58.2], ["M9", 116.76, 108.0],
+  ["M9", 138.36, 8.4], ["M9", 138.36, 58.2], ["M9", 138.36, 108.0],
+]
+sources.VSS = [
+  ["M9", 6.16, 8.4], ["M9", 6.16, 58.2], ["M9", 6.16, 108.0],
+  ["M9", 27.76, 8.4], ["M9", 27.76, 58.2], ["M9", 27.76, 108.0],
+  ["M9", 49.36, 8.4], ["M9", 49.36, 58.2], ["M9", 49.36, 108.0],
+  ["M9", 70.96, 8.4], ["M9", 70.96, 58.2], ["M9", 70.96, 108.0],
+  ["M9", 92.56, 8.4], ["M9", 92.56, 58.2], ["M9", 92.56, 108.0],
+  ["M9", 114.16, 8.4], ["M9", 114.16, 58.2], ["M9", 114.16, 108.0],
+  ["M9", 135.76, 8.4], ["M9", 135.76, 58.2], ["M9", 135.76, 108.0],
+]
+
+# Input bits that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = [
+  "act_tdata[78]", "act_tdata[79]", "act_tdata[80]", "act_tdata[81]", "act_tdata[82]",
+  "act_tdata[83]", "act_tdata[84]", "act_tdata[85]", "act_tdata[86]", "act_tdata[87]",
+  "act_tdata[88]", "act_tdata[89]", "act_tdata[90]", "act_tdata[91]", "act_tdata[92]",
+  "act_tdata[93]", "act_tdata[94]", "act_tdata[95]", "act_tdata[96]", "act_tdata[97]",
+  "act_tdata[98]", "act_tdata[99]", "act_tdata[100]", "act_tdata[101]", "act_tdata[102]",
+  "act_tdata[103]", "act_tdata[104]", "act_tdata[105]", "act_tdata[106]", "act_tdata[107]",
+  "act_tdata[108]", "act_tdata[109]", "act_tdata[110]", "act_tdata[111]", "act_tdata[112]",
+  "act_tdata[113]", "act_tdata[114]", "act_tdata[115]", "act_tdata[116]", "act_tdata[117]",
+  "act_tdata[118]", "act_tdata[119]", "act_tdata[120]", "act_tdata[121]", "act_tdata[122]",
+  "act_tdata[123]", "act_tdata[124]", "act_tdata[125]", "act_tdata[126]", "act_tdata[127]",
+]
+reason = "Dammam-WGE interface, Activation stream: bits 127 to 78 of a beat are ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]",
+  "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]",
+  "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+  "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+  "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+  "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+  "apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]",
+]
+reason = "Dammam-WGE interface, Registers: a write of CONTROL or COMMAND uses bits 1 and 0 alone, under apb_pstrb[0]"
+
 # Modes
 [[mode]]
 name = "func"

@@ -1,0 +1,65 @@
+# Timing ECO on the routed design
+
+set timing_corners {slow fast}
+source flow/settings.tcl
+source flow/load.tcl
+set out_dir $::env(STAGE_DIR)
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+run_hook eco
+
+# Extract the routed wires and count what misses at either corner
+proc extract_and_count {spef} {
+  global rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  read_spef $spef
+  set misses [dict create \
+    setup [expr {[worst_slack -max] < 0}] \
+    hold [expr {[worst_slack -min] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, $misses"
+  return $misses
+}
+set misses [extract_and_count $out_dir/routed.spef]
+
+# Repair on the extracted wires, then route the changed nets and fill again
+if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+    -output_drc $out_dir/route_drc.rpt
+  set markers [detailed_route_num_drvs]
+  if {$markers > 0} {
+    error "$markers routing violations left after the ECO, listed in $out_dir/route_drc.rpt"
+  }
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  set misses [extract_and_count $out_dir/repaired.spef]
+  if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
+    puts "eco: misses remain after the repair, $misses"
+  }
+} else {
+  puts "eco: nothing to repair"
+}
+
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v

@@ -1,0 +1,30 @@
+# Hand-off views at one corner
+
+set timing_corners $::env(CORNER)
+source flow/settings.tcl
+source flow/load.tcl
+set out_dir $::env(VIEW_DIR)
+set suffix [dict get {slow ss fast ff} $timing_corners]
+
+# Read the design and the constraints that the integrator's own drivers replace
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/${design_top}_$suffix.spef
+read_spef $out_dir/${design_top}_$suffix.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# Write the timing model with this corner alone loaded
+write_timing_model -library_name ${design_top}_$suffix $out_dir/${design_top}_$suffix.lib
+
+# Write the abstract, netlist and constraints once, with the slow corner
+if {$timing_corners eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
+  write_verilog $out_dir/$design_top.v
+  write_sdc $out_dir/$design_top.sdc
+}

@@ -8,26 +8,40 @@ synth = "build/flow/synth/dammam_wge.v"
 def = "build/flow/final/dammam_wge.def"
 gds = "build/flow/final/dammam_wge.gds"
 
-# Static drop, fed where the top level's grid lands on the M9 pins: three points along each strap,
+# Static drop, fed where the parent's grid lands on the M9 pins: three points along each strap,
 # about 50 um apart
 [power]
 sources.VDD = [
-  ["M9", 8.76, 8.4], ["M9", 8.76, 58.2], ["M9", 8.76, 108.0],
-  ["M9", 30.36, 8.4], ["M9", 30.36, 58.2], ["M9", 30.36, 108.0],
-  ["M9", 51.96, 8.4], ["M9", 51.96, 58.2], ["M9", 51.96, 108.0],
-  ["M9", 73.56, 8.4], ["M9", 73.56, 58.2], ["M9", 73.56, 108.0],
-  ["M9", 95.16, 8.4], ["M9", 95.16, 58.2], ["M9", 95.16, 108.0],
-  ["M9", 116.76, 8.4], ["M9", 116.76, 58.2], ["M9", 116.76, 108.0],
-  ["M9", 138.36, 8.4], ["M9", 138.36, 58.2], ["M9", 138.36, 108.0],
+  ["M9", 6.16, 8.4], ["M9", 6.16, 58.2], ["M9", 6.16, 108.0],
+  ["M9", 16.96, 8.4], ["M9", 16.96, 58.2], ["M9", 16.96, 108.0],
+  ["M9", 27.76, 8.4], ["M9", 27.76, 58.2], ["M9", 27.76, 108.0],
+  ["M9", 38.56, 8.4], ["M9", 38.56, 58.2], ["M9", 38.56, 108.0],
+  ["M9", 49.36, 8.4], ["M9", 49.36, 58.2], ["M9", 49.36, 108.0],
+  ["M9", 60.16, 8.4], ["M9", 60.16, 58.2], ["M9", 60.16, 108.0],
+  ["M9", 70.96, 8.4], ["M9", 70.96, 58.2], ["M9", 70.96, 108.0],
+  ["M9", 81.76, 8.4], ["M9", 81.76, 58.2], ["M9", 81.76, 108.0],
+  ["M9", 92.56, 8.4], ["M9", 92.56, 58.2], ["M9", 92.56, 108.0],
+  ["M9", 103.36, 8.4], ["M9", 103.36, 58.2], ["M9", 103.36, 108.0],
+  ["M9", 114.16, 8.4], ["M9", 114.16, 58.2], ["M9", 114.16, 108.0],
+  ["M9", 124.96, 8.4], ["M9", 124.96, 58.2], ["M9", 124.96, 108.0],
+  ["M9", 135.76, 8.4], ["M9", 135.76, 58.2], ["M9", 135.76, 108.0],
+  ["M9", 146.56, 8.4], ["M9", 146.56, 58.2], ["M9", 146.56, 108.0],
 ]
 sources.VSS = [
-  ["M9", 6.16, 8.4], ["M9", 6.16, 58.2], ["M9", 6.16, 108.0],
-  ["M9", 27.76, 8.4], ["M9", 27.76, 58.2], ["M9", 27.76, 108.0],
-  ["M9", 49.36, 8.4], ["M9", 49.36, 58.2], ["M9", 49.36, 108.0],
-  ["M9", 70.96, 8.4], ["M9", 70.96, 58.2], ["M9", 70.96, 108.0],
-  ["M9", 92.56, 8.4], ["M9", 92.56, 58.2], ["M9", 92.56, 108.0],
-  ["M9", 114.16, 8.4], ["M9", 114.16, 58.2], ["M9", 114.16, 108.0],
-  ["M9", 135.76, 8.4], ["M9", 135.76, 58.2], ["M9", 135.76, 108.0],
+  ["M9", 3.56, 8.4], ["M9", 3.56, 58.2], ["M9", 3.56, 108.0],
+  ["M9", 14.36, 8.4], ["M9", 14.36, 58.2], ["M9", 14.36, 108.0],
+  ["M9", 25.16, 8.4], ["M9", 25.16, 58.2], ["M9", 25.16, 108.0],
+  ["M9", 35.96, 8.4], ["M9", 35.96, 58.2], ["M9", 35.96, 108.0],
+  ["M9", 46.76, 8.4], ["M9", 46.76, 58.2], ["M9", 46.76, 108.0],
+  ["M9", 57.56, 8.4], ["M9", 57.56, 58.2], ["M9", 57.56, 108.0],
+  ["M9", 68.36, 8.4], ["M9", 68.36, 58.2], ["M9", 68.36, 108.0],
+  ["M9", 79.16, 8.4], ["M9", 79.16, 58.2], ["M9", 79.16, 108.0],
+  ["M9", 89.96, 8.4], ["M9", 89.96, 58.2], ["M9", 89.96, 108.0],
+  ["M9", 100.76, 8.4], ["M9", 100.76, 58.2], ["M9", 100.76, 108.0],
+  ["M9", 111.56, 8.4], ["M9", 111.56, 58.2], ["M9", 111.56, 108.0],
+  ["M9", 122.36, 8.4], ["M9", 122.36, 58.2], ["M9", 122.36, 108.0],
+  ["M9", 133.16, 8.4], ["M9", 133.16, 58.2], ["M9", 133.16, 108.0],
+  ["M9", 143.96, 8.4], ["M9", 143.96, 58.2], ["M9", 143.96, 108.0],
 ]
 
 # Input bits that the specification leaves unused

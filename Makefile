@@ -12,8 +12,8 @@ SIGNOFF_CONFIG := signoff/dammam_wge.toml
 RTL_FILES := $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wildcard rtl/*.sv)))
 MODES := flow func scan
 
-# Sign-off groups run in CI; add mutants once the testbench passes
-FUNCTION_CHECKS ?= lock,design,bench
+# Sign-off function checks run in CI
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .SECONDEXPANSION:
 .PHONY: all synth floorplan power_grid scan global_place place reports flow-checks equivalence \

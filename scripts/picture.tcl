@@ -6,4 +6,10 @@ foreach name {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5
   read_lef $::env(PLATFORM_DIR)/lef/$name.lef
 }
 read_def $::env(DEF)
-save_image -resolution 0.1 $::env(IMAGE)
+
+# Draw at 0.1 um a pixel unless the caller asks for a smaller picture
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)

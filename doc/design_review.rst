@@ -1,0 +1,129 @@
+Dammam-WGE design review
+========================
+
+The plan was reviewed before design work, from the requirements and the plan alone, for failures in
+ordinary operation, at limits and mode changes, and against the budgets. Each finding below has a failing
+case, and the table gives its severity, the fix and the test or run that covers it. Findings R14 onward
+were found while the design was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A NaN in one block gave it exponent 255, so its zeroed products shifted the row's accumulators out
+       and the row's eight gradients came out as 0 or about -1e34
+     - serious
+     - Non-finite values are left out of the maximum, a zeroed or all-zero block gets exponent 0, and a
+       zero product gets exponent 0 in C1, so it never shifts an accumulator
+     - Testbench run ``test=errors``: one NaN changes only its own block's share
+   * - R2
+     - Commands sent as toggles fired by themselves after a reset of one domain
+     - serious
+     - Commands cross as four-phase request and acknowledge, taken on the rise of the synchronized request.
+       The core's edge detector resets to 1, so a reset never starts a handshake
+     - Runs ``test=apb_reset`` and ``test=core_reset``: one command, each reset alone in mid-readout, then
+       no gradient beat until the next command
+   * - R3
+     - A scan chain that hops from ``apb_clk`` to ``core_clk`` registers failed functional setup by
+       about 0.1 ns
+     - serious
+     - The ``apb_clk`` registers form chain 7 alone, and no chain crosses clocks
+     - Sign-off timing in ``func`` with the chains stitched, and the own scan shift simulation through
+       every chain (runs/, R06)
+   * - R4
+     - A STATUS read during a core reset hung APB for the whole reset, or returned a torn word
+     - serious
+     - Core accesses end with ``apb_pslverr`` while the synchronized core-reset flag is set, new or waiting,
+       and the answer register has no reset and loads only when it takes a request
+     - Run ``test=reset_reads``: reads at several offsets across a core reset, with the watchdog armed
+   * - R5
+     - ``act_tready`` was still 1 at the first edge of a core reset, so the source counted a beat that the
+       engine dropped
+     - serious
+     - ``act_tready``, ``err_tready`` and ``grad_tvalid`` are ANDed with the core reset synchronizer's
+       output, which asserts asynchronously
+     - Run ``test=core_reset``: a core reset at several offsets within a cycle, checking that no beat is
+       transferred at the first edge
+   * - R6
+     - A readout during a drain asked one bank read port for two addresses, and a readout could return
+       stale slots
+     - serious
+     - A readout is accepted only while the engine is idle, and the array starts no tile until
+       ``grad_tlast``
+     - Run ``test=readout``: readout refused with tiles in flight, exact after idle
+   * - R7
+     - A header queue of one entry per set gave the draining tile's last words the next tile's slot
+     - serious
+     - A three-entry header queue, popped at the drain's last bank write
+     - Run ``test=readout``: back-to-back tiles to different slots with alternating overwrite bits
+   * - R8
+     - With SDFHx1 flops and the first-step load as a mux after the adder, the accumulate loop was about
+       25 gate levels, a 20% miss at SS
+     - serious
+     - 950 ps logic budget, and a loop with both shifts in parallel and the load folded ahead of the
+       shifters from the first RTL
+     - Placed timing at SS with scan flops, within 5% of the period (runs/, R02), and routed sign-off
+       timing (R03 to R06)
+   * - R9
+     - A hand-built clock trunk with gates everywhere left 84 ps of skew
+     - serious
+     - The tree builder builds the whole tree from the southwest pin, with M5 wire estimates and BUFx12,
+       and the project's clock script checks insertion, skew and port-register offsets
+     - The own clock check after the tree at SS and FF (runs/, R06)
+   * - R10
+     - With ``scan_en`` held at 1 the flow's timer saw no edge through the ICG cells, so shift paths behind
+       the gates got no hold repair
+     - serious
+     - The flow times and repairs with ``scan_en`` and ``test_mode`` free. The sign-off modes hold them by
+       case analysis
+     - Sign-off hold in ``scan`` at the fast corner (runs/, R04 and R06)
+   * - R11
+     - M6 and M8 are both horizontal, so an M8 mesh reached nothing below it
+     - serious
+     - M7 straps between M6 and M8
+     - Sign-off grid and IR drop checks (runs/, R04 to R06)
+   * - R12
+     - An accumulate-cycle counter that counted only valid steps gave 32 whatever the array did, and three
+       rows had no formats
+     - minor
+     - ``ACC_CYCLES`` counts from a tile's first step in C2 to its last, stalls included. The formats and
+       figures are given for three and four rows
+     - Run ``test=workload`` prints both figures and fails below the goals. A mutant that adds a bubble
+       inside a tile must be caught
+   * - R13
+     - The output budgets seemed to leave out clock insertion delay
+     - rejected
+     - Port budgets count from the mean clock arrival at the registers, so insertion cancels and only a
+       port register's offset from the mean counts, which the clock script bounds at 50 ps
+     - The own clock check and sign-off's port skew check (runs/, R06)
+   * - R14
+     - Synthesis wrote the reset synchronizer's test bypass as a hazard-free mux, whose consensus term
+       passed the raw port reset to about 270 registers with ``test_mode`` at 0
+     - serious
+     - The bypass is built from kit cells (an inverter and an AND-OR) inside ``wge_reset_sync``
+     - Sign-off ``crossings`` check (runs/, R03 to R06)
+   * - R15
+     - ``grad_tlast`` came from an entry register without reset and was unknown after reset until the
+       first readout
+     - minor
+     - ``grad_tlast`` is ANDed with the entry's valid bit
+     - The own four-state simulation after reset, on the RTL and the final netlist (runs/, R06)
+   * - R16
+     - The activation stream was held short of 64 steps ahead when the error stream stopped inside a
+       32-step block, against the first wording of the specification
+     - minor
+     - No change to the RTL: the exponent queue waits for a complete block by design. The specification
+       gives the stopping point as a range
+     - Run ``test=paces`` checks both ends of the range
+   * - R17
+     - The gradient banks drew about 10 mA each through a single M8 pair, and static drop reached 6% at
+       the east bank column
+     - serious
+     - M8 and M9 pairs at 10.8 um pitch, with an M9 pair of both supplies over the east column
+     - Sign-off ``ir`` check (runs/, R04 to R06)

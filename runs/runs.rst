@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst over the modes at SS for
+setup and at FF for hold, in ps. Placement runs use ideal clocks and report hold before repair. Overflow
+is the global router's final figure and DRC the router's own count. Area is the core's, in um2, with the
+utilization in brackets. The records beside this file give the causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 20 9 8 8 8 6 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - R01
+     - b9bef22
+     - Synthesis, 3 and 4 rows
+     - 0
+     - 0
+     -
+     -
+     -
+     -
+   * - R02
+     - 9685148
+     - Detailed placement
+     - +1.1
+     - 0
+     - -5.7
+     -
+     -
+     - 16,343 (57.3%)
+   * - R03
+     - 9685148
+     - Whole sign-off, first pass
+     - +50.7
+     - 0
+     -
+     - 0
+     - 0
+     - 16,388
+   * - R04
+     - b9bef22
+     - Whole sign-off
+     - +57.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 16,388 (60.3%)
+   * - R05
+     - b9bef22
+     - Whole sign-off
+     -
+     -
+     -
+     - 0
+     - 0
+     - 16,388
+   * - R06
+     - 4c1b185
+     - Whole sign-off
+     - +37.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 16,388 (60.2%)
+   * - CI
+     - c699208
+     - Global placement
+     - +30.4
+     - 0
+     - -5.7
+     -
+     -
+     - 16,388
+
+R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
+12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
+the static drop. The CI row is the placement run of ``.ci/run`` on a fresh clone.
+
+The picture ``layout.png`` is drawn by ``scripts/picture.tcl`` at 0.25 um a pixel from the final DEF of the
+routing run that followed R06, in which only the order of the scan chains differs.

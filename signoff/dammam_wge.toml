@@ -184,3 +184,8 @@ input_ns = [0.0, 4.0]
 name = "scan_out*"
 modes = ["scan"]
 output_ns = [0.0, 4.0]
+
+# A bubble inside every tile must show in the throughput figures (review finding R12)
+[[fault]]
+patch = "tests/faults/tile_bubble.patch"
+fails = "bench"

@@ -94,8 +94,9 @@ were found while the design was built.
      - minor
      - ``ACC_CYCLES`` counts from a tile's first step in C2 to its last, stalls included. The formats and
        figures are given for three and four rows
-     - Run ``test=workload`` prints both figures and fails below the goals. A mutant that adds a bubble
-       inside a tile must be caught
+     - Run ``test=workload`` prints both figures and fails below the goals. The sign-off fault
+       ``tests/faults/tile_bubble.patch`` adds a bubble inside every tile, and every run then fails
+       (31.88 multiply-accumulates per cycle, 273 cycles per tile)
    * - R13
      - The output budgets seemed to leave out clock insertion delay
      - rejected

@@ -54,7 +54,8 @@ Every stream and APB signal is sampled and driven on the rising edge of its cloc
    * - ``apb_clk``
      - in
      -
-     - Register clock, at most 200 MHz, asynchronous to ``core_clk``
+     - Register clock, at most 200 MHz, asynchronous to ``core_clk``. The crossings work at any ratio of
+       the two clocks, and ``core_clk`` may run slower than 850 MHz
    * - ``apb_rst_n``
      - in
      - async

@@ -189,3 +189,9 @@ output_ns = [0.0, 4.0]
 [[fault]]
 patch = "tests/faults/tile_bubble.patch"
 fails = "bench"
+
+# Coverage holes with no legal input behind them
+[[coverage.exclude]]
+module = "wge_apb_regs"
+text = ["if (apb_penable) begin"]
+reason = "the completion state is entered only in a transfer's setup or access phase, and an APB requester holds apb_penable high from the transfer's second cycle until apb_pready, so the arm that waits for it only guards against a requester that breaks the protocol"

@@ -73,6 +73,15 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 0
      - 0
      - 16,388 (60.2%)
+   * - R07
+     - 2193e4a
+     - Function checks
+     -
+     -
+     -
+     -
+     -
+     -
    * - CI
      - c699208
      - Global placement

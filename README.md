@@ -40,8 +40,8 @@ at RTL and scripts of commit 4c1b185, except where the run column says otherwise
 | Cycles per tile | <= 272 | 272 | R06 |
 | Cells | about 50,000 planned, at most 100,000 | 36,138 synthesized, 41,446 placed | R06 |
 | DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R06 |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | R06 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 80.0% | R06 |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | R07 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 80.0%; the five survivors are explained in runs/ | R07 |
 
 The workload's power at the typical corner is 67 mW, 56 mW of it the SRAM macros with 2.5 mW assumed for
 each (R06). The supplies are fed at three points along each M9 strap, about 50 um apart, where the

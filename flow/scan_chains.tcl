@@ -36,12 +36,29 @@ proc clock_source {net} {
   return $source
 }
 
+# Tell whether a clock net comes from a clock gate, through buffers and inverters
+proc behind_gate {net} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      return [behind_gate [[$inst findITerm A] getNet]]
+    }
+  }
+  return 0
+}
+
 # Sort the scan flops by clock
 set core_flops {}
 set apb_flops {}
+set gated [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set clock [clock_source [[$inst findITerm CLK] getNet]]
+  dict set gated $inst [behind_gate [[$inst findITerm CLK] getNet]]
   set box [$inst getBBox]
   set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   switch -- $clock {
@@ -95,17 +112,52 @@ lappend chains [order_flops $apb_flops $band_height]
 set apb_x [lmap entry $apb_flops { lindex $entry 1 }]
 lappend strips [list [tcl::mathfunc::min {*}$apb_x] [tcl::mathfunc::max {*}$apb_x]]
 
-# Keep a synchronizer's first stage off the end of a chain, where scan_out would read it
-# alongside the second stage.
+# End each chain on a register that reset clears, so that scan_out is known once a reset has been
+# applied in functional use, and never on a synchronizer's first stage, where scan_out would read it
+# alongside the second stage. Synthesis marks registers with a synchronous reset as $_SDFF, and only
+# those on a free clock take the reset, since the clock gates stay shut while it is asserted.
+proc first_stage {flop} {
+  regexp {_sync\.first_stage} [$flop getName]
+}
+proc reset_flop {flop} {
+  global gated
+  expr {[regexp {\$_SDFFE?_} [$flop getName]] && ![dict get $gated $flop] && ![first_stage $flop]}
+}
+proc chain_end {flops} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {[reset_flop [lindex $flops $index]]} {
+      return $index
+    }
+  }
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {![first_stage [lindex $flops $index]]} {
+      return $index
+    }
+  }
+  error "no register can end the chain of [llength $flops] flops"
+}
+
+# A strip with no such register, as inside the gated array, trades its last flop for the one of the
+# nearest strip that has two or more, so that the chain lengths stay as they are.
+for {set chain 0} {$chain < $scan_chain_count - 1} {incr chain} {
+  if {[lsearch [lmap flop [lindex $chains $chain] { reset_flop $flop }] 1] >= 0} continue
+  foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set donor [expr {$chain + $step}]
+    if {$donor < 0 || $donor >= $scan_chain_count - 1} continue
+    set found [lsearch -all [lmap flop [lindex $chains $donor] { reset_flop $flop }] 1]
+    if {[llength $found] < 2} continue
+    set given [lindex $found 0]
+    set donor_flops [lindex $chains $donor]
+    set flops [lindex $chains $chain]
+    lset chains $donor [lreplace $donor_flops $given $given [lindex $flops end]]
+    lset chains $chain [lreplace $flops end end [lindex $donor_flops $given]]
+    puts "scan chains: chain $chain takes [[lindex $donor_flops $given] getName] from chain $donor"
+    break
+  }
+}
 set chains [lmap flops $chains {
-  set last [expr {[llength $flops] - 1}]
-  while {$last > 0 && [regexp {_sync\.first_stage} [[lindex $flops $last] getName]]} {
-    incr last -1
-  }
-  if {$last < [llength $flops] - 1} {
-    set flops [concat [lrange $flops 0 [expr {$last - 1}]] [lrange $flops [expr {$last + 1}] end] [list [lindex $flops $last]]]
-  }
-  set flops
+  set last [chain_end $flops]
+  concat [lreplace $flops $last $last] [list [lindex $flops $last]]
 }]
 
 # Move each chain's ports to the north edge above its strip, on free M5 tracks

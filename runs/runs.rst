@@ -82,6 +82,15 @@ utilization in brackets. The records beside this file give the causes and fixes.
      -
      -
      -
+   * - R08
+     - scan chain ends
+     - Whole sign-off and own checks
+     - +60.6
+     - 0
+     - +9.3
+     - 1 track
+     - 0
+     - 16,388 (60.4%)
    * - CI
      - c699208
      - Global placement
@@ -98,3 +107,8 @@ the static drop. The CI row is the placement run of ``.ci/run`` on a fresh clone
 
 The picture ``layout.png`` is drawn by ``scripts/picture.tcl`` at 0.25 um a pixel from the final DEF of the
 routing run that followed R06, in which only the order of the scan chains differs.
+
+R08 ran at the commit that ends each scan chain on a synchronously reset register on an ungated clock.
+Every check but ``record`` passed, and all six own checks, the four-state simulation of the final netlist
+included. One gcell in the array at (111.2, 58.7) um stayed one track over the global router's derated
+capacity, with physical tracks free there, and detailed routing finished with no violation.

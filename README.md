@@ -9,11 +9,10 @@ macros.
 
 <img src="runs/layout.png" alt="Layout of the block" width="320">
 
-**Status: not signed off.** The whole sign-off (run R06, commit 4c1b185) passes every check
-but `record`, whose reference figures in `runs/signoff.csv` were not yet written when the layout last
-changed. Of the project's own checks, the four-state simulation fails on the final netlist: scan chains 0
-to 6 end on registers without reset, so `scan_out[0]` to `scan_out[6]` stay unknown in functional use
-until the chains are ordered to end on reset registers. Both items stand in `signoff/pending`.
+**Status: not signed off.** The whole sign-off passes every check but `record`, whose reference figures
+in `runs/signoff.csv` have not been written yet (listed in `signoff/pending`). In run R08, at the commit
+that ends each scan chain on a reset register, all six of the project's own checks pass as well, the
+four-state simulation of the final netlist included. The table below gives the figures of R06.
 
 ## Targets and results
 
@@ -35,7 +34,7 @@ at RTL and scripts of commit 4c1b185, except where the run column says otherwise
 | Starting utilization, aspect | 54%, about 1.3:1 | 54.0%, 1.30 (core 145.9 x 112.3 um) | CI, own check |
 | Static IR drop per rail, 2.5 mW per SRAM | <= 3% | 2.34% VDD, 1.94% VSS | R06 |
 | Scan | 8 chains, chain 7 `apb_clk` alone | 7 x 804 + 46 flops, shift simulation passes | R06, own checks |
-| No unknown control output after reset | none | RTL passes; final netlist fails on `scan_out[6:0]` | R06, own check |
+| No unknown control output after reset | none | RTL and final netlist pass | R08, own check |
 | Multiply-accumulates per cycle | >= 32 | 32.0 | R06 |
 | Cycles per tile | <= 272 | 272 | R06 |
 | Cells | about 50,000 planned, at most 100,000 | 36,138 synthesized, 41,446 placed | R06 |

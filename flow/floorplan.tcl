@@ -24,19 +24,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the starting utilization, in whole sites and rows
+# Take the frozen core outline, which must be whole sites and rows
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {int(round($core_height / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+  error "core outline $core_width x $core_height um is not a whole number of sites and rows"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -54,8 +54,12 @@ set dont_use_cells {
 }
 
 # Floorplan
+# The core outline was sized at RTL freeze for 54% starting utilization at 1.3:1, from 36,147
+# synthesized cells, and stays fixed for integration. The floorplan check holds the design to both.
 set core_utilization 54.0
 set core_aspect 1.3
+set core_width 145.908
+set core_height 112.32
 set core_margin 2.16
 set macro_halo 2.16
 set pin_layer_horizontal M4

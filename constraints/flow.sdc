@@ -75,10 +75,13 @@ set_output_delay {*}$apb_outside -max 590 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
-# core_rst_n only clears the core reset synchronizer, so bound its skew to one core cycle and drop hold.
+# In functional use each reset port reaches only the first stage of its domain's reset synchronizer.
+# The input delay of 0 only lets the timer count that register as constrained. The bound of one cycle
+# replaces its setup check, and hold is dropped, which the synchronizer covers.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-# apb_rst_n only clears the APB reset synchronizer, so bound its skew to one APB cycle and drop hold.
+set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
 # With test_mode free the synchronizers' test bypass is live, so both ports reach every register's

@@ -75,10 +75,14 @@ set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
-# core_rst_n only clears the core reset synchronizer, so bound its skew to one core cycle and drop hold.
+# test_mode bypasses the synchronizers, so each reset port reaches every register of its domain.
+# The input delay of 0 only lets the timer count those paths as constrained. The bound of one cycle
+# of the functional clock replaces their setup check, and hold is dropped, since the reset is held for
+# many shift cycles.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-# apb_rst_n only clears the APB reset synchronizer, so bound its skew to one APB cycle and drop hold.
+set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
 

@@ -43,17 +43,13 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Every flop left must belong to a reset synchronizer
-set exempt 0
+# Leave no flop outside the chains
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] || [string match SDF* [$master getName]]} continue
-  if {![regexp {^u_(core|apb)_rst\.} [$inst getName]]} {
-    error "[$inst getName] ([$master getName]) has no scan twin"
-  }
-  incr exempt
+  error "[$inst getName] ([$master getName]) has no scan twin"
 }
-puts "scan swap: $swapped flops swapped, $exempt reset synchronizer flops kept"
+puts "scan swap: $swapped flops swapped"
 
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def

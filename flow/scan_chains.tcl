@@ -117,7 +117,7 @@ lappend strips [list [tcl::mathfunc::min {*}$apb_x] [tcl::mathfunc::max {*}$apb_
 # alongside the second stage. Synthesis marks registers with a synchronous reset as $_SDFF, and only
 # those on a free clock take the reset, since the clock gates stay shut while it is asserted.
 proc first_stage {flop} {
-  regexp {_sync\.first_stage} [$flop getName]
+  regexp {\.first_stage} [$flop getName]
 }
 proc reset_flop {flop} {
   global gated

@@ -99,7 +99,6 @@ set scan_twins {
   DFFLQNx2 SDFLx2
   DFFLQNx3 SDFLx3
 }
-set scan_exempt_masters {DFFASRHQNx1}
 # Chains are walked in bands of eight rows, about the spacing of the flops in the array.
 set scan_band_height 2.16
 set port_buffer BUFx2_ASAP7_75t_L

@@ -154,7 +154,8 @@ module dammam_wge #(
     .rst_out_n (apb_reset_n)
   );
 
-  // Drop the handshakes as soon as a reset asserts, so that no beat or access completes at its first edge
+  // Drop the handshakes with the synchronized reset. They fall one edge before the logic behind them
+  // resets, so no transfer completes into logic in reset, and they change only after a clock edge.
   assign act_tready  = act_ready & core_reset_n;
   assign err_tready  = err_ready & core_reset_n;
   assign grad_tvalid = grad_valid & core_reset_n;

@@ -11,15 +11,11 @@ module wge_reset_sync (
   logic second_stage;
   logic functional_mode;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      first_stage  <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage  <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Resample both edges of the port reset, so that the reset and everything it gates change
+  // only after a clock edge
+  always_ff @(posedge clk) begin
+    first_stage  <= rst_in_n;
+    second_stage <= first_stage;
   end
 
   // Bypass in scan test so that the port controls every reset

@@ -13,10 +13,9 @@ ASPECT_TOLERANCE = 0.05
 
 SETTINGS = [
     'core_utilization', 'core_aspect', 'macro_halo', 'scan_chain_count', 'signal_layer_bottom',
-    'signal_layer_top', 'supply_pin_layer', 'tech_lef', 'cell_lefs', 'macro_lefs', 'scan_exempt_masters',
+    'signal_layer_top', 'supply_pin_layer', 'tech_lef', 'cell_lefs', 'macro_lefs',
 ]
 NON_SCAN_FLOPS = re.compile(r'^(DFFHQN|DFFLQN|DFFHQx|DFFLQx|DHLx|DLLx|DFFASRHQN)')
-EXEMPT_NAMES = re.compile(r'^u_(core|apb)_rst\.')
 
 failures = 0
 
@@ -321,16 +320,10 @@ def main():
            and all(pin['shapes'] and {shape[0] for shape in pin['shapes']} == {'M9'} for pin in supplies.values()),
            ', '.join(f"{name} on {sorted({shape[0] for shape in pin['shapes']})}" for name, pin in sorted(supplies.items())))
 
-    # Scan: every flop but the reset synchronizers' is a scan flop
+    # Scan: every flop is a scan flop
     scan_flops = sum(1 for component in placed['components'].values() if component['master'].startswith('SDF'))
-    plain = [name for name, component in placed['components'].items()
-             if NON_SCAN_FLOPS.match(component['master']) and not (
-                 component['master'].split('_')[0] in settings['scan_exempt_masters'].split()
-                 and EXEMPT_NAMES.match(name))]
-    exempt = sum(1 for name, component in placed['components'].items()
-                 if NON_SCAN_FLOPS.match(component['master']) and EXEMPT_NAMES.match(name))
-    report('scan_flops', scan_flops > 0 and not plain,
-           f'{scan_flops} scan flops, {exempt} reset synchronizer flops, {len(plain)} others {plain[:5]}')
+    plain = [name for name, component in placed['components'].items() if NON_SCAN_FLOPS.match(component['master'])]
+    report('scan_flops', scan_flops > 0 and not plain, f'{scan_flops} scan flops, {len(plain)} others {plain[:5]}')
 
     print(f'check_floorplan: {"FAIL" if failures else "PASS"}, {failures} failed', flush=True)
     return 1 if failures else 0

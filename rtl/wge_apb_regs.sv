@@ -59,6 +59,7 @@ module wge_apb_regs #(
   logic        access_error;
   logic [31:0] access_data;
   logic        acknowledge_sync;
+  logic        refusal_sync;
   logic        core_running;
   logic        core_in_reset;
 
@@ -82,10 +83,12 @@ module wge_apb_regs #(
   logic        request_sync;
   logic        request_seen;
   logic        acknowledge;
+  logic        refusal;
   logic        take;
   logic        stale;
   logic        command_taken;
   logic        readout_refused;
+  logic        refuse;
   logic        clear;
   logic        nonfinite_flag;
   logic        act_frame_flag;
@@ -93,7 +96,6 @@ module wge_apb_regs #(
   logic [31:0] status;
   logic [31:0] selected_value;
   logic [31:0] answer_value;
-  logic        answer_error;
   logic        answer_clk;
 
   // Decode the access
@@ -171,7 +173,7 @@ module wge_apb_regs #(
             access_state <= ACCESS_DONE;
             access_ready <= 1'b1;
             access_error <= 1'b1;
-          end else if (!acknowledge_sync) begin
+          end else if (!acknowledge_sync & !refusal_sync) begin
             access_state <= ACCESS_REQUEST;
             request      <= 1'b1;
           end
@@ -183,11 +185,15 @@ module wge_apb_regs #(
             access_ready <= 1'b1;
             access_error <= 1'b1;
             request      <= 1'b0;
+          end else if (refusal_sync) begin
+            access_state <= ACCESS_DONE;
+            access_ready <= 1'b1;
+            access_error <= 1'b1;
+            request      <= 1'b0;
           end else if (acknowledge_sync) begin
             access_state <= ACCESS_DONE;
             access_ready <= 1'b1;
-            access_error <= answer_error;
-            access_data  <= ((request_select != SELECT_COMMAND) & !answer_error) ? answer_value : 32'd0;
+            access_data  <= (request_select != SELECT_COMMAND) ? answer_value : 32'd0;
             request      <= 1'b0;
           end
         end
@@ -212,11 +218,17 @@ module wge_apb_regs #(
   assign apb_pslverr = access_error;
   assign apb_prdata  = access_data;
 
-  // Bring the acknowledge and the core reset into the APB domain
+  // Bring the two acknowledges and the core reset into the APB domain
   wge_sync u_acknowledge_sync (
     .clk      (apb_clk),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
+  );
+
+  wge_sync u_refusal_sync (
+    .clk      (apb_clk),
+    .data_in  (refusal),
+    .data_out (refusal_sync)
   );
 
   wge_sync u_core_reset_sync (
@@ -241,20 +253,25 @@ module wge_apb_regs #(
   // Take a request on its rise. The edge register resets to 1, so a request that is still high
   // after a core reset is answered with an error rather than carried out.
   assign take  = request_sync & !request_seen;
-  assign stale = request_sync & request_seen & !acknowledge;
+  assign stale = request_sync & request_seen & !acknowledge & !refusal;
 
   assign command_taken   = take & (request_select == SELECT_COMMAND);
   assign readout_refused = request_readout & !idle;
   assign clear           = command_taken & request_clear;
+  assign refuse          = stale | (command_taken & readout_refused);
 
+  // Answer on one of two acknowledges. An error that follows a short core reset then raises a line
+  // of its own, and never changes a bit that the APB side may be sampling with the first one.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       request_seen  <= 1'b1;
       acknowledge   <= 1'b0;
+      refusal       <= 1'b0;
       readout_start <= 1'b0;
     end else begin
       request_seen  <= request_sync;
-      acknowledge   <= request_sync & (acknowledge | take | stale);
+      acknowledge   <= request_sync & (acknowledge | (take & !refuse));
+      refusal       <= request_sync & (refusal | refuse);
       readout_start <= command_taken & request_readout & idle;
     end
   end
@@ -293,13 +310,6 @@ module wge_apb_regs #(
 
   always_ff @(posedge answer_clk) begin
     answer_value <= selected_value;
-  end
-
-  // Load the error bit alone for a stale request, so that a word already crossing is never torn
-  always_ff @(posedge core_clk) begin
-    if (take | stale) begin
-      answer_error <= stale | (command_taken & readout_refused);
-    end
   end
 
 endmodule

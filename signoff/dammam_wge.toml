@@ -123,12 +123,12 @@ reason = "held from before the request rises until its acknowledge falls, and re
 # Core to APB
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.acknowledge", "u_core_rst.second_stage"]
-reason = "acknowledge level and the core's reset state, each through a two-flop wge_sync into the APB side"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.refusal", "u_core_rst.second_stage"]
+reason = "the two acknowledge levels and the core's reset state, each through a two-flop wge_sync into the APB side"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.answer_value", "u_apb_regs.answer_error"]
+from = ["u_apb_regs.answer_value"]
 reason = "the answer register loads only when it takes a request and holds until the acknowledge has crossed"
 
 # Scan, stitched after the first placement

@@ -37,6 +37,18 @@ if {$::env(CHECK_ENDPOINTS)} {
   set logged [utl::redirectStringEnd]
   set lines [lsearch -all -inline -regexp [split "$text\n$logged" \n] {\S}]
   finding unconstrained_endpoints [expr {[llength $lines] == 0}] "$sdc: [llength $lines] lines from check_setup [join [lrange $lines 0 4] {; }]"
+
+  # Find inputs that reach an output without a register between them
+  # Clear and preset arcs count here, because a reset that changes an output between clock edges
+  # lands anywhere in the neighbour's sampling window, and the timer ignores those arcs by default.
+  set sta_preset_clear_arcs_enabled 1
+  set through [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -path_delay max \
+                 -group_path_count 1000 -endpoint_path_count 1 -unconstrained]
+  set pairs [lmap path_end $through {
+    format "%s to %s" [get_full_name [lindex [[$path_end path] pins] end]] [get_full_name [$path_end pin]]
+  }]
+  set sta_preset_clear_arcs_enabled 0
+  finding input_to_output [expr {[llength $pairs] == 0}] "$sdc: [llength $pairs] paths [join [lrange $pairs 0 4] {; }]"
 }
 
 close $report

@@ -102,6 +102,12 @@ grep -v 'set_output_delay .*\$grad_outputs' constraints/func.sdc > $work/unconst
 expect_failure unconstrained unconstrained_endpoints env STAGE_IN=$build/global_place/dammam_wge.odb \
   SDC=$work/unconstrained.sdc CHECK_ENDPOINTS=1 REPORT=$work/unconstrained.rpt $PNR flow/check_sdc.tcl
 
+# Constraints: the raw core reset reaching an output without a register
+env STAGE_IN=$build/global_place/dammam_wge.odb OUT=$work/reset.odb $PNR scripts/break_reset.tcl > $work/break_reset.log 2>&1 \
+  || { echo "selftest: could not write the broken reset database"; tail -5 $work/break_reset.log; exit 1; }
+expect_failure reset_output input_to_output env STAGE_IN=$work/reset.odb SDC=constraints/func.sdc \
+  CHECK_ENDPOINTS=1 REPORT=$work/reset.rpt $PNR flow/check_sdc.tcl
+
 # Layout: a macro moved off the grid and turned, and a cell's supply pin cut
 env STAGE_IN=$build/global_place/dammam_wge.odb OUT=$work/broken.odb $PNR scripts/break_layout.tcl > $work/break.log 2>&1 \
   || { echo "selftest: could not write the broken database"; tail -5 $work/break.log; exit 1; }

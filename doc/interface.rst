@@ -26,7 +26,8 @@ Every stream and APB signal is sampled and driven on the rising edge of its cloc
    * - ``core_rst_n``
      - in
      - async
-     - Engine reset, active low. Asserts at once, releases two ``core_clk`` edges after it rises
+     - Engine reset, active low, synchronized inside the block in both directions. Hold it low for at
+       least two ``core_clk`` cycles, with ``core_clk`` running
    * - ``act_tvalid``, ``act_tdata[127:0]``, ``act_tlast``
      - in
      - core
@@ -59,7 +60,8 @@ Every stream and APB signal is sampled and driven on the rising edge of its cloc
    * - ``apb_rst_n``
      - in
      - async
-     - Register reset, active low. Asserts at once, releases two ``apb_clk`` edges after it rises
+     - Register reset, active low, synchronized inside the block in both directions. Hold it low for at
+       least two ``apb_clk`` cycles, with ``apb_clk`` running
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``
      - in
      - apb
@@ -151,8 +153,10 @@ at different paces. Neither is accepted more than 64 steps ahead of the other. T
 accepted until it is exactly 64 steps ahead. The activation stream is accepted at least until it is 64
 steps ahead of the last complete 32-step block of the error stream, because its exponents wait in a 64-entry
 queue until the quantizer writes their block, so it can be held from 32 steps ahead. Where it stops between
-these two bounds is free. Beyond them ``tready`` is held low until the other stream catches up. A source that
-holds back one stream until the other has gone further can therefore stall both.
+these two bounds is free. Beyond them ``tready`` is held low until the other stream catches up. A source
+must therefore offer both streams independently, or alternate between them in blocks of at most 32 steps
+(32 activation beats or 16 error beats). A source that sends a whole tile on one stream before the other
+stalls both for good.
 
 Gradient stream
 ---------------
@@ -276,8 +280,11 @@ Readout
 
 A readout is started by ``COMMAND.READOUT``. The command is accepted only if the engine is idle when the
 core takes it: no tile waits complete in a set, none is computing or draining, no slot update is pending,
-and no readout is running. A tile that is still filling does not count. A command that is not accepted is
-refused with ``apb_pslverr``, and nothing else happens.
+and no readout is running. A tile that is still filling does not count. A tile counts as waiting from the
+edge after the later of its last activation beat and its last error beat is transferred, although its last
+32 steps are then still in the quantizer. A tile whose last beat is transferred at the edge at which the
+core takes the command does not count, and is computed after the readout. A command that is not accepted
+is refused with ``apb_pslverr``, and nothing else happens.
 
 While a readout runs, both input streams are accepted and the sets may fill, but the array starts no tile
 until the beat with ``grad_tlast`` has been transferred. A readout therefore always returns every slot as
@@ -369,25 +376,34 @@ Commands and reads cross from ``apb_clk`` to ``core_clk`` as a four-phase reques
 core acts on the rise of its synchronized request. ``CONTROL.ENABLE`` crosses as a synchronized level, so
 the streams see a change a few ``core_clk`` cycles after the write completes.
 
-The two resets are independent. Either may be asserted at any time, alone or with the other.
+The two resets are independent. Either may be asserted at any time, alone or with the other. Each port
+reset is resampled by two registers on its own clock, falling and rising alike, so every output changes
+only after a rising edge of its clock. A reset that is held low for two cycles is always seen. A shorter
+pulse may be missed.
 
 A core reset alone:
 
-- lowers ``act_tready``, ``err_tready`` and ``grad_tvalid`` as soon as ``core_rst_n`` falls, so no beat is
-  transferred at the edge after it falls, and keeps them low until at least two ``core_clk`` edges after
-  it rises;
+- lowers ``act_tready``, ``err_tready`` and ``grad_tvalid`` after the second ``core_clk`` edge after
+  ``core_rst_n`` falls (the third, if the fall comes too close to the first edge to be resampled there),
+  and resets the engine at the next edge. A beat transferred at the edges before that is discarded with its
+  tile. The three signals stay low until two ``core_clk`` edges after ``core_rst_n`` rises, and the first
+  beat can be transferred at the third;
 - discards every tile that has not finished its slot update, with its header. A slot update that is cut
   short leaves part of its slot updated. The next beat accepted on each input stream starts a tile;
 - ends a running readout without ``grad_tlast``. No readout starts again without a new command;
 - clears ``STATUS`` and the counters, and leaves ``CONTROL`` and the gradient banks as they are;
 - makes every access to a core register, new or already waiting, end with ``apb_pslverr`` once the APB side
   has seen the reset, within four ``apb_clk`` cycles. An access that starts in the first ``apb_clk``
-  cycle after ``core_rst_n`` rises either is refused or completes normally with a correct value. None hangs.
+  cycle after ``core_rst_n`` rises either is refused or completes normally with a correct value. None hangs;
+- answers a request that is still high when the engine leaves reset, and that the core had not answered
+  before it, with an error. A reset too short for the APB side to see therefore ends a waiting access
+  either normally, with a value taken before or after the reset, or with ``apb_pslverr``.
 
 An APB reset alone:
 
-- holds ``apb_pready`` low as soon as ``apb_rst_n`` falls and until two ``apb_clk`` edges after it rises,
-  so an access that starts in that time waits and then completes normally;
+- holds ``apb_pready`` low from the second ``apb_clk`` edge after ``apb_rst_n`` falls (or the third, as
+  above) until two ``apb_clk`` edges after it rises, so an access that starts in that time waits and then
+  completes normally. An access can still complete at the edges before the reset is seen;
 - sets ``CONTROL`` to its reset value, so both streams are enabled;
 - abandons a waiting access. A command whose request had been raised may or may not be carried out, and
   its outcome is not reported. A readout that the core had taken runs to its end. No command is carried

@@ -166,14 +166,21 @@ Clocks, resets and test
 The clocks are asynchronous. ``CONTROL.ENABLE`` crosses as a level through a two-flop ``wge_sync``. Commands
 and reads cross as one four-phase request and acknowledge: the request's select and command bits are held
 in ``apb_clk`` registers while the request is high, the core acts on the rise of its synchronized request,
-and it loads an answer register that has no reset and loads only when it takes a request. The core's reset is
-synchronized into the APB domain as a flag that ends core accesses with an error. Every crossing is bounded
+and it loads an answer register that has no reset and loads only when it takes a request. The core answers
+on one of two acknowledges, one for a normal answer and one for a refusal, each through its own ``wge_sync``.
+A request that is still high when the core leaves reset is refused on the second, so an error that follows a
+core reset too short for the APB side to see never changes a bit that the APB side may be sampling. The
+core's reset is synchronized into the APB domain as a flag that ends core accesses with an error. Every crossing is bounded
 in the constraints by ``set_max_delay -ignore_clock_latency`` and has no hold check.
 
-Each domain has a reset synchronizer that asserts asynchronously and releases after two edges. All other
-registers use synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. The
-stream handshakes and ``apb_pready`` are ANDed with the synchronizer outputs, so they fall as soon as a reset
-is asserted. ``test_mode`` bypasses both synchronizers.
+Each domain has a reset synchronizer of two plain registers that resample the port reset in both
+directions, so the internal reset asserts and releases two edges after the port. Every register uses
+synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset, and the synchronizer's
+registers are scanned like the rest. The stream handshakes and ``apb_pready`` are ANDed with the
+synchronizer outputs. They therefore fall after a clock edge, in a timed register-to-output path, and one
+edge before the logic behind them resets, so no transfer completes into logic in reset. An asynchronous
+clear here would drop them at any point of the neighbour's sampling window. ``test_mode`` bypasses both
+synchronizers.
 
 Scan is full scan in eight chains. Functional flops are swapped for ``SDFH`` cells after the floorplan and
 stitched by location after the first global placement. The ``apb_clk`` registers form chain 7 and the core

@@ -179,13 +179,10 @@ module wge_apb_regs #(
           end
         end
 
+        // Wait for the core's answer once the request is up, even across a core reset, because only
+        // the core knows whether it took the request. It refuses every request that it sees in reset.
         ACCESS_REQUEST: begin
-          if (core_in_reset) begin
-            access_state <= ACCESS_DONE;
-            access_ready <= 1'b1;
-            access_error <= 1'b1;
-            request      <= 1'b0;
-          end else if (refusal_sync) begin
+          if (refusal_sync) begin
             access_state <= ACCESS_DONE;
             access_ready <= 1'b1;
             access_error <= 1'b1;
@@ -261,12 +258,13 @@ module wge_apb_regs #(
   assign refuse          = stale | (command_taken & readout_refused);
 
   // Answer on one of two acknowledges. An error that follows a short core reset then raises a line
-  // of its own, and never changes a bit that the APB side may be sampling with the first one.
+  // of its own, and never changes a bit that the APB side may be sampling with the first one. In
+  // reset the core refuses whatever request it sees, so that no access waits for the reset to end.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       request_seen  <= 1'b1;
       acknowledge   <= 1'b0;
-      refusal       <= 1'b0;
+      refusal       <= request_sync;
       readout_start <= 1'b0;
     end else begin
       request_seen  <= request_sync;

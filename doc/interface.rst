@@ -386,18 +386,24 @@ A core reset alone:
 - lowers ``act_tready``, ``err_tready`` and ``grad_tvalid`` after the second ``core_clk`` edge after
   ``core_rst_n`` falls (the third, if the fall comes too close to the first edge to be resampled there),
   and resets the engine at the next edge. A beat transferred at the edges before that is discarded with its
-  tile. The three signals stay low until two ``core_clk`` edges after ``core_rst_n`` rises, and the first
-  beat can be transferred at the third;
+  tile. The three signals stay low until the third ``core_clk`` edge after ``core_rst_n`` rises (the fourth,
+  as above). With ``CONTROL.ENABLE`` at 1, ``act_tready`` and ``err_tready`` rise after that edge, so the
+  first beat can be transferred at the fourth;
 - discards every tile that has not finished its slot update, with its header. A slot update that is cut
   short leaves part of its slot updated. The next beat accepted on each input stream starts a tile;
 - ends a running readout without ``grad_tlast``. No readout starts again without a new command;
 - clears ``STATUS`` and the counters, and leaves ``CONTROL`` and the gradient banks as they are;
-- makes every access to a core register, new or already waiting, end with ``apb_pslverr`` once the APB side
-  has seen the reset, within four ``apb_clk`` cycles. An access that starts in the first ``apb_clk``
-  cycle after ``core_rst_n`` rises either is refused or completes normally with a correct value. None hangs;
-- answers a request that is still high when the engine leaves reset, and that the core had not answered
-  before it, with an error. A reset too short for the APB side to see therefore ends a waiting access
-  either normally, with a value taken before or after the reset, or with ``apb_pslverr``.
+- makes every access to a core register, new or already waiting, end with ``apb_pslverr``, unless the core
+  answered it before the reset. An access ends at most five ``core_clk`` cycles and six ``apb_clk`` cycles
+  after ``core_rst_n`` falls, with one more cycle of a clock for each synchronizer into its domain that
+  takes its input an edge late. A new access is refused by the APB side once that has seen the reset, and
+  the core refuses every request that it sees while in reset, so a command that ends with
+  ``apb_pslverr`` has not been carried out, or is a readout that the reset ended. An access that starts in
+  the first ``apb_clk`` cycle after ``core_rst_n`` rises either is refused or completes normally with a
+  correct value. None hangs;
+- refuses a request that is still high when the engine leaves reset, and that the core had not answered
+  before it. A reset too short for the APB side to see therefore ends a waiting access either normally,
+  with a value taken before or after the reset, or with ``apb_pslverr``.
 
 An APB reset alone:
 

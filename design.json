@@ -43,6 +43,7 @@
       "+test=errors",
       "+test=arith",
       "+test=readout +apb_phase_ns=3.71",
+      "+test=readout_window",
       "+test=registers",
       "+test=paces"
     ]

@@ -3,8 +3,9 @@ Dammam-WGE design review
 
 The plan was reviewed before design work, from the requirements and the plan alone, for failures in
 ordinary operation, at limits and mode changes, and against the budgets. Each finding below has a failing
-case, and the table gives its severity, the fix and the test or run that covers it. Findings R14 onward
-were found while the design was built.
+case, and the table gives its severity, the fix and the test or run that covers it. Findings R14 to R17
+were found while the design was built. R18 to R22 come from a second review of the plan against the
+built design, in which each case was run as a directed test or timing check, and R23 from those tests.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +129,55 @@ were found while the design was built.
      - serious
      - M8 and M9 pairs at 10.8 um pitch, with an M9 pair of both supplies over the east column
      - Sign-off ``ir`` check (runs/, R04 to R06)
+   * - R18
+     - A readout command that reached the core while the last tile's last block was still in the
+       quantizer, about 35 cycles after the last error beat, was expected to be accepted and to leave
+       that tile out of the gradients read
+     - rejected
+     - No change. A tile counts as waiting from the edge after its last beat on both streams, so the
+       engine is not idle while the quantizer finishes it. The specification now says so, and that a
+       tile whose last beat lands at the edge at which the command is taken is computed after the readout
+     - Run ``test=readout_window``: a command at every cycle from 16 cycles before the last beat to 45
+       after it, with either stream finishing last
+   * - R19
+     - ``act_tready``, ``err_tready``, ``grad_tvalid`` and ``apb_pready`` fell straight from the
+       asynchronous clear of the reset synchronizer, so a reset could change them at any point of the
+       neighbour's sampling window, and the neighbour could count a beat that the engine dropped. No
+       register-to-output check sees such a path
+     - serious
+     - Both reset synchronizers resample the port reset in both directions with plain registers. The
+       handshakes fall after a clock edge, one edge before the logic behind them resets
+     - Flow check ``input_to_output`` in functional mode, with clear and preset arcs enabled: it finds
+       37 paths from the reset ports to outputs in the netlist of the earlier synchronizer and none now.
+       Runs ``test=core_reset``, ``test=apb_reset`` and ``test=reset_reads`` check the new edges
+   * - R20
+     - A core reset of 2 ns during a waiting read was expected to escape the APB side's reset flag and
+       leave the access waiting for an acknowledge forever
+     - rejected
+     - No change for the hang. The core's edge register resets to 1 and a request that is still high
+       after the reset is refused, so the access ends with ``apb_pslverr``. The specification now gives a
+       minimum reset of two cycles and the outcomes of a reset that the APB side does not see
+     - Run ``test=reset_reads``: two- and three-cycle core resets during waiting reads and commands, at
+       850 MHz and with a core clock slower than the APB clock
+   * - R21
+     - In R20's case with the core's answer already given, the refusal after the reset rewrote the answer
+       register's error bit while the APB side could be sampling it on the first acknowledge
+     - minor
+     - A refusal has an acknowledge of its own, and the answer register holds only the value
+     - Sign-off ``crossings`` check, and run ``test=reset_reads``
+   * - R22
+     - A source that sent a tile's 256 activation beats before its 128 error beats, or the reverse,
+       stalled both streams for good
+     - minor
+     - No change to the RTL. The specification now requires both streams to be offered independently, or
+       alternated in blocks of at most 32 steps
+     - Run ``test=paces``: 32-step blocks in both orders over several tiles, with exact gradients
+   * - R23
+     - A READOUT written just as a short core reset ended was answered with ``apb_pslverr``, because the
+       APB side ended the access when it saw the reset, while the core, already out of reset, took the
+       request and ran the readout
+     - serious
+     - Once its request is up, the APB side waits for the core's answer, and the core refuses every
+       request that it sees in reset, so the answer always comes from the core and within a few cycles
+     - Run ``test=reset_reads``: two- and three-cycle core resets across waiting commands, checking that
+       no refused READOUT starts a readout

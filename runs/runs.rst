@@ -91,6 +91,15 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 1 track
      - 0
      - 16,388 (60.4%)
+   * - R09
+     - 82ca05d
+     - Whole sign-off with ``--record`` and own checks
+     - +84.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 16,388 (60.3%)
    * - CI
      - c699208
      - Global placement
@@ -105,10 +114,14 @@ R03 to R05 ran with the RTL of the commit given and with layout scripts that wer
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
 the static drop. The CI row is the placement run of ``.ci/run`` on a fresh clone.
 
-The picture ``layout.png`` is drawn by ``scripts/picture.tcl`` at 0.25 um a pixel from the final DEF of the
-routing run that followed R06, in which only the order of the scan chains differs.
+The picture ``layout.png`` is drawn by ``scripts/picture.tcl`` at 0.25 um a pixel from the final DEF of
+R09.
 
 R08 ran at the commit that ends each scan chain on a synchronously reset register on an ungated clock.
 Every check but ``record`` passed, and all six own checks, the four-state simulation of the final netlist
 included. One gcell in the array at (111.2, 58.7) um stayed one track over the global router's derated
 capacity, with physical tracks free there, and detailed routing finished with no violation.
+
+R09 ran at the commit that takes the second review's cases into the design (synchronized reset
+assertion, a refusal acknowledge, the core's answer across a core reset, and the outline fixed at RTL
+freeze). Its record is ``r09-review-cases.rst``.

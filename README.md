@@ -9,45 +9,51 @@ macros.
 
 <img src="runs/layout.png" alt="Layout of the block" width="320">
 
-**Status: not signed off.** The whole sign-off passes every check but `record`, whose reference figures
-in `runs/signoff.csv` have not been written yet (listed in `signoff/pending`). In run R08, at the commit
-that ends each scan chain on a reset register, all six of the project's own checks pass as well, the
-four-state simulation of the final netlist included. The table below gives the figures of R06.
+**Status: not signed off yet.** Run R09 passed every check of the whole sign-off but `record`, which
+wrote the reference figures in `runs/signoff.csv` in that run and failed only on the stale row that
+`signoff/pending` then held, and all six of the project's own checks passed on the same layout. The
+pending list is now empty. The block is signed off once `make signoff`, from a clean checkout, gives
+SIGNOFF PASS with the own checks passing.
 
 ## Targets and results
 
-Measured figures are from the whole sign-off run R06 and the project's own checks on the same layout,
-at RTL and scripts of commit 4c1b185, except where the run column says otherwise. Runs are described in
+Measured figures are from the whole sign-off run R09 and the project's own checks on the same layout,
+with the RTL of commit 6741bfb and the scripts of commit 82ca05d. Runs are described in
 [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, `func` | 1.176 ns (850 MHz), setup slack >= 0 | +37.2 ps | R06 |
-| Scan shift at SS, `scan` | 10 ns, setup slack >= 0 | +279 ps | R06 |
-| Hold, both modes, FF | >= 0 | +7.1 ps | R06 |
-| Uncertainty, derates, port budgets, drivers and loads | 35 / 8 ps, 5% (10% on macros), 590 / 470 / 2,250 ps, BUFx4, 5 fF | as specified (`sdc` passes) | R06 |
-| Accumulate loop | one cycle | one cycle; it is the worst setup path, +37.2 ps at SS | R06 |
-| Clock insertion delay | <= 350 ps | 252 ps SS, 156 ps FF | R06, own check |
-| Clock skew, registers and SRAM clock pins | <= 80 ps | 57.7 ps SS, 42.0 ps FF | R06, own check |
-| Port registers from the mean arrival | <= 50 ps | 22.6 ps SS, 14.8 ps FF | R06, own check |
-| SLVT share | <= 25% of instances | 5.6% | R06, own check |
-| Starting utilization, aspect | 54%, about 1.3:1 | 54.0%, 1.30 (core 145.9 x 112.3 um) | CI, own check |
-| Static IR drop per rail, 2.5 mW per SRAM | <= 3% | 2.34% VDD, 1.94% VSS | R06 |
-| Scan | 8 chains, chain 7 `apb_clk` alone | 7 x 804 + 46 flops, shift simulation passes | R06, own checks |
-| No unknown control output after reset | none | RTL and final netlist pass | R08, own check |
-| Multiply-accumulates per cycle | >= 32 | 32.0 | R06 |
-| Cycles per tile | <= 272 | 272 | R06 |
-| Cells | about 50,000 planned, at most 100,000 | 36,138 synthesized, 41,446 placed | R06 |
-| DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R06 |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | R07 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 80.0%; the five survivors are explained in runs/ | R07 |
+| Core clock at SS, `func` | 1.176 ns (850 MHz), setup slack >= 0 | +84.6 ps | R09 |
+| Scan shift at SS, `scan` | 10 ns, setup slack >= 0 | +154 ps (`core_rst_n` through the test bypass to `err_tready`, within its one-cycle bound) | R09 |
+| Hold, both modes, FF | >= 0 | +7.4 ps | R09 |
+| Uncertainty, derates, port budgets, drivers and loads | 35 / 8 ps, 5% (10% on macros), 590 / 470 / 2,250 ps, BUFx4, 5 fF | as specified (`sdc` passes) | R09 |
+| Accumulate loop | one cycle | one cycle; the worst setup path is the row 2 multiply that feeds it, +84.6 ps at SS | R09 |
+| Clock insertion delay | <= 350 ps | 260.9 ps SS, 158.7 ps FF | R09, own check |
+| Clock skew, registers and SRAM clock pins | <= 80 ps | 56.1 ps SS, 36.8 ps FF | R09, own check |
+| Port registers from the mean arrival | <= 50 ps | 7.1 ps SS, 7.3 ps FF | R09, own check |
+| SLVT share | <= 25% of instances | 7.1% | R09, own check |
+| Starting utilization, aspect | 54%, about 1.3:1 | 53.9%, 1.30 (core 145.908 x 112.32 um, fixed since RTL freeze) | R09, own check |
+| Static IR drop per rail, 2.5 mW per SRAM | <= 3% | 2.34% VDD, 1.94% VSS | R09 |
+| Scan | 8 chains, chain 7 `apb_clk` alone | 7 chains of 804 or 805 flops and one of 50, shift simulation passes | R09, own checks |
+| No unknown control output after reset | none | RTL and final netlist pass | R09, own check |
+| No input reaching an output without a register, `func` | none | none, with clear and preset arcs timed | R09, flow check |
+| Multiply-accumulates per cycle | >= 32 | 32.0 | R09 |
+| Cycles per tile | <= 272 | 272 | R09 |
+| Cells | about 50,000 planned, at most 100,000 | 35,719 synthesized, 41,433 placed | R09 |
+| DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R09 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | R09 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85.0%; the four survivors are explained in runs/ | R09 |
 
 The workload's power at the typical corner is 67 mW, 56 mW of it the SRAM macros with 2.5 mW assumed for
-each (R06). The supplies are fed at three points along each M9 strap, about 50 um apart, where the
+each (R09). The supplies are fed at three points along each M9 strap, about 50 um apart, where the
 parent's grid is expected to land.
 
 Figures that rest on the SRAM macros' timing are estimates, because the kit ships only typical-corner
 Liberty for them, which sign-off derates by 10%.
+
+Both resets are synchronized inside the block in both directions, so each must be held low for at least
+two cycles of its clock with the clock running. The specification gives the edges at which the ports
+react.
 
 ## Using the repository
 
@@ -86,4 +92,4 @@ command, which is the project's sign-off, and the synthesis, layout, simulation 
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool |
 
-The figures above come from commit 4c1b185 (run R06), and CI passes at the commit that carries this README.
+The figures above come from run R09 (RTL of 6741bfb, scripts of 82ca05d), and CI passes at the commit that carries this README.

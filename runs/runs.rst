@@ -124,4 +124,5 @@ capacity, with physical tracks free there, and detailed routing finished with no
 
 R09 ran at the commit that takes the second review's cases into the design (synchronized reset
 assertion, a refusal acknowledge, the core's answer across a core reset, and the outline fixed at RTL
-freeze). Its record is ``r09-review-cases.rst``.
+freeze). Its record is ``r09-review-cases.rst``. ``signoff.csv`` beside this file holds the figures that the
+sign-off command wrote with ``--record`` in that run, against which later runs are compared.

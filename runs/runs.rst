@@ -100,6 +100,15 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 0
      - 0
      - 16,388 (60.3%)
+   * - R10
+     - 937bcc2
+     - ``make signoff`` from a clean checkout
+     - +84.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 16,388 (60.3%)
    * - CI
      - c699208
      - Global placement
@@ -126,3 +135,7 @@ R09 ran at the commit that takes the second review's cases into the design (sync
 assertion, a refusal acknowledge, the core's answer across a core reset, and the outline fixed at RTL
 freeze). Its record is ``r09-review-cases.rst``. ``signoff.csv`` beside this file holds the figures that the
 sign-off command wrote with ``--record`` in that run, against which later runs are compared.
+
+R10 is ``make signoff`` on a fresh clone of commit 937bcc2, with an empty build folder: synthesis to GDS,
+the views, the whole sign-off and the own checks, in 27 minutes on 8 threads. It ended with SIGNOFF PASS,
+every recorded figure equal to R09's, and all six own checks passing.

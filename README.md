@@ -9,16 +9,15 @@ macros.
 
 <img src="runs/layout.png" alt="Layout of the block" width="320">
 
-**Status: not signed off yet.** Run R09 passed every check of the whole sign-off but `record`, which
-wrote the reference figures in `runs/signoff.csv` in that run and failed only on the stale row that
-`signoff/pending` then held, and all six of the project's own checks passed on the same layout. The
-pending list is now empty. The block is signed off once `make signoff`, from a clean checkout, gives
-SIGNOFF PASS with the own checks passing.
+**Status: signed off.** `make signoff` from a clean checkout of commit 937bcc2 (run R10) gave SIGNOFF
+PASS, with every figure within 2% of `runs/signoff.csv`, and all six of the project's own checks passed.
+`signoff/pending` is empty.
 
 ## Targets and results
 
 Measured figures are from the whole sign-off run R09 and the project's own checks on the same layout,
-with the RTL of commit 6741bfb and the scripts of commit 82ca05d. Runs are described in
+with the RTL of commit 6741bfb and the scripts of commit 82ca05d. R10 rebuilt that layout from a clean
+checkout and gave the same figures. Runs are described in
 [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |

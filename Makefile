@@ -184,8 +184,13 @@ $(BUILD)/detail_place/$(TOP).png: $(BUILD)/detail_place/$(TOP).def scripts/pictu
 check-selftest: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).odb $(BUILD)/global_place/$(TOP).def
 	PNR="$(PNR_SIDE)" scripts/test_checks.sh
 
+# SRAM macro derates in every constraint file, against the kit's own corner ratios
+check-macro-derate: scripts/macro_derate.py constraints/func.sdc constraints/scan.sdc constraints/flow.sdc
+	python3 scripts/macro_derate.py --check constraints/func.sdc constraints/scan.sdc constraints/flow.sdc
+.PHONY: check-macro-derate
+
 # CI: every step runs, and any failure fails the whole
-CI_STEPS := signoff-function ci-flow equivalence signoff-early check-floorplan
+CI_STEPS := check-macro-derate signoff-function ci-flow equivalence signoff-early check-floorplan
 ci: tool-versions
 	@failed=""; \
 	for step in $(CI_STEPS); do \

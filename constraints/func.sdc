@@ -11,11 +11,18 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM macros have a typical view only, so they get 10%.
-foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
-}
+
+# SRAM macros
+# The macros have only a typical view (0.7 V, 25 C), which is scaled to the corners by the kit's own
+# cells. scripts/macro_derate.py finds 1.56 as their largest SS to TT delay ratio and 0.69 as their
+# smallest FF to TT ratio, and adds the 5% variation on top. One set serves both corners, so each
+# corner gets its own ratio or one more pessimistic. OpenSTA applies -early on a check to the hold
+# time, so both checks take the slow factor, which makes setup and hold times longer at either corner.
+set sram_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.64 -cell_delay $sram_macros
+set_timing_derate -early 0.65 -cell_delay $sram_macros
+set_timing_derate -late 1.64 -cell_check $sram_macros
+set_timing_derate -early 1.64 -cell_check $sram_macros
 
 # Test controls held off in functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -24,6 +24,15 @@ set_timing_derate -early 0.65 -cell_delay $sram_macros
 set_timing_derate -late 1.64 -cell_check $sram_macros
 set_timing_derate -early 1.64 -cell_check $sram_macros
 
+# Accumulate loop
+# Give the array cells' C2 loop a path group of its own, so that its margin is reported apart from the
+# multiply that feeds it.
+# Synthesis reads this file before the registers exist, so the group waits for the netlist.
+set loop_registers [get_cells -quiet {u_mac_array.*.u_cell.accumulator* u_mac_array.*.u_cell.exponent*}]
+if {[llength $loop_registers]} {
+  group_path -name accumulate_loop -from $loop_registers -to $loop_registers
+}
+
 # Port environment
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

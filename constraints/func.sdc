@@ -28,6 +28,12 @@ set_timing_derate -early 1.64 -cell_check $sram_macros
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# Accumulate loop
+# Give the array cells' C2 loop a path group of its own, so that its margin is reported apart from the
+# multiply that feeds it.
+set loop_registers [get_cells {u_mac_array.*.u_cell.accumulator* u_mac_array.*.u_cell.exponent*}]
+group_path -name accumulate_loop -from $loop_registers -to $loop_registers
+
 # Port environment
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -72,9 +72,11 @@ set_output_delay {*}$apb_outside -max 2250 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Test controls
-# scan_en and test_mode get neither case analysis nor a delay here, unlike in the sign-off modes.
-# The clock gates then pass their clocks, so shift paths behind them are timed and get hold buffers,
-# while the controls' own static paths stay untimed.
+# scan_en and test_mode get no case analysis here, unlike in the sign-off modes. The clock gates then
+# pass their clocks, so shift paths behind them are timed and get hold buffers. scan_en gets the scan
+# mode's earliest arrival alone, so that its tree is repaired for hold, while its setup, which the
+# scan mode times at the 10 ns shift cycle, stays out of the functional repair. test_mode stays untimed.
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Scan chain ends
 # The test controller sits beside the engine like the stream sources, so the chain ends get the

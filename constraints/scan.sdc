@@ -25,8 +25,7 @@ set_timing_derate -early 0.65 -cell_delay $sram_macros
 set_timing_derate -late 1.64 -cell_check $sram_macros
 set_timing_derate -early 1.64 -cell_check $sram_macros
 
-# Test controls held on while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# Test mode held on for the whole test
 set_case_analysis 1 [get_ports test_mode]
 
 # Accumulate loop
@@ -87,6 +86,13 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
+# Scan enable
+# The tester drives scan_en like the chain ends, within 4 ns of the 10 ns cycle, so the switch between
+# shift and capture is timed to every scan flop and clock gate. Both clocks come from the tester's
+# one clock here, so the apb_clk registers are timed against the core_clk reference too.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
 # Asynchronous resets
 # test_mode bypasses the synchronizers, so each reset port reaches every register of its domain.
 # The input delay of 0 only lets the timer count those paths as constrained. The bound of one cycle
@@ -100,11 +106,15 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
 
 # Clock domain crossings
+# The bounds run from register to register here, unlike in the functional mode, so that scan_en keeps
+# its shift-cycle checks at the apb_clk registers.
+set apb_registers [all_registers -clock apb_clk]
+set core_registers [all_registers -clock core_clk]
 # Configuration and command levels reach wge_sync first stages and registers qualified by them.
 # Bound the bits' skew to one core cycle and drop hold, which the synchronizers cover.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 1176 -ignore_clock_latency -from $apb_registers -to $core_registers
+set_false_path -hold -from $apb_registers -to $core_registers
 # Requests, acknowledges and the answer register reach the APB side. The answer register holds
 # still while its acknowledge is synchronized, so one core cycle of skew is enough here too.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 1176 -ignore_clock_latency -from $core_registers -to $apb_registers
+set_false_path -hold -from $core_registers -to $apb_registers

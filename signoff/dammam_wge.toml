@@ -185,6 +185,12 @@ name = "scan_out*"
 modes = ["scan"]
 output_ns = [0.0, 4.0]
 
+# The tester drives scan_en like the chain ends, and holds test_mode for the whole test.
+[[timing.port]]
+name = "scan_en"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+
 # A bubble inside every tile must show in the throughput figures (review finding R12)
 [[fault]]
 patch = "tests/faults/tile_bubble.patch"

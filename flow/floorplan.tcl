@@ -133,24 +133,97 @@ tapcell -distance $tap_distance \
   -halo_width_y $macro_halo \
   -row_min_width $row_min_width
 
-# Place the pins by edge
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
-    }
+# List a bus's bits from 0 upwards
+proc bus_bits {name} {
+  set block [ord::get_db_block]
+  set bits {}
+  while {[$block findBTerm "$name\[[llength $bits]\]"] ne "NULL"} {
+    lappend bits "$name\[[llength $bits]\]"
   }
-  return $names
+  if {$bits eq {}} {
+    error "no port $name\[0\]"
+  }
+  return $bits
 }
+
+# Spread pins in list order from one point of an edge to another, each on its own track of the edge's
+# pin layer with at least one free track between neighbours
+proc spread_pins {names edge from to} {
+  global pin_layer_horizontal pin_layer_vertical pin_length die_width die_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set vertical [expr {$edge in {bottom top}}]
+  set layer_name [expr {$vertical ? $pin_layer_vertical : $pin_layer_horizontal}]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$vertical} {
+    lassign [$grid getGridPatternX 0] origin - pitch
+  } else {
+    lassign [$grid getGridPatternY 0] origin - pitch
+  }
+  set width [expr {double([$layer getWidth]) / $dbu}]
+  set size [expr {$vertical ? [list $width $pin_length] : [list $pin_length $width]}]
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
+  set last ""
+  set index 0
+  foreach name $names {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "no port $name"
+    }
+    set track [expr {round((($from + $index * $step) * $dbu - $origin) / $pitch)}]
+    incr index
+    if {$last ne "" && abs($track - $last) < 2} {
+      set track [expr {$last + ($step < 0 ? -2 : 2)}]
+    }
+    set last $track
+    set position [expr {double($origin + $track * $pitch) / $dbu}]
+    switch -- $edge {
+      left { set location [list 0 $position] }
+      right { set location [list $die_width $position] }
+      bottom { set location [list $position 0] }
+      top { set location [list $position $die_height] }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+  }
+}
+
+# Place the streams on the west and east edges. Each stream's valid, ready and last stand beside its
+# data, and the activation beat's unused bits lie at the north end.
 set middle_y [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names [port_names {act_*}] -region left:$middle_y-$die_height
-set_io_pin_constraint -pin_names [port_names {err_*}] -region left:0-$middle_y
-set_io_pin_constraint -pin_names [port_names {grad_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n}] -region bottom:0-[expr {$core_left + $tile_width}]
-set_io_pin_constraint -pin_names [port_names {apb_*}] -region bottom:$err_x-$bank_west_x
-set_io_pin_constraint -pin_names [port_names {test_mode scan_*}] -region top:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+set edge_end [expr {$die_height - $core_margin}]
+set act_pins [concat act_tvalid act_tready act_tlast [bus_bits act_tdata]]
+set err_pins [concat err_tvalid err_tready err_tlast [bus_bits err_tdata]]
+set grad_pins [concat grad_tvalid grad_tready grad_tlast [bus_bits grad_tdata]]
+spread_pins $act_pins left [expr {$middle_y + $pin_group_gap}] $edge_end
+spread_pins $err_pins left [expr {$middle_y - $pin_group_gap}] $core_margin
+spread_pins $grad_pins right $core_margin $edge_end
+
+# Place the clock and reset at the southwest corner, below the activation tile column
+set clock_x [expr {$core_left + $tile_width / 2}]
+spread_pins {core_clk core_rst_n} bottom $clock_x [expr {$clock_x + $pin_group_gap}]
+
+# Spread APB along the south edge between the error tile column and the gradient banks
+set apb_pins [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus_bits apb_paddr] [bus_bits apb_pstrb] \
+  [bus_bits apb_pwdata] apb_pready apb_pslverr [bus_bits apb_prdata]]
+spread_pins $apb_pins bottom $err_x $bank_west_x
+
+# Place the test controls in the middle of the north edge. The chain ends stand in order across the
+# edge until the stitching stage moves each pair above its chain.
+set middle_x [expr {$die_width / 2}]
+spread_pins {test_mode scan_en} top [expr {$middle_x - $pin_group_gap}] [expr {$middle_x + $pin_group_gap}]
+set chain_pins {}
+foreach scan_in [bus_bits scan_in] scan_out [bus_bits scan_out] {
+  lappend chain_pins $scan_in $scan_out
+}
+spread_pins $chain_pins top $core_left $core_right
+
+# Every port must have been placed above
+foreach bterm [$block getBTerms] {
+  if {[lindex [$bterm getBPins] 0] eq ""} {
+    error "port [$bterm getName] has no place"
+  }
+}
 
 # Guide each array row beside its feeder copy
 source flow/guides.tcl

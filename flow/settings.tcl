@@ -64,6 +64,9 @@ set core_margin 2.16
 set macro_halo 2.16
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_length 0.084
+# Space between neighbouring pin groups on one edge
+set pin_group_gap 1.0
 # The channel holds the quantizer register file with its halos and the input skid buffers.
 set channel_width 24.0
 # Between the bank columns there is room only for the east banks' pins to rise to M5 and M6.

@@ -181,7 +181,8 @@ $(BUILD)/detail_place/$(TOP).png: $(BUILD)/detail_place/$(TOP).def scripts/pictu
 	  || { tail -5 $(@D)/picture.log; exit 1; }
 
 # Each own check fails once on a broken copy
-check-selftest: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).odb $(BUILD)/global_place/$(TOP).def
+check-selftest: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).odb $(BUILD)/global_place/$(TOP).def \
+  $(BUILD)/detail_place/$(TOP).odb
 	PNR="$(PNR_SIDE)" scripts/test_checks.sh
 
 # SRAM macro derates in every constraint file, against the kit's own corner ratios

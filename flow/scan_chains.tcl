@@ -112,29 +112,76 @@ lappend chains [order_flops $apb_flops $band_height]
 set apb_x [lmap entry $apb_flops { lindex $entry 1 }]
 lappend strips [list [tcl::mathfunc::min {*}$apb_x] [tcl::mathfunc::max {*}$apb_x]]
 
-# End each chain on a register that reset clears, so that scan_out is known once a reset has been
-# applied in functional use, and never on a synchronizer's first stage, where scan_out would read it
-# alongside the second stage. Synthesis marks registers with a synchronous reset as $_SDFF, and only
-# those on a free clock take the reset, since the clock gates stay shut while it is asserted.
+# End each chain on a register that the synchronized reset clears, so that scan_out is known once a
+# reset has been applied in functional use, and never on a synchronizer's first stage, where scan_out
+# would read it alongside the second stage. Only registers on a free clock take the reset, since the
+# clock gates stay shut while it is asserted.
 proc first_stage {flop} {
   regexp {\.first_stage} [$flop getName]
 }
-proc reset_flop {flop} {
-  global gated
-  expr {[regexp {\$_SDFFE?_} [$flop getName]] && ![dict get $gated $flop] && ![first_stage $flop]}
+
+# Find each domain's synchronized reset at the bypass cell of its reset synchronizer
+set reset_drivers [dict create core_clk {} apb_clk {}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *.u_bypass $name]} continue
+  set prefix [string range $name 0 end-[string length u_bypass]]
+  foreach {clock flops} [list core_clk $core_flops apb_clk $apb_flops] {
+    foreach entry $flops {
+      if {[string first $prefix [[lindex $entry 0] getName]] == 0} {
+        dict lappend reset_drivers $clock $inst
+        break
+      }
+    }
+  }
 }
-proc chain_end {flops} {
-  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {[reset_flop [lindex $flops $index]]} {
-      return $index
+
+# Mark the nets that a reset reaches through combinational cells
+# Walking forward from the reset visits each net once, and a net is marked exactly when the reset
+# lies in its backward cone up to registers, macros and ports.
+proc reset_reach {nets} {
+  set reached [dict create]
+  foreach net $nets {
+    dict set reached $net 1
+  }
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach term [[lindex $nets $index] getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} continue
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} continue
+        set next [$output getNet]
+        if {$next eq "NULL" || [dict exists $reached $next]} continue
+        dict set reached $next 1
+        lappend nets $next
+      }
     }
   }
-  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {![first_stage [lindex $flops $index]]} {
-      return $index
+  return $reached
+}
+
+# Collect the registers whose data cone holds their own domain's synchronized reset
+set reset_flops [dict create]
+foreach {clock flops} [list core_clk $core_flops apb_clk $apb_flops] {
+  set drivers [dict get $reset_drivers $clock]
+  set reached [reset_reach [lmap driver $drivers { [$driver findITerm Y] getNet }]]
+  set count 0
+  foreach entry $flops {
+    set flop [lindex $entry 0]
+    if {[dict get $gated $flop] || [first_stage $flop]} continue
+    if {[dict exists $reached [[$flop findITerm D] getNet]]} {
+      dict set reset_flops $flop 1
+      incr count
     }
   }
-  error "no register can end the chain of [llength $flops] flops"
+  puts "scan chains: $clock reset from [join [lmap driver $drivers { $driver getName }] {, }],\
+    $count candidate end registers"
+}
+proc reset_flop {flop} {
+  global reset_flops
+  dict exists $reset_flops $flop
 }
 
 # A strip with no such register, as inside the gated array, trades its last flop for the one of the
@@ -155,10 +202,18 @@ for {set chain 0} {$chain < $scan_chain_count - 1} {incr chain} {
     break
   }
 }
-set chains [lmap flops $chains {
-  set last [chain_end $flops]
-  concat [lreplace $flops $last $last] [list [lindex $flops $last]]
-}]
+
+# Move the last such register of each chain to its end
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set flops [lindex $chains $chain]
+  set last [lsearch -all [lmap flop $flops { reset_flop $flop }] 1]
+  if {![llength $last]} {
+    error "FAIL chain_end: chain $chain has no register on a free clock that its domain's synchronized\
+      reset clears"
+  }
+  set last [lindex $last end]
+  lset chains $chain [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+}
 
 # Move each chain's ports to the north edge above its strip, on free M5 tracks
 set tech [ord::get_db_tech]

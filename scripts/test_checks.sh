@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Broken-copy tests of the flow checks
 #
-# Run by 'make check-selftest' after a global placement. Each case breaks one copy of a settings
+# Run by 'make check-selftest' after a detailed placement. Each case breaks one copy of a settings
 # file, constraint file, DEF or database under build/flow/selftest, runs the check on it and
 # passes only if the check fails with the expected finding. $PNR names the layout command.
 set -uo pipefail
@@ -81,7 +81,7 @@ def write(name, new):
 write('turned', re.sub(r'(- u_act_tile0\.u_macro fakeram_256x64 \+ \w+ \( -?\d+ -?\d+ \) )FN', r'\1N', text))
 write('off_grid', re.sub(r'(- u_err_tile0\.u_macro fakeram_256x64 \+ \w+ \( )(-?\d+)',
                          lambda m: m.group(1) + str(int(m.group(2)) + 10), text))
-write('pin_side', re.sub(r'(- act_tdata\[0\] .*?\+ PLACED \( )(-?\d+)', r'\g<1>149646', text, count=1, flags=re.S))
+write('pin_side', re.sub(r'(- act_tdata\[0\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+)', r'\g<1>149646', text, count=1, flags=re.S))
 write('plain_flop', re.sub(r'SDFHx1_ASAP7_75t_(\w)', r'DFFHQNx1_ASAP7_75t_\1', text, count=1))
 write('no_blockage', re.sub(r'\nBLOCKAGES \d+ ;.*?END BLOCKAGES', '', text, flags=re.S))
 supply = text.split('\nPINS ', 1)
@@ -107,6 +107,24 @@ env STAGE_IN=$build/global_place/dammam_wge.odb OUT=$work/reset.odb $PNR scripts
   || { echo "selftest: could not write the broken reset database"; tail -5 $work/break_reset.log; exit 1; }
 expect_failure reset_output input_to_output env STAGE_IN=$work/reset.odb SDC=constraints/func.sdc \
   CHECK_ENDPOINTS=1 REPORT=$work/reset.rpt $PNR flow/check_sdc.tcl
+
+# Scan chains: the stage on the clean database, then with the APB reset cut from every register
+detail_placed=${DETAIL_PLACE_ODB:-$build/detail_place/dammam_wge.odb}
+mkdir -p $work/chains_clean $work/chain_end
+if env STAGE_IN=$detail_placed STAGE_DIR=$work/chains_clean $PNR flow/scan_chains.tcl > $work/chains_clean.log 2>&1; then
+  echo "selftest chains_clean: ok, $(grep -c '^scan chain [0-9]' $work/chains_clean.log) chains stitched"
+else
+  echo "selftest chains_clean: FAIL, the scan chain stage fails on the clean database"
+  tail -5 $work/chains_clean.log
+  failures=$((failures + 1))
+fi
+env STAGE_IN=$detail_placed OUT=$work/reset_cone.odb $PNR scripts/break_reset_cone.tcl > $work/break_reset_cone.log 2>&1 \
+  || { echo "selftest: could not write the database without the APB reset"; tail -5 $work/break_reset_cone.log; exit 1; }
+expect_failure chain_end chain_end env STAGE_IN=$work/reset_cone.odb STAGE_DIR=$work/chain_end $PNR flow/scan_chains.tcl
+
+# Constraints: a macro hold derate kinder than the kit's corner ratio
+sed 's/^set_timing_derate -early 1.64 -cell_check/set_timing_derate -early 1.10 -cell_check/' constraints/func.sdc > $work/derate.sdc
+expect_failure macro_derate "$work/derate.sdc" python3 scripts/macro_derate.py --check $work/derate.sdc
 
 # Layout: a macro moved off the grid and turned, and a cell's supply pin cut
 env STAGE_IN=$build/global_place/dammam_wge.odb OUT=$work/broken.odb $PNR scripts/break_layout.tcl > $work/break.log 2>&1 \

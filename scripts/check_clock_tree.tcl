@@ -73,15 +73,16 @@ puts $report "corner $corner"
 puts $report "layout $layout"
 puts $report "parasitics $parasitics"
 
-# Return a pin's rising arrival in ps, midway between early and late
-# The derates on cells and nets are symmetric, so the midpoint is the nominal latency.
+# Return a pin's rising arrivals in ps: nominal, early and late
+# The early arrival carries the 0.95 derate and the late one the 1.05 derate on every cell and net of
+# the tree. Those are symmetric, so the midpoint of the two is the nominal arrival.
 proc rise_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
     return ""
   }
-  expr {($early + $late) / 2.0}
+  list [expr {($early + $late) / 2.0}] $early $late
 }
 
 # Print the earliest and latest sinks of a set
@@ -130,17 +131,22 @@ foreach clock_name {core_clk apb_clk} {
   # Measure each sink
   # The clocks rise at 0 with no source latency, so a sink's arrival is its insertion delay.
   set arrivals {}
+  set early_times {}
+  set late_times {}
   set register_arrivals {}
   set macro_times {}
   set missing {}
   foreach {kind names} [list register $register_pins macro $macro_pins] {
     foreach name $names {
-      set time [rise_arrival [get_pins $name]]
-      if {$time eq ""} {
+      set times [rise_arrival [get_pins $name]]
+      if {$times eq ""} {
         lappend missing $name
         continue
       }
+      lassign $times time early late
       lappend arrivals $name $time
+      lappend early_times $early
+      lappend late_times $late
       if {$kind eq "macro"} {
         lappend macro_times $time
       } else {
@@ -152,20 +158,41 @@ foreach clock_name {core_clk apb_clk} {
     "[llength $register_pins] registers and [llength $macro_pins] SRAM clock pins, [llength $missing] without a rising arrival [lrange $missing 0 4]"
   if {![llength $arrivals]} continue
 
-  # Judge insertion delay and skew over every sink
+  # Measure insertion delay and skew over every sink, nominal and with each derate
+  # The insertion limit binds the late figure, which a neighbour's tree must match. The skew limit
+  # binds the skew among the late arrivals, the largest of the three that share one derate. The spread
+  # from the earliest early to the latest late arrival mixes the two derates, which timing analysis
+  # already counts as variation, and is reported alone.
   set times [lmap {pin time} $arrivals { set time }]
   set earliest [tcl::mathfunc::min {*}$times]
   set latest [tcl::mathfunc::max {*}$times]
   set skew [expr {$latest - $earliest}]
+  set earliest_early [tcl::mathfunc::min {*}$early_times]
+  set latest_early [tcl::mathfunc::max {*}$early_times]
+  set earliest_late [tcl::mathfunc::min {*}$late_times]
+  set latest_late [tcl::mathfunc::max {*}$late_times]
+  set early_skew [expr {$latest_early - $earliest_early}]
+  set late_skew [expr {$latest_late - $earliest_late}]
+  set spread [expr {$latest_late - $earliest_early}]
   set register_times [lmap {pin time} $register_arrivals { set time }]
   set mean [expr {[tcl::mathop::+ {*}$register_times] / double([llength $register_times])}]
   extremes $clock_name $arrivals
   puts $report [format "%s_insertion_ps %.1f" $clock_name $latest]
+  puts $report [format "%s_insertion_late_ps %.1f" $clock_name $latest_late]
+  puts $report [format "%s_insertion_early_ps %.1f" $clock_name $latest_early]
   puts $report [format "%s_skew_ps %.1f" $clock_name $skew]
+  puts $report [format "%s_skew_early_ps %.1f" $clock_name $early_skew]
+  puts $report [format "%s_skew_late_ps %.1f" $clock_name $late_skew]
+  puts $report [format "%s_spread_early_to_late_ps %.1f" $clock_name $spread]
   puts $report [format "%s_mean_register_arrival_ps %.1f" $clock_name $mean]
-  finding ${clock_name}_insertion [expr {$latest <= $max_insertion}] \
-    [format "%.1f ps, limit %.0f (earliest sink %.1f ps)" $latest $max_insertion $earliest]
-  finding ${clock_name}_skew [expr {$skew <= $max_skew}] [format "%.1f ps, limit %.0f" $skew $max_skew]
+  puts [format "clock_tree %s: %s insertion %.1f ps nominal, %.1f ps late, %.1f ps early" \
+    $corner $clock_name $latest $latest_late $latest_early]
+  puts [format "clock_tree %s: %s skew %.1f ps nominal, %.1f ps late, %.1f ps early, %.1f ps from earliest early to latest late" \
+    $corner $clock_name $skew $late_skew $early_skew $spread]
+  finding ${clock_name}_insertion [expr {$latest_late <= $max_insertion}] \
+    [format "%.1f ps late (%.1f ps nominal), limit %.0f" $latest_late $latest $max_insertion]
+  finding ${clock_name}_skew [expr {$late_skew <= $max_skew && $skew <= $max_skew}] \
+    [format "%.1f ps late (%.1f ps nominal, %.1f ps early), limit %.0f" $late_skew $skew $early_skew $max_skew]
   if {[llength $macro_times]} {
     puts [format "clock_tree %s: %s SRAM clock pins %.1f to %.1f ps, registers %.1f to %.1f ps, mean %.1f ps" \
       $corner $clock_name [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times] \
@@ -201,7 +228,8 @@ foreach clock_name {core_clk apb_clk} {
     continue
   }
 
-  # Compare each port register with the registers' mean arrival, from which the port budgets count
+  # Compare each port register with the registers' mean arrival, from which the port budgets count,
+  # both nominal
   set worst_pin ""
   set worst_offset 0.0
   foreach {pin time} $port_arrivals {

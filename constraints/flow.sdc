@@ -77,6 +77,11 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # mode's earliest arrival alone, so that its tree is repaired for hold, while its setup, which the
 # scan mode times at the 10 ns shift cycle, stays out of the functional repair. test_mode stays untimed.
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+# The one tester edge that launches scan_en is described once for each clock, so the pairs across
+# the clocks are the same transition seen from the other domain and are left out.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Scan chain ends
 # The test controller sits beside the engine like the stream sources, so the chain ends get the

@@ -88,10 +88,16 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # Scan enable
 # The tester drives scan_en like the chain ends, within 4 ns of the 10 ns cycle, so the switch between
-# shift and capture is timed to every scan flop and clock gate. Both clocks come from the tester's
-# one clock here, so the apb_clk registers are timed against the core_clk reference too.
+# shift and capture is timed to every scan flop and clock gate. Each domain's registers see it against
+# their own clock.
 set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+# The one tester edge that launches scan_en is described once for each clock, so the pairs across
+# the clocks are the same transition seen from the other domain and are left out.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Asynchronous resets
 # test_mode bypasses the synchronizers, so each reset port reaches every register of its domain.
@@ -106,15 +112,11 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
 
 # Clock domain crossings
-# The bounds run from register to register here, unlike in the functional mode, so that scan_en keeps
-# its shift-cycle checks at the apb_clk registers.
-set apb_registers [all_registers -clock apb_clk]
-set core_registers [all_registers -clock core_clk]
 # Configuration and command levels reach wge_sync first stages and registers qualified by them.
 # Bound the bits' skew to one core cycle and drop hold, which the synchronizers cover.
-set_max_delay 1176 -ignore_clock_latency -from $apb_registers -to $core_registers
-set_false_path -hold -from $apb_registers -to $core_registers
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Requests, acknowledges and the answer register reach the APB side. The answer register holds
 # still while its acknowledge is synchronized, so one core cycle of skew is enough here too.
-set_max_delay 1176 -ignore_clock_latency -from $core_registers -to $apb_registers
-set_false_path -hold -from $core_registers -to $apb_registers
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

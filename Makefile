@@ -113,7 +113,8 @@ $(BUILD)/equivalence/pass: $(BUILD)/global_place/$(TOP).v $(RTL_FILES) $(EQUIV)
 
 # Hand-off views from the routed design after the ECO
 route: $(BUILD)/eco/$(TOP).odb
-views: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc \
+views: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v $(FINAL)/$(TOP).v.gz \
+  $(FINAL)/$(TOP)_func.sdc $(FINAL)/$(TOP)_scan.sdc \
   $(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ff.lib $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef
 
 $(FINAL)/$(TOP).def: $(BUILD)/eco/$(TOP).def
@@ -138,8 +139,20 @@ $(FINAL)/$(TOP)_$(2).lib $(FINAL)/$(TOP)_$(2).spef $(3) &: $(BUILD)/eco/$(TOP).o
 	@CORNER=$(1) STAGE_IN=$$< SDC=$(FINAL)/views.sdc VIEW_DIR=$(FINAL) $(PNR) flow/views.tcl \
 	  > $(FINAL)/views_$(2).log 2>&1 || { tail -20 $(FINAL)/views_$(2).log; exit 1; }
 endef
-$(eval $(call corner_views,slow,ss,$(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc))
+$(eval $(call corner_views,slow,ss,$(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v))
 $(eval $(call corner_views,fast,ff,))
+
+# The netlist compressed without a time stamp, so that the same netlist gives the same file
+$(FINAL)/$(TOP).v.gz: $(FINAL)/$(TOP).v
+	gzip -n -9 -c $< > $@.new
+	@mv $@.new $@
+
+# Each mode's constraints as sign-off reads them, with the budgets tied to their reference pins
+$(FINAL)/$(TOP)_%.sdc: $(BUILD)/eco/$(TOP).odb constraints/%.sdc flow/mode_sdc.tcl $(COMMON)
+	@mkdir -p $(@D)
+	@STAGE_IN=$< SDC=constraints/$*.sdc OUT=$@ $(PNR_SIDE) flow/mode_sdc.tcl > $(@:.sdc=_sdc.log) 2>&1 \
+	  || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
+	@echo "views: $* constraints"
 
 # Scan flops and the floorplan rules on the final layout
 check-final: $(BUILD)/floorplan/$(TOP).def $(FINAL)/$(TOP).def

@@ -22,9 +22,8 @@ report_worst_slack -min
 # Write the timing model with this corner alone loaded
 write_timing_model -library_name ${design_top}_$suffix $out_dir/${design_top}_$suffix.lib
 
-# Write the abstract, netlist and constraints once, with the slow corner
+# Write the abstract and netlist once, with the slow corner
 if {$timing_corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
   write_verilog $out_dir/$design_top.v
-  write_sdc $out_dir/$design_top.sdc
 }

@@ -81,8 +81,8 @@ built design, in which each case was run as a directed test or timing check, and
      - With ``scan_en`` held at 1 the flow's timer saw no edge through the ICG cells, so shift paths behind
        the gates got no hold repair
      - serious
-     - The flow times and repairs with ``scan_en`` and ``test_mode`` free. The sign-off modes hold them by
-       case analysis
+     - The flow times and repairs with ``scan_en`` and ``test_mode`` free. The ``func`` mode holds both at
+       0. The ``scan`` mode holds ``test_mode`` at 1 and times ``scan_en`` with a 4 ns input budget
      - Sign-off hold in ``scan`` at the fast corner (runs/, R04 and R06)
    * - R11
      - M6 and M8 are both horizontal, so an M8 mesh reached nothing below it

@@ -140,8 +140,11 @@ models have the wrong ports and its RAM model ORs each write into the old word. 
 in bank ``w mod 4`` at address ``4s + w / 4``, so the drain touches the four banks in turn and a readout beat
 reads two of them.
 
-The kit ships typical-corner Liberty alone for these macros. Timing derates them by 10%, and every figure
-that rests on them is an estimate.
+The kit ships typical-corner Liberty alone for these macros (0.7 V, 25 C). The constraints scale it by
+the kit's own cells: ``scripts/macro_derate.py`` compares a register's clock-to-output and buffers at
+mid-table, finds at most 1.56 from TT to SS and at least 0.69 from TT to FF, and adds the 5% variation,
+so the macros' delays get 1.64 late and 0.65 early, and their setup and hold times 1.64. Every figure
+that rests on them is still an estimate.
 
 Clocks, resets and test
 -----------------------
@@ -190,8 +193,10 @@ is needed. No chain ends on a synchronizer's first stage. Clock gates are ASAP7 
 the quantizer, the FIFO, the row exponent registers, the drain lanes and the readout.
 
 The flow times and repairs with one constraint file in which ``scan_en`` and ``test_mode`` are free, so that
-shift paths behind the clock gates get hold repair. The sign-off modes hold them by case analysis:
-``func`` with both at 0, ``scan`` with both at 1 and both clocks at 10 ns.
+shift paths behind the clock gates get hold repair, and ``scan_en`` gets its earliest arrival so that its
+tree is repaired for hold too. ``func`` holds both at 0 by case analysis. ``scan`` holds ``test_mode`` at 1, runs both clocks at 10 ns and gives ``scan_en``
+the tester's 4 ns against each clock, so that the switch between shift and capture is timed at every scan
+flop and clock gate.
 
 Budgets
 -------
@@ -215,9 +220,11 @@ Budgets
    * - APB
      - 2,250 ps of 5,000 ps each way
    * - SRAM read
-     - 218 ps typical clock-to-output, 240 ps derated, captured directly in a register
+     - 218 ps typical clock-to-output, 358 ps with the late derate of 1.64, captured directly in a
+       register
    * - Cells
-     - About 50,000 planned at ``ARRAY_ROWS`` = 4, with a ceiling of 100,000
+     - 36,147 at ``ARRAY_ROWS`` = 4 in the first synthesis (R01), against the requirements' estimate of
+       about 50,000, with a ceiling of 100,000
    * - Threshold voltage
      - LVT first, SLVT at most 25% of instances
 
@@ -251,8 +258,13 @@ The array is placed from guides in the middle, row ``r`` beside the feeder's cop
 each broadcast net spans one row. The drain multiplexers sit on the east side of the array, next to the
 lanes.
 
-Pins are placed by edge. The west edge carries 262 stream pins in 120 um or so, which fits on M4 and M6
-with room to spare.
+Pins are placed one by one in bit order along their edges, on the pin layer's tracks. The activation
+stream runs from the middle of the west edge northwards and the error stream southwards, each starting
+with ``tvalid``, ``tready`` and ``tlast`` beside bit 0 of its data, so that the activation beat's unused
+bits lie at the north end. The gradient stream runs from south to north over the east edge. ``core_clk``
+and ``core_rst_n`` stand under the activation tile column, APB is spread in order between the error tiles
+and the gradient banks, and ``test_mode`` and ``scan_en`` stand in the middle of the north edge. Each
+chain's ``scan_in`` and ``scan_out`` are moved above that chain's strip when the chains are stitched.
 
 Clock tree
 ~~~~~~~~~~
@@ -262,7 +274,9 @@ tree from that pin with clock wires estimated on M5 and BUFx12 buffers, because 
 gated and ungated branches unbalanced. The SRAM clock pins are taken off the builder's macro tree and hung on
 the register tree. Insertion delay must stay within 350 ps and skew within 80 ps over all core registers and
 SRAM clock pins at every corner, and the registers on port paths within 50 ps of the mean arrival. The
-project's own clock script measures all three.
+project's own clock script measures all three. It holds the insertion limit to the latest arrival with the
+5% late derate, which a neighbouring tree must match, and the skew limit to the skew among the late
+arrivals. It also reports the nominal and early figures.
 
 Power grid
 ~~~~~~~~~~

@@ -85,7 +85,31 @@ $(BUILD)/%/timing_$(1).rpt: $(BUILD)/%/$(TOP).odb constraints/$(1).sdc flow/repo
 endef
 $(foreach mode,$(MODES),$(eval $(call timing_report,$(mode))))
 
-place: $(BUILD)/detail_place/$(TOP).odb reports $(BUILD)/detail_place/check_layout.rpt check-placed
+# Path group reports by mode and corner, one session each: placed with estimated wires, and routed
+# with the corner's extracted SPEF
+define path_reports
+$(BUILD)/detail_place/paths_$(1)_$(3).rpt: $(BUILD)/detail_place/$(TOP).odb constraints/$(1).sdc flow/report_paths.tcl
+	@STAGE_IN=$$< SDC=constraints/$(1).sdc MODE=$(1) CORNER=$(2) REPORT=$$@.new \
+	  $(PNR_SIDE) flow/report_paths.tcl > $$(@:.rpt=.log) 2>&1 || { grep FAIL $$(@:.rpt=.log) || tail -20 $$(@:.rpt=.log); exit 1; }
+	@mv $$@.new $$@
+	@echo "detail_place: paths $(1) $(3): $$$$(sed -n 's/^\(setup\|hold\)_ps /\1 /p' $$@ | tr '\n' ' ')"
+$(FINAL)/timing/$(1)_$(3).rpt: $(BUILD)/eco/$(TOP).odb $(FINAL)/$(TOP)_$(3).spef constraints/$(1).sdc flow/report_paths.tcl
+	@mkdir -p $$(@D)
+	@STAGE_IN=$$< SPEF=$(FINAL)/$(TOP)_$(3).spef SDC=constraints/$(1).sdc MODE=$(1) CORNER=$(2) REPORT=$$@.new \
+	  $(PNR_SIDE) flow/report_paths.tcl > $$(@:.rpt=.log) 2>&1 || { grep FAIL $$(@:.rpt=.log) || tail -20 $$(@:.rpt=.log); exit 1; }
+	@mv $$@.new $$@
+	@echo "final: paths $(1) $(3): $$$$(sed -n 's/^\(setup\|hold\)_ps /\1 /p' $$@ | tr '\n' ' ')"
+endef
+$(eval $(call path_reports,func,slow,ss))
+$(eval $(call path_reports,func,fast,ff))
+$(eval $(call path_reports,scan,slow,ss))
+$(eval $(call path_reports,scan,fast,ff))
+
+timing-reports: $(foreach mode,func scan,$(foreach corner,ss ff,$(FINAL)/timing/$(mode)_$(corner).rpt))
+.PHONY: timing-reports
+
+place: $(BUILD)/detail_place/$(TOP).odb reports $(BUILD)/detail_place/paths_func_ss.rpt \
+  $(BUILD)/detail_place/check_layout.rpt check-placed
 reports: $(foreach stage,global_place detail_place,$(foreach mode,$(MODES),$(BUILD)/$(stage)/timing_$(mode).rpt))
 
 # Flow checks on the placed design: legal macros, joined supplies, constraints that match, no

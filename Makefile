@@ -211,11 +211,35 @@ check-placed: $(BUILD)/floorplan/$(TOP).def $(BUILD)/detail_place/$(TOP).def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --legal \
 	  --floorplan $(BUILD)/floorplan/$(TOP).def --placed $(BUILD)/detail_place/$(TOP).def
 
-# Picture of the placed design, drawn from the DEF
-picture: $(BUILD)/detail_place/$(TOP).png
-$(BUILD)/detail_place/$(TOP).png: $(BUILD)/detail_place/$(TOP).def scripts/picture.tcl
-	DEF=$< IMAGE=$@ $(PICTURE) scripts/picture.tcl > $(@D)/picture.log 2>&1 \
-	  || { tail -5 $(@D)/picture.log; exit 1; }
+# Floorplan picture of the final layout, at the scale of the copy in runs/
+# The highlights and labels work only in a GUI session, which -gui opens offscreen.
+picture: $(FINAL)/layout.png
+$(FINAL)/layout.png: $(FINAL)/$(TOP).def scripts/picture.tcl flow/settings.tcl
+	DEF=$< IMAGE=$@ $(PICTURE) -gui scripts/picture.tcl > $(FINAL)/picture.log 2>&1 \
+	  || { tail -5 $(FINAL)/picture.log; exit 1; }
+	@grep '^picture:' $(FINAL)/picture.log
+
+# Replace the committed picture only when asked
+runs/layout.png: $(FINAL)/layout.png
+	cp $< $@
+
+# Timing of the Liberty views in a parent that ties out every port, one session per corner, then the same
+# check on broken copies. The views are read as they stand, so that a missing one fails the check instead
+# of starting the flow.
+LIBERTY_CHECK := build/checks/liberty
+check-liberty:
+	@mkdir -p $(LIBERTY_CHECK)
+	@status=0; \
+	for corner in slow fast; do \
+	  log=$(LIBERTY_CHECK)/$$corner.log; \
+	  CORNER=$$corner VIEW_DIR=$(FINAL) OUT_DIR=$(LIBERTY_CHECK) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	    $(PNR_SIDE) scripts/check_block_liberty.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(read:|check_liberty:|FAIL)' $$log || tail -5 $$log; \
+	done; \
+	PNR="$(PNR_SIDE)" VIEW_DIR=$(FINAL) WORK=$(LIBERTY_CHECK)/selftest SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	  scripts/test_check_liberty.sh || status=1; \
+	exit $$status
+.PHONY: check-liberty
 
 # Each own check fails once on a broken copy
 check-selftest: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).odb $(BUILD)/global_place/$(TOP).def \

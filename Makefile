@@ -195,8 +195,18 @@ signoff-early: $(BUILD)/global_place/$(TOP).def
 signoff-timing: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff_timing
 
+# Committed hand-off views, which sign-off holds equal to the ones just built
+HANDOFF := views
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_scan.sdc $(TOP).v.gz \
+  $(foreach mode,func scan,$(foreach corner,ss ff,timing/$(mode)_$(corner).rpt))
+handoff: views timing-reports
+	@mkdir -p $(HANDOFF)/timing
+	@for file in $(HANDOFF_VIEWS); do cp $(FINAL)/$$file $(HANDOFF)/$$file; done
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views copied to $(HANDOFF)/"
+.PHONY: handoff
+
 # Everything from a clean checkout: layout, views, the whole sign-off, then the project's own checks
-signoff: views check-final
+signoff: views timing-reports check-final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

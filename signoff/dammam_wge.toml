@@ -74,6 +74,47 @@ names = [
 ]
 reason = "Dammam-WGE interface, Registers: a write of CONTROL or COMMAND uses bits 1 and 0 alone, under apb_pstrb[0]"
 
+# Hand-off views committed for integration, equal to the ones built from the committed scripts
+[[rebuilt]]
+committed = "views/dammam_wge.lef"
+built = "build/flow/final/dammam_wge.lef"
+
+[[rebuilt]]
+committed = "views/dammam_wge_ss.lib"
+built = "build/flow/final/dammam_wge_ss.lib"
+
+[[rebuilt]]
+committed = "views/dammam_wge_ff.lib"
+built = "build/flow/final/dammam_wge_ff.lib"
+
+[[rebuilt]]
+committed = "views/dammam_wge_func.sdc"
+built = "build/flow/final/dammam_wge_func.sdc"
+
+[[rebuilt]]
+committed = "views/dammam_wge_scan.sdc"
+built = "build/flow/final/dammam_wge_scan.sdc"
+
+[[rebuilt]]
+committed = "views/dammam_wge.v.gz"
+built = "build/flow/final/dammam_wge.v.gz"
+
+[[rebuilt]]
+committed = "views/timing/func_ss.rpt"
+built = "build/flow/final/timing/func_ss.rpt"
+
+[[rebuilt]]
+committed = "views/timing/func_ff.rpt"
+built = "build/flow/final/timing/func_ff.rpt"
+
+[[rebuilt]]
+committed = "views/timing/scan_ss.rpt"
+built = "build/flow/final/timing/scan_ss.rpt"
+
+[[rebuilt]]
+committed = "views/timing/scan_ff.rpt"
+built = "build/flow/final/timing/scan_ff.rpt"
+
 # Modes
 [[mode]]
 name = "func"

@@ -195,6 +195,12 @@ signoff-early: $(BUILD)/global_place/$(TOP).def
 signoff-timing: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff_timing
 
+# Power of the workload by part, from the last whole sign-off run
+power-split: $(FINAL)/$(TOP).def
+	python3 scripts/power_split.py --instances build/signoff_full/power/instances.tsv --def $< \
+	  --limits signoff/dammam_wge.limits.toml
+.PHONY: power-split
+
 # Committed hand-off views, which sign-off holds equal to the ones just built
 HANDOFF := views
 HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_scan.sdc $(TOP).v.gz \

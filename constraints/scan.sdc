@@ -94,10 +94,13 @@ set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
-# The one tester edge that launches scan_en is described once for each clock, so the pairs across
-# the clocks are the same transition seen from the other domain and are left out.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# The one tester edge that launches scan_en is described once for each clock. The pairs across the
+# clocks are the same transition seen from the other domain, so they are bounded by the shift cycle
+# alone and their hold is dropped.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Asynchronous resets
 # test_mode bypasses the synchronizers, so each reset port reaches every register of its domain.

@@ -146,9 +146,9 @@ reason = "each port reset reaches only its domain's reset synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n"]
+from = ["core_rst_n", "apb_rst_n"]
 modes = ["scan"]
-reason = "test_mode bypasses the reset synchronizers, so that the ports drive every reset while the chains shift, and core_rst_n then reaches the APB side's core-reset synchronizer directly"
+reason = "test_mode bypasses the reset synchronizers, so that each reset port drives its domain's registers directly during test, with the tester holding it steady while the chains shift and capture; core_rst_n also reaches the APB side's core-reset synchronizer directly"
 
 # APB to core
 [[crossing]]

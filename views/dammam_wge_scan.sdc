@@ -3190,8 +3190,16 @@ set_max_delay -ignore_clock_latency\
     -from [get_clocks {apb_clk}]\
     -to [get_clocks {core_clk}] 1176.0000
 set_max_delay -ignore_clock_latency\
+    -from [get_clocks {apb_clk}]\
+    -through [get_ports {scan_en}]\
+    -to [get_clocks {core_clk}] 10000.0000
+set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
     -to [get_clocks {apb_clk}] 1176.0000
+set_max_delay -ignore_clock_latency\
+    -from [get_clocks {core_clk}]\
+    -through [get_ports {scan_en}]\
+    -to [get_clocks {apb_clk}] 10000.0000
 set_max_delay -ignore_clock_latency\
     -from [get_ports {apb_rst_n}] 5000.0000
 set_max_delay -ignore_clock_latency\
@@ -3200,19 +3208,19 @@ set_false_path -hold\
     -from [get_clocks {apb_clk}]\
     -to [get_clocks {core_clk}]
 set_false_path -hold\
+    -from [get_clocks {apb_clk}]\
+    -through [get_ports {scan_en}]\
+    -to [get_clocks {core_clk}]
+set_false_path -hold\
     -from [get_clocks {core_clk}]\
+    -to [get_clocks {apb_clk}]
+set_false_path -hold\
+    -from [get_clocks {core_clk}]\
+    -through [get_ports {scan_en}]\
     -to [get_clocks {apb_clk}]
 set_false_path -hold\
     -from [list [get_ports {apb_rst_n}]\
            [get_ports {core_rst_n}]]
-set_false_path\
-    -from [get_clocks {apb_clk}]\
-    -through [get_ports {scan_en}]\
-    -to [get_clocks {core_clk}]
-set_false_path\
-    -from [get_clocks {core_clk}]\
-    -through [get_ports {scan_en}]\
-    -to [get_clocks {apb_clk}]
 ###############################################################################
 # Environment
 ###############################################################################

@@ -109,22 +109,49 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 0
      - 0
      - 16,388 (60.3%)
-   * - CI
-     - c699208
-     - Global placement
-     - +30.4
-     - 0
-     - -5.7
+   * - R11
+     - 9a4becd
+     - Detailed placement, ideal clocks
+     - -97.9
+     -
+     - -5.3
      -
      -
      - 16,388
+   * - R11
+     - 9a4becd
+     - Whole sign-off with ``--record`` and own checks
+     - +43.7
+     - 0
+     - +9.7
+     - 1 track
+     - 0
+     - 16,388 (61.0%)
+   * - R11
+     - cb2bb4e
+     - Sign-off ``constrained``, ``crossings``, ``exceptions``, ``sdc``, ``slack``, ``rebuilt``
+     - +43.7
+     - 0
+     - +9.7
+     -
+     -
+     -
+   * - R11
+     - 6d6fd78
+     - Static drop with the straps fed at their ends
+     -
+     -
+     -
+     -
+     -
+     -
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
-the static drop. The CI row is the placement run of ``.ci/run`` on a fresh clone.
+the static drop.
 
-The picture ``layout.png`` is drawn by ``scripts/picture.tcl`` at 0.25 um a pixel from the final DEF of
-R09.
+The picture ``layout.png`` is drawn by ``make picture`` (``scripts/picture.tcl``, 0.25 um a pixel) from
+the final DEF of R11.
 
 R08 ran at the commit that ends each scan chain on a synchronously reset register on an ungated clock.
 Every check but ``record`` passed, and all six own checks, the four-state simulation of the final netlist
@@ -139,3 +166,13 @@ sign-off command wrote with ``--record`` in that run, against which later runs a
 R10 is ``make signoff`` on a fresh clone of commit 937bcc2, with an empty build folder: synthesis to GDS,
 the views, the whole sign-off and the own checks, in 27 minutes on 8 threads. It ended with SIGNOFF PASS,
 every recorded figure equal to R09's, and all six own checks passing.
+
+R11 is the layout rebuilt from the committed scripts after the review of the signed-off layout: macro
+derates from the kit's own cells, ``scan_en`` timed in the scan mode, chain ends found from the netlist,
+the loop as a path group, and pins in bit order. The placement row has ideal clocks and no hold repair.
+Its whole sign-off failed ``crossings`` and ``constrained`` on the new scan mode, and every other check
+passed. After the fix in cb2bb4e the six affected checks passed on the same layout, and the exception
+figures in ``signoff.csv`` were renewed with ``--record``. The strap-end row is the static drop on the
+same layout with the supplies fed at the straps' ends alone: 3.21% on VDD and 2.86% on VSS. Its record is
+``r11-closure.rst``.
+

@@ -6,6 +6,7 @@ ordinary operation, at limits and mode changes, and against the budgets. Each fi
 case, and the table gives its severity, the fix and the test or run that covers it. Findings R14 to R17
 were found while the design was built. R18 to R22 come from a second review of the plan against the
 built design, in which each case was run as a directed test or timing check, and R23 from those tests.
+R24 to R30 come from a review of the signed-off layout, its constraints and its records.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +182,60 @@ built design, in which each case was run as a directed test or timing check, and
        request that it sees in reset, so the answer always comes from the core and within a few cycles
      - Run ``test=reset_reads``: two- and three-cycle core resets across waiting commands, checking that
        no refused READOUT starts a readout
+   * - R24
+     - The SRAM macros' typical view was derated by 10% on delays alone, with no derate on their setup and
+       hold times, while the kit's own cells are about 1.4 times slower at SS and 0.7 times as fast at FF.
+       An SRAM read of 218 ps typical counted as 240 ps at SS, about 120 ps short of the cells' ratio
+     - serious
+     - The macros' delays get 1.64 late and 0.65 early, and their setup and hold times 1.64, derived from
+       the kit's register and buffer arcs at mid-table with the 5% variation on top, in the func, scan and
+       flow constraints
+     - ``make check-macro-derate`` in CI, seen to fail on a copy with a kinder hold derate. R11: worst
+       slack into and out of each macro group in both modes at SS and FF
+   * - R25
+     - Both sign-off modes held ``scan_en`` constant, so its tree to 5,680 scan flops and every clock
+       gate's test enable was never timed, nor the switch between shift and capture
+     - serious
+     - The scan mode gives ``scan_en`` the tester's 4 ns against each clock and holds only ``test_mode``.
+       Its cross-clock pairs get the 10 ns cycle as a bound, and the test bypass's paths from
+       ``apb_rst_n`` are listed as a test-mode crossing. The flow repairs its tree for hold
+     - R11: sign-off ``slack``, ``constrained`` and ``crossings`` in the scan mode, which failed on the
+       first attempt and pass now
+   * - R26
+     - The stitching stage picked chain ends by the synthesis tool's own register names, and fell back to
+       any flop when none matched, with no message
+     - minor
+     - Chain ends are registers on an ungated clock whose data cone holds the domain's synchronized reset,
+       found from the netlist. A chain without one stops the stage
+     - Flow selftest ``chain_end``: the stage fails on a copy whose APB synchronized reset is tied off. R11
+       own scan chain and shift checks
+   * - R27
+     - The accumulate loop's margin was no longer tracked: R09 reported only the multiply, and the far
+       cells' clock and broadcast wire were never shown
+     - minor
+     - The loop is a path group of its own. Placement and routed reports give each cell's loop slack, the
+       far cells' clock arrival and broadcast wire delay, the SLVT share inside the array and each
+       interface's port slack at SS and FF
+     - R11 placement and routed reports (``views/timing/``)
+   * - R28
+     - The clock check took the midpoint of the early and late arrivals, so the insertion that a
+       neighbouring tree must match left out the 5% late derate (about 274 ps against 261)
+     - minor
+     - The check reports insertion and skew nominal, late and early. The 350 ps limit binds the late
+       insertion and the 80 ps limit the late skew
+     - R11 own clock check at SS and FF, and its selftest
+   * - R29
+     - The placer chose the order of pins within each edge, so bits of one bus stood apart and the unused
+       activation bits among the used ones
+     - minor
+     - Pins are placed by query in bit order along their edges, with each stream's valid, ready and last
+       beside its data and the unused bits at the far end
+     - Floorplan check ``pin_sides`` in CI. R11 picture and LEF
+   * - R30
+     - The README's figures disagreed with the run table (within 2% against equal), its scan-mode slack
+       cited no report, its CI row named an older commit, its power sentence gave 56 mW of macros as 2.5 mW
+       each, the planned size was the requirements' estimate, and R10 had no record
+     - minor
+     - The README and the plan give the first synthesis' 36,147 cells, every figure names its run, the
+       power is split by ``make power-split``, and R10 and R11 have records
+     - ``runs/r10-clean-signoff.rst``, ``runs/r11-closure.rst`` and the run table

@@ -165,7 +165,9 @@ sign-off command wrote with ``--record`` in that run, against which later runs a
 
 R10 is ``make signoff`` on a fresh clone of commit 937bcc2, with an empty build folder: synthesis to GDS,
 the views, the whole sign-off and the own checks, in 27 minutes on 8 threads. It ended with SIGNOFF PASS,
-every recorded figure equal to R09's, and all six own checks passing.
+every recorded figure equal to R09's to the precision of ``signoff.csv``, and all six own checks passing.
+Its output was not kept. Its record, ``r10-clean-signoff.rst``, gives the lines of the same command run
+again at that commit, which differ only in ``lock``, since the locked limits have gained a goal.
 
 R11 is the layout rebuilt from the committed scripts after the review of the signed-off layout: macro
 derates from the kit's own cells, ``scan_en`` timed in the scan mode, chain ends found from the netlist,

@@ -61,8 +61,10 @@ def main(def_path, gds_path, settings_path):
     if missing:
         sys.exit(f'merge_gds: FAIL, {len(missing)} cells have no layout: {", ".join(sorted(missing)[:10])}')
 
+    # Write no time stamps, so that the same layout gives the same file
     writer = db.SaveLayoutOptions()
     writer.format = 'GDS2'
+    writer.gds2_write_timestamps = False
     layout.write(gds_path, writer)
     print(f'merge_gds: wrote {gds_path}, {used} cells under {top_name}', flush=True)
 

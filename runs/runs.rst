@@ -145,6 +145,60 @@ utilization in brackets. The records beside this file give the causes and fixes.
      -
      -
      -
+   * - R12
+     - 5fac4a3
+     - ``make signoff`` from a clean checkout
+     - +43.7
+     - 0
+     - +9.7
+     - 1 track
+     - 0
+     - 16,388 (61.0%)
+   * - R13
+     - 5fac4a3
+     - Release run (``--release``)
+     - +43.7
+     - 0
+     - +9.7
+     - 1 track
+     - 0
+     - 16,388 (61.0%)
+   * - R14
+     - cfaf471
+     - ``make signoff`` from a clean checkout
+     - +43.7
+     - 0
+     - +9.7
+     - 1 track
+     - 0
+     - 16,388 (61.0%)
+   * - R15
+     - cfaf471
+     - Release run (``--release``)
+     - +43.7
+     - 0
+     - +9.7
+     - 1 track
+     - 0
+     - 16,388 (61.0%)
+   * - CI
+     - 32395aa
+     - Global placement
+     - -20.9
+     - -52.3
+     - -5.3
+     -
+     -
+     - 16,388
+   * - CI
+     - cfaf471
+     - Global placement
+     - -20.9
+     - -52.3
+     - -5.3
+     -
+     -
+     - 16,388
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -177,4 +231,10 @@ passed. After the fix in cb2bb4e the six affected checks passed on the same layo
 figures in ``signoff.csv`` were renewed with ``--record``. The strap-end row is the static drop on the
 same layout with the supplies fed at the straps' ends alone: 3.21% on VDD and 2.86% on VSS. Its record is
 ``r11-closure.rst``.
+
+R12 and R13 are ``make signoff`` and the release run on a fresh clone of 5fac4a3, both SIGNOFF PASS.
+They showed that two builds of one layout gave GDS files that differed only in time stamps. R14 and R15
+repeat them on cfaf471, which writes the GDS without time stamps, and are the runs of release 1.0. Every
+figure of R12 to R15 equals R11's. Their record is ``r14-release.rst``. The CI rows are the placement run
+of ``.ci/run`` on a fresh clone, at ideal clocks and before hold repair.
 

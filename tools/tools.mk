@@ -29,3 +29,6 @@ tool-versions:
 
 # Messages that mark a constraint the synthesis tool could not apply
 SYNTH_SDC_WARNING := [SDC-00
+
+# Line that the layout tool writes at the head of each view, left out of the hand-off views
+STRIP_TOOL_HEADER := sed -i -e '/generated-by: laypnr /d'

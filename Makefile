@@ -162,6 +162,7 @@ $(FINAL)/$(TOP)_$(2).lib $(FINAL)/$(TOP)_$(2).spef $(3) &: $(BUILD)/eco/$(TOP).o
 	@echo "views: $(1) corner"
 	@CORNER=$(1) STAGE_IN=$$< SDC=$(FINAL)/views.sdc VIEW_DIR=$(FINAL) $(PNR) flow/views.tcl \
 	  > $(FINAL)/views_$(2).log 2>&1 || { tail -20 $(FINAL)/views_$(2).log; exit 1; }
+	@$(STRIP_TOOL_HEADER) $(FINAL)/$(TOP)_$(2).lib $(filter %.lef,$(3))
 endef
 $(eval $(call corner_views,slow,ss,$(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v))
 $(eval $(call corner_views,fast,ff,))
@@ -176,6 +177,7 @@ $(FINAL)/$(TOP)_%.sdc: $(BUILD)/eco/$(TOP).odb constraints/%.sdc flow/mode_sdc.t
 	@mkdir -p $(@D)
 	@STAGE_IN=$< SDC=constraints/$*.sdc OUT=$@ $(PNR_SIDE) flow/mode_sdc.tcl > $(@:.sdc=_sdc.log) 2>&1 \
 	  || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
+	@$(STRIP_TOOL_HEADER) $@
 	@echo "views: $* constraints"
 
 # Scan flops and the floorplan rules on the final layout

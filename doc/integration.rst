@@ -486,6 +486,6 @@ none, and every interface within its budget:
      - +437.4 / +39.8 ps
      - R11
 
-Release 1.0 is commit cfaf471, signed off by ``make signoff`` from a clean checkout (R14) and by the
-release run (R15). Its views are those in ``views/`` at that commit, and the release record gives the
+Release 1.0 is commit ed73626, signed off by ``make signoff`` from a clean checkout (R16) and by the
+release run (R17). Its views are those in ``views/`` at that commit, and the release record gives the
 size and checksum of every hand-off file.

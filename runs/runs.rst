@@ -199,6 +199,33 @@ utilization in brackets. The records beside this file give the causes and fixes.
      -
      -
      - 16,388
+   * - R16
+     - ed73626
+     - ``make signoff`` from a clean checkout
+     - +43.7
+     - 0
+     - +9.7
+     - 1 track
+     - 0
+     - 16,388 (61.0%)
+   * - R17
+     - ed73626
+     - Release run (``--release``)
+     - +43.7
+     - 0
+     - +9.7
+     - 1 track
+     - 0
+     - 16,388 (61.0%)
+   * - CI
+     - ed73626
+     - Global placement
+     - -20.9
+     - -52.3
+     - -5.3
+     -
+     -
+     - 16,388
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -234,7 +261,8 @@ same layout with the supplies fed at the straps' ends alone: 3.21% on VDD and 2.
 
 R12 and R13 are ``make signoff`` and the release run on a fresh clone of 5fac4a3, both SIGNOFF PASS.
 They showed that two builds of one layout gave GDS files that differed only in time stamps. R14 and R15
-repeat them on cfaf471, which writes the GDS without time stamps, and are the runs of release 1.0. Every
-figure of R12 to R15 equals R11's. Their record is ``r14-release.rst``. The CI rows are the placement run
+repeat them on cfaf471, which writes the GDS without time stamps. R16 and R17 repeat them on ed73626,
+whose hand-off views no longer begin with a line naming the layout tool, and are the runs of release 1.0.
+Every figure of R12 to R17 equals R11's. Their record is ``r16-release.rst``. The CI rows are the placement run
 of ``.ci/run`` on a fresh clone, at ideal clocks and before hold repair.
 

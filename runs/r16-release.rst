@@ -1,7 +1,7 @@
-R12 to R15: release 1.0
+R12 to R17: release 1.0
 =======================
 
-Release 1.0 is commit cfaf471, the layout of R11 rebuilt from a clean checkout.
+Release 1.0 is commit ed73626, the layout of R11 rebuilt from a clean checkout.
 
 Runs
 ----
@@ -10,16 +10,18 @@ R12 was ``make signoff`` on a fresh clone of 5fac4a3 with an empty build folder,
 ``signoff run signoff/dammam_wge.toml --release`` on the same build. Both ended in SIGNOFF PASS. Two
 builds of the same layout, R11's and R12's, then gave equal DEF, SPEF and netlists, but GDS files that
 differed in 1,272 bytes, all in the structures' time stamps. Commit cfaf471 writes the GDS without time
-stamps, and R14 and R15 repeated R12 and R13 on a fresh clone of it:
+stamps, and R14 and R15 repeated R12 and R13 on a fresh clone of it, again both SIGNOFF PASS. The
+hand-off LEF, Liberty and constraints still began with a line naming the layout tool. Commit ed73626
+leaves that line out, and R16 and R17 repeated the two runs on a fresh clone of it:
 
 .. code-block:: text
 
-   R14, make signoff (32 minutes on 8 threads):
+   R16, make signoff (28 minutes on 8 threads):
    PASS  lock         2 of 2 items passed, 0 s
    PASS  rebuilt      10 of 10 items passed, 2 s
    ...
    PASS  goals        3 of 3 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 176 s
+   PASS  faults       1 of 1 items passed, 146 s
    PASS  record       17 of 17 items passed, 0 s
    figures: bench_macs_per_cycle=32 bench_tile_cycles=272 synth_cells=35736 die_area_um2=17523
    core_area_um2=16388 cell_area_um2=5768.6 wire_length_um=2.7921e+05 power_mw=67.436 period_ns=1.176
@@ -28,17 +30,17 @@ stamps, and R14 and R15 repeated R12 and R13 on a fresh clone of it:
    SIGNOFF PASS dammam_wge: 31 passed; not applicable: frozen, antenna, levels
    own-checks: PASS
 
-   R15, signoff run signoff/dammam_wge.toml --release (26 minutes on 8 threads):
+   R17, signoff run signoff/dammam_wge.toml --release (25 minutes on 8 threads):
    PASS  lock         2 of 2 items passed, 0 s
    PASS  rebuilt      10 of 10 items passed, 2 s
    ...
    PASS  goals        3 of 3 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 134 s
+   PASS  faults       1 of 1 items passed, 126 s
    PASS  record       17 of 17 items passed, 0 s
-   figures: (as in R14)
+   figures: (as in R16)
    SIGNOFF PASS dammam_wge: 31 passed; not applicable: frozen, antenna, levels
 
-Every figure equals R11's. The own checks in R14:
+Every figure of R12 to R17 equals R11's. The own checks in R16:
 
 .. code-block:: text
 
@@ -53,16 +55,17 @@ Every figure equals R11's. The own checks in R14:
    xprop netlist: PASS, 517 samples of 14 control outputs, none unknown
    own-checks: PASS
 
-CI (``.ci/run`` with an empty HOME) passed on a fresh clone of 32395aa in 10 minutes 42 seconds, and on a
-fresh clone of cfaf471 in 9 minutes 51 seconds.
+CI (``.ci/run`` with an empty HOME) passed on fresh clones of 32395aa (10 minutes 42 seconds), cfaf471
+(9 minutes 51 seconds) and ed73626 (9 minutes 20 seconds).
 
 Hand-off files
 --------------
 
 ``make views`` builds every file below into ``build/flow/final/``, and ``make timing-reports`` the timing
-reports. The text views are committed in ``views/``, where ``rebuilt`` holds them equal to R14's build.
-The GDS, SPEF, DEF and netlist of R14 are equal byte for byte to those of the working build of the same
-scripts, so their checksums hold for any build of cfaf471 with the pinned tools and thread counts.
+reports. The text views are committed in ``views/``, where ``rebuilt`` holds them equal to R16's build.
+The GDS, SPEF, DEF and netlist of R14 and R16 are equal byte for byte to those of the working build of
+the same scripts, so their checksums hold for any build of ed73626 with the pinned tools and thread
+counts.
 
 .. list-table::
    :header-rows: 1
@@ -90,20 +93,20 @@ scripts, so their checksums hold for any build of cfaf471 with the pinned tools 
      - 1,237,164
      - ``2bf601f7109ed6038a7825537e0aade5bc4a9d06622f21a389036b2f5b279404``
    * - ``views/dammam_wge.lef``
-     - 79,291
-     - ``bf7fb4013451f3b0db2ffe81d474175a85bea6f99c83bc0ff88c48d730db6f62``
+     - 79,241
+     - ``f3e8aea6d61b5131db06f8da2a41995025a06f4e3c3ff648aec3cc5a4e08efa5``
    * - ``views/dammam_wge_ss.lib``
-     - 1,170,394
-     - ``c96f73766999b83a6d8ce73bf2b2759cc75136fb8d728948da03bc70dc1ee196``
+     - 1,170,340
+     - ``c9454cf7bfa8bb5eba1e4a6f96d0e32c571cc26bf362c949f49a3a72f402a800``
    * - ``views/dammam_wge_ff.lib``
-     - 1,152,382
-     - ``f49ca6b47e617152b3a2835b918e5a8bc86673bdbc1aaea0fd9c91087f928d7b``
+     - 1,152,328
+     - ``d90602241c3c696102c68d5d29f10fb4ddbd1900fc87a93cc6b7ce788c8fd458``
    * - ``views/dammam_wge_func.sdc``
-     - 422,790
-     - ``7bb6f0c846dd12d4bcb62eeca707048f31b3cd7ec656aa9c6b44add93b58051d``
+     - 422,740
+     - ``1bcaabd18942ebf9a7bec7bf8eea492001f83149789e4ddfdd32d7168827e8e7``
    * - ``views/dammam_wge_scan.sdc``
-     - 423,982
-     - ``9a759f4df13f7383834f1654ff81c6024c2c4c9663b9c4a52cf23c03c3400b55``
+     - 423,932
+     - ``f07f7fa6c04e7edf682c36c411aa9bc5422ececcb9b657bedf7fb916e0a3e6b4``
    * - ``views/timing/func_ss.rpt``
      - 223,138
      - ``b1a6222253eca85cfc0bc441516731bf48705e5d5e1d18d9a3868029506125e0``

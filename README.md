@@ -12,13 +12,13 @@ SRAM macros.
 The picture is the final layout of run R11, drawn by `make picture`: the nine SRAM macros with their halos,
 the feeder (green), array (cyan) and drain (magenta) cells, and the pins coloured by interface.
 
-**Status: release 1.0, signed off.** Release 1.0 is commit cfaf471 (tag `release-1.0`). `make signoff`
-from a clean checkout of it (run R14) gave SIGNOFF PASS with every figure equal to R11's, and all six of
-the project's own checks passed. The release run, `signoff run signoff/dammam_wge.toml --release` (R15),
+**Status: release 1.0, signed off.** Release 1.0 is commit ed73626 (tag `release-1.0`). `make signoff`
+from a clean checkout of it (run R16) gave SIGNOFF PASS with every figure equal to R11's, and all six of
+the project's own checks passed. The release run, `signoff run signoff/dammam_wge.toml --release` (R17),
 gave SIGNOFF PASS, and CI passed on a fresh clone of that commit. `signoff/pending` is empty. Listed but
 not failing: four surviving mutants, explained in `runs/`, and the static drop with the supplies fed at
 the straps' ends alone, which is given for integration. The release and its hand-off files are recorded
-in [runs/r14-release.rst](runs/r14-release.rst).
+in [runs/r16-release.rst](runs/r16-release.rst).
 
 ## Targets and results
 

@@ -137,9 +137,10 @@ $(BUILD)/equivalence/pass: $(BUILD)/global_place/$(TOP).v $(RTL_FILES) $(EQUIV)
 
 # Hand-off views from the routed design after the ECO
 route: $(BUILD)/eco/$(TOP).odb
-views: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v $(FINAL)/$(TOP).v.gz \
+views: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v \
   $(FINAL)/$(TOP)_func.sdc $(FINAL)/$(TOP)_scan.sdc \
-  $(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ff.lib $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef
+  $(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ff.lib $(FINAL)/$(TOP)_scan_ss.lib $(FINAL)/$(TOP)_scan_ff.lib \
+  $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef
 
 $(FINAL)/$(TOP).def: $(BUILD)/eco/$(TOP).def
 	@mkdir -p $(@D)
@@ -151,26 +152,27 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/merge_gds.py flow/settings.tcl
 	@mv $@.new $@
 	@grep '^merge_gds' $(FINAL)/merge_gds.log
 
-# The timing views take the functional constraints without the port drivers, which the integrator's
-# own cells replace, so that no arc counts the driver twice.
-$(FINAL)/views.sdc: constraints/func.sdc
+# The timing views take each mode's constraints without the port drivers, which the integrator's own
+# cells replace, so that no arc counts the driver twice.
+$(FINAL)/views_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
+# Functional views extract the corner's wires; the scan views read them back
 define corner_views
-$(FINAL)/$(TOP)_$(2).lib $(FINAL)/$(TOP)_$(2).spef $(3) &: $(BUILD)/eco/$(TOP).odb $(FINAL)/views.sdc flow/views.tcl $(COMMON)
+$(FINAL)/$(TOP)_$(2).lib $(FINAL)/$(TOP)_$(2).spef $(3) &: $(BUILD)/eco/$(TOP).odb $(FINAL)/views_func.sdc flow/views.tcl $(COMMON)
 	@echo "views: $(1) corner"
-	@CORNER=$(1) STAGE_IN=$$< SDC=$(FINAL)/views.sdc VIEW_DIR=$(FINAL) $(PNR) flow/views.tcl \
+	@MODE=func CORNER=$(1) STAGE_IN=$$< SDC=$(FINAL)/views_func.sdc VIEW_DIR=$(FINAL) $(PNR) flow/views.tcl \
 	  > $(FINAL)/views_$(2).log 2>&1 || { tail -20 $(FINAL)/views_$(2).log; exit 1; }
 	@$(STRIP_TOOL_HEADER) $(FINAL)/$(TOP)_$(2).lib $(filter %.lef,$(3))
+$(FINAL)/$(TOP)_scan_$(2).lib: $(BUILD)/eco/$(TOP).odb $(FINAL)/$(TOP)_$(2).spef $(FINAL)/views_scan.sdc flow/views.tcl $(COMMON)
+	@echo "views: $(1) corner, scan mode"
+	@MODE=scan CORNER=$(1) STAGE_IN=$$< SDC=$(FINAL)/views_scan.sdc VIEW_DIR=$(FINAL) $(PNR) flow/views.tcl \
+	  > $(FINAL)/views_scan_$(2).log 2>&1 || { tail -20 $(FINAL)/views_scan_$(2).log; exit 1; }
+	@$(STRIP_TOOL_HEADER) $$@
 endef
 $(eval $(call corner_views,slow,ss,$(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v))
 $(eval $(call corner_views,fast,ff,))
-
-# The netlist compressed without a time stamp, so that the same netlist gives the same file
-$(FINAL)/$(TOP).v.gz: $(FINAL)/$(TOP).v
-	gzip -n -9 -c $< > $@.new
-	@mv $@.new $@
 
 # Each mode's constraints as sign-off reads them, with the budgets tied to their reference pins
 $(FINAL)/$(TOP)_%.sdc: $(BUILD)/eco/$(TOP).odb constraints/%.sdc flow/mode_sdc.tcl $(COMMON)
@@ -205,7 +207,8 @@ power-split: $(FINAL)/$(TOP).def
 
 # Committed hand-off views, which sign-off holds equal to the ones just built
 HANDOFF := views
-HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_scan.sdc $(TOP).v.gz \
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_scan_ss.lib $(TOP)_scan_ff.lib \
+  $(TOP)_func.sdc $(TOP)_scan.sdc \
   $(foreach mode,func scan,$(foreach corner,ss ff,timing/$(mode)_$(corner).rpt))
 handoff: views timing-reports
 	@mkdir -p $(HANDOFF)/timing
@@ -241,18 +244,20 @@ $(FINAL)/layout.png: $(FINAL)/$(TOP).def scripts/picture.tcl flow/settings.tcl
 runs/layout.png: $(FINAL)/layout.png
 	cp $< $@
 
-# Timing of the Liberty views in a parent that ties out every port, one session per corner, then the same
-# check on broken copies. The views are read as they stand, so that a missing one fails the check instead
-# of starting the flow.
+# Timing of the Liberty views in a parent that ties out every port, one session per mode and corner, then the
+# same check on broken copies. The views are read as they stand, so that a missing one fails the check
+# instead of starting the flow.
 LIBERTY_CHECK := build/checks/liberty
 check-liberty:
 	@mkdir -p $(LIBERTY_CHECK)
 	@status=0; \
-	for corner in slow fast; do \
-	  log=$(LIBERTY_CHECK)/$$corner.log; \
-	  CORNER=$$corner VIEW_DIR=$(FINAL) OUT_DIR=$(LIBERTY_CHECK) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
-	    $(PNR_SIDE) scripts/check_block_liberty.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(read:|check_liberty:|FAIL)' $$log || tail -5 $$log; \
+	for mode in func scan; do \
+	  for corner in slow fast; do \
+	    log=$(LIBERTY_CHECK)/$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner VIEW_DIR=$(FINAL) OUT_DIR=$(LIBERTY_CHECK) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	      $(PNR_SIDE) scripts/check_block_liberty.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(read:|check_liberty:|FAIL)' $$log || tail -5 $$log; \
+	  done; \
 	done; \
 	PNR="$(PNR_SIDE)" VIEW_DIR=$(FINAL) WORK=$(LIBERTY_CHECK)/selftest SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	  scripts/test_check_liberty.sh || status=1; \

@@ -1,6 +1,7 @@
 # Hand-off views at one corner
 
 set timing_corners $::env(CORNER)
+set mode $::env(MODE)
 source flow/settings.tcl
 source flow/load.tcl
 set out_dir $::env(VIEW_DIR)
@@ -12,18 +13,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/${design_top}_$suffix.spef
-read_spef $out_dir/${design_top}_$suffix.spef
+# Extract the routed wires in the functional session, and read them again in the scan one
+set spef $out_dir/${design_top}_$suffix.spef
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+}
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Write the timing model with this corner alone loaded
-write_timing_model -library_name ${design_top}_$suffix $out_dir/${design_top}_$suffix.lib
+# Write the timing model with this mode and corner alone loaded
+set library [expr {$mode eq "func" ? "${design_top}_$suffix" : "${design_top}_${mode}_$suffix"}]
+write_timing_model -library_name $library $out_dir/$library.lib
 
-# Write the abstract and netlist once, with the slow corner
-if {$timing_corners eq "slow"} {
+# Write the abstract and netlist once, with the functional mode at the slow corner
+if {$mode eq "func" && $timing_corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
   write_verilog $out_dir/$design_top.v
 }

@@ -96,8 +96,12 @@ committed = "views/dammam_wge_scan.sdc"
 built = "build/flow/final/dammam_wge_scan.sdc"
 
 [[rebuilt]]
-committed = "views/dammam_wge.v.gz"
-built = "build/flow/final/dammam_wge.v.gz"
+committed = "views/dammam_wge_scan_ss.lib"
+built = "build/flow/final/dammam_wge_scan_ss.lib"
+
+[[rebuilt]]
+committed = "views/dammam_wge_scan_ff.lib"
+built = "build/flow/final/dammam_wge_scan_ff.lib"
 
 [[rebuilt]]
 committed = "views/timing/func_ss.rpt"

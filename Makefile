@@ -108,6 +108,44 @@ $(eval $(call path_reports,scan,fast,ff))
 timing-reports: $(foreach mode,func scan,$(foreach corner,ss ff,$(FINAL)/timing/$(mode)_$(corner).rpt))
 .PHONY: timing-reports
 
+# Endpoint slacks of the flow's extraction against sign-off's, setup at SS and hold at FF, one session
+# for each mode, corner and extraction. The layout and both SPEFs are read as they stand, so that the
+# comparison never starts a flow stage.
+CORRELATION := build/correlation
+CORRELATION_ODB ?= $(BUILD)/eco/$(TOP).odb
+FLOW_SPEF_slow ?= $(FINAL)/$(TOP)_ss.spef
+FLOW_SPEF_fast ?= $(FINAL)/$(TOP)_ff.spef
+SIGNOFF_SPEF_slow ?= build/signoff_full/parasitics/SS.spef
+SIGNOFF_SPEF_fast ?= build/signoff_full/parasitics/FF.spef
+correlation: flow/correlate.tcl scripts/correlation.py
+	@for file in $(CORRELATION_ODB) $(FLOW_SPEF_slow) $(FLOW_SPEF_fast) $(SIGNOFF_SPEF_slow) $(SIGNOFF_SPEF_fast); do \
+	  [ -f $$file ] || { echo "correlation: FAIL, no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CORRELATION)
+	@start=$$(date +%s); \
+	for mode in func scan; do \
+	  for corner in slow fast; do \
+	    for extraction in flow signoff; do \
+	      case $$extraction$$corner in \
+	        flowslow) spef=$(FLOW_SPEF_slow) ;; flowfast) spef=$(FLOW_SPEF_fast) ;; \
+	        signoffslow) spef=$(SIGNOFF_SPEF_slow) ;; signofffast) spef=$(SIGNOFF_SPEF_fast) ;; \
+	      esac; \
+	      log=$(CORRELATION)/$${mode}_$${corner}_$$extraction.log; \
+	      STAGE_IN=$(CORRELATION_ODB) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner EXTRACTION=$$extraction \
+	        SPEF=$$spef OUT_DIR=$(CORRELATION) $(PNR_SIDE) flow/correlate.tcl > $$log 2>&1 \
+	        || { grep FAIL $$log || tail -20 $$log; exit 1; }; \
+	      grep '^correlate: .* endpoints' $$log; \
+	    done; \
+	  done; \
+	done; \
+	python3 scripts/correlation.py --dir $(CORRELATION) --out $(CORRELATION)/summary.txt || exit 1; \
+	echo "correlation: $$(( $$(date +%s) - start )) s"
+
+# The summary fails on a missing, cut or unpaired input, and the session on a SPEF that lacks a net
+correlation-selftest: scripts/correlation.py scripts/test_correlation.sh flow/correlate.tcl
+	@PNR="$(PNR_SIDE)" CORRELATION_ODB=$(CORRELATION_ODB) SIGNOFF_SPEF=$(SIGNOFF_SPEF_slow) scripts/test_correlation.sh
+.PHONY: correlation correlation-selftest
+
 place: $(BUILD)/detail_place/$(TOP).odb reports $(BUILD)/detail_place/paths_func_ss.rpt \
   $(BUILD)/detail_place/check_layout.rpt check-placed
 reports: $(foreach stage,global_place detail_place,$(foreach mode,$(MODES),$(BUILD)/$(stage)/timing_$(mode).rpt))

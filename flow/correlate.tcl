@@ -72,7 +72,7 @@ if {[catch {read_db $::env(STAGE_IN)} message]} {
 set block [ord::get_db_block]
 
 # Check that the SPEF covers every net with a load
-# A net that the file leaves out would keep no parasitics, and time as an ideal wire without a warning.
+# A net that the file leaves out would be timed without its wires, and the comparison would not show it.
 set annotated [spef_nets $spef]
 set missing {}
 foreach net [$block getNets] {

@@ -42,15 +42,31 @@ foreach master $macro_masters {
 }
 
 # Cells kept out of the netlist
-# DFFHQx4, DFFLQx4 and the latches have no scan twin, and scan flops come in at the swap.
+# The weak logic cells (xp and x1p sizes) are barred. DFFHQx4, DFFLQx4 and the latches have no scan
+# twin, and scan flops come in at the swap.
 set dont_use_cells {
   *x1p*_ASAP7*
-  *xp*_ASAP7*
+  *xp2_ASAP7*
+  *xp25_ASAP7*
+  *xp33_ASAP7*
+  *xp5_ASAP7*
+  *xp75_ASAP7*
+  INVxp67_ASAP7*
+  NAND2xp67_ASAP7*
+  NOR2xp67_ASAP7*
+  AOI31xp67_ASAP7*
+  OAI31xp67_ASAP7*
   DFFHQx4_ASAP7*
   DFFLQx4_ASAP7*
   DHLx*_ASAP7*
   DLLx*_ASAP7*
   SDF*_ASAP7*
+}
+# Hold repair pads a path with one HB1xp67 to HB4xp67 delay cell where it would need a string of
+# buffers, so the stages after the clock tree, which load both corners to repair hold, may use them.
+# Synthesis and placement may not, since synthesis takes them for plain buffers.
+if {![info exists timing_corners] || [llength $timing_corners] < 2} {
+  lappend dont_use_cells HB*xp67_ASAP7*
 }
 
 # Floorplan

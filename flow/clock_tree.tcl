@@ -27,9 +27,29 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $macro_clocks] SRAM macros taken off the clock nets"
 
+# Give each array cell's accumulate loop a buffer of its own under the row's gate, so that the
+# tree builder clusters the loop registers of one cell under one parent
+set loop_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_mac_array\.g_row\[(\d+)\]\.g_col\[(\d+)\]\.u_cell\.(accumulator|exponent)} \
+      [string map {\\ {}} [$inst getName]] -> row column]} {
+    dict lappend loop_registers "$row $column" $inst
+  }
+}
+if {![dict size $loop_registers]} {
+  error "no accumulator or exponent registers in the array"
+}
+dict for {cell registers} $loop_registers {
+  lassign $cell row column
+  insert_buffer -buffer_cell $clock_loop_buffer -load_pins [lmap inst $registers { get_pins [$inst getName]/CLK }] \
+    -buffer_name clkbuf_loop_r${row}c${column} -net_name clknet_loop_r${row}c${column}
+}
+puts "clock tree: [dict size $loop_registers] array cells with a loop buffer"
+detailed_placement
+
 # Build the trees
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr $clock_ndr
 report_cts -out_file $out_dir/cts.rpt
@@ -44,56 +64,6 @@ proc arrival {pin} {
   }
   return ""
 }
-
-# Delay the leaves that the tree builder left early by one more buffer each, in front of the buffer
-# or clock gate that drives their registers. The gated branches have one stage more than the free
-# ones, and the builder does not even that out by itself.
-set leaf_arrivals {}
-set times [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match BUF* $master]} {
-    set input A
-    set output Y
-  } elseif {[string match ICG* $master]} {
-    set input CLK
-    set output GCLK
-  } else {
-    continue
-  }
-  set net [[$inst findITerm $output] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set leaf_times {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [string match SDF* [[[$term getInst] getMaster] getName]]} {
-      set found [arrival [get_pins [[$term getInst] getName]/CLK]]
-      if {$found ne ""} {
-        lassign $found clock time
-        lappend leaf_times $time
-        dict lappend times $clock $time
-      }
-    }
-  }
-  if {[llength $leaf_times]} {
-    lappend leaf_arrivals [list $inst $input $clock [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]]
-  }
-}
-set means [dict map {clock values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
-set delayed 0
-foreach leaf $leaf_arrivals {
-  lassign $leaf inst input clock time
-  if {$time < [dict get $means $clock] - $clock_leaf_lead} {
-    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/$input] \
-      -buffer_name clkbuf_lag -net_name clknet_lag
-    incr delayed
-  }
-}
-dict for {clock values} $times {
-  puts [format "clock tree: %s registers at %.1f to %.1f ps, mean %.1f" $clock \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $means $clock]]
-}
-puts "clock tree: $delayed early leaves delayed"
-detailed_placement
 
 # Find the leaf buffers of the ungated trees, which reach their clock port through buffers alone,
 # with that port's net and the mean arrival at their registers
@@ -115,7 +85,7 @@ proc ungated_root {net} {
 estimate_parasitics -placement
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_buffer} continue
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
   set root [ungated_root [[$inst findITerm A] getNet]]
   if {$root eq ""} continue
   set leaf_times {}
@@ -162,7 +132,7 @@ dict for {macro pins} $macro_clocks {
   }
   set feed [[$chosen findITerm A] getNet]
   set name [string map {. _} [$macro getName]]
-  set buffer [odb::dbInst_create $block [$chosen getMaster] clkbuf_sram_$name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] clkbuf_sram_$name]
   set net [odb::dbNet_create $block clknet_sram_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -178,8 +148,122 @@ dict for {macro pins} $macro_clocks {
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# Feed an SRAM from one level nearer the root where its pins come later than every register of
+# its clock, since the wire to a far macro can outweigh a buffer stage
+set register_latest [dict create]
+foreach clock {core_clk apb_clk} {
+  set latest 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set found [arrival $pin]
+    if {$found ne "" && [lindex $found 1] > $latest} {
+      set latest [lindex $found 1]
+    }
+  }
+  dict set register_latest $clock $latest
+}
+dict for {macro pins} $macro_clocks {
+  set buffer [$block findInst clkbuf_sram_[string map {. _} [$macro getName]]]
+  set found [arrival [get_pins [$macro getName]/[[[lindex $pins 0 0] getMTerm] getName]]]
+  lassign $found clock time
+  if {$found eq "" || $time <= [dict get $register_latest $clock]} continue
+  set feed [[$buffer findITerm A] getNet]
+  set driver ""
+  foreach term [$feed getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  puts [format "clock tree: %s at %.1f ps, after the latest register at %.1f ps, fed one level up" \
+    [$macro getName] $time [dict get $register_latest $clock]]
+}
+estimate_parasitics -placement
+
+# Measure each leaf: the buffer or clock gate that drives registers, with its input pin, its clock
+# and the mean arrival at its registers
+proc measure_leaves {} {
+  global block
+  set leaves {}
+  set times [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input A
+      set output Y
+    } elseif {[string match ICG* $master]} {
+      set input CLK
+      set output GCLK
+    } else {
+      continue
+    }
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set leaf_times {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [string match SDF* [[[$term getInst] getMaster] getName]]} {
+        set found [arrival [get_pins [[$term getInst] getName]/CLK]]
+        if {$found ne ""} {
+          lassign $found clock time
+          lappend registers [$term getInst]
+          lappend leaf_times $time
+          dict lappend times $clock $time
+        }
+      }
+    }
+    if {[llength $leaf_times]} {
+      lappend leaves [list $inst $input $clock [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}] $registers]
+    }
+  }
+  list $leaves $times
+}
+
+# Return the worst setup slack of the paths that a set of registers launch
+proc launch_slack {registers} {
+  set worst ""
+  foreach register $registers {
+    set slack [get_property [get_pins [$register getName]/QN] slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Delay the leaves that are reached well ahead of their clock's mean by one buffer more, in front
+# of the buffer or clock gate that drives them, but only where the paths that their registers
+# launch can spare the later launch. The early leaves are mostly those near the root that the
+# builder left a stage short, and the later edge also takes the hold repair off their paths.
+lassign [measure_leaves] leaves times
+set means [dict map {clock values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+set delayed 0
+set kept 0
+foreach leaf $leaves {
+  lassign $leaf inst input clock time registers
+  if {$time >= [dict get $means $clock] - $clock_leaf_lead} continue
+  set slack [launch_slack $registers]
+  if {$slack ne "" && $slack < $clock_lag_slack} {
+    incr kept
+    continue
+  }
+  insert_buffer -buffer_cell $clock_lag_buffer -load_pins [get_pins [$inst getName]/$input] \
+    -buffer_name clkbuf_lag -net_name clknet_lag
+  incr delayed
+}
+dict for {clock values} $times {
+  puts [format "clock tree: %s registers at %.1f to %.1f ps, mean %.1f" $clock \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $means $clock]]
+}
+puts "clock tree: $delayed early leaves delayed, $kept left early for their launch slack"
+detailed_placement
+
 # Keep the hand-placed clock buffers through the repairs
-set_dont_touch [get_cells {clkbuf_sram_* clkbuf_lag*}]
+set_dont_touch [get_cells {clkbuf_sram_* clkbuf_loop_* clkbuf_lag*}]
 
 # Time with the tree: the port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1

@@ -129,7 +129,13 @@ set signal_layer_top M7
 set clock_layer_bottom M4
 
 # Clock tree
-set clock_buffer BUFx12_ASAP7_75t_L
+# The tree builder sizes each buffer for its load from this list, and the root takes the largest.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Each SRAM feed drives a wire of up to 70 um to its macro.
+set clock_sram_buffer BUFx12_ASAP7_75t_L
+# One buffer under each row gate drives an array cell's 34 accumulator and exponent registers.
+set clock_loop_buffer BUFx12_ASAP7_75t_L
 # Half the 80 ps budget, which leaves room for the SRAM clock pins, the routes and the fast corner.
 set clock_max_skew 40
 set clock_ndr half
@@ -137,8 +143,11 @@ set clock_ndr half
 # The leaf wire alone of the default clusters slows it to 100 ps, past the 60 ps allowed at TT.
 set clock_cluster_size 24
 set clock_cluster_diameter 10
-# Leaves whose registers are reached this many ps ahead of the mean get one more buffer
+# Leaves whose registers are reached this many ps ahead of the mean get one more buffer, where the
+# paths that they launch keep this much setup slack
 set clock_leaf_lead 15
+set clock_lag_slack 60
+set clock_lag_buffer BUFx4_ASAP7_75t_L
 # Each micron between an SRAM and the leaf that it hangs beside counts as this many ps of lateness
 set clock_sram_wire_ps 0.5
 

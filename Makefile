@@ -32,7 +32,7 @@ INPUTS_scan := $(BUILD)/power_grid/$(TOP).odb flow/scan.tcl $(COMMON)
 INPUTS_global_place := $(BUILD)/scan/$(TOP).odb flow/global_place.tcl constraints/flow.sdc $(COMMON)
 INPUTS_detail_place := $(BUILD)/global_place/$(TOP).odb flow/detail_place.tcl constraints/flow.sdc $(COMMON)
 INPUTS_scan_chains := $(BUILD)/detail_place/$(TOP).odb flow/scan_chains.tcl constraints/flow.sdc $(COMMON)
-INPUTS_clock_tree := $(BUILD)/scan_chains/$(TOP).odb flow/clock_tree.tcl constraints/flow.sdc $(COMMON)
+INPUTS_clock_tree := $(BUILD)/scan_chains/$(TOP).odb flow/clock_tree.tcl flow/scan_order.tcl constraints/flow.sdc $(COMMON)
 INPUTS_global_route := $(BUILD)/clock_tree/$(TOP).odb flow/global_route.tcl constraints/flow.sdc $(COMMON)
 INPUTS_detail_route := $(BUILD)/global_route/$(TOP).odb flow/detail_route.tcl constraints/flow.sdc $(COMMON)
 INPUTS_fill := $(BUILD)/detail_route/$(TOP).odb flow/fill.tcl $(COMMON)
@@ -75,6 +75,7 @@ $(eval $(call layout_stage,fill,detail_route,odb))
 $(eval $(call layout_stage,eco,fill,odb))
 $(BUILD)/global_place/$(TOP).v $(BUILD)/detail_place/$(TOP).v: %.v: %.odb ;
 $(BUILD)/scan_chains/chains.tsv $(BUILD)/scan_chains/order.tsv: $(BUILD)/scan_chains/$(TOP).odb ;
+$(BUILD)/clock_tree/chains.tsv $(BUILD)/clock_tree/order.tsv: $(BUILD)/clock_tree/$(TOP).odb ;
 
 # Timing at SS in every mode, two sessions side by side
 define timing_report

@@ -265,6 +265,9 @@ detailed_placement
 # Keep the hand-placed clock buffers through the repairs
 set_dont_touch [get_cells {clkbuf_sram_* clkbuf_loop_* clkbuf_lag*}]
 
+# Order the scan chains by clock leaf, now that the leaves are known
+source flow/scan_order.tcl
+
 # Time with the tree: the port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc

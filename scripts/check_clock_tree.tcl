@@ -19,7 +19,8 @@ proc finding {check ok detail} {
 # Limits in ps
 set max_insertion 350.0
 set max_skew 80.0
-set max_port_offset 50.0
+set max_port_offset 30.0
+set max_loop_skew 15.0
 
 # Read the corner's libraries
 # The SRAM macros have a typical view only, which both corners share.
@@ -245,6 +246,59 @@ foreach clock_name {core_clk apb_clk} {
     [format "%d registers on the stream ports at %.1f to %.1f ps against a mean of %.1f ps, worst %+.1f ps at %s, limit %.0f" \
       [expr {[llength $port_arrivals] / 2}] [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] \
       $mean $worst_offset $worst_pin $max_port_offset]
+}
+
+# Collect each array cell's accumulator and exponent clock pins
+set loop_pins [dict create]
+foreach register [get_cells -quiet {u_mac_array.*.u_cell.accumulator* u_mac_array.*.u_cell.exponent*}] {
+  if {![regexp {^u_mac_array\.g_row\[(\d+)\]\.g_col\[(\d+)\]\.u_cell\.} [get_full_name $register] -> row column]} {
+    error "loop register [get_full_name $register] is in no array cell"
+  }
+  foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      dict lappend loop_pins [list $row $column] $pin
+    }
+  }
+}
+set rows [lsort -integer -unique [lmap key [dict keys $loop_pins] { lindex $key 0 }]]
+set columns [lsort -integer -unique [lmap key [dict keys $loop_pins] { lindex $key 1 }]]
+if {![dict size $loop_pins] || [dict size $loop_pins] != [llength $rows] * [llength $columns]} {
+  finding loop_skew 0 "[dict size $loop_pins] array cells with loop registers, not a full array"
+} else {
+
+  # Tabulate the late skew among each cell's loop registers
+  set table [format "%6s" r\\c]
+  foreach column $columns {
+    append table [format " %6s" $column]
+  }
+  set worst {}
+  foreach row $rows {
+    append table [format "\n%6s" $row]
+    foreach column $columns {
+      set lates {}
+      foreach pin [dict get $loop_pins [list $row $column]] {
+        set times [rise_arrival $pin]
+        if {$times eq ""} {
+          error "no rising arrival at [get_full_name $pin]"
+        }
+        lappend lates [lindex $times 2]
+      }
+      set skew [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+      append table [format " %6.1f" $skew]
+      if {![llength $worst] || $skew > [lindex $worst 0]} {
+        set worst [list $skew $row $column [llength $lates]]
+      }
+    }
+  }
+  puts $report "loop_skew_late_ps table, rows r and columns c"
+  puts $report $table
+  puts $report [format "loop_skew_late_ps %.1f" [lindex $worst 0]]
+  foreach line [split $table \n] {
+    puts "clock_tree $corner: loop skew $line"
+  }
+  lassign $worst skew row column count
+  finding loop_skew [expr {$skew <= $max_loop_skew}] \
+    [format "worst %.1f ps late among the %d loop registers of cell %d,%d, limit %.0f" $skew $count $row $column $max_loop_skew]
 }
 
 close $report

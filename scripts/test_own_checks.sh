@@ -27,11 +27,14 @@ expect_failure() {
   fi
 }
 
-# Clock tree: eight buffers ahead of a register on the gradient stream
+# Clock tree: eight buffers ahead of a register on the gradient stream, and two ahead of one
+# accumulator in array cell 3,3
 echo "selftest: breaking the clock tree of $CHECK_ODB"
 if env CHECK_LAYOUT="$CHECK_ODB" OUT=$work/clock_tree.odb timeout 1800 $PNR scripts/break_clock_tree.tcl \
     > $work/break_clock_tree.log 2>&1; then
   expect_failure clock_tree 'FAIL port_register_offset' "check-clock-tree" \
+    "check-clock-tree CHECK_ODB=$work/clock_tree.odb"
+  expect_failure loop_skew 'FAIL loop_skew' "check-clock-tree" \
     "check-clock-tree CHECK_ODB=$work/clock_tree.odb"
 else
   echo "selftest clock_tree: FAIL, could not write the broken database"
@@ -88,6 +91,9 @@ else
   cat $work/trace.log $work/break_netlist.log | tail -5
   failures=$((failures + 2))
 fi
+
+# Hold buffers: a limit below the count
+expect_failure hold_buffers 'FAIL count: [0-9]+, limit 10$' "check-hold-buffers" "check-hold-buffers HOLD_BUFFER_LIMIT=10"
 
 # Four states: the RTL with the readout queue's valid flags left without reset
 mkdir -p $work/rtl

@@ -32,7 +32,8 @@ SCAN_TABLE ?=
 # starts a flow stage.
 require = for file in $(1); do [ -f $$file ] || { echo "$@: FAIL, no $$file"; exit 1; }; done
 
-OWN_CHECKS := check-clock-tree check-vt-share check-utilization check-scan-chains check-scan-shift check-xprop
+OWN_CHECKS := check-clock-tree check-vt-share check-utilization check-scan-chains check-scan-shift check-hold-buffers \
+  check-xprop
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
 # Run every check, and fail if any fails
@@ -76,6 +77,12 @@ check-scan-chains: scripts/check_scan_chains.py scripts/netlist.py
 	@mkdir -p $(CHECK_OUT)/scan_chains
 	@timeout $(CHECK_TIMEOUT) python3 scripts/check_scan_chains.py --netlist $(CHECK_NETLIST) \
 	  --table $(CHECK_OUT)/scan_chains/chains.tsv --order $(CHECK_OUT)/scan_chains/order.tsv
+
+# Hold buffers by the pin they feed, against the target for the whole netlist
+HOLD_BUFFER_LIMIT ?= 1500
+check-hold-buffers: scripts/count_hold_buffers.py scripts/netlist.py
+	@$(call require,$(CHECK_NETLIST))
+	@timeout $(CHECK_TIMEOUT) python3 scripts/count_hold_buffers.py --netlist $(CHECK_NETLIST) --limit $(HOLD_BUFFER_LIMIT)
 
 # Cell models in every flavor
 $(CELL_MODELS): scripts/cell_models.py

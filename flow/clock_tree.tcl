@@ -237,8 +237,8 @@ proc launch_slack {registers} {
 
 # Delay the leaves that are reached well ahead of their clock's mean by one buffer more, in front
 # of the buffer or clock gate that drives them, but only where the paths that their registers
-# launch can spare the later launch. The early leaves are mostly those near the root that the
-# builder left a stage short, and the later edge also takes the hold repair off their paths.
+# launch can spare the later launch. The early leaves are mostly ungated ones of the control
+# registers, which the builder leaves a stage short of the gated array branches.
 lassign [measure_leaves] leaves times
 set means [dict map {clock values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
 set delayed 0

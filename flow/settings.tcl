@@ -42,15 +42,31 @@ foreach master $macro_masters {
 }
 
 # Cells kept out of the netlist
-# DFFHQx4, DFFLQx4 and the latches have no scan twin, and scan flops come in at the swap.
+# The weak logic cells (xp and x1p sizes) are barred. DFFHQx4, DFFLQx4 and the latches have no scan
+# twin, and scan flops come in at the swap.
 set dont_use_cells {
   *x1p*_ASAP7*
-  *xp*_ASAP7*
+  *xp2_ASAP7*
+  *xp25_ASAP7*
+  *xp33_ASAP7*
+  *xp5_ASAP7*
+  *xp75_ASAP7*
+  INVxp67_ASAP7*
+  NAND2xp67_ASAP7*
+  NOR2xp67_ASAP7*
+  AOI31xp67_ASAP7*
+  OAI31xp67_ASAP7*
   DFFHQx4_ASAP7*
   DFFLQx4_ASAP7*
   DHLx*_ASAP7*
   DLLx*_ASAP7*
   SDF*_ASAP7*
+}
+# Hold repair pads a path with one HB1xp67 to HB4xp67 delay cell where it would need a string of
+# buffers, so the stages after the clock tree, which load both corners to repair hold, may use them.
+# Synthesis and placement may not, since synthesis takes them for plain buffers.
+if {![info exists timing_corners] || [llength $timing_corners] < 2} {
+  lappend dont_use_cells HB*xp67_ASAP7*
 }
 
 # Floorplan
@@ -113,7 +129,13 @@ set signal_layer_top M7
 set clock_layer_bottom M4
 
 # Clock tree
-set clock_buffer BUFx12_ASAP7_75t_L
+# The tree builder sizes each buffer for its load from this list, and the root takes the largest.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Each SRAM feed drives a wire of up to 70 um to its macro.
+set clock_sram_buffer BUFx12_ASAP7_75t_L
+# One buffer under each row gate drives an array cell's 34 accumulator and exponent registers.
+set clock_loop_buffer BUFx12_ASAP7_75t_L
 # Half the 80 ps budget, which leaves room for the SRAM clock pins, the routes and the fast corner.
 set clock_max_skew 40
 set clock_ndr half
@@ -121,8 +143,11 @@ set clock_ndr half
 # The leaf wire alone of the default clusters slows it to 100 ps, past the 60 ps allowed at TT.
 set clock_cluster_size 24
 set clock_cluster_diameter 10
-# Leaves whose registers are reached this many ps ahead of the mean get one more buffer
+# Leaves whose registers are reached this many ps ahead of the mean get one more buffer, where the
+# paths that they launch keep this much setup slack
 set clock_leaf_lead 15
+set clock_lag_slack 60
+set clock_lag_buffer BUFx4_ASAP7_75t_L
 # Each micron between an SRAM and the leaf that it hangs beside counts as this many ps of lateness
 set clock_sram_wire_ps 0.5
 

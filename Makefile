@@ -16,7 +16,7 @@ MODES := flow func scan
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .SECONDEXPANSION:
-.PHONY: all synth floorplan power_grid scan global_place place reports flow-checks equivalence \
+.PHONY: all synth floorplan power_grid scan global_place spares place reports flow-checks equivalence \
   signoff-function signoff-early check-floorplan check-placed check-selftest picture ci-flow ci clean FORCE \
   scan_chains clock_tree global_route detail_route fill eco route views check-final signoff \
   signoff-timing
@@ -30,7 +30,8 @@ INPUTS_floorplan := $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/guides.tcl c
 INPUTS_power_grid := $(BUILD)/floorplan/$(TOP).odb flow/power_grid.tcl $(COMMON)
 INPUTS_scan := $(BUILD)/power_grid/$(TOP).odb flow/scan.tcl $(COMMON)
 INPUTS_global_place := $(BUILD)/scan/$(TOP).odb flow/global_place.tcl constraints/flow.sdc $(COMMON)
-INPUTS_detail_place := $(BUILD)/global_place/$(TOP).odb flow/detail_place.tcl constraints/flow.sdc $(COMMON)
+INPUTS_spares := $(BUILD)/global_place/$(TOP).odb flow/spares.tcl $(COMMON)
+INPUTS_detail_place := $(BUILD)/spares/$(TOP).odb flow/detail_place.tcl constraints/flow.sdc $(COMMON)
 INPUTS_scan_chains := $(BUILD)/detail_place/$(TOP).odb flow/scan_chains.tcl constraints/flow.sdc $(COMMON)
 INPUTS_clock_tree := $(BUILD)/scan_chains/$(TOP).odb flow/clock_tree.tcl constraints/flow.sdc $(COMMON)
 INPUTS_global_route := $(BUILD)/clock_tree/$(TOP).odb flow/global_route.tcl constraints/flow.sdc $(COMMON)
@@ -66,7 +67,8 @@ $(eval $(call layout_stage,floorplan,synth,v))
 $(eval $(call layout_stage,power_grid,floorplan,odb))
 $(eval $(call layout_stage,scan,power_grid,odb))
 $(eval $(call layout_stage,global_place,scan,odb))
-$(eval $(call layout_stage,detail_place,global_place,odb))
+$(eval $(call layout_stage,spares,global_place,odb))
+$(eval $(call layout_stage,detail_place,spares,odb))
 $(eval $(call layout_stage,scan_chains,detail_place,odb))
 $(eval $(call layout_stage,clock_tree,scan_chains,odb))
 $(eval $(call layout_stage,global_route,clock_tree,odb))

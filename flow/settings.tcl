@@ -112,6 +112,35 @@ set signal_layer_bottom M2
 set signal_layer_top M7
 set clock_layer_bottom M4
 
+# Spare cells
+# Clusters of spares go in after global placement, so that a change after tape-out can be made in
+# metal alone. Each region is found from the module paths of its placed cells.
+set spare_prefix spare
+set spare_regions {
+  feeder {u_feeder.*}
+  array {u_mac_array.*}
+  drain {u_grad_acc.*}
+  control {u_tile_ctrl.* u_apb_regs.*}
+}
+set spare_clusters {feeder 6 array 15 drain 6 control 4}
+# Kind, master and count in every cluster. The kit has no 2:1 mux, so AO22 with one of the
+# cluster's inverters on the select stands in for it.
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  inv INVx2_ASAP7_75t_R 3
+  ao21 AO21x1_ASAP7_75t_R 1
+  oa21 OA21x2_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 2
+  buf2 BUFx2_ASAP7_75t_R 1
+  buf4 BUFx4_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+# Spare flops hang on the free core clock, so that the tree builder gives them a leaf and they stay
+# timed like any register.
+set spare_clock core_clk
+
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
 # Half the 80 ps budget, which leaves room for the SRAM clock pins, the routes and the fast corner.

@@ -56,7 +56,7 @@ set core_flops {}
 set apb_flops {}
 set gated [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} continue
   set clock [clock_source [[$inst findITerm CLK] getNet]]
   dict set gated $inst [behind_gate [[$inst findITerm CLK] getNet]]
   set box [$inst getBBox]

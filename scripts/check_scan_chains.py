@@ -17,6 +17,7 @@ CLOCK_GATE = re.compile(r'^ICGx\w*_ASAP7_75t_')
 GATE = re.compile(r'^(AND2|NAND2|OR2|NOR2)x\w*_ASAP7_75t_')
 TEST_CONTROLS = ('scan_en', 'test_mode')
 SYNC_FIRST_STAGE = re.compile(r'\.first_stage\b')
+SPARE = re.compile(r'^spare_')
 
 failures = 0
 
@@ -85,8 +86,10 @@ def main():
     # Read the netlist and find the scan flops with their clocks and enables
     netlist = Netlist(args.netlist)
     flops = sorted(name for name, (master, pins) in netlist.instances.items() if SCAN_FLOP.match(master))
-    print(f'check_scan_chains: {len(netlist.instances)} instances, {len(flops)} scan flops in {args.netlist}',
-          flush=True)
+    spares = [flop for flop in flops if SPARE.match(flop)]
+    flops = [flop for flop in flops if not SPARE.match(flop)]
+    print(f'check_scan_chains: {len(netlist.instances)} instances, {len(flops)} scan flops and {len(spares)} '
+          f'spare flops in {args.netlist}', flush=True)
     clocks = {}
     bad_enables = []
     for flop in flops:
@@ -153,6 +156,10 @@ def main():
     missing = [flop for flop in flops if flop not in owner]
     report('every_flop_on_a_chain', not missing, f'{len(owner)} of {len(flops)} scan flops on a chain, '
            f'first missing {missing[:3]}')
+
+    # Spare flops off every chain
+    stitched = [f'{flop} on chain {owner[flop]}' for flop in spares if flop in owner]
+    report('spares_off_chains', not stitched, f'{len(stitched)} of {len(spares)} spare flops on a chain {stitched[:3]}')
 
     # Chain 7 holds the apb_clk flops alone, chains 0 to 6 the core_clk flops
     apb_flops = set(by_clock.get('apb_clk', []))

@@ -46,6 +46,40 @@ foreach {region pattern group colour} $regions {
 }
 gui::clear_selections
 
+# Mark the spare clusters in red, each cell highlighted and a ring round each cluster
+# The cells are a few pixels wide at this scale, so the ring is what shows them.
+set spare_count 0
+set spare_clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp "^${spare_prefix}_(\[a-z\]+_\[0-9\]+)_" [$inst getName] -> cluster]} continue
+  set box [$inst getBBox]
+  dict lappend spare_clusters $cluster [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  incr spare_count
+}
+if {$spare_count == 0} {
+  error "no instance matches ${spare_prefix}_*"
+}
+gui::select Inst ${spare_prefix}_* "" "" true 4
+dict for {cluster points} $spare_clusters {
+  set xs [lmap {x y} $points { set x }]
+  set ys [lmap {x y} $points { set y }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  gui::add_label $x $y "◯" center #ff3030 16
+}
+puts "picture: spare: $spare_count cells in [dict size $spare_clusters] clusters"
+
+# Highlight the decap cells by master, in blue
+set decap_count 0
+foreach inst [$block getInsts] {
+  if {[string match DECAP* [[$inst getMaster] getName]]} {
+    gui::highlight_inst [$inst getName] 7
+    incr decap_count
+  }
+}
+puts "picture: decap: $decap_count cells"
+
 # Name each macro after its wrapper instance, and outline its halo
 set halo [expr {round($macro_halo * $dbu)}]
 set macros 0
@@ -138,7 +172,7 @@ set entries {}
 foreach {region pattern group colour} $regions {
   lappend entries "■ $region" $colour
 }
-lappend entries "□ halo" yellow
+lappend entries "□ halo" yellow "◯ spare" #ff3030 "■ decap" #0000ff
 foreach {interface colour} $interfaces {
   lappend entries "■ $interface" $colour
 }

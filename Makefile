@@ -141,7 +141,8 @@ $(BUILD)/equivalence/pass: $(BUILD)/global_place/$(TOP).v $(RTL_FILES) $(EQUIV)
 route: $(BUILD)/eco/$(TOP).odb
 views: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v $(FINAL)/$(TOP).v.gz \
   $(FINAL)/$(TOP)_func.sdc $(FINAL)/$(TOP)_scan.sdc \
-  $(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ff.lib $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef
+  $(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ff.lib $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef \
+  $(FINAL)/spares.tsv
 
 $(FINAL)/$(TOP).def: $(BUILD)/eco/$(TOP).def
 	@mkdir -p $(@D)
@@ -152,6 +153,10 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/merge_gds.py flow/settings.tcl
 	  || { tail -5 $(FINAL)/merge_gds.log; exit 1; }
 	@mv $@.new $@
 	@grep '^merge_gds' $(FINAL)/merge_gds.log
+
+# Spare cells as placed, one line a cell, and a table of their clusters
+$(FINAL)/spares.tsv $(FINAL)/spare_clusters.tsv &: $(FINAL)/$(TOP).def scripts/spare_report.py
+	python3 scripts/spare_report.py --def $< --list $(FINAL)/spares.tsv --clusters $(FINAL)/spare_clusters.tsv
 
 # The timing views take the functional constraints without the port drivers, which the integrator's
 # own cells replace, so that no arc counts the driver twice.

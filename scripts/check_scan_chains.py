@@ -92,9 +92,11 @@ def main():
           f'spare flops in {args.netlist}', flush=True)
     clocks = {}
     bad_enables = []
-    for flop in flops:
+    for flop in flops + spares:
         port, inversions = source(netlist, netlist.pin_net(flop, 'CLK'))
         clocks[flop] = port if inversions == 0 else f'inverted {port}'
+        if flop in spares:
+            continue
         port, inversions = source(netlist, netlist.pin_net(flop, 'SE'))
         if port != 'scan_en' or inversions % 2:
             bad_enables.append(f'{flop} from {port}')

@@ -89,6 +89,19 @@ else
   failures=$((failures + 2))
 fi
 
+# Scan chains: the first flop of chain 3 renamed as a spare flop, which must stay off every chain
+python3 - "$CHECK_NETLIST" $work/trace/order.tsv $work/spare.v <<'PY'
+import re, sys
+netlist, order, output = sys.argv[1:]
+flop = next(line.split('\t')[2].strip() for line in open(order) if line.startswith('3\t0\t'))
+text, count = re.subn(r'(SDF\w+\s+)\\?' + re.escape(flop) + r'(\s*\()', r'\1spare_selftest_0_flop_0\2', open(netlist).read())
+if count != 1:
+    sys.exit(f'found {count} declarations of {flop}')
+open(output, 'w').write(text)
+PY
+expect_failure spares_off_chains 'FAIL spares_off_chains' "check-scan-chains" \
+  "check-scan-chains CHECK_NETLIST=$work/spare.v"
+
 # Four states: the RTL with the readout queue's valid flags left without reset
 mkdir -p $work/rtl
 rtl_files=""

@@ -137,9 +137,6 @@ set spare_mix {
   flop SDFHx1_ASAP7_75t_R 1
 }
 set spare_tie TIELOx1_ASAP7_75t_R
-# Spare flops hang on the free core clock, so that the tree builder gives them a leaf and they stay
-# timed like any register.
-set spare_clock core_clk
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L

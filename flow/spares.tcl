@@ -10,8 +10,9 @@ run_hook spares
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Collect the placed cells of each region by module path
+# Collect the placed cells and the registers of each region by module path
 set region_points [dict create]
+set region_registers [dict create]
 foreach inst [$block getInsts] {
   if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
   set name [$inst getName]
@@ -19,16 +20,19 @@ foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set box [$inst getBBox]
-        dict lappend region_points $region \
-          [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict lappend region_points $region $point
+        if {[string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+          dict lappend region_registers $region [list {*}$point [[$inst findITerm CLK] getNet]]
+        }
         break
       }
     }
   }
 }
 foreach {region count} $spare_clusters {
-  if {![dict exists $region_points $region]} {
-    error "no placed cell matches the $region region ([dict get $spare_regions $region])"
+  if {![dict exists $region_points $region] || ![dict exists $region_registers $region]} {
+    error "no placed cell or register matches the $region region ([dict get $spare_regions $region])"
   }
   puts "spares: $region: [llength [dict get $region_points $region]] placed cells, $count clusters"
 }
@@ -97,11 +101,20 @@ set masters [dict create]
 foreach {kind name count} $spare_mix {
   dict set masters $kind [find_master $name]
 }
-set clock_term [$block findBTerm $spare_clock]
-if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
-  error "no net on the clock port $spare_clock"
+
+# Find the clock net of the register nearest a point
+proc nearest_clock {registers x y} {
+  set best Inf
+  foreach register $registers {
+    lassign $register register_x register_y net
+    set distance [expr {double($register_x - $x) ** 2 + double($register_y - $y) ** 2}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  return $nearest
 }
-set clock_net [$clock_term getNet]
 
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
@@ -109,16 +122,19 @@ set row_height [[$row getSite] getHeight]
 set core [$block getCoreArea]
 
 # Add the clusters
-# Every input takes the cluster's tie-low net, and a flop's clock pin the free clock. The
-# combinational spares, the tie cell and its net are kept from the repair and sizing tools.
+# Every input takes the cluster's tie-low net. A flop's clock pin takes the clock of the nearest
+# register in the region, gated or free, so that the tree builder puts the spare in that register's
+# leaf instead of giving it a buffer of its own. The combinational spares, the tie cell and its net
+# are kept from the repair and sizing tools.
 set table [open $out_dir/clusters.tsv w]
-puts $table "region\tcluster\tx_um\ty_um\tguide\t[join [dict keys $masters] \t]\ttie"
+puts $table "region\tcluster\tx_um\ty_um\tguide\tclock\t[join [dict keys $masters] \t]\ttie"
 set spare_count 0
 set tie_count 0
 foreach {region count} $spare_clusters {
   set number 0
   foreach centre [cluster_centres [dict get $region_points $region] $count] {
     set name ${spare_prefix}_${region}_$number
+    set clock_net [nearest_clock [dict get $region_registers $region] {*}$centre]
     set tie [odb::dbInst_create $block $tie_master ${name}_tie]
     set low [odb::dbNet_create $block ${name}_low]
     [$tie findITerm L] connect $low
@@ -181,8 +197,8 @@ foreach {region count} $spare_clusters {
     }
     set x_um [format %.2f [expr {double($centre_x) / $dbu}]]
     set y_um [format %.2f [expr {double($centre_y) / $dbu}]]
-    puts $table "$region\t$number\t$x_um\t$y_um\t$guide_name\t[join $counts \t]\t1"
-    puts "spares: $name at $x_um $y_um, [llength $cells] cells, guide $guide_name"
+    puts $table "$region\t$number\t$x_um\t$y_um\t$guide_name\t[$clock_net getName]\t[join $counts \t]\t1"
+    puts "spares: $name at $x_um $y_um, [llength $cells] cells, guide $guide_name, clock [$clock_net getName]"
     incr number
   }
 }

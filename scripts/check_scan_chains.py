@@ -92,11 +92,9 @@ def main():
           f'spare flops in {args.netlist}', flush=True)
     clocks = {}
     bad_enables = []
-    for flop in flops + spares:
+    for flop in flops:
         port, inversions = source(netlist, netlist.pin_net(flop, 'CLK'))
         clocks[flop] = port if inversions == 0 else f'inverted {port}'
-        if flop in spares:
-            continue
         port, inversions = source(netlist, netlist.pin_net(flop, 'SE'))
         if port != 'scan_en' or inversions % 2:
             bad_enables.append(f'{flop} from {port}')
@@ -148,7 +146,7 @@ def main():
             report(f'chain{chain}', False, f'broken after {len(order)} flops: {problem}')
             continue
         chains[chain] = (order, inversions % 2)
-        domains = sorted({clocks[flop] for flop in order})
+        domains = sorted({clocks.get(flop, 'spare') for flop in order})
         print(f'check_scan_chains: chain {chain}: {len(order)} flops, {domains}, '
               f'{"inverting" if inversions % 2 else "not inverting"}, last {order[-1] if order else None}',
               flush=True)
@@ -173,7 +171,7 @@ def main():
     else:
         report('apb_chain', False, f'chain {APB_CHAIN} could not be traced')
     mixed = [chain for chain in CORE_CHAINS if chain in chains
-             and any(clocks[flop] != 'core_clk' for flop in chains[chain][0])]
+             and any(clocks.get(flop) != 'core_clk' for flop in chains[chain][0])]
     report('core_chains', not mixed, f'chains {mixed} hold flops not on core_clk')
 
     # Chains 0 to 6 balanced within 1% of their mean length

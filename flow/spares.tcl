@@ -156,7 +156,6 @@ foreach {region count} $spare_clusters {
           }
         }
         # Leave spare flops free, because the tree builder stops on a register that it may not touch
-        # (ODB-0370).
         if {![$master isSequential]} {
           $inst setDoNotTouch 1
         }

@@ -17,6 +17,7 @@ CLOCK_GATE = re.compile(r'^ICGx\w*_ASAP7_75t_')
 GATE = re.compile(r'^(AND2|NAND2|OR2|NOR2)x\w*_ASAP7_75t_')
 TEST_CONTROLS = ('scan_en', 'test_mode')
 SYNC_FIRST_STAGE = re.compile(r'\.first_stage\b')
+SPARE = re.compile(r'^spare_')
 
 failures = 0
 
@@ -85,8 +86,10 @@ def main():
     # Read the netlist and find the scan flops with their clocks and enables
     netlist = Netlist(args.netlist)
     flops = sorted(name for name, (master, pins) in netlist.instances.items() if SCAN_FLOP.match(master))
-    print(f'check_scan_chains: {len(netlist.instances)} instances, {len(flops)} scan flops in {args.netlist}',
-          flush=True)
+    spares = [flop for flop in flops if SPARE.match(flop)]
+    flops = [flop for flop in flops if not SPARE.match(flop)]
+    print(f'check_scan_chains: {len(netlist.instances)} instances, {len(flops)} scan flops and {len(spares)} '
+          f'spare flops in {args.netlist}', flush=True)
     clocks = {}
     bad_enables = []
     for flop in flops:
@@ -143,7 +146,7 @@ def main():
             report(f'chain{chain}', False, f'broken after {len(order)} flops: {problem}')
             continue
         chains[chain] = (order, inversions % 2)
-        domains = sorted({clocks[flop] for flop in order})
+        domains = sorted({clocks.get(flop, 'spare') for flop in order})
         print(f'check_scan_chains: chain {chain}: {len(order)} flops, {domains}, '
               f'{"inverting" if inversions % 2 else "not inverting"}, last {order[-1] if order else None}',
               flush=True)
@@ -153,6 +156,10 @@ def main():
     missing = [flop for flop in flops if flop not in owner]
     report('every_flop_on_a_chain', not missing, f'{len(owner)} of {len(flops)} scan flops on a chain, '
            f'first missing {missing[:3]}')
+
+    # Spare flops off every chain
+    stitched = [f'{flop} on chain {owner[flop]}' for flop in spares if flop in owner]
+    report('spares_off_chains', not stitched, f'{len(stitched)} of {len(spares)} spare flops on a chain {stitched[:3]}')
 
     # Chain 7 holds the apb_clk flops alone, chains 0 to 6 the core_clk flops
     apb_flops = set(by_clock.get('apb_clk', []))
@@ -164,7 +171,7 @@ def main():
     else:
         report('apb_chain', False, f'chain {APB_CHAIN} could not be traced')
     mixed = [chain for chain in CORE_CHAINS if chain in chains
-             and any(clocks[flop] != 'core_clk' for flop in chains[chain][0])]
+             and any(clocks.get(flop) != 'core_clk' for flop in chains[chain][0])]
     report('core_chains', not mixed, f'chains {mixed} hold flops not on core_clk')
 
     # Chains 0 to 6 balanced within 1% of their mean length

@@ -14,9 +14,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails, M5 and M6 straps, then M7 straps that join M6 to the M8 and M9 mesh
-proc strap {grid layer settings} {
+proc strap {grid layer settings args} {
   dict with settings {
-    add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$args
   }
 }
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
@@ -26,7 +26,9 @@ strap core M5 $m5_strap
 strap core M6 $m6_strap
 strap core M7 $m7_strap
 strap core M8 $m8_strap
-strap core M9 $m9_strap
+# Run the M9 straps, which are the block's supply pins, out to the die edge, so that the parent can
+# join them at their ends.
+strap core M9 $m9_strap -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

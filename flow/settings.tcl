@@ -81,12 +81,12 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
 set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
 set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-# M8 carries no signals, so its pairs stand every 10.8 um. At 21.6 um each gradient bank drew its
-# 10 mA through a single M8 pair, and static drop reached 5.4% of VDD at the banks.
-set m8_strap {width 1.6 spacing 1.0 pitch 10.8 offset 4.0}
-# M9 pairs every 10.8 um as well, so that the block pins that the parent feeds stand twice as dense.
-# The offset puts a pair of both supplies over the east bank column, whose banks draw the most.
-set m9_strap {width 1.6 spacing 1.0 pitch 10.8 offset 1.4}
+# M8 and M9 carry no signals, so each is two thirds covered: 2 um pairs every 6 um, at the deck's
+# 2 um width limit and the 1 um spacing of wide metal. A parent that reaches the M9 straps only at
+# their ends feeds the middle of the die over their full half length, and at 1.6 um every 10.8 um
+# that alone took 3.2% of VDD. The M9 offset centres 24 pairs on the core.
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
+set m9_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.45}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 # Half the rows' halo, so that the core straps still reach the rails beside each macro
 set macro_grid_halo 1.08

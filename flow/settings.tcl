@@ -92,6 +92,13 @@ set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set macro_grid_halo 1.08
 set supply_pin_layer M9
 
+# Decap, largest first, in the array's guides and in a band beside each macro's halo. Their
+# capacitance is in flow/decap_cells.tsv. Each gap keeps two sites free at both ends, so that the
+# neighbours' pins stay reachable from M2.
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap_band 5.4
+set decap_margin_sites 2
+
 # Scan
 set scan_chain_count 8
 set scan_twins {

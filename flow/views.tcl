@@ -25,5 +25,36 @@ write_timing_model -library_name ${design_top}_$suffix $out_dir/${design_top}_$s
 # Write the abstract and netlist once, with the slow corner
 if {$timing_corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
+
+  # Take the supply pin layer out of the obstructions, which would otherwise cover the pins. Every
+  # shape on that layer is a supply pin, so the pins alone describe it.
+  set lef [open $out_dir/$design_top.lef]
+  set lines [split [read $lef] \n]
+  close $lef
+  set kept {}
+  set section ""
+  set removed 0
+  foreach line $lines {
+    set words [string trim $line]
+    if {$words eq "OBS"} {
+      set section obstruction
+    } elseif {$section eq "obstruction" && [regexp {^LAYER (\S+) ;$} $words -> layer]} {
+      set section [expr {$layer eq $supply_pin_layer ? "pin layer" : "obstruction"}]
+      incr removed [expr {$section eq "pin layer"}]
+    } elseif {$section eq "pin layer" && [string match RECT* $words]} {
+      continue
+    } elseif {$words eq "END"} {
+      set section ""
+    }
+    if {$section ne "pin layer"} {
+      lappend kept $line
+    }
+  }
+  if {$removed != 1} {
+    error "views: expected one $supply_pin_layer obstruction in the abstract, found $removed"
+  }
+  set lef [open $out_dir/$design_top.lef w]
+  puts -nonewline $lef [join $kept \n]
+  close $lef
   write_verilog $out_dir/$design_top.v
 }

@@ -12,36 +12,56 @@ gds = "build/flow/final/dammam_wge.gds"
 # about 50 um apart
 [power]
 sources.VDD = [
-  ["M9", 6.16, 8.4], ["M9", 6.16, 58.2], ["M9", 6.16, 108.0],
-  ["M9", 16.96, 8.4], ["M9", 16.96, 58.2], ["M9", 16.96, 108.0],
-  ["M9", 27.76, 8.4], ["M9", 27.76, 58.2], ["M9", 27.76, 108.0],
-  ["M9", 38.56, 8.4], ["M9", 38.56, 58.2], ["M9", 38.56, 108.0],
-  ["M9", 49.36, 8.4], ["M9", 49.36, 58.2], ["M9", 49.36, 108.0],
-  ["M9", 60.16, 8.4], ["M9", 60.16, 58.2], ["M9", 60.16, 108.0],
-  ["M9", 70.96, 8.4], ["M9", 70.96, 58.2], ["M9", 70.96, 108.0],
-  ["M9", 81.76, 8.4], ["M9", 81.76, 58.2], ["M9", 81.76, 108.0],
-  ["M9", 92.56, 8.4], ["M9", 92.56, 58.2], ["M9", 92.56, 108.0],
-  ["M9", 103.36, 8.4], ["M9", 103.36, 58.2], ["M9", 103.36, 108.0],
-  ["M9", 114.16, 8.4], ["M9", 114.16, 58.2], ["M9", 114.16, 108.0],
-  ["M9", 124.96, 8.4], ["M9", 124.96, 58.2], ["M9", 124.96, 108.0],
-  ["M9", 135.76, 8.4], ["M9", 135.76, 58.2], ["M9", 135.76, 108.0],
-  ["M9", 146.56, 8.4], ["M9", 146.56, 58.2], ["M9", 146.56, 108.0],
+  ["M9", 7.61, 8.4], ["M9", 7.61, 58.2], ["M9", 7.61, 108.0],
+  ["M9", 13.61, 8.4], ["M9", 13.61, 58.2], ["M9", 13.61, 108.0],
+  ["M9", 19.61, 8.4], ["M9", 19.61, 58.2], ["M9", 19.61, 108.0],
+  ["M9", 25.61, 8.4], ["M9", 25.61, 58.2], ["M9", 25.61, 108.0],
+  ["M9", 31.61, 8.4], ["M9", 31.61, 58.2], ["M9", 31.61, 108.0],
+  ["M9", 37.61, 8.4], ["M9", 37.61, 58.2], ["M9", 37.61, 108.0],
+  ["M9", 43.61, 8.4], ["M9", 43.61, 58.2], ["M9", 43.61, 108.0],
+  ["M9", 49.61, 8.4], ["M9", 49.61, 58.2], ["M9", 49.61, 108.0],
+  ["M9", 55.61, 8.4], ["M9", 55.61, 58.2], ["M9", 55.61, 108.0],
+  ["M9", 61.61, 8.4], ["M9", 61.61, 58.2], ["M9", 61.61, 108.0],
+  ["M9", 67.61, 8.4], ["M9", 67.61, 58.2], ["M9", 67.61, 108.0],
+  ["M9", 73.61, 8.4], ["M9", 73.61, 58.2], ["M9", 73.61, 108.0],
+  ["M9", 79.61, 8.4], ["M9", 79.61, 58.2], ["M9", 79.61, 108.0],
+  ["M9", 85.61, 8.4], ["M9", 85.61, 58.2], ["M9", 85.61, 108.0],
+  ["M9", 91.61, 8.4], ["M9", 91.61, 58.2], ["M9", 91.61, 108.0],
+  ["M9", 97.61, 8.4], ["M9", 97.61, 58.2], ["M9", 97.61, 108.0],
+  ["M9", 103.61, 8.4], ["M9", 103.61, 58.2], ["M9", 103.61, 108.0],
+  ["M9", 109.61, 8.4], ["M9", 109.61, 58.2], ["M9", 109.61, 108.0],
+  ["M9", 115.61, 8.4], ["M9", 115.61, 58.2], ["M9", 115.61, 108.0],
+  ["M9", 121.61, 8.4], ["M9", 121.61, 58.2], ["M9", 121.61, 108.0],
+  ["M9", 127.61, 8.4], ["M9", 127.61, 58.2], ["M9", 127.61, 108.0],
+  ["M9", 133.61, 8.4], ["M9", 133.61, 58.2], ["M9", 133.61, 108.0],
+  ["M9", 139.61, 8.4], ["M9", 139.61, 58.2], ["M9", 139.61, 108.0],
+  ["M9", 145.61, 8.4], ["M9", 145.61, 58.2], ["M9", 145.61, 108.0],
 ]
 sources.VSS = [
-  ["M9", 3.56, 8.4], ["M9", 3.56, 58.2], ["M9", 3.56, 108.0],
-  ["M9", 14.36, 8.4], ["M9", 14.36, 58.2], ["M9", 14.36, 108.0],
-  ["M9", 25.16, 8.4], ["M9", 25.16, 58.2], ["M9", 25.16, 108.0],
-  ["M9", 35.96, 8.4], ["M9", 35.96, 58.2], ["M9", 35.96, 108.0],
-  ["M9", 46.76, 8.4], ["M9", 46.76, 58.2], ["M9", 46.76, 108.0],
-  ["M9", 57.56, 8.4], ["M9", 57.56, 58.2], ["M9", 57.56, 108.0],
-  ["M9", 68.36, 8.4], ["M9", 68.36, 58.2], ["M9", 68.36, 108.0],
-  ["M9", 79.16, 8.4], ["M9", 79.16, 58.2], ["M9", 79.16, 108.0],
-  ["M9", 89.96, 8.4], ["M9", 89.96, 58.2], ["M9", 89.96, 108.0],
-  ["M9", 100.76, 8.4], ["M9", 100.76, 58.2], ["M9", 100.76, 108.0],
-  ["M9", 111.56, 8.4], ["M9", 111.56, 58.2], ["M9", 111.56, 108.0],
-  ["M9", 122.36, 8.4], ["M9", 122.36, 58.2], ["M9", 122.36, 108.0],
-  ["M9", 133.16, 8.4], ["M9", 133.16, 58.2], ["M9", 133.16, 108.0],
-  ["M9", 143.96, 8.4], ["M9", 143.96, 58.2], ["M9", 143.96, 108.0],
+  ["M9", 4.61, 8.4], ["M9", 4.61, 58.2], ["M9", 4.61, 108.0],
+  ["M9", 10.61, 8.4], ["M9", 10.61, 58.2], ["M9", 10.61, 108.0],
+  ["M9", 16.61, 8.4], ["M9", 16.61, 58.2], ["M9", 16.61, 108.0],
+  ["M9", 22.61, 8.4], ["M9", 22.61, 58.2], ["M9", 22.61, 108.0],
+  ["M9", 28.61, 8.4], ["M9", 28.61, 58.2], ["M9", 28.61, 108.0],
+  ["M9", 34.61, 8.4], ["M9", 34.61, 58.2], ["M9", 34.61, 108.0],
+  ["M9", 40.61, 8.4], ["M9", 40.61, 58.2], ["M9", 40.61, 108.0],
+  ["M9", 46.61, 8.4], ["M9", 46.61, 58.2], ["M9", 46.61, 108.0],
+  ["M9", 52.61, 8.4], ["M9", 52.61, 58.2], ["M9", 52.61, 108.0],
+  ["M9", 58.61, 8.4], ["M9", 58.61, 58.2], ["M9", 58.61, 108.0],
+  ["M9", 64.61, 8.4], ["M9", 64.61, 58.2], ["M9", 64.61, 108.0],
+  ["M9", 70.61, 8.4], ["M9", 70.61, 58.2], ["M9", 70.61, 108.0],
+  ["M9", 76.61, 8.4], ["M9", 76.61, 58.2], ["M9", 76.61, 108.0],
+  ["M9", 82.61, 8.4], ["M9", 82.61, 58.2], ["M9", 82.61, 108.0],
+  ["M9", 88.61, 8.4], ["M9", 88.61, 58.2], ["M9", 88.61, 108.0],
+  ["M9", 94.61, 8.4], ["M9", 94.61, 58.2], ["M9", 94.61, 108.0],
+  ["M9", 100.61, 8.4], ["M9", 100.61, 58.2], ["M9", 100.61, 108.0],
+  ["M9", 106.61, 8.4], ["M9", 106.61, 58.2], ["M9", 106.61, 108.0],
+  ["M9", 112.61, 8.4], ["M9", 112.61, 58.2], ["M9", 112.61, 108.0],
+  ["M9", 118.61, 8.4], ["M9", 118.61, 58.2], ["M9", 118.61, 108.0],
+  ["M9", 124.61, 8.4], ["M9", 124.61, 58.2], ["M9", 124.61, 108.0],
+  ["M9", 130.61, 8.4], ["M9", 130.61, 58.2], ["M9", 130.61, 108.0],
+  ["M9", 136.61, 8.4], ["M9", 136.61, 58.2], ["M9", 136.61, 108.0],
+  ["M9", 142.61, 8.4], ["M9", 142.61, 58.2], ["M9", 142.61, 108.0],
 ]
 
 # Input bits that the specification leaves unused

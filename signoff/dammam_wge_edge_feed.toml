@@ -1,6 +1,7 @@
 # Dammam-WGE static drop with the supplies fed at the strap ends
 # The same layout as the sign-off configuration, with only the feed points changed: each M9 strap is
-# fed at its north and south ends alone, as where the parent's grid lands only at the block's edges.
+# fed at its north and south ends alone, on the die edge, as where the parent's grid lands only at the
+# block's edges.
 # Run it by itself for the static drop (--only ir); the sign-off configuration is the one that judges.
 
 include = "signoff/dammam_wge.limits.toml"
@@ -14,36 +15,56 @@ gds = "build/flow/final/dammam_wge.gds"
 
 [power]
 sources.VDD = [
-  ["M9", 6.16, 2.96], ["M9", 6.16, 113.68],
-  ["M9", 16.96, 2.96], ["M9", 16.96, 113.68],
-  ["M9", 27.76, 2.96], ["M9", 27.76, 113.68],
-  ["M9", 38.56, 2.96], ["M9", 38.56, 113.68],
-  ["M9", 49.36, 2.96], ["M9", 49.36, 113.68],
-  ["M9", 60.16, 2.96], ["M9", 60.16, 113.68],
-  ["M9", 70.96, 2.96], ["M9", 70.96, 113.68],
-  ["M9", 81.76, 2.96], ["M9", 81.76, 113.68],
-  ["M9", 92.56, 2.96], ["M9", 92.56, 113.68],
-  ["M9", 103.36, 2.96], ["M9", 103.36, 113.68],
-  ["M9", 114.16, 2.96], ["M9", 114.16, 113.68],
-  ["M9", 124.96, 2.96], ["M9", 124.96, 113.68],
-  ["M9", 135.76, 2.96], ["M9", 135.76, 113.68],
-  ["M9", 146.56, 2.96], ["M9", 146.56, 113.68],
+  ["M9", 7.61, 0.8], ["M9", 7.61, 115.84],
+  ["M9", 13.61, 0.8], ["M9", 13.61, 115.84],
+  ["M9", 19.61, 0.8], ["M9", 19.61, 115.84],
+  ["M9", 25.61, 0.8], ["M9", 25.61, 115.84],
+  ["M9", 31.61, 0.8], ["M9", 31.61, 115.84],
+  ["M9", 37.61, 0.8], ["M9", 37.61, 115.84],
+  ["M9", 43.61, 0.8], ["M9", 43.61, 115.84],
+  ["M9", 49.61, 0.8], ["M9", 49.61, 115.84],
+  ["M9", 55.61, 0.8], ["M9", 55.61, 115.84],
+  ["M9", 61.61, 0.8], ["M9", 61.61, 115.84],
+  ["M9", 67.61, 0.8], ["M9", 67.61, 115.84],
+  ["M9", 73.61, 0.8], ["M9", 73.61, 115.84],
+  ["M9", 79.61, 0.8], ["M9", 79.61, 115.84],
+  ["M9", 85.61, 0.8], ["M9", 85.61, 115.84],
+  ["M9", 91.61, 0.8], ["M9", 91.61, 115.84],
+  ["M9", 97.61, 0.8], ["M9", 97.61, 115.84],
+  ["M9", 103.61, 0.8], ["M9", 103.61, 115.84],
+  ["M9", 109.61, 0.8], ["M9", 109.61, 115.84],
+  ["M9", 115.61, 0.8], ["M9", 115.61, 115.84],
+  ["M9", 121.61, 0.8], ["M9", 121.61, 115.84],
+  ["M9", 127.61, 0.8], ["M9", 127.61, 115.84],
+  ["M9", 133.61, 0.8], ["M9", 133.61, 115.84],
+  ["M9", 139.61, 0.8], ["M9", 139.61, 115.84],
+  ["M9", 145.61, 0.8], ["M9", 145.61, 115.84],
 ]
 sources.VSS = [
-  ["M9", 3.56, 2.96], ["M9", 3.56, 113.68],
-  ["M9", 14.36, 2.96], ["M9", 14.36, 113.68],
-  ["M9", 25.16, 2.96], ["M9", 25.16, 113.68],
-  ["M9", 35.96, 2.96], ["M9", 35.96, 113.68],
-  ["M9", 46.76, 2.96], ["M9", 46.76, 113.68],
-  ["M9", 57.56, 2.96], ["M9", 57.56, 113.68],
-  ["M9", 68.36, 2.96], ["M9", 68.36, 113.68],
-  ["M9", 79.16, 2.96], ["M9", 79.16, 113.68],
-  ["M9", 89.96, 2.96], ["M9", 89.96, 113.68],
-  ["M9", 100.76, 2.96], ["M9", 100.76, 113.68],
-  ["M9", 111.56, 2.96], ["M9", 111.56, 113.68],
-  ["M9", 122.36, 2.96], ["M9", 122.36, 113.68],
-  ["M9", 133.16, 2.96], ["M9", 133.16, 113.68],
-  ["M9", 143.96, 2.96], ["M9", 143.96, 113.68],
+  ["M9", 4.61, 0.8], ["M9", 4.61, 115.84],
+  ["M9", 10.61, 0.8], ["M9", 10.61, 115.84],
+  ["M9", 16.61, 0.8], ["M9", 16.61, 115.84],
+  ["M9", 22.61, 0.8], ["M9", 22.61, 115.84],
+  ["M9", 28.61, 0.8], ["M9", 28.61, 115.84],
+  ["M9", 34.61, 0.8], ["M9", 34.61, 115.84],
+  ["M9", 40.61, 0.8], ["M9", 40.61, 115.84],
+  ["M9", 46.61, 0.8], ["M9", 46.61, 115.84],
+  ["M9", 52.61, 0.8], ["M9", 52.61, 115.84],
+  ["M9", 58.61, 0.8], ["M9", 58.61, 115.84],
+  ["M9", 64.61, 0.8], ["M9", 64.61, 115.84],
+  ["M9", 70.61, 0.8], ["M9", 70.61, 115.84],
+  ["M9", 76.61, 0.8], ["M9", 76.61, 115.84],
+  ["M9", 82.61, 0.8], ["M9", 82.61, 115.84],
+  ["M9", 88.61, 0.8], ["M9", 88.61, 115.84],
+  ["M9", 94.61, 0.8], ["M9", 94.61, 115.84],
+  ["M9", 100.61, 0.8], ["M9", 100.61, 115.84],
+  ["M9", 106.61, 0.8], ["M9", 106.61, 115.84],
+  ["M9", 112.61, 0.8], ["M9", 112.61, 115.84],
+  ["M9", 118.61, 0.8], ["M9", 118.61, 115.84],
+  ["M9", 124.61, 0.8], ["M9", 124.61, 115.84],
+  ["M9", 130.61, 0.8], ["M9", 130.61, 115.84],
+  ["M9", 136.61, 0.8], ["M9", 136.61, 115.84],
+  ["M9", 142.61, 0.8], ["M9", 142.61, 115.84],
 ]
 
 [[macro]]

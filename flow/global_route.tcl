@@ -36,7 +36,8 @@ if {[check_antennas] > 0} {
 }
 
 # Place decap in the free space of the array's guides and beside the macros, after the repairs so
-# that no logic cell moves. FIRM keeps filler removal and later legalization off the decap.
+# that no logic cell moves. FIRM keeps later legalization off the decap. Note that remove_fillers
+# takes the decap out as well, because the kit's decap cells are spacers like the fillers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set decap_capacitance [dict create]

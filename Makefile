@@ -34,7 +34,7 @@ INPUTS_spares := $(BUILD)/global_place/$(TOP).odb flow/spares.tcl $(COMMON)
 INPUTS_detail_place := $(BUILD)/spares/$(TOP).odb flow/detail_place.tcl constraints/flow.sdc $(COMMON)
 INPUTS_scan_chains := $(BUILD)/detail_place/$(TOP).odb flow/scan_chains.tcl constraints/flow.sdc $(COMMON)
 INPUTS_clock_tree := $(BUILD)/scan_chains/$(TOP).odb flow/clock_tree.tcl flow/scan_order.tcl constraints/flow.sdc $(COMMON)
-INPUTS_global_route := $(BUILD)/clock_tree/$(TOP).odb flow/global_route.tcl constraints/flow.sdc $(COMMON)
+INPUTS_global_route := $(BUILD)/clock_tree/$(TOP).odb flow/global_route.tcl flow/decap_cells.tsv constraints/flow.sdc $(COMMON)
 INPUTS_detail_route := $(BUILD)/global_route/$(TOP).odb flow/detail_route.tcl constraints/flow.sdc $(COMMON)
 INPUTS_fill := $(BUILD)/detail_route/$(TOP).odb flow/fill.tcl $(COMMON)
 INPUTS_eco := $(BUILD)/fill/$(TOP).odb flow/eco.tcl constraints/flow.sdc $(COMMON)
@@ -276,6 +276,14 @@ check-floorplan: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).def
 check-placed: $(BUILD)/floorplan/$(TOP).def $(BUILD)/detail_place/$(TOP).def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --legal \
 	  --floorplan $(BUILD)/floorplan/$(TOP).def --placed $(BUILD)/detail_place/$(TOP).def
+
+# Decap capacitance of each kit cell, from an AC run of its extracted netlist, into the table that the decap
+# step reads. The table is committed, so run this only when the kit's netlists or models change.
+DECAP_CELLS := $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_R)
+decap-table:
+	python3 scripts/decap_capacitance.py --cells $(DECAP_CELLS) \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --out flow/decap_cells.tsv
+.PHONY: decap-table
 
 # Floorplan picture of the final layout, at the scale of the copy in runs/
 # The highlights and labels work only in a GUI session, which -gui opens offscreen.

@@ -31,7 +31,16 @@ set misses [extract_and_count $out_dir/routed.spef]
 
 # Repair on the extracted wires, then route the changed nets and fill again
 if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
-  remove_fillers
+  # Remove the plain fillers by name. The tool's own filler removal takes the decap cells too, and the
+  # refill puts back plain fillers alone.
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "eco: $removed fillers removed"
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin

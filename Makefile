@@ -265,8 +265,9 @@ check-selftest: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).odb $
 	PNR="$(PNR_SIDE)" scripts/test_checks.sh
 
 # SRAM macro derates in every constraint file, against the kit's own corner ratios
-check-macro-derate: scripts/macro_derate.py constraints/func.sdc constraints/scan.sdc constraints/flow.sdc
-	python3 scripts/macro_derate.py --check constraints/func.sdc constraints/scan.sdc constraints/flow.sdc
+MACRO_DERATE_SDC ?= constraints/func.sdc constraints/scan.sdc constraints/flow.sdc
+check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC)
+	python3 scripts/macro_derate.py --check $(MACRO_DERATE_SDC)
 .PHONY: check-macro-derate
 
 # CI: every step runs, and any failure fails the whole

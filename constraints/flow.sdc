@@ -13,16 +13,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM macros
-# The macros have only a typical view (0.7 V, 25 C), which is scaled to the corners by the kit's own
-# cells. scripts/macro_derate.py finds 1.56 as their largest SS to TT delay ratio and 0.69 as their
-# smallest FF to TT ratio, and adds the 5% variation on top. One set serves both corners, so each
-# corner gets its own ratio or one more pessimistic. OpenSTA applies -early on a check to the hold
-# time, so both checks take the slow factor, which makes setup and hold times longer at either corner.
+# The macros have only a typical view (0.7 V, 25 C), which sign-off scales to each corner by the
+# kit's own cells (see the functional constraints). The flow loads SS and FF in one session, and the
+# timer takes derates for the whole session rather than for each corner. Each derate therefore comes
+# from the corner whose check it serves: late delays and the setup time from SS, early delays and
+# the hold time from FF, so that hold repair at FF sees the FF hold time of the macros.
+# The hold check at SS then takes the FF hold time (x0.88 for x1.60, 36 ps short of the 50 ps hold),
+# and the setup check at FF the SS setup time (x1.85 for x1.01, 42 ps long).
 set sram_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.64 -cell_delay $sram_macros
 set_timing_derate -early 0.65 -cell_delay $sram_macros
-set_timing_derate -late 1.64 -cell_check $sram_macros
-set_timing_derate -early 1.64 -cell_check $sram_macros
+set_timing_derate -late 1.85 -cell_check $sram_macros
+set_timing_derate -early 0.88 -cell_check $sram_macros
 
 # Accumulate loop
 # Give the array cells' C2 loop a path group of its own, so that its margin is reported apart from the

@@ -13,16 +13,48 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM macros
-# The macros have only a typical view (0.7 V, 25 C), which is scaled to the corners by the kit's own
-# cells. scripts/macro_derate.py finds 1.56 as their largest SS to TT delay ratio and 0.69 as their
-# smallest FF to TT ratio, and adds the 5% variation on top. One set serves both corners, so each
-# corner gets its own ratio or one more pessimistic. OpenSTA applies -early on a check to the hold
-# time, so both checks take the slow factor, which makes setup and hold times longer at either corner.
+# The macros have only a typical view (0.7 V, 25 C), which is scaled to each corner by the kit's own
+# cells, with the 5% variation on top. scripts/macro_derate.py takes the delays from the ratios of
+# buffers, inverters and flop clock-to-output, and the setup and hold times from the largest ratios
+# of the flops' own setup and hold constraints. OpenSTA applies -early on a check to the hold time,
+# so that derate is the hold factor. At TT the view is the macros' own and gets 10% either way.
 set sram_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_128x64}]
-set_timing_derate -late 1.64 -cell_delay $sram_macros
-set_timing_derate -early 0.65 -cell_delay $sram_macros
-set_timing_derate -late 1.64 -cell_check $sram_macros
-set_timing_derate -early 1.64 -cell_check $sram_macros
+
+# Pick the session's corner
+# Sign-off names it in SIGNOFF_CORNER, and the flow's one-corner sessions in CORNER. A session that
+# names neither has read the SS Liberty alone.
+set sram_corner SS
+foreach name {SIGNOFF_CORNER CORNER} {
+  if {[info exists ::env($name)]} {
+    set sram_corner [string map {SLOW SS FAST FF TYPICAL TT} [string toupper $::env($name)]]
+    break
+  }
+}
+
+# Set the corner's derates
+switch $sram_corner {
+  SS {
+    set_timing_derate -late 1.64 -cell_delay $sram_macros
+    set_timing_derate -early 1.22 -cell_delay $sram_macros
+    set_timing_derate -late 1.85 -cell_check $sram_macros
+    set_timing_derate -early 1.60 -cell_check $sram_macros
+  }
+  FF {
+    set_timing_derate -late 0.84 -cell_delay $sram_macros
+    set_timing_derate -early 0.65 -cell_delay $sram_macros
+    set_timing_derate -late 1.01 -cell_check $sram_macros
+    set_timing_derate -early 0.88 -cell_check $sram_macros
+  }
+  TT {
+    set_timing_derate -late 1.10 -cell_delay $sram_macros
+    set_timing_derate -early 0.90 -cell_delay $sram_macros
+    set_timing_derate -late 1.10 -cell_check $sram_macros
+    set_timing_derate -early 1.10 -cell_check $sram_macros
+  }
+  default {
+    error "no SRAM macro derates for corner $sram_corner"
+  }
+}
 
 # Test controls held off in functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-# Arcs compared, each at the middle point of its 7 x 7 table (40 ps input slew, 5.76 fF load)
+# Delay arcs compared, each at the middle point of its 7 x 7 table (40 ps input slew, 5.76 fF load)
 ARCS = [
     ("SEQ", "DFFHQNx1", "QN", "CLK"),
     ("SEQ", "SDFHx1", "QN", "CLK"),
@@ -24,10 +24,35 @@ FILES = {
 SUFFIX = {"LVT": "L", "RVT": "R", "SLVT": "SL", "SRAM": "SRAM"}
 MIDDLE = 3
 
+# Setup and hold arcs of the rising-edge flops, each at the middle point of its 7 x 7 table (40 ps
+# data and clock slew)
+CHECK_ARCS = [
+    ("DFFHQNx1", "D"), ("DFFHQNx2", "D"), ("DFFHQNx3", "D"), ("DFFHQx4", "D"),
+    ("SDFHx1", "D"), ("SDFHx1", "SI"), ("SDFHx1", "SE"),
+    ("SDFHx2", "D"), ("SDFHx2", "SI"), ("SDFHx2", "SE"),
+    ("SDFHx3", "D"), ("SDFHx3", "SI"), ("SDFHx3", "SE"),
+    ("SDFHx4", "D"), ("SDFHx4", "SI"), ("SDFHx4", "SE"),
+]
+# Leave out constraints under 20 ps at TT. The middle of a constraint table lies near its zero
+# crossing, and the characterizer's search steps of a few ps there make ratios of small values
+# meaningless (several arcs read exactly 10 ps at TT and 20 ps at SS).
+CHECK_FLOOR_PS = 20.0
+
 # The corners' own on-chip variation, applied on top of the corner ratio
 OCV_LATE = 1.05
 OCV_EARLY = 0.95
+# Sign-off asks 10% either way on an instance that has only a typical view, at its own corner
+TYPICAL_LATE = 1.10
+TYPICAL_EARLY = 0.90
 MACROS = ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"]
+CORNERS = ["SS", "FF", "TT"]
+# Each derate, with the sign of its pessimistic direction
+KINDS = {
+    ("late", "cell_delay"): 1,
+    ("early", "cell_delay"): -1,
+    ("late", "cell_check"): 1,
+    ("early", "cell_check"): 1,
+}
 
 
 def read_text(path):
@@ -97,10 +122,62 @@ def derive(lib_dir):
     return rows
 
 
+def arc_constraints(text, cell, pin, kind):
+    match = re.search(r"\bcell\s*\(\s*" + re.escape(cell) + r"\s*\)\s*\{", text)
+    if not match:
+        raise ValueError(f"no cell {cell}")
+    body = block_after(text, match.start())
+    pin_match = re.search(r"\bpin\s*\(\s*" + re.escape(pin) + r"\s*\)\s*\{", body)
+    if not pin_match:
+        raise ValueError(f"{cell} has no pin {pin}")
+    pin_body = block_after(body, pin_match.start())
+    for timing_match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", pin_body):
+        timing = block_after(pin_body, timing_match.start())
+        if re.search(r"timing_type\s*:\s*" + kind + r"\s*;", timing):
+            return table_middle(timing, "rise_constraint"), table_middle(timing, "fall_constraint")
+    raise ValueError(f"{cell} has no {kind} arc on {pin}")
+
+
+def derive_checks(lib_dir):
+    """Rows of (cell, arc, TT ps, SS/TT, FF/TT) for the flops' setup and hold, large ones alone."""
+    rows = {"setup_rising": [], "hold_rising": []}
+    skipped = 0
+    cache = {}
+    for base, pin in CHECK_ARCS:
+        for flavor in FLAVORS:
+            cell = f"{base}_ASAP7_75t_{SUFFIX[flavor]}"
+            for kind in rows:
+                values = {}
+                for corner in ("TT", "SS", "FF"):
+                    path = os.path.join(lib_dir, FILES["SEQ"].format(flavor=flavor, corner=corner))
+                    if path not in cache:
+                        cache[path] = read_text(path)
+                    values[corner] = arc_constraints(cache[path], cell, pin, kind)
+                for edge, index in (("rise", 0), ("fall", 1)):
+                    typical, slow, fast = (values[corner][index] for corner in ("TT", "SS", "FF"))
+                    # Keep a constraint that is large at TT and keeps its sign at the corners
+                    if abs(typical) < CHECK_FLOOR_PS or slow * typical <= 0 or fast * typical <= 0:
+                        skipped += 1
+                        continue
+                    rows[kind].append((cell, f"{pin} {kind.split('_')[0]} {edge}", typical,
+                                       slow / typical, fast / typical))
+    return rows, skipped
+
+
+def round_away(value, direction):
+    """Round to 0.01 in the pessimistic direction."""
+    return math.ceil(value * 100 - 1e-9) / 100 if direction > 0 else math.floor(value * 100 + 1e-9) / 100
+
+
 def sdc_derates(paths):
-    """Collect the macro derates that each SDC sets, as {path: {(early_late, kind): value}}."""
+    """Collect the macro derates that each SDC sets, as {path: {corner: {(early_late, kind): value}}}.
+
+    A derate inside an 'SS', 'FF' or 'TT' arm of a switch counts for that corner, and one
+    outside any arm for every corner of the session, under the corner name 'all'.
+    """
     found = {}
     pattern = re.compile(r"^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell_delay|cell_check)\s+\$sram_macros\s*$")
+    arm = re.compile(r"^(\s*)(" + "|".join(CORNERS) + r")\s*\{\s*$")
     for path in paths:
         values = {}
         with open(path) as handle:
@@ -108,12 +185,40 @@ def sdc_derates(paths):
         listed = re.search(r"^set sram_macros \[get_lib_cells \{([^}]*)\}\]", text, re.M)
         if not listed or sorted(name.split("/")[-1] for name in listed.group(1).split()) != sorted(MACROS):
             raise ValueError(f"{path}: sram_macros does not list {', '.join(MACROS)}")
+        corner, indent = "all", None
         for line in text.splitlines():
+            opened = arm.match(line)
+            if opened:
+                corner, indent = opened.group(2), opened.group(1)
+                continue
+            if indent is not None and line == indent + "}":
+                corner, indent = "all", None
+                continue
             match = pattern.match(line)
             if match:
-                values[(match.group(1), match.group(3))] = float(match.group(2))
+                key = (match.group(1), match.group(3))
+                if key in values.setdefault(corner, {}):
+                    raise ValueError(f"{path}: -{key[0]} -{key[1]} is set twice for corner {corner}")
+                values[corner][key] = float(match.group(2))
         found[path] = values
     return found
+
+
+def judge(path, corner, values, wanted, failed):
+    """Print each derate against the derived one; return True if any is kinder or missing."""
+    for key, direction in KINDS.items():
+        value = wanted[key]
+        have = values.get(key)
+        label = f"{path} {corner}: -{key[0]} -{key[1]}"
+        if have is None:
+            print(f"macro_derate: FAIL {label}: no derate on the macros")
+            failed = True
+        elif (direction > 0 and have < value) or (direction < 0 and have > value):
+            print(f"macro_derate: FAIL {label} {have} is kinder than {value:.2f}")
+            failed = True
+        else:
+            print(f"macro_derate: {label} {have} holds against {value:.2f}")
+    return failed
 
 
 def main():
@@ -129,30 +234,60 @@ def main():
     for cell, arc, typical, slow, fast in rows:
         print(f"{cell:24} {arc:18} {typical:8.2f} {slow:7.3f} {fast:7.3f}")
 
-    # Take the slowest and fastest ratios, with the corners' own variation on top
-    slow = max(row[3] for row in rows)
-    fast = min(row[4] for row in rows)
-    late = math.ceil(slow * OCV_LATE * 100) / 100
-    early = math.floor(fast * OCV_EARLY * 100) / 100
-    print(f"macro_derate: SS/TT at most {slow:.3f}, FF/TT at least {fast:.3f}")
-    print(f"macro_derate: late {late:.2f} (SS x {OCV_LATE}), early {early:.2f} (FF x {OCV_EARLY})")
+    # Compare the flops' setup and hold constraints at SS and FF with TT
+    checks, skipped = derive_checks(args.lib_dir)
+    for kind, found in checks.items():
+        for cell, arc, typical, slow, fast in found:
+            print(f"{cell:24} {arc:18} {typical:8.2f} {slow:7.3f} {fast:7.3f}")
+        if not found:
+            print(f"macro_derate: FAIL no {kind} constraint of {CHECK_FLOOR_PS:.0f} ps or more at TT")
+            return 1
+    print(f"macro_derate: {skipped} constraints under {CHECK_FLOOR_PS:.0f} ps at TT, or changing sign, left out")
+
+    # Take the extreme ratios of each corner, with the corners' own variation on top
+    wanted = {"TT": {("late", "cell_delay"): TYPICAL_LATE, ("early", "cell_delay"): TYPICAL_EARLY,
+                          ("late", "cell_check"): TYPICAL_LATE, ("early", "cell_check"): TYPICAL_LATE}}
+    for corner, column in (("SS", 3), ("FF", 4)):
+        late = max(row[column] for row in rows)
+        early = min(row[column] for row in rows)
+        setup = max(row[column] for row in checks["setup_rising"])
+        hold = max(row[column] for row in checks["hold_rising"])
+        print(f"macro_derate: {corner}/TT delays {early:.3f} to {late:.3f}, setup at most {setup:.3f}, hold at most {hold:.3f}")
+        wanted[corner] = {
+            ("late", "cell_delay"): round_away(late * OCV_LATE, 1),
+            ("early", "cell_delay"): round_away(early * OCV_EARLY, -1),
+            ("late", "cell_check"): round_away(setup * OCV_LATE, 1),
+            ("early", "cell_check"): round_away(hold * OCV_LATE, 1),
+        }
+    for corner in CORNERS:
+        values = wanted[corner]
+        print(f"macro_derate: {corner}: delay late {values[('late', 'cell_delay')]:.2f}"
+              f" early {values[('early', 'cell_delay')]:.2f}, setup {values[('late', 'cell_check')]:.2f},"
+              f" hold {values[('early', 'cell_check')]:.2f}")
 
     # Hold each SDC's macro derates to the derived ones
     failed = False
-    for path, values in sdc_derates(args.check).items():
-        # -early on a check scales the hold time, which is pessimistic when longer
-        wanted = {("late", "cell_delay"): (late, 1), ("early", "cell_delay"): (early, -1),
-                  ("late", "cell_check"): (late, 1), ("early", "cell_check"): (late, 1)}
-        for key, (value, direction) in wanted.items():
-            have = values.get(key)
-            if have is None:
-                print(f"macro_derate: FAIL {path}: no -{key[0]} -{key[1]} derate on the macros")
-                failed = True
-            elif (direction > 0 and have < value) or (direction < 0 and have > value):
-                print(f"macro_derate: FAIL {path}: -{key[0]} -{key[1]} {have} is kinder than {value:.2f}")
-                failed = True
-            else:
-                print(f"macro_derate: {path}: -{key[0]} -{key[1]} {have} holds")
+    for path, corners in sdc_derates(args.check).items():
+        if "all" in corners and len(corners) > 1:
+            print(f"macro_derate: FAIL {path}: macro derates both inside and outside the corner arms")
+            failed = True
+        elif "all" in corners:
+            # One set serves both corners of a session, so each derate answers to the corner whose
+            # check it serves: late delays and setup to SS, early delays and hold to FF
+            single = {key: wanted["FF" if key[0] == "early" else "SS"][key]
+                      for key in KINDS}
+            failed = judge(path, "one set", corners["all"], single, failed)
+            hold = corners["all"].get(("early", "cell_check"))
+            if hold is not None:
+                print(f"macro_derate: note: {path} times the SS hold of the macros at x{hold},"
+                      f" {wanted['SS'][('early', 'cell_check')]:.2f} in sign-off")
+        else:
+            for corner in CORNERS:
+                if corner not in corners:
+                    print(f"macro_derate: FAIL {path}: no macro derates for the {corner} corner")
+                    failed = True
+                else:
+                    failed = judge(path, corner, corners[corner], wanted[corner], failed)
     if failed:
         return 1
     if args.check:

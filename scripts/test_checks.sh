@@ -122,9 +122,13 @@ env STAGE_IN=$detail_placed OUT=$work/reset_cone.odb $PNR scripts/break_reset_co
   || { echo "selftest: could not write the database without the APB reset"; tail -5 $work/break_reset_cone.log; exit 1; }
 expect_failure chain_end chain_end env STAGE_IN=$work/reset_cone.odb STAGE_DIR=$work/chain_end $PNR flow/scan_chains.tcl
 
-# Constraints: a macro hold derate kinder than the kit's corner ratio
-sed 's/^set_timing_derate -early 1.64 -cell_check/set_timing_derate -early 1.10 -cell_check/' constraints/func.sdc > $work/derate.sdc
-expect_failure macro_derate "$work/derate.sdc" python3 scripts/macro_derate.py --check $work/derate.sdc
+# Constraints: a macro hold derate kinder than the kit's corner ratio, in the FF arm and in the
+# flow's one set for both corners
+sed 's/^    set_timing_derate -early 0.88 -cell_check/    set_timing_derate -early 0.70 -cell_check/' constraints/func.sdc > $work/derate.sdc
+expect_failure macro_derate "$work/derate.sdc FF: -early -cell_check" python3 scripts/macro_derate.py --check $work/derate.sdc
+sed 's/^set_timing_derate -early 0.88 -cell_check/set_timing_derate -early 0.70 -cell_check/' constraints/flow.sdc > $work/derate_flow.sdc
+expect_failure macro_derate_flow "$work/derate_flow.sdc one set: -early -cell_check" \
+  python3 scripts/macro_derate.py --check $work/derate_flow.sdc
 
 # Layout: a macro moved off the grid and turned, and a cell's supply pin cut
 env STAGE_IN=$build/global_place/dammam_wge.odb OUT=$work/broken.odb $PNR scripts/break_layout.tcl > $work/break.log 2>&1 \

@@ -99,19 +99,32 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max 590 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
-# Asynchronous resets
+# Resets
 # In functional use each reset port reaches only the first stage of its domain's reset synchronizer.
-# The input delay of 0 only lets the timer count that register as constrained. The bound of one cycle
-# replaces its setup check, and hold is dropped, which the synchronizer covers.
+# The input delay of 0 only lets the timer count that register as constrained, and the bound of one
+# cycle replaces its setup check.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports apb_rst_n]
-# With test_mode free the synchronizers' test bypass is live, so both ports reach every register's
-# data pin. That path serves only scan test, so bound it by the 10 ns shift cycle.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] -to [all_registers -data_pins]
+# With test_mode free the synchronizers' test bypass is live, so both ports reach every register as
+# in the scan mode, where the tester drives them like scan_en. Their hold is timed against both
+# clocks from the tester's earliest arrival, so that it is repaired. Setup at the functional periods
+# would ask the bypass for one core cycle, which the scan mode never needs, so the bypass is bounded
+# instead by the 6 ns that the 10 ns shift cycle leaves after the tester's 4 ns.
+set reset_ports [get_ports {core_rst_n apb_rst_n}]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports apb_rst_n]
+# Synthesis reads this file before the bypass cells have their flat names, so the bound waits for
+# the netlist.
+set bypass_pins [get_pins -quiet {u_core_rst.u_bypass/A2 u_apb_rst.u_bypass/A2}]
+if {[llength $bypass_pins]} {
+  set_max_delay 6000 -ignore_clock_latency -from $reset_ports -through $bypass_pins
+}
+# The pairs across the clocks are the same tester edge seen from the other domain, whose hold the
+# scan mode drops.
+set_false_path -hold -from [get_clocks core_clk] -through $reset_ports -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -through $reset_ports -to [get_clocks core_clk]
 
 # Clock domain crossings
 # Configuration and command levels reach wge_sync first stages and registers qualified by them.

@@ -134,17 +134,22 @@ set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -t
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
-# Asynchronous resets
-# test_mode bypasses the synchronizers, so each reset port reaches every register of its domain.
-# The input delay of 0 only lets the timer count those paths as constrained. The bound of one cycle
-# of the functional clock replaces their setup check, and hold is dropped, since the reset is held for
-# many shift cycles.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports apb_rst_n]
+# Resets
+# test_mode bypasses the synchronizers, so each reset port reaches every register of its domain, and
+# core_rst_n also the APB side's core-reset synchronizer. The tester drives both like scan_en, within
+# 4 ns of the shift cycle, so that they are timed to every register against each clock.
+set reset_ports [get_ports {core_rst_n apb_rst_n}]
+set_input_delay {*}$core_outside -max 4000 $reset_ports
+set_input_delay {*}$core_outside -min 0 $reset_ports
+set_input_delay {*}$apb_outside -max 4000 -add_delay $reset_ports
+set_input_delay {*}$apb_outside -min 0 -add_delay $reset_ports
+# As for scan_en, the one tester edge that launches a reset is described once for each clock. The
+# pairs across the clocks are the same transition seen from the other domain, so they are bounded by
+# the shift cycle alone and their hold is dropped.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $reset_ports -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -through $reset_ports -to [get_clocks apb_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -through $reset_ports -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -through $reset_ports -to [get_clocks core_clk]
 
 # Clock domain crossings
 # Configuration and command levels reach wge_sync first stages and registers qualified by them.

@@ -148,7 +148,7 @@ reason = "each port reset reaches only its domain's reset synchronizer"
 scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["scan"]
-reason = "test_mode bypasses the reset synchronizers, so that each reset port drives its domain's registers directly during test, with the tester holding it steady while the chains shift and capture; core_rst_n also reaches the APB side's core-reset synchronizer directly"
+reason = "test_mode bypasses the reset synchronizers, so that each reset port drives its domain's registers directly during test, and core_rst_n also the APB side's core-reset synchronizer. The tester drives both within 4 ns of the shift cycle, and the scan constraints time them to every register against both clocks"
 
 # APB to core
 [[crossing]]
@@ -226,9 +226,19 @@ name = "scan_out*"
 modes = ["scan"]
 output_ns = [0.0, 4.0]
 
-# The tester drives scan_en like the chain ends, and holds test_mode for the whole test.
+# The tester drives scan_en and both resets like the chain ends, and holds test_mode for the whole test.
 [[timing.port]]
 name = "scan_en"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "apb_rst_n"
 modes = ["scan"]
 input_ns = [0.0, 4.0]
 

@@ -128,10 +128,13 @@ set_false_path -hold -from [get_clocks apb_clk] -through $reset_ports -to [get_c
 
 # Clock domain crossings
 # Configuration and command levels reach wge_sync first stages and registers qualified by them.
-# Bound the bits' skew to one core cycle and drop hold, which the synchronizers cover.
+# Bound the bits' skew to one core cycle, which the synchronizers need in functional use.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Requests, acknowledges and the answer register reach the APB side. The answer register holds
 # still while its acknowledge is synchronized, so one core cycle of skew is enough here too.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The scan mode times hold across the clocks at the tester's shared edge. The functional periods
+# have no common edge that stands for it, so a minimum delay of 0 with both trees' latencies asks
+# each crossing for the hold that one clock would.
+set_min_delay 0 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_min_delay 0 -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -1,7 +1,8 @@
 # Scan shift mode
 
 # Clocks
-# The tester shifts both domains at 100 MHz.
+# The tester shifts both domains at 100 MHz from the same edge, so the two clocks have one waveform
+# and are timed together.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -152,11 +153,6 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -through $r
 set_false_path -hold -from [get_clocks apb_clk] -through $reset_ports -to [get_clocks core_clk]
 
 # Clock domain crossings
-# Configuration and command levels reach wge_sync first stages and registers qualified by them.
-# Bound the bits' skew to one core cycle and drop hold, which the synchronizers cover.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-# Requests, acknowledges and the answer register reach the APB side. The answer register holds
-# still while its acknowledge is synchronized, so one core cycle of skew is enough here too.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# With test_mode at 1 the registers on both sides of every crossing are scan flops on the tester's
+# one shift clock, so the paths between core_clk and apb_clk are timed for setup and hold like paths
+# within a clock.

@@ -18,13 +18,13 @@ set_timing_derate -late 1.05 -net_delay
 # timer takes derates for the whole session rather than for each corner. Each derate therefore comes
 # from the corner whose check it serves: late delays and the setup time from SS, early delays and
 # the hold time from FF, so that hold repair at FF sees the FF hold time of the macros.
-# The hold check at SS then takes the FF hold time (x0.88 for x1.60, 36 ps short of the 50 ps hold),
+# The hold check at SS then takes the FF hold time (x1.00 for x1.60, 30 ps short of the 50 ps hold),
 # and the setup check at FF the SS setup time (x1.85 for x1.01, 42 ps long).
 set sram_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.64 -cell_delay $sram_macros
 set_timing_derate -early 0.65 -cell_delay $sram_macros
 set_timing_derate -late 1.85 -cell_check $sram_macros
-set_timing_derate -early 0.88 -cell_check $sram_macros
+set_timing_derate -early 1.00 -cell_check $sram_macros
 
 # Accumulate loop
 # Give the array cells' C2 loop a path group of its own, so that its margin is reported apart from the

@@ -16,8 +16,10 @@ set_timing_derate -late 1.05 -net_delay
 # The macros have only a typical view (0.7 V, 25 C), which is scaled to each corner by the kit's own
 # cells, with the 5% variation on top. scripts/macro_derate.py takes the delays from the ratios of
 # buffers, inverters and flop clock-to-output, and the setup and hold times from the largest ratios
-# of the flops' own setup and hold constraints. OpenSTA applies -early on a check to the hold time,
-# so that derate is the hold factor. At TT the view is the macros' own and gets 10% either way.
+# of the flops' own setup and hold constraints. Sign-off allows no derate that makes a macro faster
+# than its view and asks 10% either way on its delays, which sets the early delay at SS, the late
+# delay at FF and the FF hold time, whose own factor would be 0.88. OpenSTA applies -early on a
+# check to the hold time, so that derate is the hold factor.
 set sram_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_128x64}]
 
 # Pick the session's corner
@@ -35,21 +37,21 @@ foreach name {SIGNOFF_CORNER CORNER} {
 switch $sram_corner {
   SS {
     set_timing_derate -late 1.64 -cell_delay $sram_macros
-    set_timing_derate -early 1.22 -cell_delay $sram_macros
+    set_timing_derate -early 0.90 -cell_delay $sram_macros
     set_timing_derate -late 1.85 -cell_check $sram_macros
     set_timing_derate -early 1.60 -cell_check $sram_macros
   }
   FF {
-    set_timing_derate -late 0.84 -cell_delay $sram_macros
+    set_timing_derate -late 1.10 -cell_delay $sram_macros
     set_timing_derate -early 0.65 -cell_delay $sram_macros
     set_timing_derate -late 1.01 -cell_check $sram_macros
-    set_timing_derate -early 0.88 -cell_check $sram_macros
+    set_timing_derate -early 1.00 -cell_check $sram_macros
   }
   TT {
     set_timing_derate -late 1.10 -cell_delay $sram_macros
     set_timing_derate -early 0.90 -cell_delay $sram_macros
-    set_timing_derate -late 1.10 -cell_check $sram_macros
-    set_timing_derate -early 1.10 -cell_check $sram_macros
+    set_timing_derate -late 1.05 -cell_check $sram_macros
+    set_timing_derate -early 1.05 -cell_check $sram_macros
   }
   default {
     error "no SRAM macro derates for corner $sram_corner"

@@ -41,9 +41,11 @@ CHECK_FLOOR_PS = 20.0
 # The corners' own on-chip variation, applied on top of the corner ratio
 OCV_LATE = 1.05
 OCV_EARLY = 0.95
-# Sign-off asks 10% either way on an instance that has only a typical view, at its own corner
+# Sign-off asks at least 10% either way on the delays of an instance that has only a typical view,
+# at every corner, and lets no derate make a check easier than the view itself
 TYPICAL_LATE = 1.10
 TYPICAL_EARLY = 0.90
+CHECK_LEAST = 1.00
 MACROS = ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"]
 CORNERS = ["SS", "FF", "TT"]
 # Each derate, with the sign of its pessimistic direction
@@ -244,20 +246,23 @@ def main():
             return 1
     print(f"macro_derate: {skipped} constraints under {CHECK_FLOOR_PS:.0f} ps at TT, or changing sign, left out")
 
-    # Take the extreme ratios of each corner, with the corners' own variation on top
-    wanted = {"TT": {("late", "cell_delay"): TYPICAL_LATE, ("early", "cell_delay"): TYPICAL_EARLY,
-                          ("late", "cell_check"): TYPICAL_LATE, ("early", "cell_check"): TYPICAL_LATE}}
-    for corner, column in (("SS", 3), ("FF", 4)):
-        late = max(row[column] for row in rows)
-        early = min(row[column] for row in rows)
-        setup = max(row[column] for row in checks["setup_rising"])
-        hold = max(row[column] for row in checks["hold_rising"])
-        print(f"macro_derate: {corner}/TT delays {early:.3f} to {late:.3f}, setup at most {setup:.3f}, hold at most {hold:.3f}")
+    # Take the extreme ratios of each corner, with the corners' own variation on top, and no
+    # kinder than sign-off's least derates on a typical view
+    wanted = {}
+    for corner, column in (("SS", 3), ("FF", 4), ("TT", None)):
+        if column is None:
+            late = early = setup = hold = 1.0
+        else:
+            late = max(row[column] for row in rows)
+            early = min(row[column] for row in rows)
+            setup = max(row[column] for row in checks["setup_rising"])
+            hold = max(row[column] for row in checks["hold_rising"])
+            print(f"macro_derate: {corner}/TT delays {early:.3f} to {late:.3f}, setup at most {setup:.3f}, hold at most {hold:.3f}")
         wanted[corner] = {
-            ("late", "cell_delay"): round_away(late * OCV_LATE, 1),
-            ("early", "cell_delay"): round_away(early * OCV_EARLY, -1),
-            ("late", "cell_check"): round_away(setup * OCV_LATE, 1),
-            ("early", "cell_check"): round_away(hold * OCV_LATE, 1),
+            ("late", "cell_delay"): max(round_away(late * OCV_LATE, 1), TYPICAL_LATE),
+            ("early", "cell_delay"): min(round_away(early * OCV_EARLY, -1), TYPICAL_EARLY),
+            ("late", "cell_check"): max(round_away(setup * OCV_LATE, 1), CHECK_LEAST),
+            ("early", "cell_check"): max(round_away(hold * OCV_LATE, 1), CHECK_LEAST),
         }
     for corner in CORNERS:
         values = wanted[corner]

@@ -124,9 +124,9 @@ expect_failure chain_end chain_end env STAGE_IN=$work/reset_cone.odb STAGE_DIR=$
 
 # Constraints: a macro hold derate kinder than the kit's corner ratio, in the FF arm and in the
 # flow's one set for both corners
-sed 's/^    set_timing_derate -early 0.88 -cell_check/    set_timing_derate -early 0.70 -cell_check/' constraints/func.sdc > $work/derate.sdc
+sed 's/^    set_timing_derate -early 1.00 -cell_check/    set_timing_derate -early 0.90 -cell_check/' constraints/func.sdc > $work/derate.sdc
 expect_failure macro_derate "$work/derate.sdc FF: -early -cell_check" python3 scripts/macro_derate.py --check $work/derate.sdc
-sed 's/^set_timing_derate -early 0.88 -cell_check/set_timing_derate -early 0.70 -cell_check/' constraints/flow.sdc > $work/derate_flow.sdc
+sed 's/^set_timing_derate -early 1.00 -cell_check/set_timing_derate -early 0.90 -cell_check/' constraints/flow.sdc > $work/derate_flow.sdc
 expect_failure macro_derate_flow "$work/derate_flow.sdc one set: -early -cell_check" \
   python3 scripts/macro_derate.py --check $work/derate_flow.sdc
 

@@ -13,16 +13,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM macros
-# The macros have only a typical view (0.7 V, 25 C), which is scaled to the corners by the kit's own
-# cells. scripts/macro_derate.py finds 1.56 as their largest SS to TT delay ratio and 0.69 as their
-# smallest FF to TT ratio, and adds the 5% variation on top. One set serves both corners, so each
-# corner gets its own ratio or one more pessimistic. OpenSTA applies -early on a check to the hold
-# time, so both checks take the slow factor, which makes setup and hold times longer at either corner.
+# The macros have only a typical view (0.7 V, 25 C), which sign-off scales to each corner by the
+# kit's own cells (see the functional constraints). The flow loads SS and FF in one session, and the
+# timer takes derates for the whole session rather than for each corner. Each derate therefore comes
+# from the corner whose check it serves: late delays and the setup time from SS, early delays and
+# the hold time from FF, so that hold repair at FF sees the FF hold time of the macros.
+# The hold check at SS then takes the FF hold time (x1.00 for x1.60, 30 ps short of the 50 ps hold),
+# and the setup check at FF the SS setup time (x1.85 for x1.01, 42 ps long).
 set sram_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.64 -cell_delay $sram_macros
 set_timing_derate -early 0.65 -cell_delay $sram_macros
-set_timing_derate -late 1.64 -cell_check $sram_macros
-set_timing_derate -early 1.64 -cell_check $sram_macros
+set_timing_derate -late 1.85 -cell_check $sram_macros
+set_timing_derate -early 1.00 -cell_check $sram_macros
 
 # Accumulate loop
 # Give the array cells' C2 loop a path group of its own, so that its margin is reported apart from the
@@ -97,26 +99,42 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max 590 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
-# Asynchronous resets
+# Resets
 # In functional use each reset port reaches only the first stage of its domain's reset synchronizer.
-# The input delay of 0 only lets the timer count that register as constrained. The bound of one cycle
-# replaces its setup check, and hold is dropped, which the synchronizer covers.
+# The input delay of 0 only lets the timer count that register as constrained, and the bound of one
+# cycle replaces its setup check.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports apb_rst_n]
-# With test_mode free the synchronizers' test bypass is live, so both ports reach every register's
-# data pin. That path serves only scan test, so bound it by the 10 ns shift cycle.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] -to [all_registers -data_pins]
+# With test_mode free the synchronizers' test bypass is live, so both ports reach every register as
+# in the scan mode, where the tester drives them like scan_en. Their hold is timed against both
+# clocks from the tester's earliest arrival, so that it is repaired. Setup at the functional periods
+# would ask the bypass for one core cycle, which the scan mode never needs, so the bypass is bounded
+# instead by the 6 ns that the 10 ns shift cycle leaves after the tester's 4 ns.
+set reset_ports [get_ports {core_rst_n apb_rst_n}]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports apb_rst_n]
+# Synthesis reads this file before the bypass cells have their flat names, so the bound waits for
+# the netlist.
+set bypass_pins [get_pins -quiet {u_core_rst.u_bypass/A2 u_apb_rst.u_bypass/A2}]
+if {[llength $bypass_pins]} {
+  set_max_delay 6000 -ignore_clock_latency -from $reset_ports -through $bypass_pins
+}
+# The pairs across the clocks are the same tester edge seen from the other domain, whose hold the
+# scan mode drops.
+set_false_path -hold -from [get_clocks core_clk] -through $reset_ports -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -through $reset_ports -to [get_clocks core_clk]
 
 # Clock domain crossings
 # Configuration and command levels reach wge_sync first stages and registers qualified by them.
-# Bound the bits' skew to one core cycle and drop hold, which the synchronizers cover.
+# Bound the bits' skew to one core cycle, which the synchronizers need in functional use.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Requests, acknowledges and the answer register reach the APB side. The answer register holds
 # still while its acknowledge is synchronized, so one core cycle of skew is enough here too.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The scan mode times hold across the clocks at the tester's shared edge. The functional periods
+# have no common edge that stands for it, so a minimum delay of 0 with both trees' latencies asks
+# each crossing for the hold that one clock would.
+set_min_delay 0 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_min_delay 0 -from [get_clocks core_clk] -to [get_clocks apb_clk]

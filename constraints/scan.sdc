@@ -1,7 +1,8 @@
 # Scan shift mode
 
 # Clocks
-# The tester shifts both domains at 100 MHz.
+# The tester shifts both domains at 100 MHz from the same edge, so the two clocks have one waveform
+# and are timed together.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -14,16 +15,50 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM macros
-# The macros have only a typical view (0.7 V, 25 C), which is scaled to the corners by the kit's own
-# cells. scripts/macro_derate.py finds 1.56 as their largest SS to TT delay ratio and 0.69 as their
-# smallest FF to TT ratio, and adds the 5% variation on top. One set serves both corners, so each
-# corner gets its own ratio or one more pessimistic. OpenSTA applies -early on a check to the hold
-# time, so both checks take the slow factor, which makes setup and hold times longer at either corner.
+# The macros have only a typical view (0.7 V, 25 C), which is scaled to each corner by the kit's own
+# cells, with the 5% variation on top. scripts/macro_derate.py takes the delays from the ratios of
+# buffers, inverters and flop clock-to-output, and the setup and hold times from the largest ratios
+# of the flops' own setup and hold constraints. Sign-off allows no derate that makes a macro faster
+# than its view and asks 10% either way on its delays, which sets the early delay at SS, the late
+# delay at FF and the FF hold time, whose own factor would be 0.88. OpenSTA applies -early on a
+# check to the hold time, so that derate is the hold factor.
 set sram_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_128x64}]
-set_timing_derate -late 1.64 -cell_delay $sram_macros
-set_timing_derate -early 0.65 -cell_delay $sram_macros
-set_timing_derate -late 1.64 -cell_check $sram_macros
-set_timing_derate -early 1.64 -cell_check $sram_macros
+
+# Pick the session's corner
+# Sign-off names it in SIGNOFF_CORNER, and the flow's one-corner sessions in CORNER. A session that
+# names neither has read the SS Liberty alone.
+set sram_corner SS
+foreach name {SIGNOFF_CORNER CORNER} {
+  if {[info exists ::env($name)]} {
+    set sram_corner [string map {SLOW SS FAST FF TYPICAL TT} [string toupper $::env($name)]]
+    break
+  }
+}
+
+# Set the corner's derates
+switch $sram_corner {
+  SS {
+    set_timing_derate -late 1.64 -cell_delay $sram_macros
+    set_timing_derate -early 0.90 -cell_delay $sram_macros
+    set_timing_derate -late 1.85 -cell_check $sram_macros
+    set_timing_derate -early 1.60 -cell_check $sram_macros
+  }
+  FF {
+    set_timing_derate -late 1.10 -cell_delay $sram_macros
+    set_timing_derate -early 0.65 -cell_delay $sram_macros
+    set_timing_derate -late 1.01 -cell_check $sram_macros
+    set_timing_derate -early 1.00 -cell_check $sram_macros
+  }
+  TT {
+    set_timing_derate -late 1.10 -cell_delay $sram_macros
+    set_timing_derate -early 0.90 -cell_delay $sram_macros
+    set_timing_derate -late 1.05 -cell_check $sram_macros
+    set_timing_derate -early 1.05 -cell_check $sram_macros
+  }
+  default {
+    error "no SRAM macro derates for corner $sram_corner"
+  }
+}
 
 # Test mode held on for the whole test
 set_case_analysis 1 [get_ports test_mode]
@@ -102,24 +137,24 @@ set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -t
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
-# Asynchronous resets
-# test_mode bypasses the synchronizers, so each reset port reaches every register of its domain.
-# The input delay of 0 only lets the timer count those paths as constrained. The bound of one cycle
-# of the functional clock replaces their setup check, and hold is dropped, since the reset is held for
-# many shift cycles.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports apb_rst_n]
+# Resets
+# test_mode bypasses the synchronizers, so each reset port reaches every register of its domain, and
+# core_rst_n also the APB side's core-reset synchronizer. The tester drives both like scan_en, within
+# 4 ns of the shift cycle, so that they are timed to every register against each clock.
+set reset_ports [get_ports {core_rst_n apb_rst_n}]
+set_input_delay {*}$core_outside -max 4000 $reset_ports
+set_input_delay {*}$core_outside -min 0 $reset_ports
+set_input_delay {*}$apb_outside -max 4000 -add_delay $reset_ports
+set_input_delay {*}$apb_outside -min 0 -add_delay $reset_ports
+# As for scan_en, the one tester edge that launches a reset is described once for each clock. The
+# pairs across the clocks are the same transition seen from the other domain, so they are bounded by
+# the shift cycle alone and their hold is dropped.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $reset_ports -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -through $reset_ports -to [get_clocks apb_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -through $reset_ports -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -through $reset_ports -to [get_clocks core_clk]
 
 # Clock domain crossings
-# Configuration and command levels reach wge_sync first stages and registers qualified by them.
-# Bound the bits' skew to one core cycle and drop hold, which the synchronizers cover.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-# Requests, acknowledges and the answer register reach the APB side. The answer register holds
-# still while its acknowledge is synchronized, so one core cycle of skew is enough here too.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# With test_mode at 1 the registers on both sides of every crossing are scan flops on the tester's
+# one shift clock, so the paths between core_clk and apb_clk are timed for setup and hold like paths
+# within a clock.

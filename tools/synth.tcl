@@ -47,4 +47,4 @@ report_cell_usage > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 write_register_record $out_dir/registers.tsv
-write_netlist -flat -paths $out_dir/$design_top.v
+write_netlist -flat -paths $::env(SYNTH_NETLIST)

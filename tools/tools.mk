@@ -10,13 +10,14 @@ PNR_SIDE_THREADS := 4
 EQUIV_THREADS := 8
 
 SYNTH := gatesyn tools/synth.tcl
+SYNTH_NAMES := python3 tools/register_names.py
 PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
 PNR_SIDE := laypnr -threads $(PNR_SIDE_THREADS) -no_splash -exit
 EQUIV := tools/equivalence.sh
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 FLOW_HOOKS := tools/hooks
 
-SYNTH_FILES := tools/synth.tcl
+SYNTH_FILES := tools/synth.tcl tools/register_names.py
 PNR_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # Compare the installed tools with the pinned versions

@@ -47,9 +47,12 @@ $(BUILD)/%/inputs.sha256: $$(INPUTS_$$*) FORCE
 synth: $(BUILD)/synth/$(TOP).v
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	@echo "synth: $(words $(RTL_FILES)) RTL files"
-	@SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
-	  $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@SYNTH_DIR=$(@D) SYNTH_NETLIST=$(@D)/raw.v SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" \
+	  SYNTH_SDC=constraints/flow.sdc $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@if grep -F '$(SYNTH_SDC_WARNING)' $(@D)/synth.log; then echo "synth: a constraint was not applied"; exit 1; fi
+	@$(SYNTH_NAMES) $(@D)/raw.v $@.new > $(@D)/names.log 2>&1 || { grep FAIL $(@D)/names.log || tail -5 $(@D)/names.log; exit 1; }
+	@mv $@.new $@
+	@grep '^register_names: PASS' $(@D)/names.log
 	@echo "synth: done, $$(grep -c ';' $@) lines of netlist"
 
 # Layout stages, each from the checkpoint before it
@@ -260,9 +263,9 @@ check-liberty:
 .PHONY: check-liberty
 
 # Each own check fails once on a broken copy
-check-selftest: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).odb $(BUILD)/global_place/$(TOP).def \
-  $(BUILD)/detail_place/$(TOP).odb
-	PNR="$(PNR_SIDE)" scripts/test_checks.sh
+check-selftest: $(BUILD)/synth/$(TOP).v $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).odb \
+  $(BUILD)/global_place/$(TOP).def $(BUILD)/detail_place/$(TOP).odb
+	PNR="$(PNR_SIDE)" SYNTH_NAMES="$(SYNTH_NAMES)" scripts/test_checks.sh
 
 # SRAM macro derates in every constraint file, against the kit's own corner ratios
 check-macro-derate: scripts/macro_derate.py constraints/func.sdc constraints/scan.sdc constraints/flow.sdc

@@ -2,8 +2,9 @@
 # Broken-copy tests of the flow checks
 #
 # Run by 'make check-selftest' after a detailed placement. Each case breaks one copy of a settings
-# file, constraint file, DEF or database under build/flow/selftest, runs the check on it and
-# passes only if the check fails with the expected finding. $PNR names the layout command.
+# file, constraint file, netlist, DEF or database under build/flow/selftest, runs the check on it and
+# passes only if the check fails with the expected finding. $PNR names the layout command, and
+# $SYNTH_NAMES the step that gives the synthesized registers their RTL names.
 set -uo pipefail
 
 build=build/flow
@@ -125,6 +126,41 @@ expect_failure chain_end chain_end env STAGE_IN=$work/reset_cone.odb STAGE_DIR=$
 # Constraints: a macro hold derate kinder than the kit's corner ratio
 sed 's/^set_timing_derate -early 1.64 -cell_check/set_timing_derate -early 1.10 -cell_check/' constraints/func.sdc > $work/derate.sdc
 expect_failure macro_derate "$work/derate.sdc" python3 scripts/macro_derate.py --check $work/derate.sdc
+
+# Register names: two registers that would share a name, one named like another instance, one named
+# like a net, and a dollar sign that is no synthesis tag
+python3 - $build/synth/raw.v $work <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+work = sys.argv[2]
+instances = [name for word, name in re.findall(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\(', text, re.M) if word != 'module']
+registers = [name for name in instances if '$' in name]
+others = [name for name in instances if '$' not in name]
+if not registers or not others:
+    sys.exit('too few instances to break')
+first, other = registers[0], others[-1]
+base, suffix = first[:first.index('$')], first[first.index('$'):]
+second = next((name for name in registers if not name.endswith(suffix)), None)
+if second is None:
+    sys.exit('every register ends alike')
+
+def write(name, new):
+    if new == text:
+        sys.exit(f'{name}: nothing changed')
+    open(f'{work}/{name}.v', 'w').write(new)
+
+def rename(old, new):
+    return re.sub(r'(^\s*\w+\s+)' + re.escape(old) + r'(\s)', lambda match: match.group(1) + new + match.group(2),
+                  text, count=1, flags=re.M)
+
+write('shared_name', rename(second, base + second[second.index('$'):]))
+write('instance_clash', rename(other, base))
+write('net_clash', re.sub(r'^(\s*wire\b)', lambda match: f'  wire {base} ;\n' + match.group(1), text, count=1, flags=re.M))
+write('dollar_left', rename(other, other + '$1'))
+PY
+for finding in shared_name instance_clash net_clash dollar_left; do
+  expect_failure $finding $finding $SYNTH_NAMES $work/$finding.v $work/$finding.out.v
+done
 
 # Layout: a macro moved off the grid and turned, and a cell's supply pin cut
 env STAGE_IN=$build/global_place/dammam_wge.odb OUT=$work/broken.odb $PNR scripts/break_layout.tcl > $work/break.log 2>&1 \

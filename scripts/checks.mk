@@ -19,6 +19,9 @@ CHECK_DEF ?= build/flow/final/dammam_wge.def
 CHECK_NETLIST ?= build/flow/final/dammam_wge.v
 endif
 FLOORPLAN_DEF ?= build/flow/floorplan/dammam_wge.def
+FINAL_DIR := build/flow/final
+NAME_FILES ?= $(FINAL_DIR)/dammam_wge_ss.spef $(FINAL_DIR)/dammam_wge_ff.spef $(FINAL_DIR)/dammam_wge_func.sdc \
+  $(FINAL_DIR)/dammam_wge_scan.sdc $(foreach mode,func scan,$(foreach corner,ss ff,$(FINAL_DIR)/timing/$(mode)_$(corner).rpt))
 CLOCK_CORNERS := ss ff
 
 # Simulation sources
@@ -32,7 +35,8 @@ SCAN_TABLE ?=
 # starts a flow stage.
 require = for file in $(1); do [ -f $$file ] || { echo "$@: FAIL, no $$file"; exit 1; }; done
 
-OWN_CHECKS := check-clock-tree check-vt-share check-utilization check-scan-chains check-scan-shift check-xprop
+OWN_CHECKS := check-clock-tree check-vt-share check-utilization check-scan-chains check-scan-shift check-xprop \
+  check-names
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
 # Run every check, and fail if any fails
@@ -76,6 +80,12 @@ check-scan-chains: scripts/check_scan_chains.py scripts/netlist.py
 	@mkdir -p $(CHECK_OUT)/scan_chains
 	@timeout $(CHECK_TIMEOUT) python3 scripts/check_scan_chains.py --netlist $(CHECK_NETLIST) \
 	  --table $(CHECK_OUT)/scan_chains/chains.tsv --order $(CHECK_OUT)/scan_chains/order.tsv
+
+# Instance and net names of the netlist, the DEF, the parasitics, the mode constraints and the reports
+check-names: scripts/check_names.py
+	@$(call require,$(CHECK_NETLIST) $(CHECK_DEF) $(NAME_FILES))
+	@timeout $(CHECK_TIMEOUT) python3 scripts/check_names.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	  --text $(NAME_FILES)
 
 # Cell models in every flavor
 $(CELL_MODELS): scripts/cell_models.py

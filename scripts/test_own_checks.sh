@@ -104,6 +104,26 @@ else
   expect_failure xprop 'xprop rtl: grad_tvalid first unknown' "check-xprop" "check-xprop XPROP_RTL='$rtl_files'"
 fi
 
+# Names: a register that keeps a dollar sign, and a component placed twice
+python3 - "$CHECK_NETLIST" "$CHECK_DEF" $work <<'PY'
+import re, sys
+netlist, layout, work = sys.argv[1:]
+text = open(netlist).read()
+broken, count = re.subn(r'^(\s*SDF\w+\s+\\\S+?)(\s)', r'\1$1\2', text, count=1, flags=re.M)
+if not count:
+    sys.exit('no scan flop to rename')
+open(f'{work}/dollar.v', 'w').write(broken)
+text = open(layout).read()
+head, rest = text.split('\nCOMPONENTS ', 1)
+count, rest = rest.split(' ;', 1)
+body, tail = rest.split('END COMPONENTS', 1)
+entries = [entry for entry in body.split(';') if entry.strip()]
+entries.append(entries[len(entries) // 2])
+open(f'{work}/twice.def', 'w').write(f"{head}\nCOMPONENTS {len(entries)} ;{';'.join(entries)};\nEND COMPONENTS{tail}")
+PY
+expect_failure names_dollar 'FAIL netlist_dollar_name' "check-names" "check-names CHECK_NETLIST=$work/dollar.v"
+expect_failure names_twice 'FAIL def_shared_name' "check-names" "check-names CHECK_DEF=$work/twice.def"
+
 if [ $failures -ne 0 ]; then
   echo "selftest: FAIL, $failures checks did not catch their broken input"
   exit 1

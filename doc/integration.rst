@@ -441,6 +441,13 @@ them. The text views are committed in ``views/`` at the root of the repository.
      - yes
      - Sign-off, ``slack``, which times the same layout
 
+Each register instance in the netlist, the DEF, the SPEF, the mode constraints and the timing reports is
+named after its RTL register and bit, under its module path, as in
+``u_mac_array.g_row[3].g_col[3].u_cell.accumulator[1]``. The names hold dots and brackets, so write them
+as escaped identifiers in Verilog and escape the brackets in DEF and SPEF. No name holds a ``$``.
+``make check-names`` fails on a name with a ``$``, on an instance name that is used twice and on an
+instance named like a net.
+
 The timing views are written one corner per session, from the functional constraints without the port
 drivers. The timing-model writer counts the clock port's driver into every arc, and with both corners
 loaded it gives every view the slow corner's clock-to-output.

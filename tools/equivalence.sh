@@ -56,6 +56,10 @@ open(sys.argv[2], 'w').write(head + ');' + body)
 PY
 cp -r "$stages" "$work/in/stages"
 
+# Name the registers of the hints' register record as the netlist names them. Without it the record
+# matches none of the netlist's registers, and eqcheck ran out of its budget pairing them by name.
+python3 tools/register_names.py --record "$work/in/stages/ladder.txt" "$work/in/stages/ladder.txt"
+
 # Let an x of the RTL take any value where the reference has one
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/reference.findings"; then

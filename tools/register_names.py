@@ -27,11 +27,39 @@ def fail(message):
     sys.exit(1)
 
 
+def rename_record(path, output):
+    lines = open(path).read().splitlines(keepends=True)
+    renamed = 0
+    names = collections.Counter()
+    result = []
+    for line in lines:
+        fields = line.rstrip('\n').split('\t')
+        if not line.startswith('#') and len(fields) >= 3 and TAG.search(fields[2]):
+            fields[2] = TAG.sub('', fields[2])
+            names[fields[2]] += 1
+            renamed += 1
+            line = '\t'.join(fields) + '\n'
+        result.append(line)
+    shared = [name for name, count in names.items() if count > 1]
+    if not renamed:
+        fail(f'no tagged instances in {path}')
+    if shared:
+        fail(f'shared_name: {len(shared)} instances of {path} would share a name, first {shared[0]}')
+    with open(output, 'w') as out:
+        out.writelines(result)
+    print(f'register_names: PASS, {renamed} instances of {path} take their RTL names', flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('netlist', help="the synthesis tool's netlist")
-    parser.add_argument('output', help='the netlist with RTL register names')
+    parser.add_argument('netlist', help="the synthesis tool's netlist, or a register record under --record")
+    parser.add_argument('output', help='the netlist or record with RTL register names')
+    parser.add_argument('--record', action='store_true', help='rename the instance column of a register record')
     args = parser.parse_args()
+
+    if args.record:
+        rename_record(args.netlist, args.output)
+        return
 
     text = open(args.netlist).read()
     print(f'register_names: reading {args.netlist}', flush=True)

@@ -162,6 +162,21 @@ for finding in shared_name instance_clash net_clash dollar_left; do
   expect_failure $finding $finding $SYNTH_NAMES $work/$finding.v $work/$finding.out.v
 done
 
+# Register names in the proof's hints: a record in which two cells would share a name
+python3 - $build/synth/stages/ladder.txt $work/record.txt <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines(keepends=True)
+cells = [number for number, line in enumerate(lines)
+         if not line.startswith('#') and len(line.split('\t')) > 2 and '$' in line.split('\t')[2]]
+if len(cells) < 2:
+    sys.exit('too few cells in the record')
+first, second = (lines[number].split('\t') for number in cells[:2])
+second[2] = first[2][:first[2].index('$')] + second[2][second[2].index('$'):]
+lines[cells[1]] = '\t'.join(second)
+open(sys.argv[2], 'w').writelines(lines)
+PY
+expect_failure record_shared_name shared_name $SYNTH_NAMES --record $work/record.txt $work/record.out.txt
+
 # Layout: a macro moved off the grid and turned, and a cell's supply pin cut
 env STAGE_IN=$build/global_place/dammam_wge.odb OUT=$work/broken.odb $PNR scripts/break_layout.tcl > $work/break.log 2>&1 \
   || { echo "selftest: could not write the broken database"; tail -5 $work/break.log; exit 1; }

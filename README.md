@@ -79,13 +79,13 @@ placed DEF and the floorplan and scan check. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth` | Synthesis at SS |
+| `make synth` | Synthesis at SS, with each register named after its RTL register and bit |
 | `make place` | Floorplan, power grid, scan flop swap, global and detailed placement, with timing reports in each mode |
 | `make views` | Scan stitching, clock tree, routing, fill, ECO, and the hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, and SDC for each mode |
 | `make timing-reports` | Routed timing by path group, from the extracted SPEF, at SS and FF in each mode |
 | `make handoff` | Copies the text views and timing reports into `views/`, which sign-off holds equal to a rebuild |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
-| `make own-checks` | Clock tree, threshold-voltage share, utilization, scan chains, scan shift and four-state simulations |
+| `make own-checks` | Clock tree, threshold-voltage share, utilization, scan chains, scan shift, four-state simulations and the names in the hand-off views |
 | `make check-liberty` | The block's Liberty views timed under a parent netlist against the port budgets |
 | `make power-split` | The workload's power by standard cells, clock tree and macros, from the last whole sign-off |
 | `make picture` | The floorplan picture of the final layout |

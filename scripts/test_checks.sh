@@ -2,8 +2,9 @@
 # Broken-copy tests of the flow checks
 #
 # Run by 'make check-selftest' after a detailed placement. Each case breaks one copy of a settings
-# file, constraint file, DEF or database under build/flow/selftest, runs the check on it and
-# passes only if the check fails with the expected finding. $PNR names the layout command.
+# file, constraint file, netlist, DEF or database under build/flow/selftest, runs the check on it and
+# passes only if the check fails with the expected finding. $PNR names the layout command, and
+# $SYNTH_NAMES the step that gives the synthesized registers their RTL names.
 set -uo pipefail
 
 build=build/flow
@@ -129,6 +130,56 @@ expect_failure macro_derate "$work/derate.sdc FF: -early -cell_check" python3 sc
 sed 's/^set_timing_derate -early 1.00 -cell_check/set_timing_derate -early 0.90 -cell_check/' constraints/flow.sdc > $work/derate_flow.sdc
 expect_failure macro_derate_flow "$work/derate_flow.sdc one set: -early -cell_check" \
   python3 scripts/macro_derate.py --check $work/derate_flow.sdc
+
+# Register names: two registers that would share a name, one named like another instance, one named
+# like a net, and a dollar sign that is no synthesis tag
+python3 - $build/synth/raw.v $work <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+work = sys.argv[2]
+instances = [name for word, name in re.findall(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\(', text, re.M) if word != 'module']
+registers = [name for name in instances if '$' in name]
+others = [name for name in instances if '$' not in name]
+if not registers or not others:
+    sys.exit('too few instances to break')
+first, other = registers[0], others[-1]
+base, suffix = first[:first.index('$')], first[first.index('$'):]
+second = next((name for name in registers if not name.endswith(suffix)), None)
+if second is None:
+    sys.exit('every register ends alike')
+
+def write(name, new):
+    if new == text:
+        sys.exit(f'{name}: nothing changed')
+    open(f'{work}/{name}.v', 'w').write(new)
+
+def rename(old, new):
+    return re.sub(r'(^\s*\w+\s+)' + re.escape(old) + r'(\s)', lambda match: match.group(1) + new + match.group(2),
+                  text, count=1, flags=re.M)
+
+write('shared_name', rename(second, base + second[second.index('$'):]))
+write('instance_clash', rename(other, base))
+write('net_clash', re.sub(r'^(\s*wire\b)', lambda match: f'  wire {base} ;\n' + match.group(1), text, count=1, flags=re.M))
+write('dollar_left', rename(other, other + '$1'))
+PY
+for finding in shared_name instance_clash net_clash dollar_left; do
+  expect_failure $finding $finding $SYNTH_NAMES $work/$finding.v $work/$finding.out.v
+done
+
+# Register names in the proof's hints: a record in which two cells would share a name
+python3 - $build/synth/stages/ladder.txt $work/record.txt <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines(keepends=True)
+cells = [number for number, line in enumerate(lines)
+         if not line.startswith('#') and len(line.split('\t')) > 2 and '$' in line.split('\t')[2]]
+if len(cells) < 2:
+    sys.exit('too few cells in the record')
+first, second = (lines[number].split('\t') for number in cells[:2])
+second[2] = first[2][:first[2].index('$')] + second[2][second[2].index('$'):]
+lines[cells[1]] = '\t'.join(second)
+open(sys.argv[2], 'w').writelines(lines)
+PY
+expect_failure record_shared_name shared_name $SYNTH_NAMES --record $work/record.txt $work/record.out.txt
 
 # Layout: a macro moved off the grid and turned, and a cell's supply pin cut
 env STAGE_IN=$build/global_place/dammam_wge.odb OUT=$work/broken.odb $PNR scripts/break_layout.tcl > $work/break.log 2>&1 \

@@ -12,15 +12,16 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 run_hook eco
 
-# Extract the routed wires and count what misses at either corner
+# Extract the routed wires and count what misses at either corner. Slack below the ECO margins, which
+# cover how much sign-off's extraction reads worse, counts as a miss.
 proc extract_and_count {spef} {
-  global rcx_rules
+  global rcx_rules eco_setup_margin eco_hold_margin
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
   read_spef $spef
   set misses [dict create \
-    setup [expr {[worst_slack -max] < 0}] \
-    hold [expr {[worst_slack -min] < 0}] \
+    setup [expr {[worst_slack -max] < $eco_setup_margin}] \
+    hold [expr {[worst_slack -min] < $eco_hold_margin}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]

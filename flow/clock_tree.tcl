@@ -239,16 +239,29 @@ proc launch_slack {registers} {
 # of the buffer or clock gate that drives them, but only where the paths that their registers
 # launch can spare the later launch. The early leaves are mostly ungated ones of the control
 # registers, which the builder leaves a stage short of the gated array branches.
+# Registers that capture from the stream and APB inputs stay early too. Their inputs may change at the
+# mean clock arrival, so every picosecond of lag there costs a hold buffer on each input bit.
+set input_registers [dict create]
+set port_inputs [get_ports {act_t* err_t* grad_tready apb_p*}]
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  dict set input_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+puts "clock tree: [dict size $input_registers] registers capture from the stream and APB inputs"
 lassign [measure_leaves] leaves times
 set means [dict map {clock values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
 set delayed 0
 set kept 0
+set kept_for_inputs 0
 foreach leaf $leaves {
   lassign $leaf inst input clock time registers
   if {$time >= [dict get $means $clock] - $clock_leaf_lead} continue
   set slack [launch_slack $registers]
   if {$slack ne "" && $slack < $clock_lag_slack} {
     incr kept
+    continue
+  }
+  if {[llength [lmap register $registers { if {[dict exists $input_registers [$register getName]]} { set register } else continue }]]} {
+    incr kept_for_inputs
     continue
   }
   insert_buffer -buffer_cell $clock_lag_buffer -load_pins [get_pins [$inst getName]/$input] \
@@ -259,7 +272,7 @@ dict for {clock values} $times {
   puts [format "clock tree: %s registers at %.1f to %.1f ps, mean %.1f" $clock \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $means $clock]]
 }
-puts "clock tree: $delayed early leaves delayed, $kept left early for their launch slack"
+puts "clock tree: $delayed early leaves delayed, $kept left early for their launch slack, $kept_for_inputs for their inputs' hold"
 detailed_placement
 
 # Keep the hand-placed clock buffers through the repairs

@@ -21,11 +21,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on the routed estimates and route the changed nets again
+# Repair on the routed estimates and route the changed nets again. Setup is repaired only where it
+# falls below its margin, because the repair otherwise resizes thousands of cells on paths that meet,
+# hold buffers among them, and the hold repair then pads those paths again.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -187,6 +187,11 @@ set clock_sram_wire_ps 0.5
 # Timing repair
 set setup_margin 10
 set hold_margin 10
+# The last hold repair before routing mends only what fails outright, and the ECO holds its own margin
+# on the extracted routed design. The global route's wires read hold within about 1 ps of the routed
+# extraction (+10.2 against +10.7 ps in R18), but its repair padded 255 endpoints under 10 ps with 841
+# hold buffers there, and 80 under 5 ps with 980.
+set route_hold_margin 0
 
 # Routing
 set rcx_rules $platform_dir/rcx_patterns.rules

@@ -19,7 +19,7 @@ proc finding {check ok detail} {
 # Limits in ps
 set max_insertion 350.0
 set max_skew 80.0
-set max_port_offset 30.0
+set max_port_offset 50.0
 set max_loop_skew 15.0
 
 # Read the corner's libraries

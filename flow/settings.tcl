@@ -62,11 +62,15 @@ set dont_use_cells {
   DLLx*_ASAP7*
   SDF*_ASAP7*
 }
-# Hold repair pads a path with one HB1xp67 to HB4xp67 delay cell where it would need a string of
+# Hold repair pads a path with one HB2xp67 to HB4xp67 delay cell where it would need a string of
 # buffers, so the stages after the clock tree, which load both corners to repair hold, may use them.
-# Synthesis and placement may not, since synthesis takes them for plain buffers.
+# Synthesis and placement may not, since synthesis takes them for plain buffers. HB1xp67 stays barred:
+# its 14 ps at FF is less than most fixes need, and with it free the repair strung 1,255 of them,
+# mostly in pairs on the stream inputs (R18).
 if {![info exists timing_corners] || [llength $timing_corners] < 2} {
   lappend dont_use_cells HB*xp67_ASAP7*
+} else {
+  lappend dont_use_cells HB1xp67_ASAP7*
 }
 
 # Floorplan

@@ -1,16 +1,16 @@
 name,figure,value
 dammam_wge,bench_macs_per_cycle,32
 dammam_wge,bench_tile_cycles,272
-dammam_wge,cell_area_um2,5768.62
+dammam_wge,cell_area_um2,5492.59
 dammam_wge,core_area_um2,16388.4
 dammam_wge,die_area_um2,17522.6
-dammam_wge,excepted_endpoints,23834
-dammam_wge,exceptions,23
-dammam_wge,hold_slack_ns,0.009692
+dammam_wge,excepted_endpoints,12244
+dammam_wge,exceptions,19
+dammam_wge,hold_slack_ns,0.010099
 dammam_wge,max_delays_ns,16.176
 dammam_wge,period_ns,1.176
-dammam_wge,power_mw,67.4357
-dammam_wge,setup_slack_ns,0.04373
-dammam_wge,synth_cells,35736
+dammam_wge,power_mw,65.7052
+dammam_wge,setup_slack_ns,0.05064
+dammam_wge,synth_cells,35035
 dammam_wge,timed_endpoints,30162
-dammam_wge,wire_length_um,279213
+dammam_wge,wire_length_um,275159

@@ -6,7 +6,8 @@ ordinary operation, at limits and mode changes, and against the budgets. Each fi
 case, and the table gives its severity, the fix and the test or run that covers it. Findings R14 to R17
 were found while the design was built. R18 to R22 come from a second review of the plan against the
 built design, in which each case was run as a directed test or timing check, and R23 from those tests.
-R24 to R30 come from a review of the signed-off layout, its constraints and its records.
+R24 to R30 come from a review of the signed-off layout, its constraints and its records, and R31 to R46
+from a review of release 1.0's hand-off as an integrator reads it, and of its hold buffers and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +240,115 @@ R24 to R30 come from a review of the signed-off layout, its constraints and its 
      - The README and the plan give the first synthesis' 36,147 cells, every figure names its run, the
        power is split by ``make power-split``, and R10 and R11 have records
      - ``runs/r10-clean-signoff.rst``, ``runs/r11-closure.rst`` and the run table
+   * - R31
+     - The integration notes said that M9 is the kit's top layer, so that a parent reaches the straps only
+       at their ends. The kit has V9 and a Pad layer above M9
+     - minor
+     - The notes give both ways to reach the straps: the parent's M9 at the strap ends on the die edge, or
+       Pad straps with V9 cuts anywhere along them, which the three feed points per strap stand for
+     - Integration notes, Supplies
+   * - R32
+     - The LEF's M9 supply pins stopped 2.15 um inside the die, under an M9 obstruction over the whole die,
+       so a parent could not join the straps at their ends
+     - serious
+     - The M9 straps and their pins run to the north and south die edges, and M9, which holds only the
+       supply straps, is left out of the obstructions
+     - R19 LEF and sign-off ``grid``, ``macros`` and ``drc``
+   * - R33
+     - Fed at the strap ends alone, the drop was 3.21% on VDD
+     - serious
+     - M8 and M9 are pairs of 2 um straps every 6 um, the widest the deck allows at the spacing of wide
+       metal. Both feeds are run and recorded with every release
+     - R19 sign-off ``ir`` at both feeds
+   * - R34
+     - In the scan mode the reset ports reach every register through the test bypass, but the paths were
+       bounded by one functional cycle with hold and removal dropped, and the flow bounded them by 10 ns
+     - serious
+     - Both resets are timed in the scan mode as the tester drives them, 4 ns against each clock, with
+       recovery, removal and hold. The flow times their hold against both clocks and bounds the bypass by
+       the 6 ns left of the cycle
+     - R19 sign-off ``slack`` in the scan mode. ``make check-liberty`` finds hold arcs on both resets in the
+       scan views
+   * - R35
+     - In the scan mode, hold between ``apb_clk`` and ``core_clk`` was dropped because the synchronizers
+       cover it, though with ``test_mode`` at 1 both sides are scan flops on tester clocks. On release 1.0's
+       layout the request synchronizer's first stage misses hold by 98 ps at SS once it is timed
+     - serious
+     - The scan mode runs both clocks as one tester clock with no exception between them. The flow gives
+       the paths between the clocks a minimum delay of 0, so that its hold repair covers them
+     - R19 sign-off ``slack``, ``constrained`` and ``crossings`` in the scan mode
+   * - R36
+     - The Liberty views came from the functional constraints alone, so ``scan_en`` and the test-mode
+       paths had no arcs
+     - minor
+     - SS and FF views of the scan mode, written with the scan constraints, and read by
+       ``make check-liberty`` with the tester's budgets
+     - ``make check-liberty``, which fails on a scan view without ``scan_en``'s arcs
+   * - R37
+     - The README named the worst path "the row 2 column 3 accumulate loop", which starts at the
+       multiply's register outside the loop group. The flow's extraction gave +34.9 ps against sign-off's
+       +43.7 ps, and the ECO margins were never derived
+     - minor
+     - Paths are named by their group. ``make correlation`` times every endpoint on both extractions; the
+       ECO margins (0 ps setup, 4 ps hold) come from the flow's worst optimism at critical endpoints, and the
+       ECO repairs whenever slack falls below them
+     - ``make correlation`` and its selftest, on R11 and R19
+   * - R38
+     - The netlist was committed in ``views/``, which the requirements exclude
+     - minor
+     - ``make views`` builds it, and the release record gives its checksum
+     - Release record
+   * - R39
+     - The notes did not list what was not checked (current density, dynamic drop, antennas), and the
+       layout had no decap
+     - minor
+     - The notes and the README list every check that was not made with its reason. Decap cells fill the
+       free space of the array, the feeder and the bands beside the macros before routing, with their
+       capacitance from an AC run of the kit's cell netlists
+     - Integration notes, What is not checked. R19 decap count and capacitance
+   * - R40
+     - The don't-use list and the M5 and M6 straps were the platform's own, and the don't-use list barred
+       the HB delay cells
+     - minor
+     - The plan derives both: the weak sizes from their delay at SS, the HB cells from the hold repair's
+       needs, the M5 pitch from the shortest row segment and the M6 pitch from the macros' feed, with the
+       rows' current shown to cost about 0.2 mV below M8
+     - Plan, Cells and Power grid
+   * - R41
+     - Register instances carried the synthesis tool's cell tags into the netlist, the reports and the scan
+       records, so that a script needed escapes for a ``$``
+     - minor
+     - A step after synthesis names each register after its RTL register and bit, and renames the proof's
+       register record to match
+     - ``make check-names`` and its selftest. CI equivalence on the renamed netlist
+   * - R42
+     - About 1,200 hold buffers sat at the SRAM inputs, because the macros' hold time took the slow factor
+       (1.64, 82 ps) at FF too
+     - serious
+     - Each corner has its own macro derates, the setup and hold factors from the kit's flops' own
+       constraints. The flow takes the FF hold time
+     - ``make check-macro-derate``. R19 hold-buffer count by kind
+   * - R43
+     - About 880 hold buffers sat on scan inputs, because chains were ordered by place alone, across
+       clock leaves
+     - serious
+     - Once the tree is built, each chain is ordered again by branch, leaf and place, with the same flops,
+       head and end
+     - R19 own scan chain and shift checks, and the hold-buffer count by kind
+   * - R44
+     - All 711 clock buffers were BUFx12, and the loop registers of cell (3,3) sat on leaves of different
+       branches, 50 ps apart, which cost that loop 20 to 35 ps of slack
+     - serious
+     - The tree builder sizes each buffer for its load, and each cell's loop registers share one leaf. The
+       lag buffers are added only where the launched paths keep 60 ps of setup slack
+     - R19 own clock check with the 4 x 8 loop-skew table (limit 15 ps) and its selftest
+   * - R45
+     - The workload drew 67.4 mW against the 66.4 mW that the limits allow
+     - serious
+     - Fewer hold buffers and a sized clock tree
+     - R19 sign-off ``goals`` and ``make power-split``
+   * - R46
+     - Release 1.0 had no spare cells, so no change after tape-out could be made in metal alone
+     - minor
+     - 31 clusters of spare cells over the feeder, array, drain and control regions, listed with the views
+     - R19 ``spares.tsv`` and ``spare_clusters.tsv``, and the picture

@@ -86,16 +86,17 @@ The block ignores ``act_tdata[127:78]``, which therefore lie at the north end of
 ``apb_pwdata[31:2]`` and ``apb_pstrb[3:1]``. These pins are not connected inside, so you can leave them
 open.
 
-The LEF abstract obstructs the whole outline on every layer from M1 to M9. Signals inside use M1 to M7,
-and M8 and M9 carry the supply meshes, so the kit's stack leaves no layer on which an NPU net could cross
-a copy. Route the NPU's nets in channels that you leave between the copies, and reach each pin at its
-edge on its own layer.
+The LEF abstract obstructs the whole outline on every layer from M1 to M8. Signals inside use M1 to M7,
+and M8 carries the lower supply mesh. M9 holds only the supply straps, which are the block's supply pins,
+so M9 is left out of the obstructions and the pins describe it exactly. Route the NPU's nets in channels
+that you leave between the copies, or across a copy on Pad, and reach each pin at its edge on its own
+layer.
 
 Supplies
 --------
 
-The supply pins are the M9 straps of the block's grid, which run north and south over the height of the
-core. Positions are given from the southwest corner of the die.
+The supply pins are the M9 straps of the block's grid, which run north and south over the whole height
+of the die, from edge to edge. Positions are given from the southwest corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -108,19 +109,25 @@ core. Positions are given from the southwest corner of the die.
      - Width
    * - ``VDD``
      - M9
-     - 14
-     - x = 6.16 um to 146.56 um, every 10.8 um
-     - 1.6 um
+     - 24
+     - x = 7.61 um to 145.61 um, every 6.0 um
+     - 2.0 um
    * - ``VSS``
      - M9
-     - 14
-     - x = 3.56 um to 143.96 um, every 10.8 um
-     - 1.6 um
+     - 24
+     - x = 4.61 um to 142.61 um, every 6.0 um
+     - 2.0 um
 
-The block assumes that your grid feeds every strap at three points, at y = 8.4, 58.2 and 108.0 um, about
-50 um apart. Those points stand in for the upper metals that the kit lacks, and sign-off computes the
-static drop with them. In the kit's own stack M9 is the top layer, so there you can reach the straps only
-at their north and south ends. The drop for that case comes from a separate analysis.
+Above M9 the kit has a V9 cut layer and a horizontal Pad layer, with a via from Pad to M9. Your grid can
+reach the straps in two ways:
+
+- on M9, at the strap ends on the north and south die edges;
+- on Pad, with straps that cross the block and V9 cuts dropped onto the M9 straps anywhere along them.
+
+Sign-off feeds every strap at three points, at y = 8.4, 58.2 and 108.0 um, about 50 um apart, which
+stand for Pad straps of your grid at those heights. A separate analysis feeds the straps at their ends
+alone, and both are run for every release. Note that the platform's layer map for KLayout has no entry
+for Pad, and the platform's routing stops at M7, so a parent that uses Pad must add both itself.
 
 .. list-table::
    :header-rows: 1
@@ -132,20 +139,87 @@ at their north and south ends. The drop for that case comes from a separate anal
      - Run
    * - ``VDD``
      - Three points along each strap
-     - 2.34% (16.4 mV, at ``u_grad_bank0``)
-     - R11
+     - 1.20% (8.43 mV, at ``u_quant_rf``)
+     - R19
    * - ``VSS``
      - Three points along each strap
-     - 1.94% (13.6 mV, at ``u_grad_bank1``)
-     - R11
+     - 1.22% (8.51 mV, at ``u_quant_rf``)
+     - R19
    * - ``VDD``
      - North and south ends of each strap
-     - 3.21% (22.4 mV, at ``u_quant_rf``)
-     - R11, strap-end analysis
+     - 2.05% (14.4 mV, at ``u_quant_rf``)
+     - R19, strap-end analysis
    * - ``VSS``
      - North and south ends of each strap
-     - 2.86% (20.0 mV, at ``u_quant_rf``)
-     - R11, strap-end analysis
+     - 2.05% (14.4 mV, at ``u_quant_rf``)
+     - R19, strap-end analysis
+
+Decap cells fill free row space in the array, the feeder and the bands beside the macros. Their count and
+capacitance are in the table below, from an AC run of the kit's cell netlists at TT and 0.7 V, since the
+kit's Liberty gives none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Where
+     - Cells
+     - Area
+     - Capacitance
+     - Run
+   * - Array, rows 0 to 3
+     - 8,868
+     - 1,684 um2
+     - 26.5 pF
+     - R19
+   * - Drain, east of the array
+     - 1,735
+     - 452 um2
+     - 7.4 pF
+     - R19
+   * - Feeder, rows 1 and 2 (rows 0 and 3 had no free space)
+     - 218
+     - 58 um2
+     - 1.0 pF
+     - R19
+   * - Beside the activation and error tiles
+     - 3,273
+     - 716 um2
+     - 11.4 pF
+     - R19
+   * - Beside the gradient banks and the quantizer register file
+     - 1,327
+     - 253 um2
+     - 3.9 pF
+     - R19
+   * - Total
+     - 15,421
+     - 3,164 um2
+     - 50.2 pF
+     - R19
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Capacitance
+     - Count
+   * - ``DECAPx10_ASAP7_75t_R``
+     - 5.357 fF
+     - 6,602
+   * - ``DECAPx6_ASAP7_75t_R``
+     - 3.246 fF
+     - 2,107
+   * - ``DECAPx4_ASAP7_75t_R``
+     - 2.190 fF
+     - 1,600
+   * - ``DECAPx2_ASAP7_75t_R``
+     - 1.133 fF
+     - 2,901
+   * - ``DECAPx1_ASAP7_75t_R``
+     - 0.560 fF
+     - 2,211
 
 The power below is that of the testbench's sustained workload at the typical corner and the signed-off
 period. The share of the SRAM macros is assumed, not measured.
@@ -157,21 +231,24 @@ period. The share of the SRAM macros is assumed, not measured.
    * - Part
      - Power
      - Run
-   * - Standard cells
-     - 8.0 mW
-     - R11
-   * - Clock tree, 749 buffers and clock gates
-     - 3.7 mW
-     - R11
+   * - Standard cells, with fill, taps and spares
+     - 7.7 mW
+     - R19
+   * - Clock tree, 596 buffers and clock gates
+     - 2.2 mW
+     - R19
    * - SRAM macros, their Liberty power
      - 33.3 mW
-     - R11
+     - R19
    * - SRAM macros, 2.5 mW assumed for each of nine
      - 22.5 mW
      - assumed
-   * - Total
-     - 67.4 mW
-     - R11
+   * - Total (limit 66.4 mW)
+     - 65.7 mW
+     - R19
+
+The decap cells have no Liberty view, so their leakage is left out. The transistor models give it as
+about 0.15 uW in all.
 
 Clocks
 ------
@@ -190,37 +267,41 @@ the table gives nominal and with the late derate.
      - FF
      - Run
    * - Insertion delay to the latest sink, nominal
-     - 270.4 ps
-     - 170.1 ps
-     - R11
+     - 254.3 ps
+     - 160.5 ps
+     - R19
    * - Insertion delay to the latest sink, with the late derate
-     - 289.8 ps
-     - 182.2 ps
-     - R11
-   * - Mean arrival at the registers, from which the port budgets count
-     - 224.4 ps
-     - 132.8 ps
-     - R11
+     - 274.1 ps
+     - 174.0 ps
+     - R19
+   * - Mean arrival at the stream port registers
+     - 212.8 ps
+     - 129.4 ps
+     - R19
    * - Skew over registers and SRAM clock pins, nominal
-     - 65.0 ps
-     - 52.3 ps
-     - R11
+     - 63.5 ps
+     - 46.9 ps
+     - R19
    * - Skew among the late arrivals
-     - 66.6 ps
-     - 54.3 ps
-     - R11
+     - 67.5 ps
+     - 51.2 ps
+     - R19
    * - Offset of the stream port registers from the mean arrival
-     - 12.6 ps
-     - 12.0 ps
-     - R11
+     - 14.8 ps
+     - 14.8 ps
+     - R19
+   * - Skew among each array cell's loop registers, worst cell
+     - 2.7 ps
+     - 2.7 ps
+     - R19
    * - Worst setup slack, functional mode
-     - +43.7 ps
+     - +50.6 ps
      -
-     - R11
+     - R19
    * - Worst hold slack, both modes
      -
-     - +9.7 ps
-     - R11
+     - +10.1 ps
+     - R19
 
 ``apb_clk`` enters on the south edge with the APB pins and is asynchronous to ``core_clk``. Its limits, and
 the rule that the crossings work at any ratio of the two clocks, are in *Dammam-WGE interface*, section
@@ -299,7 +380,8 @@ Test
 
 The block has full scan in eight chains. No chain crosses between the clocks, so no lockup latch is
 needed. Chains 0 to 6 each take one strip of the core registers, from west to east, and chain 7 holds the
-``apb_clk`` registers.
+``apb_clk`` registers. Within its strip, each chain runs through its flops leaf by leaf of the clock tree,
+so that neighbours in a chain share a clock leaf.
 
 .. list-table::
    :header-rows: 1
@@ -312,17 +394,19 @@ needed. Chains 0 to 6 each take one strip of the core registers, from west to ea
    * - 0 to 6
      - ``core_clk``
      - 804 or 805 flops each
-     - R11
+     - R19
    * - 7
      - ``apb_clk``
      - 50 flops
-     - R11
+     - R19
 
 Hold ``test_mode`` at 1 for the whole scan test. It bypasses both reset synchronizers, so that the reset
 ports act on the registers directly. Raise ``scan_en`` to shift. The flops then take their scan inputs
-and every clock gate opens. Both clocks run with a 10 ns cycle during the test. Sign-off times two modes:
-functional use with both controls at 0, and test with ``test_mode`` at 1 and ``scan_en`` free within its
-budget, which times shift, capture and the switch between them at the 10 ns cycle.
+and every clock gate opens. During the test, drive both clocks from one tester clock with a 10 ns cycle
+and the same edges, since the block times the paths between the two domains as paths of one clock, with
+setup and hold. Sign-off times two modes: functional use with both controls at 0, and test with
+``test_mode`` at 1 and ``scan_en`` and both resets free within their budgets, which times shift, capture,
+the switch between them and the resets at the 10 ns cycle, with recovery, removal and hold.
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +422,9 @@ budget, which times shift, capture and the switch between them at the 10 ns cycl
      - Shift
      - 4 ns of the 10 ns cycle, on the chain's clock
    * - ``scan_en``
+     - Shift
+     - 4 ns of the 10 ns cycle, on both clocks
+   * - ``core_rst_n``, ``apb_rst_n``
      - Shift
      - 4 ns of the 10 ns cycle, on both clocks
    * - ``test_mode``
@@ -371,29 +458,158 @@ SRAM macros
 The kit ships no layout for these macros. The block's GDS therefore holds each of them as an empty cell
 under its own name, which you must replace with the memory views at chip level.
 
-The kit also ships only a typical timing view of them. The constraints scale it to the corners by
-derates taken from the kit's own cells, which ``scripts/macro_derate.py`` derives. The late derate is
-the largest SS to TT delay ratio of those cells and the early derate their smallest FF to TT ratio, each
-with the 5% on-chip variation on top. Both apply to the macros' delays, and the late derate also
-lengthens their setup and hold times.
+The kit also ships only a typical timing view of them. The constraints scale it to each corner by
+derates taken from the kit's own cells, which ``scripts/macro_derate.py`` derives, with the 5% on-chip
+variation on top: the delays from the corner ratios of the kit's buffers and flop clock-to-output, and the
+setup and hold times from those of the kit's flops' own setup and hold constraints. Sign-off allows no
+derate that makes a macro faster than its view, and asks for 10% either way on its delays. Each sign-off
+session applies its own corner's row. The mode constraints in ``views/`` are written without a corner, so
+they carry the SS row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 16 21 21 21 21
 
-   * - Derate
-     - Value
-     - Source
-   * - Late, delays and setup and hold times
+   * - Corner
+     - Delay, late
+     - Delay, early
+     - Setup time
+     - Hold time
+   * - SS
      - 1.64
-     - ``scripts/macro_derate.py``
-   * - Early, delays
+     - 0.90
+     - 1.85
+     - 1.60
+   * - TT
+     - 1.10
+     - 0.90
+     - 1.05
+     - 1.05
+   * - FF
+     - 1.10
      - 0.65
-     - ``scripts/macro_derate.py``
+     - 1.01
+     - 1.00
 
 Every figure that rests on the macros is an estimate: the timing of paths to and from them, the port
 timing in the Liberty views, and the macros' share of power and drop. Once real memory views are
 available, the block must be timed again with them and its views written anew.
+
+Spare cells
+-----------
+
+The block holds 31 clusters of spare cells, so that a change after tape-out can be made in metal alone.
+Each cluster holds the cells below, with every input tied to the cluster's own tie-low cell and every
+output open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 12 36
+
+   * - Kind
+     - Cell
+     - Count
+     - Note
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     -
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     -
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 3
+     -
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - 1
+     -
+   * - ``oa21``
+     - ``OA21x2_ASAP7_75t_R``
+     - 1
+     -
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - With an ``inv`` on the select, a 2:1 multiplexer, which the kit lacks
+   * - ``buf2``, ``buf4``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 1 each
+     -
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - On the clock net of the nearest register, on no scan chain
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - Drives the cluster's net ``spare_<region>_<n>_low``
+
+A spare is named ``spare_<region>_<n>_<kind>_<i>``, so that a script finds it by pattern, and the tie
+cell ``spare_<region>_<n>_tie``. ``make views`` writes every spare with its master and place to
+``build/flow/final/spares.tsv`` and the clusters to ``spare_clusters.tsv``. The logic spares, their tie
+cells and tie nets carry ``dont_touch``, which you must clear before you connect one. The spare flops
+carry none, because the tree builder stops at a flop that does. Of the 31 spare flops, 29 sit behind a
+clock gate with their neighbours, so they are clocked only while that gate is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Region
+     - Clusters
+     - Centres, x and y in um from the die's southwest corner
+   * - Feeder
+     - 6
+     - (26, 15), (26, 27), (23, 48), (39, 17), (39, 33), (58, 68)
+   * - Array
+     - 15
+     - (77, 15), (77, 36), (77, 59), (77, 79), (76, 100), (93, 14), (93, 37), (93, 59), (93, 81), (92,
+       103), (107, 14), (107, 37), (108, 59), (107, 80), (107, 103)
+   * - Drain
+     - 6
+     - (124, 39), (128, 48), (126, 56), (126, 66), (126, 74), (121, 96)
+   * - Control
+     - 4
+     - (37, 6), (41, 56), (120, 10), (96, 22)
+
+What is not checked
+-------------------
+
+The following were not checked for the block, and you must cover them at chip level where your flow
+requires them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Reason
+   * - Current density (electromigration) of the grid and signal wires
+     - The kit's technology LEF gives no DC or AC current-density rules, so there is nothing to check
+       against
+   * - Dynamic voltage drop
+     - Only the static drop is computed, from the workload's average power. No vector-based or vectorless
+       dynamic analysis was run
+   * - Antennas
+     - The kit has no antenna rules, so sign-off's ``antenna`` check has nothing to judge
+   * - Crosstalk and noise
+     - No signal-integrity analysis was run. Timing uses one set of RC rules, without coupling windows
+   * - DRC of the whole die
+     - The kit's deck runs on a sample of windows in each sign-off run, and 13 rules that the kit's own
+       blocks break are not judged. The SRAM macros are black boxes without layout
+   * - LVS with devices
+     - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins, but extracts
+       no devices
+   * - SRAM timing, power and layout
+     - The kit ships typical-corner Liberty and abstracts alone, so every figure that rests on the macros
+       is an estimate, and the GDS holds them as empty cells
+   * - Glitch power
+     - The workload's activity comes from a simulation without cell delays
+   * - Fanout
+     - Neither the Liberty nor the constraints limit fanout
 
 Hand-off files
 --------------
@@ -419,14 +635,22 @@ them. The text views are committed in ``views/`` at the root of the repository.
      - yes
      - Written from the signed-off layout. Your own sign-off's ``macros`` check compares its pins with the
        Liberty and the RTL
-   * - Liberty, SS and FF
+   * - Liberty, SS and FF, functional mode (``dammam_wge_ss.lib``, ``dammam_wge_ff.lib``)
      - ``make views``
      - yes
      - ``make check-liberty``, a timing check at the parent level
+   * - Liberty, SS and FF, scan mode (``dammam_wge_scan_ss.lib``, ``dammam_wge_scan_ff.lib``)
+     - ``make views``
+     - yes
+     - ``make check-liberty``, with the tester's budgets
    * - Netlist
      - ``make views``
-     - yes, compressed
+     - no; the release record gives its checksum
      - Sign-off, ``equiv``, ``rtl`` and ``gatesim`` on the same layout
+   * - Spare cells, one line a cell (``spares.tsv``) and by cluster (``spare_clusters.tsv``)
+     - ``make views``
+     - no
+     - Written from the final DEF
    * - SPEF, SS and FF
      - ``make views``
      - no
@@ -448,51 +672,103 @@ as escaped identifiers in Verilog and escape the brackets in DEF and SPEF. No na
 ``make check-names`` fails on a name with a ``$``, on an instance name that is used twice and on an
 instance named like a net.
 
-The timing views are written one corner per session, from the functional constraints without the port
-drivers. The timing-model writer counts the clock port's driver into every arc, and with both corners
-loaded it gives every view the slow corner's clock-to-output.
+The timing views are written one mode and corner per session, from that mode's constraints without the
+port drivers. The timing-model writer counts the clock port's driver into every arc, and with both
+corners loaded it gives every view the slow corner's clock-to-output. The scan-mode views have arcs for
+``scan_en``, the chain ends and both resets against both clocks, with ``test_mode`` held at 1, so time
+them with both clocks from one tester clock.
 
 The arcs of the Liberty views start at the block's clock pin and include its own insertion delay, so
 time them with the parent's clock at that pin. ``make check-liberty`` does so under a parent netlist that
 ties out every port, with the budgets above, BUFx4 drivers and 5 fF loads. It finds every synchronous
 input with setup and hold arcs, every output with a clock-to-output arc and the 83 unused inputs with
-none, and every interface within its budget:
+none, and every interface within its budget. In the scan mode it drives both clocks at 10 ns, holds
+``test_mode`` at 1 and gives the chain ends, ``scan_en`` and both resets the tester's 4 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 22 22 22
+   :widths: 22 10 10 20 20 18
 
    * - Interface
+     - Mode
      - Budget
      - SS setup / hold
      - FF setup / hold
      - Run
    * - Activation
+     - func
      - 590 ps
-     - +199.9 / +116.9 ps
-     - +369.8 / +70.8 ps
-     - R11
+     - +196.3 / +124.9 ps
+     - +367.1 / +71.2 ps
+     - R19
    * - Error
+     - func
      - 590 ps
-     - +179.4 / +112.4 ps
-     - +357.1 / +72.0 ps
-     - R11
+     - +199.4 / +107.2 ps
+     - +373.7 / +69.8 ps
+     - R19
    * - Gradient
+     - func
      - 470 ps
-     - +215.2 / +154.2 ps
-     - +434.6 / +76.8 ps
-     - R11
+     - +157.4 / +142.9 ps
+     - +402.3 / +80.7 ps
+     - R19
    * - APB
+     - func
      - 2,250 ps
-     - +1,749.4 / +71.3 ps
-     - +2,264.7 / +36.4 ps
-     - R11
-   * - Scan chain ends, functional
+     - +1,874.8 / +98.3 ps
+     - +2,310.7 / +45.5 ps
+     - R19
+   * - Scan chain ends, core chains
+     - func
      - 590 ps
-     - +285.9 / +64.9 ps
-     - +437.4 / +39.8 ps
-     - R11
+     - +212.0 / +148.9 ps
+     - +392.7 / +77.3 ps
+     - R19
+   * - Scan chain ends, chain 7
+     - func
+     - 590 ps
+     - +4,022.1 / +51.2 ps
+     - +4,202.0 / +29.4 ps
+     - R19
+   * - Scan chain ends, core chains
+     - scan
+     - 4 ns
+     - +5,626.0 / +148.9 ps
+     - +5,806.7 / +77.3 ps
+     - R19
+   * - Scan chain ends, chain 7
+     - scan
+     - 4 ns
+     - +5,612.1 / +51.2 ps
+     - +5,792.0 / +29.4 ps
+     - R19
+   * - ``scan_en``, both clocks
+     - scan
+     - 4 ns
+     - +5,012.8 / +169.8 ps
+     - +5,497.4 / +94.2 ps
+     - R19
+   * - ``core_rst_n``, both clocks
+     - scan
+     - 4 ns
+     - +5,073.9 / +106.5 ps
+     - +5,229.9 / +60.5 ps
+     - R19
+   * - ``apb_rst_n``
+     - scan
+     - 4 ns
+     - +3,079.8 / +56.1 ps
+     - +3,418.7 / +26.2 ps
+     - R19
 
-Release 1.0 is commit ed73626, signed off by ``make signoff`` from a clean checkout (R16) and by the
-release run (R17). Its views are those in ``views/`` at that commit, and the release record gives the
-size and checksum of every hand-off file.
+Releases
+--------
+
+Release 1.1 is the commit that its record names, signed off by ``make signoff`` from a clean checkout
+(R20) and by the release run (R21). Its views are those in ``views/`` at that commit, and its record
+gives the size and checksum of every hand-off file. Release 1.0 is commit ed73626 (tag ``release-1.0``),
+whose record is ``runs/r16-release.rst``. Against release 1.0, release 1.1 changes the layout, the
+constraints and the views, not the RTL or the outline, and adds the scan-mode Liberty views, spare cells
+and decap. Its LEF differs in the supply pins and in the places of some ``scan_in`` and ``scan_out`` pins
+on the north edge, which follow their chains' strips.

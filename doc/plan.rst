@@ -68,7 +68,8 @@ file holds two 32-step blocks, so the quantizer can run two blocks ahead while i
 A set is released at F0 of its step 255. The array then takes 4 more cycles to accumulate that step,
 drains for 16, computes the tile in the other set and needs the refilled set at F0 of the tile after it,
 289 cycles after the release. Both sides write a set in 256 cycles plus a pipeline of a few cycles, so a
-tile is complete more than 20 cycles before the array needs it. The array, not the input side, sets the period.
+tile is complete more than 20 cycles before the array needs it. The array, not the input side, sets the
+period.
 
 Arithmetic widths
 ~~~~~~~~~~~~~~~~~
@@ -140,11 +141,45 @@ models have the wrong ports and its RAM model ORs each write into the old word. 
 in bank ``w mod 4`` at address ``4s + w / 4``, so the drain touches the four banks in turn and a readout beat
 reads two of them.
 
-The kit ships typical-corner Liberty alone for these macros (0.7 V, 25 C). The constraints scale it by
-the kit's own cells: ``scripts/macro_derate.py`` compares a register's clock-to-output and buffers at
-mid-table, finds at most 1.56 from TT to SS and at least 0.69 from TT to FF, and adds the 5% variation,
-so the macros' delays get 1.64 late and 0.65 early, and their setup and hold times 1.64. Every figure
-that rests on them is still an estimate.
+The kit ships typical-corner Liberty alone for these macros (0.7 V, 25 C). The constraints scale it to
+each corner by the kit's own cells, with the 5% variation on top. ``scripts/macro_derate.py`` takes the
+delay factors from a register's clock-to-output and buffers at mid-table (at most 1.56 from TT to SS, at
+least 0.69 from TT to FF), and the setup and hold factors from the largest corner ratios of the kit's own
+flops' setup and hold constraints. Sign-off allows no derate that makes a macro faster than its view and
+asks for 10% either way on its delays, which sets the early delay at SS, the late delay at FF and the
+hold time at FF. Each sign-off session reads its corner and takes that corner's row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Delay, late
+     - Delay, early
+     - Setup time
+     - Hold time
+   * - SS
+     - 1.64
+     - 0.90
+     - 1.85
+     - 1.60
+   * - TT
+     - 1.10
+     - 0.90
+     - 1.05
+     - 1.05
+   * - FF
+     - 1.10
+     - 0.65
+     - 1.01
+     - 1.00
+
+The flow loads both corners in one session, and the layout tool sets a derate for all corners at once, so
+the flow takes the SS row's late delay and setup time and the FF row's early delay and hold time. At SS
+it then reads the macros' hold time about 30 ps short, which the 164 ps of SS hold slack at their inputs
+covers, and at FF their setup time about 42 ps long, which costs nothing at that corner. Release 1.0 gave
+both corners the SS hold factor, so the flow padded every SRAM input at FF for an 82 ps hold time where
+50 ps is needed. Every figure that rests on the macros is still an estimate.
 
 Clocks, resets and test
 -----------------------
@@ -173,8 +208,9 @@ and it loads an answer register that has no reset and loads only when it takes a
 on one of two acknowledges, one for a normal answer and one for a refusal, each through its own ``wge_sync``.
 A request that is still high when the core leaves reset is refused on the second, so an error that follows a
 core reset too short for the APB side to see never changes a bit that the APB side may be sampling. The
-core's reset is synchronized into the APB domain as a flag that ends core accesses with an error. Every crossing is bounded
-in the constraints by ``set_max_delay -ignore_clock_latency`` and has no hold check.
+core's reset is synchronized into the APB domain as a flag that ends core accesses with an error. In
+functional mode every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency``
+and has no hold check.
 
 Each domain has a reset synchronizer of two plain registers that resample the port reset in both
 directions, so the internal reset asserts and releases two edges after the port. Every register uses
@@ -188,15 +224,23 @@ synchronizers.
 Scan is full scan in eight chains. Functional flops are swapped for ``SDFH`` cells after the floorplan and
 stitched by location after the first global placement. The ``apb_clk`` registers form chain 7 and the core
 registers are balanced over chains 0 to 6, so that no chain crosses between the clocks and no lockup latch
-is needed. No chain ends on a synchronizer's first stage. Clock gates are ASAP7 ``ICG`` cells behind
-``wge_clock_gate``, with the test enable on ``scan_en``. They gate the array by row and stage, the feeder,
-the quantizer, the FIFO, the row exponent registers, the drain lanes and the readout.
+is needed. No chain ends on a synchronizer's first stage. Once the clock tree is built, each chain is
+ordered again by clock branch, leaf and place, with the same flops, head and end, so that neighbours in a
+chain share a leaf and a shift hop needs no hold buffer. Ordered by place alone, release 1.0 spent 889 hold
+buffers on the scan inputs. Clock gates are ASAP7 ``ICG`` cells behind ``wge_clock_gate``, with the test
+enable on ``scan_en``. They gate the array by row and stage, the feeder, the quantizer, the FIFO, the row
+exponent registers, the drain lanes and the readout.
 
 The flow times and repairs with one constraint file in which ``scan_en`` and ``test_mode`` are free, so that
 shift paths behind the clock gates get hold repair, and ``scan_en`` gets its earliest arrival so that its
-tree is repaired for hold too. ``func`` holds both at 0 by case analysis. ``scan`` holds ``test_mode`` at 1, runs both clocks at 10 ns and gives ``scan_en``
-the tester's 4 ns against each clock, so that the switch between shift and capture is timed at every scan
-flop and clock gate.
+tree is repaired for hold too. ``func`` holds both at 0 by case analysis. ``scan`` holds ``test_mode`` at 1
+and runs both clocks at 10 ns with one waveform, as one tester clock, with no exception between them, so
+that paths between the domains have setup and hold checks. The tester drives ``scan_en`` and both resets
+within 4 ns of its cycle, against each clock, so that the switch between shift and capture and the resets
+through the synchronizers' test bypass are timed at every scan flop and clock gate, with recovery,
+removal and hold. The flow gives the reset ports and the paths between the clocks a minimum delay of 0
+against both clocks, so that its hold repair covers what the scan mode times, and bounds the test-mode
+reset paths by the 6 ns that the tester leaves of its cycle.
 
 Budgets
 -------
@@ -270,22 +314,140 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters at the southwest corner, shared with the neighbouring engine. The tree builder builds one
-tree from that pin with clock wires estimated on M5 and BUFx12 buffers, because a hand-built trunk leaves
-gated and ungated branches unbalanced. The SRAM clock pins are taken off the builder's macro tree and hung on
-the register tree. Insertion delay must stay within 350 ps and skew within 80 ps over all core registers and
-SRAM clock pins at every corner, and the registers on port paths within 50 ps of the mean arrival. The
-project's own clock script measures all three. It holds the insertion limit to the latest arrival with the
-5% late derate, which a neighbouring tree must match, and the skew limit to the skew among the late
-arrivals. It also reports the nominal and early figures.
+tree from that pin with clock wires estimated on M5, because a hand-built trunk leaves gated and ungated
+branches unbalanced. It sizes each buffer for its load from BUFx4, BUFx6f, BUFx8, BUFx12 and BUFx16f, with
+a BUFx16f at the root. Leaves hold at most 24 registers within 10 um, which keeps the clock edge at the
+registers near 50 ps at SS. Release 1.0 used BUFx12 throughout, 709 of them, and its tree drew 3.7 mW.
+
+Before the tree is built, the 34 loop registers of each array cell (accumulator and exponent) are put on
+one buffer of their own under the row's clock gate, so that each cell's loop launches and captures on one
+leaf. In release 1.0 they sat on leaves of different branches, up to 46 ps apart, and the cells with the
+largest spread had the least loop slack. The builder keeps these 32 buffers and sizes them with the rest.
+
+Leaves that the builder leaves more than 15 ps ahead of the mean arrival get one more BUFx4, but only
+where every path that their registers launch keeps 60 ps of setup slack, so that the added delay never
+costs a setup path, and none of their registers captures from a stream or APB input. Those inputs may
+change at the mean arrival, so a later capture clock costs a hold buffer on every input bit. The SRAM
+clock pins are taken off the builder's macro tree and hung on the register tree, each beside the leaf
+whose arrival and distance suit it best, and an SRAM whose pins would still arrive after every register
+is fed from one level nearer the root.
+
+Insertion delay must stay within 350 ps and skew within 80 ps over all core registers and SRAM clock pins
+at every corner, the registers on port paths within 50 ps of the mean arrival, and the loop registers of
+each array cell within 15 ps of each other at SS. The project's own clock script measures all four. It
+holds the insertion limit to the latest arrival with the 5% late derate, which a neighbouring tree must
+match, and the skew limits to the skew among the late arrivals. It also reports the nominal and early
+figures.
+
+Cells
+~~~~~
+
+Synthesis and repair choose from the LVT, RVT and SLVT cells of the kit, less the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cells
+     - Reason
+   * - Weak logic sizes (``xp33``, ``xp5``, ``xp67`` and the like, and ``x1p5``)
+     - At SS with a typical net of 2.9 fF, INVxp33 takes 54 ps with a 104 ps output edge, where INVx1, of the
+       same area, takes 24 ps with 38 ps. The loop has about 47 ps a gate level (Budgets), so these sizes
+       would only be sized up again by repair
+   * - DFFHQx4, DFFLQx4, the latches
+     - No scan twin
+   * - Scan flops
+     - They come in at the scan swap
+   * - HB2xp67 to HB4xp67, in synthesis and placement only
+     - Synthesis takes them for plain buffers
+   * - HB1xp67
+     - Its 14 ps at FF is less than most hold fixes need, so repair strings it
+
+HB2xp67 to HB4xp67 are free in the stages that repair hold, which load both corners. At FF an HB4xp67
+delays a path by 34 to 44 ps in 0.102 um2, where a BUFx2 gives 16 to 26 ps in 0.073 um2, so a hold fix
+needs one cell where it needed a string of buffers. Release 1.0 barred them with the other weak sizes and
+spent 4,086 buffers on hold. With HB1xp67 free as well, the repair strung 1,255 of them, mostly in pairs on
+the stream inputs (R18).
 
 Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails, M5 and M6 straps over the core and over the macros' M4 supply pins, M7 straps,
 and M8 and M9 meshes. The M7 straps are needed because M6 and M8 are both horizontal, so an M8 mesh alone
-would reach nothing below it. A VDD and VSS pair at about 10.8 um pitch takes about 12% of the M7 tracks.
-Block supply pins are on M9. Signals route on M1 to M7 only. Static IR drop must stay within 3% per rail,
-with 2.5 mW for each macro.
+would reach nothing below it. Block supply pins are the M9 straps, which run over the whole height of the
+die to its north and south edges. Signals route on M1 to M7 only. Static IR drop must stay within 3% per
+rail, with 2.5 mW for each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 16 42
+
+   * - Layer
+     - Width
+     - Pitch of a pair
+     - Direction
+     - Set by
+   * - M1, M2
+     - 0.018 um
+     - every row
+     - horizontal
+     - The cell rows
+   * - M5
+     - 0.12 um
+     - 2.16 um
+     - vertical
+     - Reaching every row segment, 4 um at the shortest beside a macro
+   * - M6
+     - 0.288 um
+     - 4.32 um
+     - horizontal
+     - Joining the macros' M5 straps often enough
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - vertical
+     - Joining M6 to M8, about 12% of the M7 tracks
+   * - M8, M9
+     - 2.0 um
+     - 6.0 um
+     - horizontal, vertical
+     - The drop with the straps fed at their ends
+
+The standard cells and the clock tree draw about 10 mW in the workload, about 14 mA at 0.7 V over some
+10,500 um2 of rows, or 1.3 uA per um2. A VDD rail feeds one row of 0.27 um, 0.36 uA per um of its
+length. Between two M5 straps 2.16 um apart, the rails (M1 and M2 together, about 28 ohm per um) drop
+about 6 uV. Each M5 strap gathers 2.9 uA per um and drops about 26 uV between the M6 straps, each M6 strap
+gathers 5.8 uA per um and drops about 0.1 mV between the M7 straps, and each M7 strap about 0.05 mV
+between the M8 straps. Below M8 the rows' current thus costs about 0.2 mV, 0.03% of the supply, and
+would allow an M5 pitch several times larger. The M5 pitch is instead set by the shortest row segments:
+a segment of 4 um must meet a strap of each net whatever its offset, which allows at most 3.7 um, and
+2.16 um keeps the platform's track pattern. The M6 pitch is set by the macros: each macro's own M5 straps
+reach the core grid only where they cross M6, through two V5 cuts at each crossing, and a gradient bank
+draws up to about 10 mA through some 30 crossings.
+
+Most of the drop lies in M8, M9 and the cuts between them, and in the current that the macros draw
+(2.5 mW each is assumed on top of their Liberty power). M8 and M9 carry no signals, so each is two thirds
+covered: pairs of 2 um straps, at the deck's width limit and the 1 um spacing of wide metal. Fed at their
+ends alone, the M9 straps carry the middle of the die over half its height, and at 1.6 um every 10.8 um,
+as in release 1.0, that alone took 3.21% of VDD.
+
+Decap cells fill free row space before routing, largest first, in the array's guides and in a band
+5.4 um wide beside each macro's halo, two sites clear of every neighbour so that their pins stay
+reachable. Their capacitance comes from an AC run of the kit's cell netlists with the transistor
+models at TT (``make decap-table``), since the Liberty gives none.
+
+Spare cells
+~~~~~~~~~~~
+
+Clusters of spare cells are placed after global placement, so that a change after tape-out can be made
+in metal alone: 15 in the array, 6 in the feeder, 6 in the drain and 4 in the control logic, each at the
+middle of an equal share of its region's cells, found from the module paths of the placed cells. Each
+cluster holds two NAND2, two NOR2, three inverters, an AO21, an OA21, two AO22 (the kit has no 2:1
+multiplexer, so an AO22 with an inverter on the select stands in for one), a BUFx2, a BUFx4 and a scan
+flop, with a tie-low cell. All inputs are tied low and the outputs are left open. The logic spares and
+their tie cells are kept from repair by ``dont_touch``. The spare flops are not, since the tree builder
+stops at a ``dont_touch`` flop, and each takes the clock net of the nearest register, so that it adds no
+leaf of its own. Spare flops are on no scan chain.
 
 Verification
 ------------

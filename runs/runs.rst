@@ -226,6 +226,24 @@ utilization in brackets. The records beside this file give the causes and fixes.
      -
      -
      - 16,388
+   * - R18
+     - a0bc570 to 8c47657
+     - Seven layouts to the ECO stage
+     - +29.7 to +51.6
+     - 0
+     - +1.5 to +10.7
+     -
+     - 0
+     - 16,388
+   * - R19
+     - 8c47657
+     - Whole sign-off (``--record``)
+     - +50.6
+     - 0
+     - +10.1
+     - 3 tracks
+     - 0
+     - 16,388 (59.3%)
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -266,3 +284,10 @@ whose hand-off views no longer begin with a line naming the layout tool, and are
 Every figure of R12 to R17 equals R11's. Their record is ``r16-release.rst``. The CI rows are the placement run
 of ``.ci/run`` on a fresh clone, at ideal clocks and before hold repair.
 
+R18 is the series of layouts that brought release 1.1's changes together, one row for the series. Its
+slack and hold are the flow's own, from its extraction of the routed design. It brought the hold buffers
+from 1,499 to 1,319 against a target of 1,500, by repairing hold on the routed design rather than on the
+global route's estimates and by keeping HB1xp67 out of hold repair. Its record is ``r18-integration.rst``.
+
+R19 is the whole sign-off of the last R18 layout, which passed every check with the power goal met, and
+renewed ``signoff.csv``. Its record is ``r19-release-1.1.rst``.

@@ -269,7 +269,14 @@ signoff: views timing-reports check-final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-edge-feed || status=1; \
 	exit $$status
+
+# Static drop with the supplies fed at the strap ends alone, which the parent may choose. It is given for
+# integration beside sign-off's three-point feed, and held to the same limit.
+signoff-edge-feed: views
+	signoff run signoff/dammam_wge_edge_feed.toml -j $(SIGNOFF_JOBS) --only ir --out build/signoff_edge_feed
+.PHONY: signoff-edge-feed
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).def

@@ -154,10 +154,167 @@ four-state simulations and the names. ``make check-liberty`` passed in both mode
 ``make correlation`` found the flow's extraction at most 3.3 ps optimistic on hold at critical endpoints
 and never on setup, as on release 1.0, so the ECO margins of 0 and 4 ps stand.
 
+R20, ``make signoff`` on a fresh clone of the release commit, b82813f, with an empty build folder. It
+took 2,432 s on 8 threads: the layout, the views, the whole sign-off, the own checks and the strap-end
+analysis. Every figure and every hand-off file equals R19's.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      11 of 11 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  grid         7 of 7 items passed, 47 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  parasitics   3 of 3 items passed, 226 s
+   PASS  electrical   13 of 13 items passed, 226 s
+   PASS  corners      11 of 11 items passed, 234 s
+   PASS  slack        36 of 36 items passed, 235 s
+   PASS  crossings    10 of 10 items passed, 266 s
+   PASS  lvs          7 of 7 items passed, 286 s
+   PASS  rtl          7 of 7 items passed, 656 s
+   PASS  equiv        6 of 6 items passed, 818 s
+   PASS  routing      6 of 6 items passed, 890 s
+   PASS  coverage     4 of 4 items passed, 1090 s
+   PASS  macros       15 of 15 items passed, 1112 s
+   PASS  constrained  19 of 19 items passed, 1118 s
+   PASS  exceptions   3 of 3 items passed, 1118 s
+   PASS  clocks       16 of 16 items passed, 1118 s
+   PASS  sdc          21 of 21 items passed, 1119 s
+   PASS  bench        16 of 16 items passed, 1138 s
+   PASS  gatesim      24 of 24 items passed, 1241 s
+   PASS  power        4 of 4 items passed, 1268 s
+   PASS  drc          3 of 3 items passed, 1269 s
+   PASS  mutants      2 of 2 items passed, 1365 s
+   PASS  ir           2 of 2 items passed, 1376 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 161 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_macs_per_cycle=32 bench_tile_cycles=272 synth_cells=35035 die_area_um2=17523
+     core_area_um2=16388 cell_area_um2=5492.6 wire_length_um=2.7516e+05 power_mw=65.705 period_ns=1.176
+     setup_slack_ns=0.05064 hold_slack_ns=0.010099 timed_endpoints=30162 exceptions=19
+     excepted_endpoints=12244 max_delays_ns=16.176
+   SIGNOFF PASS dammam_wge: 31 passed; not applicable: frozen, antenna, levels
+
+The own checks all passed (``own-checks: PASS``), and the strap-end analysis read 2.05% on both rails,
+14.4 mV at ``u_quant_rf``.
+
+R21, ``signoff run signoff/dammam_wge.toml --release`` on R20's build:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      11 of 11 items passed, 4 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 47 s
+   PASS  grid         7 of 7 items passed, 60 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  lvs          7 of 7 items passed, 242 s
+   PASS  electrical   13 of 13 items passed, 260 s
+   PASS  parasitics   3 of 3 items passed, 261 s
+   PASS  slack        36 of 36 items passed, 263 s
+   PASS  corners      11 of 11 items passed, 263 s
+   PASS  crossings    10 of 10 items passed, 383 s
+   PASS  equiv        6 of 6 items passed, 430 s
+   PASS  routing      6 of 6 items passed, 684 s
+   PASS  bench        16 of 16 items passed, 684 s
+   PASS  rtl          7 of 7 items passed, 867 s
+   PASS  coverage     4 of 4 items passed, 977 s
+   PASS  macros       15 of 15 items passed, 977 s
+   PASS  power        4 of 4 items passed, 1172 s
+   PASS  drc          3 of 3 items passed, 1181 s
+   PASS  gatesim      24 of 24 items passed, 1221 s
+   PASS  ir           2 of 2 items passed, 1287 s
+   PASS  mutants      2 of 2 items passed, 1343 s
+   PASS  clocks       16 of 16 items passed, 1492 s
+   PASS  constrained  19 of 19 items passed, 1492 s
+   PASS  exceptions   3 of 3 items passed, 1492 s
+   PASS  sdc          21 of 21 items passed, 1493 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 169 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_macs_per_cycle=32 bench_tile_cycles=272 synth_cells=35035 die_area_um2=17523
+     core_area_um2=16388 cell_area_um2=5492.6 wire_length_um=2.7516e+05 power_mw=65.705 period_ns=1.176
+     setup_slack_ns=0.05064 hold_slack_ns=0.010099 timed_endpoints=30162 exceptions=19
+     excepted_endpoints=12244 max_delays_ns=16.176
+   SIGNOFF PASS dammam_wge: 31 passed; not applicable: frozen, antenna, levels
+
+Hand-off files
+--------------
+
+``make views`` builds these into ``build/flow/final/``. R19 and R20 gave the same bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``dammam_wge.gds``
+     - 66,203,860
+     - ``b09b827026daa51a2466a01798dc7d43bd225339276412a28a391f2bfac060f5``
+   * - ``dammam_wge.def``
+     - 58,559,308
+     - ``2061d334e622283d060c9f51f934e41fea3404c3e1f82546f58c52b44bff733f``
+   * - ``dammam_wge.v``
+     - 13,641,790
+     - ``c0c6638451b7405072e049fb6192e0e477b08c6dfe3a38043eb9c036c5a50d22``
+   * - ``dammam_wge_ss.spef``
+     - 47,347,667
+     - ``b16d43feea61fbf0177a583b51db2e3abbaf080da0820ee9d227b42342424b53``
+   * - ``dammam_wge_ff.spef``
+     - 47,347,660
+     - ``f6b178f0eb70fb704be2b112b69d73caca51158d340f44af3cb25ba5c0b3b43c``
+   * - ``dammam_wge.lef``
+     - 83,500
+     - ``f8363fa4c372537efa302c749799f387ee8c8b46570a6ac2fa9943bfed7e62fc``
+   * - ``dammam_wge_ss.lib``
+     - 1,152,147
+     - ``f86dd049418a57fcc7e6c7f01abe7422583e866c571e324a50a5c60bc09028ec``
+   * - ``dammam_wge_ff.lib``
+     - 1,173,767
+     - ``182738903860e2942cdc43beccccc8a330bb537d7aff38b87ca83172c4d3927f``
+   * - ``dammam_wge_scan_ss.lib``
+     - 1,242,741
+     - ``26792c69e750da992288c2a48774d1b4989432205f1d8d2fd582e39d78b46eb9``
+   * - ``dammam_wge_scan_ff.lib``
+     - 1,269,419
+     - ``6adb7a889b735ca4b248f475b60b32ba92fb8040dca5e564d62b4e16da2743d0``
+   * - ``dammam_wge_func.sdc``
+     - 403,053
+     - ``13e1de2b1b6f769142d6b5a4112b68547d199970ead46799ab8980952f77f658``
+   * - ``dammam_wge_scan.sdc``
+     - 405,117
+     - ``dd7adc8bac65ed67f142e6d104b28188abaf0a523768b15e40004f04b31d9a15``
+   * - ``spares.tsv``
+     - 28,432
+     - ``ebdb64558b8500d0ca44a4a42bd2fe825235a36f75bfb4780f94ea973ec808f3``
+   * - ``spare_clusters.tsv``
+     - 1,511
+     - ``a6fad10e1ce7ad1b4a88a0fe2dd7918f62631fd20bdd1fbb785412dac39e256f``
+
 What failed or went unchecked
 -----------------------------
 
-R19's first attempt failed ``goals`` alone, on the row for the power goal in ``tb/pending``, which covered
-nothing once the goal was met. The row was removed. The checks that are not made, and why, are listed in
-the integration notes (What is not checked). The SRAM figures are estimates. The four mutant survivors
-of release 1.0 survive unchanged.
+R19 failed ``goals`` alone, on the row for the power goal in ``tb/pending``, which covered nothing once the
+goal was met. The row was removed, and R20 and R21 passed with the list empty. The hold-buffer target was
+missed by the first R18 layouts (up to 1,666) and met by the last. The checks that are not made, and why,
+are listed in the integration notes (What is not checked). The SRAM figures are estimates. The four
+mutant survivors of release 1.0 survive unchanged. Weaknesses found on the way and left as they are:
+
+- 29 of the 31 spare flops take the clock of a gated branch, so they clock only while that gate is open.
+- The flow sets one SRAM derate for both corners and so reads the macros' SS hold time about 30 ps
+  short. Sign-off times each corner with its own derates.
+- The mode constraints in ``views/`` are written without a corner and carry the SS derates alone.
+- Where the HB delay cells are free depends on whether a stage loads both corners.
+- The hold-buffer count moves by hundreds with the placement (R18).
+- M9 is left out of the LEF's obstructions, since it holds only the supply pins.

@@ -244,6 +244,33 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 3 tracks
      - 0
      - 16,388 (59.3%)
+   * - R20
+     - b82813f
+     - ``make signoff`` on a fresh clone
+     - +50.6
+     - 0
+     - +10.1
+     - 3 tracks
+     - 0
+     - 16,388 (59.3%)
+   * - R21
+     - b82813f
+     - Release run (``--release``)
+     - +50.6
+     - 0
+     - +10.1
+     - 3 tracks
+     - 0
+     - 16,388 (59.3%)
+   * - CI
+     - b82813f
+     - Global placement
+     - +29.6
+     - 0
+     - -5.6
+     -
+     -
+     - 16,388
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -291,3 +318,8 @@ global route's estimates and by keeping HB1xp67 out of hold repair. Its record i
 
 R19 is the whole sign-off of the last R18 layout, which passed every check with the power goal met, and
 renewed ``signoff.csv``. Its record is ``r19-release-1.1.rst``.
+
+R20 is ``make signoff`` on a fresh clone of b82813f, the commit of release 1.1, with an empty build folder,
+and R21 the release run on its build. Every figure and every hand-off file of R20 equals R19's. Their
+record is ``r19-release-1.1.rst``. The CI row is ``.ci/run`` on a fresh clone of the same commit with an
+empty HOME, which passed in 10 min 23 s.

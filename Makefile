@@ -352,6 +352,24 @@ ci: tool-versions
 clean:
 	rm -rf $(BUILD) build/signoff_function build/signoff_early build/signoff_timing build/signoff_full
 
+# Revision 2: the RTL, model and testbench with eco/'s patches applied to copies, which the revision's
+# sign-off configuration names
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+eco-sources: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: $(RTL_FILES) $(wildcard rtl/models/*.sv) model/wge_model_pkg.sv tb/wge_tb_pkg.sv \
+  tb/dammam_wge_tb.sv $(ECO_PATCHES)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "eco-sources: FAIL, $$patch"; exit 1; }; \
+	done
+	@touch $@
+	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+.PHONY: eco-sources
+
 # The project's own checks
 -include scripts/checks.mk
 

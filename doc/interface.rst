@@ -308,8 +308,8 @@ is not a multiple of 4 is refused.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5747_0104
-     - Bits 31 to 16 0x5747, bits 15 to 8 the version (1), bits 7 to 0 ``ARRAY_ROWS``
+     - 0x5747_0204
+     - Bits 31 to 16 0x5747, bits 15 to 8 the version (2), bits 7 to 0 ``ARRAY_ROWS``
    * - 0x004
      - ``CONTROL``
      - RW
@@ -320,7 +320,7 @@ is not a multiple of 4 is refused.
      - RO, core
      - 0
      - Bit 0 ``NONFINITE``, bit 1 ``ACT_FRAME``, bit 2 ``ERR_FRAME`` (sticky), bit 3 ``IDLE``,
-       bit 4 ``READOUT`` (a readout is running). Other bits read 0
+       bit 4 ``READOUT`` (a readout is running), bit 5 ``SATURATED`` (sticky). Other bits read 0
    * - 0x00C
      - ``COMMAND``
      - WO, core
@@ -336,6 +336,11 @@ is not a multiple of 4 is refused.
      - RO, core
      - 0
      - Accumulate cycles since the core reset, modulo 2^32
+
+``STATUS.SATURATED`` is set when a drain lane's FP32 conversion of an accumulator saturates (an exponent
+of 255 or more, FP32 conversion), whether the tile adds or overwrites, or when a slot sum saturates
+(Slot update, rule 3). It is set in the cycle after the lane's stage takes the word, so it is always set
+by the time ``TILES`` counts the tile. Software uses it to scale its loss down.
 
 ``ACC_CYCLES`` counts every ``core_clk`` cycle from the cycle in which a tile's step 0 is accumulated to
 the cycle in which its step 255 is, both included and stalls included. It grows by exactly 256 for each
@@ -368,6 +373,30 @@ Access rules:
 
 Refused means that the access completes with ``apb_pslverr`` = 1 and changes nothing. ``apb_prdata`` is
 valid only in the cycle in which ``apb_pready`` completes a read without error, and is 0 otherwise.
+
+Revisions
+~~~~~~~~~
+
+Two revisions of the engine exist, and software tells them apart by the version field of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Revision
+     - Releases
+     - ``ID``
+     - ``STATUS`` bit 5
+   * - 1
+     - 1.0 and 1.1
+     - 0x5747_0104
+     - Reads 0
+   * - 2
+     - 1.2
+     - 0x5747_0204
+     - ``SATURATED``
+
+Everything else, ports and timing included, is the same in both. This document describes revision 2.
 
 Clocks and resets
 -----------------

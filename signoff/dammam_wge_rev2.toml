@@ -1,0 +1,23 @@
+# Dammam-WGE revision 2 sign-off
+
+include = ["signoff/dammam_wge.limits.toml", "signoff/dammam_wge_common.toml"]
+name = "dammam_wge_rev2"
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/dammam_wge.v"
+def = "build/eco/final/dammam_wge.def"
+gds = "build/eco/final/dammam_wge.gds"
+
+# Metal-only change on release 1.1's routed layout
+[frozen]
+start = "build/flow/eco/dammam_wge.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+reason = "revision 2 is mapped onto release 1.1's spare cells in metal, on base layers that are taped out"
+
+# A bubble inside every tile must show in the throughput figures (review finding R12)
+[[fault]]
+patch = "tests/faults/tile_bubble.patch"
+build = "make eco-sources"
+fails = "bench"

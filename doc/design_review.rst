@@ -262,11 +262,11 @@ from a review of release 1.0's hand-off as an integrator reads it, and of its ho
      - R19 sign-off ``ir`` at both feeds
    * - R34
      - In the scan mode the reset ports reach every register through the test bypass, but the paths were
-       bounded by one functional cycle with hold and removal dropped, and the flow bounded them by 10 ns
+       bounded by one functional cycle with hold dropped, and the flow bounded them by 10 ns
      - serious
      - Both resets are timed in the scan mode as the tester drives them, 4 ns against each clock, with
-       recovery, removal and hold. The flow times their hold against both clocks and bounds the bypass by
-       the 6 ns left of the cycle
+       setup and hold at the registers' data inputs, since no register has an asynchronous reset. The flow
+       times their hold against both clocks and bounds the bypass by the 6 ns left of the cycle
      - R19 sign-off ``slack`` in the scan mode. ``make check-liberty`` finds hold arcs on both resets in the
        scan views
    * - R35

@@ -406,7 +406,9 @@ and every clock gate opens. During the test, drive both clocks from one tester c
 and the same edges, since the block times the paths between the two domains as paths of one clock, with
 setup and hold. Sign-off times two modes: functional use with both controls at 0, and test with
 ``test_mode`` at 1 and ``scan_en`` and both resets free within their budgets, which times shift, capture,
-the switch between them and the resets at the 10 ns cycle, with recovery, removal and hold.
+the switch between them and the resets at the 10 ns cycle. No register has an asynchronous reset, so the
+resets are timed with setup and hold at the data inputs, clock gate enables and outputs that they reach,
+and there are no recovery or removal checks.
 
 .. list-table::
    :header-rows: 1

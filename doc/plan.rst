@@ -236,11 +236,13 @@ shift paths behind the clock gates get hold repair, and ``scan_en`` gets its ear
 tree is repaired for hold too. ``func`` holds both at 0 by case analysis. ``scan`` holds ``test_mode`` at 1
 and runs both clocks at 10 ns with one waveform, as one tester clock, with no exception between them, so
 that paths between the domains have setup and hold checks. The tester drives ``scan_en`` and both resets
-within 4 ns of its cycle, against each clock, so that the switch between shift and capture and the resets
-through the synchronizers' test bypass are timed at every scan flop and clock gate, with recovery,
-removal and hold. The flow gives the reset ports and the paths between the clocks a minimum delay of 0
-against both clocks, so that its hold repair covers what the scan mode times, and bounds the test-mode
-reset paths by the 6 ns that the tester leaves of its cycle.
+within 4 ns of its cycle, against each clock, so that the switch between shift and capture is timed at
+every scan flop and clock gate. The resets pass the synchronizers' test bypass and, since no register has
+an asynchronous reset, are timed with setup and hold at the data inputs, clock gate enables and outputs
+that they reach. The scan mode therefore has no recovery or removal checks. The flow gives the reset
+ports and the paths between the clocks a minimum delay of 0 against both clocks, so that its hold repair
+covers what the scan mode times, and bounds the test-mode reset paths by the 6 ns that the tester leaves
+of its cycle.
 
 Budgets
 -------

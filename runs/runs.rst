@@ -277,7 +277,7 @@ R03 to R05 ran with the RTL of the commit given and with layout scripts that wer
 the static drop.
 
 The picture ``layout.png`` is drawn by ``make picture`` (``scripts/picture.tcl``, 0.25 um a pixel) from
-the final DEF of R11.
+the final DEF of R19, which R20 rebuilt unchanged. Release 1.0's picture was drawn from R11's.
 
 R08 ran at the commit that ends each scan chain on a synchronously reset register on an ungated clock.
 Every check but ``record`` passed, and all six own checks, the four-state simulation of the final netlist

@@ -502,7 +502,7 @@ Spare cells
 
 The block holds 31 clusters of spare cells, so that a change after tape-out can be made in metal alone.
 Each cluster holds the cells below, with every input tied to the cluster's own tie-low cell and every
-output open.
+output open. The block has 434 spare cells and 31 tie cells, 465 cells in all (R19).
 
 .. list-table::
    :header-rows: 1

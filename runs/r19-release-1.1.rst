@@ -61,7 +61,7 @@ says otherwise. Slack is sign-off's. The worst loop slack is the ``accumulate_lo
      - 59.3%
    * - Spare cells
      - none
-     - 434 in 31 clusters, with 31 tie cells
+     - 434 in 31 clusters, with 31 tie cells (465 cells in all)
    * - Decap
      - none
      - 15,421 cells, 50.2 pF

@@ -53,7 +53,7 @@ routed reports by group are in `views/timing/`.
 | No input reaching an output without a register, `func` | none | none, with clear and preset arcs timed | CI, flow check |
 | Multiply-accumulates per cycle | >= 32 | 32.0 | R19 |
 | Cycles per tile | <= 272 | 272 | R19 |
-| Cells | at most 100,000; the requirements estimate about 50,000, and the first synthesis gave 36,147 at `ARRAY_ROWS` = 4 | 35,035 synthesized, 39,624 placed logic cells, 465 spare cells, 15,421 decap cells | R19 |
+| Cells | at most 100,000; the requirements estimate about 50,000, and the first synthesis gave 36,147 at `ARRAY_ROWS` = 4 | 35,035 synthesized, 39,624 placed logic cells, 434 spare cells in 31 clusters with a tie cell each (465 cells in all), 15,421 decap cells | R19 |
 | DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R19 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | R19 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85.0%; the four survivors are explained in `runs/` | R19 |

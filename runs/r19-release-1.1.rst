@@ -80,7 +80,10 @@ FF too, 82 ps where the kit's own flops give 50 ps, and the flow padded every SR
 chains were ordered by place alone, so a shift hop often crossed between clock leaves. Each corner now has
 its own macro derates, and the chains are ordered again by clock leaf once the tree is built: 298 and 82
 hold buffers are left at those inputs, against about 1,200 and 880. R18 gives the rest: how the global
-route's repair and HB1xp67 drove the count, and how the layout reached 1,319.
+route's repair and HB1xp67 drove the count, and how the layout reached 1,319. R18's seven layouts held 822
+to 1,666 hold buffers, because the placement, which even the register names change, decides which stream
+input registers are clocked after the mean arrival and need padding, and the global route's repair added
+up to 980 more.
 
 The 1.0 tree was built of BUFx12 alone, with each leaf then matched to the mean arrival by a further
 BUFx12. The tree builder now sizes each buffer for its load, and the lag buffers go only where the launched

@@ -314,7 +314,10 @@ of ``.ci/run`` on a fresh clone, at ideal clocks and before hold repair.
 R18 is the series of layouts that brought release 1.1's changes together, one row for the series. Its
 slack and hold are the flow's own, from its extraction of the routed design. It brought the hold buffers
 from 1,499 to 1,319 against a target of 1,500, by repairing hold on the routed design rather than on the
-global route's estimates and by keeping HB1xp67 out of hold repair. Its record is ``r18-integration.rst``.
+global route's estimates and by keeping HB1xp67 out of hold repair. Its seven layouts held 822 to 1,666
+hold buffers, because the placement, which even the register names change, decides which stream input
+registers are clocked after the mean arrival and need padding, and the global route's repair added up to
+980 more. Its record is ``r18-integration.rst``.
 
 R19 is the whole sign-off of the last R18 layout, which passed every check with the power goal met, and
 renewed ``signoff.csv``. Its record is ``r19-release-1.1.rst``.

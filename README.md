@@ -47,7 +47,7 @@ routed reports by group are in `views/timing/`.
 | Static IR drop per rail, 2.5 mW per SRAM, fed at three points per strap | <= 3% | 1.20% VDD, 1.22% VSS | R19, sign-off `ir` |
 | The same, fed at the strap ends alone | <= 3% | 2.05% VDD, 2.05% VSS | R19, strap-end analysis |
 | Power at the workload, typical corner | <= 66.4 mW | 65.7 mW | R19, sign-off `goals` |
-| Hold buffers | <= 1,500 | 1,319 (298 at SRAM inputs, 82 at scan inputs) | R19, own check |
+| Hold buffers | <= 1,500 | 1,319 (298 at SRAM inputs, 82 at scan inputs). The seven R18 layouts held 822 to 1,666, because the placement, which even the register names change, decides which stream input registers are clocked late and need padding, and the global route's repair added up to 980 more | R19, own check; R18 |
 | Scan | 8 chains, chain 7 `apb_clk` alone | 7 chains of 804 or 805 flops and one of 50, ordered by clock leaf; shift simulation passes | R19, own checks |
 | No unknown control output after reset | none | RTL and final netlist pass | R19, own check |
 | No input reaching an output without a register, `func` | none | none, with clear and preset arcs timed | CI, flow check |

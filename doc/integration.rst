@@ -767,11 +767,11 @@ none, and every interface within its budget. In the scan mode it drives both clo
 Releases
 --------
 
-Release 1.1 is commit b82813f (tag ``release-1.1``), signed off by ``make signoff`` from a clean checkout
-(R20) and by the release run (R21). Its views are those in ``views/`` at that commit, and its record,
-``runs/r19-release-1.1.rst``, gives the size and checksum of every hand-off file. Release 1.0 is commit
-ed73626 (tag ``release-1.0``), whose record is ``runs/r16-release.rst``. Against release 1.0, release 1.1
-changes the layout, the constraints and the views, not the RTL or the outline, and adds the scan-mode
-Liberty views, spare cells and decap. Its LEF differs in the supply pins and in the places of some
+Release 1.1 is commit b82813f (``git checkout b82813f``), signed off by ``make signoff`` from a clean
+checkout (R20) and by the release run (R21). Its views are those in ``views/`` at that commit, and its
+record, ``runs/r19-release-1.1.rst``, gives the size and checksum of every hand-off file. Release 1.0 is
+commit ed73626 (``git checkout ed73626``), whose record is ``runs/r16-release.rst``. Against release 1.0,
+release 1.1 changes the layout, the constraints and the views, not the RTL or the outline, and adds the
+scan-mode Liberty views, spare cells and decap. Its LEF differs in the supply pins and in the places of some
 ``scan_in`` and ``scan_out`` pins on the north edge, which follow their chains' strips. Nothing is open
 in ``tb/pending``.

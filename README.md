@@ -13,14 +13,14 @@ The picture is the final layout of run R19, drawn by `make picture`: the nine SR
 the feeder (green), array (cyan) and drain (magenta) cells, the decap cells (blue), the 31 spare cell
 clusters (red rings), and the pins coloured by interface.
 
-**Status: release 1.1, signed off.** Release 1.1 is commit b82813f (tag `release-1.1`). `make signoff`
-from a clean checkout of it (run R20) gave SIGNOFF PASS with the power goal met and every figure equal to
-R19's, all of the project's own checks passed, and the strap-end analysis read 2.05% on both rails. The
-release run, `signoff run signoff/dammam_wge.toml --release` (R21), gave SIGNOFF PASS, and CI passed on a
-fresh clone of that commit. `tb/pending` is empty. Listed but not failing: four surviving mutants,
-explained in `runs/`; 29 of the 31 spare flops sit behind clock gates; the flow times the SRAM hold time
-at SS with the FF factor, since it sets one derate for both corners; the SRAM figures are estimates. The
-release, its hand-off files and a table of release 1.0 against 1.1 are in
+**Status: release 1.1, signed off.** Release 1.1 is commit b82813f, which `git checkout b82813f` gives in
+any clone. `make signoff` from a clean checkout of it (run R20) gave SIGNOFF PASS with the power goal met
+and every figure equal to R19's, all of the project's own checks passed, and the strap-end analysis read
+2.05% on both rails. The release run, `signoff run signoff/dammam_wge.toml --release` (R21), gave SIGNOFF
+PASS, and CI passed on a fresh clone of that commit. `tb/pending` is empty. Listed but not failing: four
+surviving mutants, explained in `runs/`; 29 of the 31 spare flops sit behind clock gates; the flow times the
+SRAM hold time at SS with the FF factor, since it sets one derate for both corners; the SRAM figures are
+estimates. The release, its hand-off files and a table of release 1.0 against 1.1 are in
 [runs/r19-release-1.1.rst](runs/r19-release-1.1.rst).
 
 ## Targets and results
@@ -113,10 +113,10 @@ command, which is the project's sign-off, ngspice for `make decap-table`, and th
 simulation and equivalence tools that [tools/README.rst](tools/README.rst) names with their versions. Build
 results go to `build/`.
 
-Release 1.0 is the tag `release-1.0`, commit ed73626. In a clean clone, `git checkout release-1.0`
-followed by `make views` rebuilds its layout and hand-off views from its own scripts, and its record gives
-their checksums. `make signoff` there runs today's sign-off, which fails its `lock` check and the power
-goal, because the limits have gained the 66.4 mW bound since that release.
+Release 1.0 is commit ed73626. Check it out by commit, since tags need not come with a clone. In a clean
+clone, `git checkout ed73626` followed by `make views` rebuilds its layout and hand-off views from its own
+scripts, and its record gives their checksums. `make signoff` there runs today's sign-off, which fails its
+`lock` check and the power goal, because the limits have gained the 66.4 mW bound since that release.
 
 ## Contents
 

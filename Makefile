@@ -44,17 +44,21 @@ $(BUILD)/%/inputs.sha256: $$(INPUTS_$$*) FORCE
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
 
-# Synthesis
-synth: $(BUILD)/synth/$(TOP).v
-$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
-	@echo "synth: $(words $(RTL_FILES)) RTL files"
-	@SYNTH_DIR=$(@D) SYNTH_NETLIST=$(@D)/raw.v SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" \
+# Synthesis of the RTL files in $(1) into the target's folder
+define synthesize
+	@echo "synth: $(words $(1)) RTL files"
+	@SYNTH_DIR=$(@D) SYNTH_NETLIST=$(@D)/raw.v SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(1)" \
 	  SYNTH_SDC=constraints/flow.sdc $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@if grep -F '$(SYNTH_SDC_WARNING)' $(@D)/synth.log; then echo "synth: a constraint was not applied"; exit 1; fi
 	@$(SYNTH_NAMES) $(@D)/raw.v $@.new > $(@D)/names.log 2>&1 || { grep FAIL $(@D)/names.log || tail -5 $(@D)/names.log; exit 1; }
 	@mv $@.new $@
 	@grep '^register_names: PASS' $(@D)/names.log
 	@echo "synth: done, $$(grep -c ';' $@) lines of netlist"
+endef
+
+synth: $(BUILD)/synth/$(TOP).v
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	$(call synthesize,$(RTL_FILES))
 
 # Layout stages, each from the checkpoint before it
 define layout_stage
@@ -369,6 +373,46 @@ $(ECO_SRC)/patched: $(RTL_FILES) $(wildcard rtl/models/*.sv) model/wge_model_pkg
 	@touch $@
 	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 .PHONY: eco-sources
+
+# Revision 2's RTL synthesized as release 1.1's was, which its sign-off compares the layout with
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO)/synth/inputs.sha256: $(ECO_SRC)/patched FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_RTL_FILES) $(filter-out $(RTL_FILES),$(INPUTS_synth)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco synth: inputs changed"; fi
+eco-synth: $(ECO)/synth/$(TOP).v
+$(ECO)/synth/$(TOP).v: $(ECO)/synth/inputs.sha256
+	$(call synthesize,$(ECO_RTL_FILES))
+.PHONY: eco-synth
+
+# Revision 2's layout: the plan maps the change onto release 1.1's spare cells and proves it on random
+# patterns against revision 2's synthesis, then the ECO applies it to release 1.1's routed database
+# and routes the nets that it touched
+ECO_PLAN_INPUTS := eco/plan.py eco/netsim.py scripts/netlist.py $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).def \
+  $(FINAL)/spares.tsv $(ECO)/synth/$(TOP).v $(BUILD)/clock_tree/order.tsv
+ECO_LAYOUT_INPUTS := $(ECO)/plan/edits.tcl eco/eco.tcl $(BUILD)/eco/$(TOP).odb constraints/flow.sdc $(COMMON)
+$(ECO)/plan/inputs.sha256: $(ECO_PLAN_INPUTS) FORCE
+$(ECO)/layout/inputs.sha256: $(ECO_LAYOUT_INPUTS) FORCE
+$(ECO)/plan/inputs.sha256 $(ECO)/layout/inputs.sha256:
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco $(notdir $(@D)): inputs changed"; fi
+
+$(ECO)/plan/edits.tcl $(ECO)/plan/spares_used.tsv $(ECO)/plan/order.tsv &: $(ECO)/plan/inputs.sha256
+	@python3 eco/plan.py --netlist $(BUILD)/eco/$(TOP).v --def $(BUILD)/eco/$(TOP).def --spares $(FINAL)/spares.tsv \
+	  --reference $(ECO)/synth/$(TOP).v --order $(BUILD)/clock_tree/order.tsv --liberty $(PLATFORM_DIR)/lib/NLDM \
+	  --edits $(ECO)/plan/edits.tcl --report $(ECO)/plan/spares_used.tsv --order-out $(ECO)/plan/order.tsv \
+	  > $(ECO)/plan/plan.log 2>&1 || { tail -20 $(ECO)/plan/plan.log; exit 1; }
+	@grep -E 'spares used|match revision|PASS' $(ECO)/plan/plan.log
+
+eco-layout: $(ECO)/layout/$(TOP).odb
+$(ECO)/layout/$(TOP).odb: $(ECO)/layout/inputs.sha256
+	@echo "eco: routing revision 2 on release 1.1's layout"
+	@ECO_DIR=$(@D) BASE_ODB=$(BUILD)/eco/$(TOP).odb ECO_EDITS=$(ECO)/plan/edits.tcl \
+	  $(PNR) eco/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	@grep '^eco:' $(@D)/eco.log
+$(ECO)/layout/$(TOP).def $(ECO)/layout/$(TOP).v: $(ECO)/layout/$(TOP).odb ;
+.PHONY: eco-layout
 
 # The project's own checks
 -include scripts/checks.mk

@@ -339,8 +339,8 @@ is not a multiple of 4 is refused.
 
 ``STATUS.SATURATED`` is set when a drain lane's FP32 conversion of an accumulator saturates (an exponent
 of 255 or more, FP32 conversion), whether the tile adds or overwrites, or when a slot sum saturates
-(Slot update, rule 3). It is set in the cycle after the lane's stage takes the word, so it is always set
-by the time ``TILES`` counts the tile. Software uses it to scale its loss down.
+(Slot update, rule 3). It is set a few cycles after the lane converts or adds the value, and always by the time
+``TILES`` counts the tile. Software uses it to scale its loss down.
 
 ``ACC_CYCLES`` counts every ``core_clk`` cycle from the cycle in which a tile's step 0 is accumulated to
 the cycle in which its step 255 is, both included and stalls included. It grows by exactly 256 for each

@@ -51,7 +51,7 @@
    logic [31:0] status;
    logic [31:0] selected_value;
    logic [31:0] answer_value;
-@@ -280,14 +282,16 @@
+@@ -280,14 +282,19 @@
        nonfinite_flag <= 1'b0;
        act_frame_flag <= 1'b0;
        err_frame_flag <= 1'b0;
@@ -65,6 +65,9 @@
    end
  
 -  assign status = {27'd0, readout_busy, idle, err_frame_flag, act_frame_flag, nonfinite_flag};
++  // A saturation wins over a CLEAR in the same cycle
++  assert property (@(posedge core_clk) disable iff (!core_rst_n) saturated |=> saturated_flag);
++
 +  assign status = {26'd0, saturated_flag, readout_busy, idle, err_frame_flag, act_frame_flag, nonfinite_flag};
  
    always_comb begin
@@ -88,16 +91,18 @@
  
    for (genvar l = 0; l < 2; l++) begin : g_lane
      logic [23:0] accumulator;
-@@ -157,6 +160,8 @@
-       end
+@@ -165,6 +168,10 @@
+       s2_stored <= read_word[32*l +: 32];
      end
  
-+    assign conversion_saturated[l] = !s1_zero && biased >= 11'sd255;
++    // An exact conversion leaves the lowest mantissa bit 0, since |A| has at most 23 significant
++    // bits below 2^23, so that bit is set exactly when the conversion saturated
++    assign conversion_saturated[l] = s2_converted[0];
 +
-     logic [31:0] s2_converted;
-     logic [31:0] s2_stored;
- 
-@@ -307,6 +312,8 @@
+     // Order the operands by magnitude
+     // An overwrite and a subnormal or zero gradient both enter as +0.
+     logic [31:0] stored;
+@@ -307,6 +314,8 @@
        end
      end
  
@@ -106,12 +111,12 @@
      logic [31:0] s7_result;
  
      always_ff @(posedge stage_clk[7]) begin
-@@ -323,6 +330,10 @@
+@@ -323,6 +332,10 @@
      assign bank_write_data[64*k +: 64] = {lane_result[1], lane_result[0]};
    end
  
-+  // Flag a saturation as the stage after it takes the word
-+  assign saturated = (stage_valid[1] && conversion_saturated != 2'b00)
++  // Flag a saturation while its stage holds the word
++  assign saturated = (stage_valid[2] && conversion_saturated != 2'b00)
 +                  || (stage_valid[6] && sum_saturated != 2'b00);
 +
    assign update_done = stage_valid[STAGES] && g_stage[STAGES].word == LAST_WORD;

@@ -8,6 +8,7 @@ export FLOW_HOOKS
 TOP := dammam_wge
 BUILD := build/flow
 FINAL := $(BUILD)/final
+ECO := build/eco
 SIGNOFF_CONFIG := signoff/dammam_wge.toml
 RTL_FILES := $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wildcard rtl/*.sv)))
 MODES := flow func scan
@@ -91,28 +92,18 @@ $(BUILD)/%/timing_$(1).rpt: $(BUILD)/%/$(TOP).odb constraints/$(1).sdc flow/repo
 endef
 $(foreach mode,$(MODES),$(eval $(call timing_report,$(mode))))
 
-# Path group reports by mode and corner, one session each: placed with estimated wires, and routed
-# with the corner's extracted SPEF
-define path_reports
+# Path group reports of the placed design by mode and corner, one session each, with estimated wires
+define placed_paths
 $(BUILD)/detail_place/paths_$(1)_$(3).rpt: $(BUILD)/detail_place/$(TOP).odb constraints/$(1).sdc flow/report_paths.tcl
 	@STAGE_IN=$$< SDC=constraints/$(1).sdc MODE=$(1) CORNER=$(2) REPORT=$$@.new \
 	  $(PNR_SIDE) flow/report_paths.tcl > $$(@:.rpt=.log) 2>&1 || { grep FAIL $$(@:.rpt=.log) || tail -20 $$(@:.rpt=.log); exit 1; }
 	@mv $$@.new $$@
 	@echo "detail_place: paths $(1) $(3): $$$$(sed -n 's/^\(setup\|hold\)_ps /\1 /p' $$@ | tr '\n' ' ')"
-$(FINAL)/timing/$(1)_$(3).rpt: $(BUILD)/eco/$(TOP).odb $(FINAL)/$(TOP)_$(3).spef constraints/$(1).sdc flow/report_paths.tcl
-	@mkdir -p $$(@D)
-	@STAGE_IN=$$< SPEF=$(FINAL)/$(TOP)_$(3).spef SDC=constraints/$(1).sdc MODE=$(1) CORNER=$(2) REPORT=$$@.new \
-	  $(PNR_SIDE) flow/report_paths.tcl > $$(@:.rpt=.log) 2>&1 || { grep FAIL $$(@:.rpt=.log) || tail -20 $$(@:.rpt=.log); exit 1; }
-	@mv $$@.new $$@
-	@echo "final: paths $(1) $(3): $$$$(sed -n 's/^\(setup\|hold\)_ps /\1 /p' $$@ | tr '\n' ' ')"
 endef
-$(eval $(call path_reports,func,slow,ss))
-$(eval $(call path_reports,func,fast,ff))
-$(eval $(call path_reports,scan,slow,ss))
-$(eval $(call path_reports,scan,fast,ff))
-
-timing-reports: $(foreach mode,func scan,$(foreach corner,ss ff,$(FINAL)/timing/$(mode)_$(corner).rpt))
-.PHONY: timing-reports
+$(eval $(call placed_paths,func,slow,ss))
+$(eval $(call placed_paths,func,fast,ff))
+$(eval $(call placed_paths,scan,slow,ss))
+$(eval $(call placed_paths,scan,fast,ff))
 
 # Endpoint slacks of the flow's extraction against sign-off's, setup at SS and hold at FF, one session
 # for each mode, corner and extraction. The layout and both SPEFs are read as they stand, so that the
@@ -179,56 +170,83 @@ $(BUILD)/equivalence/pass: $(BUILD)/global_place/$(TOP).v $(RTL_FILES) $(EQUIV)
 	@EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) $< $(BUILD)/equivalence $(BUILD)/synth/stages $(RTL_FILES)
 	@touch $@
 
-# Hand-off views from the routed design after the ECO
+# Routed design after the ECO
 route: $(BUILD)/eco/$(TOP).odb
-views: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v \
-  $(FINAL)/$(TOP)_func.sdc $(FINAL)/$(TOP)_scan.sdc \
-  $(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ff.lib $(FINAL)/$(TOP)_scan_ss.lib $(FINAL)/$(TOP)_scan_ff.lib \
-  $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef $(FINAL)/spares.tsv
-
-$(FINAL)/$(TOP).def: $(BUILD)/eco/$(TOP).def
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/merge_gds.py flow/settings.tcl
-	python3 flow/merge_gds.py --def $< --gds $@.new --settings flow/settings.tcl > $(FINAL)/merge_gds.log 2>&1 \
-	  || { tail -5 $(FINAL)/merge_gds.log; exit 1; }
-	@mv $@.new $@
-	@grep '^merge_gds' $(FINAL)/merge_gds.log
-
-# Spare cells as placed, one line a cell, and a table of their clusters
-$(FINAL)/spares.tsv $(FINAL)/spare_clusters.tsv &: $(FINAL)/$(TOP).def scripts/spare_report.py
-	python3 scripts/spare_report.py --def $< --list $(FINAL)/spares.tsv --clusters $(FINAL)/spare_clusters.tsv
-
-# The timing views take each mode's constraints without the port drivers, which the integrator's own
-# cells replace, so that no arc counts the driver twice.
-$(FINAL)/views_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
 
 # Functional views extract the corner's wires; the scan views read them back
 define corner_views
-$(FINAL)/$(TOP)_$(2).lib $(FINAL)/$(TOP)_$(2).spef $(3) &: $(BUILD)/eco/$(TOP).odb $(FINAL)/views_func.sdc flow/views.tcl $(COMMON)
-	@echo "views: $(1) corner"
-	@MODE=func CORNER=$(1) STAGE_IN=$$< SDC=$(FINAL)/views_func.sdc VIEW_DIR=$(FINAL) $(PNR) flow/views.tcl \
-	  > $(FINAL)/views_$(2).log 2>&1 || { tail -20 $(FINAL)/views_$(2).log; exit 1; }
-	@$(STRIP_TOOL_HEADER) $(FINAL)/$(TOP)_$(2).lib $(filter %.lef,$(3))
-$(FINAL)/$(TOP)_scan_$(2).lib: $(BUILD)/eco/$(TOP).odb $(FINAL)/$(TOP)_$(2).spef $(FINAL)/views_scan.sdc flow/views.tcl $(COMMON)
-	@echo "views: $(1) corner, scan mode"
-	@MODE=scan CORNER=$(1) STAGE_IN=$$< SDC=$(FINAL)/views_scan.sdc VIEW_DIR=$(FINAL) $(PNR) flow/views.tcl \
-	  > $(FINAL)/views_scan_$(2).log 2>&1 || { tail -20 $(FINAL)/views_scan_$(2).log; exit 1; }
+$(2)/$(TOP)_$(4).lib $(2)/$(TOP)_$(4).spef $(5) &: $(1)/$(TOP).odb $(2)/views_func.sdc flow/views.tcl $(COMMON)
+	@echo "views: $(2), $(3) corner"
+	@MODE=func CORNER=$(3) STAGE_IN=$$< SDC=$(2)/views_func.sdc VIEW_DIR=$(2) $(PNR) flow/views.tcl \
+	  > $(2)/views_$(4).log 2>&1 || { tail -20 $(2)/views_$(4).log; exit 1; }
+	@$(STRIP_TOOL_HEADER) $(2)/$(TOP)_$(4).lib $(filter %.lef,$(5))
+$(2)/$(TOP)_scan_$(4).lib: $(1)/$(TOP).odb $(2)/$(TOP)_$(4).spef $(2)/views_scan.sdc flow/views.tcl $(COMMON)
+	@echo "views: $(2), $(3) corner, scan mode"
+	@MODE=scan CORNER=$(3) STAGE_IN=$$< SDC=$(2)/views_scan.sdc VIEW_DIR=$(2) $(PNR) flow/views.tcl \
+	  > $(2)/views_scan_$(4).log 2>&1 || { tail -20 $(2)/views_scan_$(4).log; exit 1; }
 	@$(STRIP_TOOL_HEADER) $$@
 endef
-$(eval $(call corner_views,slow,ss,$(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v))
-$(eval $(call corner_views,fast,ff,))
+
+# Path group reports of the routed design by mode and corner, one session each, with the corner's
+# extracted SPEF
+define routed_paths
+$(2)/timing/$(3)_$(5).rpt: $(1)/$(TOP).odb $(2)/$(TOP)_$(5).spef constraints/$(3).sdc flow/report_paths.tcl
+	@mkdir -p $$(@D)
+	@STAGE_IN=$$< SPEF=$(2)/$(TOP)_$(5).spef SDC=constraints/$(3).sdc MODE=$(3) CORNER=$(4) REPORT=$$@.new \
+	  $(PNR_SIDE) flow/report_paths.tcl > $$(@:.rpt=.log) 2>&1 || { grep FAIL $$(@:.rpt=.log) || tail -20 $$(@:.rpt=.log); exit 1; }
+	@mv $$@.new $$@
+	@echo "$(2): paths $(3) $(5): $$$$(sed -n 's/^\(setup\|hold\)_ps /\1 /p' $$@ | tr '\n' ' ')"
+endef
+
+# Views and routed reports of one layout: the routed database's folder, the view folder, and the names
+# of the two targets
+define layout_views
+$(3): $(2)/$(TOP).def $(2)/$(TOP).gds $(2)/$(TOP).lef $(2)/$(TOP).v \
+  $(2)/$(TOP)_func.sdc $(2)/$(TOP)_scan.sdc \
+  $(2)/$(TOP)_ss.lib $(2)/$(TOP)_ff.lib $(2)/$(TOP)_scan_ss.lib $(2)/$(TOP)_scan_ff.lib \
+  $(2)/$(TOP)_ss.spef $(2)/$(TOP)_ff.spef $(2)/spares.tsv
+$(4): $(foreach mode,func scan,$(foreach corner,ss ff,$(2)/timing/$(mode)_$(corner).rpt))
+.PHONY: $(3) $(4)
+
+$(2)/$(TOP).def: $(1)/$(TOP).def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/$(TOP).gds: $(2)/$(TOP).def flow/merge_gds.py flow/settings.tcl
+	python3 flow/merge_gds.py --def $$< --gds $$@.new --settings flow/settings.tcl > $(2)/merge_gds.log 2>&1 \
+	  || { tail -5 $(2)/merge_gds.log; exit 1; }
+	@mv $$@.new $$@
+	@grep '^merge_gds' $(2)/merge_gds.log
+
+# Spare cells as placed, one line a cell, and a table of their clusters
+$(2)/spares.tsv $(2)/spare_clusters.tsv &: $(2)/$(TOP).def scripts/spare_report.py
+	python3 scripts/spare_report.py --def $$< --list $(2)/spares.tsv --clusters $(2)/spare_clusters.tsv
+
+# The timing views take each mode's constraints without the port drivers, which the integrator's own
+# cells replace, so that no arc counts the driver twice.
+$(2)/views_%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
 
 # Each mode's constraints as sign-off reads them, with the budgets tied to their reference pins
-$(FINAL)/$(TOP)_%.sdc: $(BUILD)/eco/$(TOP).odb constraints/%.sdc flow/mode_sdc.tcl $(COMMON)
-	@mkdir -p $(@D)
-	@STAGE_IN=$< SDC=constraints/$*.sdc OUT=$@ $(PNR_SIDE) flow/mode_sdc.tcl > $(@:.sdc=_sdc.log) 2>&1 \
-	  || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
-	@$(STRIP_TOOL_HEADER) $@
-	@echo "views: $* constraints"
+$(2)/$(TOP)_%.sdc: $(1)/$(TOP).odb constraints/%.sdc flow/mode_sdc.tcl $(COMMON)
+	@mkdir -p $$(@D)
+	@STAGE_IN=$$< SDC=constraints/$$*.sdc OUT=$$@ $(PNR_SIDE) flow/mode_sdc.tcl > $$(@:.sdc=_sdc.log) 2>&1 \
+	  || { tail -20 $$(@:.sdc=_sdc.log); exit 1; }
+	@$(STRIP_TOOL_HEADER) $$@
+	@echo "views: $(2), $$* constraints"
+
+$$(eval $$(call corner_views,$(1),$(2),slow,ss,$(2)/$(TOP).lef $(2)/$(TOP).v))
+$$(eval $$(call corner_views,$(1),$(2),fast,ff,))
+$$(eval $$(call routed_paths,$(1),$(2),func,slow,ss))
+$$(eval $$(call routed_paths,$(1),$(2),func,fast,ff))
+$$(eval $$(call routed_paths,$(1),$(2),scan,slow,ss))
+$$(eval $$(call routed_paths,$(1),$(2),scan,fast,ff))
+endef
+
+# Release 1.1, and revision 2, whose metal-only ECO leaves its database, DEF and netlist in $(ECO)/layout
+$(eval $(call layout_views,$(BUILD)/eco,$(FINAL),views,timing-reports))
+$(eval $(call layout_views,$(ECO)/layout,$(ECO)/final,eco-views,eco-timing-reports))
 
 # Scan flops and the floorplan rules on the final layout
 check-final: $(BUILD)/floorplan/$(TOP).def $(FINAL)/$(TOP).def
@@ -253,15 +271,16 @@ power-split: $(FINAL)/$(TOP).def
 	  --limits signoff/dammam_wge.limits.toml
 .PHONY: power-split
 
-# Committed hand-off views, which sign-off holds equal to the ones just built
+# Committed hand-off views of revision 2, which sign-off holds equal to the ones just built
 HANDOFF := views
+HANDOFF_FROM := $(ECO)/final
 HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_scan_ss.lib $(TOP)_scan_ff.lib \
   $(TOP)_func.sdc $(TOP)_scan.sdc \
   $(foreach mode,func scan,$(foreach corner,ss ff,timing/$(mode)_$(corner).rpt))
-handoff: views timing-reports
+handoff: eco-views eco-timing-reports
 	@mkdir -p $(HANDOFF)/timing
-	@for file in $(HANDOFF_VIEWS); do cp $(FINAL)/$$file $(HANDOFF)/$$file; done
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) views copied to $(HANDOFF)/"
+	@for file in $(HANDOFF_VIEWS); do cp $(HANDOFF_FROM)/$$file $(HANDOFF)/$$file; done
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views copied from $(HANDOFF_FROM)/ to $(HANDOFF)/"
 .PHONY: handoff
 
 # Everything from a clean checkout: layout, views, the whole sign-off, then the project's own checks
@@ -354,7 +373,6 @@ clean:
 
 # Revision 2: the RTL, model and testbench with eco/'s patches applied to copies, which the revision's
 # sign-off configuration names
-ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 eco-sources: $(ECO_SRC)/patched

@@ -616,7 +616,10 @@ Hand-off files
 
 ``make views`` builds every view into ``build/flow/final/``, and ``make timing-reports`` writes the routed
 timing reports. ``make signoff`` builds the views from a clean checkout and runs the whole sign-off on
-them. The text views are committed in ``views/`` at the root of the repository.
+them. The text views are committed in ``views/`` at the root of the repository. For revision 2,
+``make eco-views`` and ``make eco-timing-reports`` build the same files from its routed database in
+``build/eco/layout/`` into ``build/eco/final/``, and ``make handoff`` copies its text views into
+``views/``.
 
 .. list-table::
    :header-rows: 1

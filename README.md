@@ -98,7 +98,8 @@ placed DEF and the floorplan and scan check. Other targets:
 | `make place` | Floorplan, power grid, scan flop swap, global placement, spare cells and detailed placement, with timing reports in each mode |
 | `make views` | Scan stitching, clock tree with the chains ordered by leaf, routing with decap, fill, ECO, and the hand-off views: GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC for each mode, and the spare cell lists |
 | `make timing-reports` | Routed timing by path group, from the extracted SPEF, at SS and FF in each mode |
-| `make handoff` | Copies the text views and timing reports into `views/`, which sign-off holds equal to a rebuild |
+| `make eco-views`, `make eco-timing-reports` | The same views and reports of revision 2, from its routed database in `build/eco/layout/` into `build/eco/final/` |
+| `make handoff` | Copies revision 2's text views and timing reports into `views/`, which sign-off holds equal to a rebuild |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off, the project's own checks and the strap-end drop analysis |
 | `make signoff-edge-feed` | The static drop with the supplies fed at the strap ends alone, on the last layout |
 | `make own-checks` | Clock tree with the loop skew of each array cell, threshold-voltage share, utilization, scan chains, scan shift, hold-buffer count, four-state simulations and the names in the hand-off views |

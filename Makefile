@@ -187,6 +187,18 @@ $(2)/$(TOP)_scan_$(4).lib: $(1)/$(TOP).odb $(2)/$(TOP)_$(4).spef $(2)/views_scan
 	@$(STRIP_TOOL_HEADER) $$@
 endef
 
+# Each mode's constraints as sign-off reads them at one corner, with the corner's macro derates and the
+# budgets tied to their reference pins
+define mode_sdc
+$(2)/$(TOP)_$(3)_$(5).sdc: $(1)/$(TOP).odb constraints/$(3).sdc flow/mode_sdc.tcl $(COMMON)
+	@mkdir -p $$(@D)
+	@STAGE_IN=$$< SDC=constraints/$(3).sdc CORNER=$(4) OUT=$$@.new $(PNR_SIDE) flow/mode_sdc.tcl \
+	  > $$(@:.sdc=_sdc.log) 2>&1 || { tail -20 $$(@:.sdc=_sdc.log); exit 1; }
+	@$(STRIP_TOOL_HEADER) $$@.new
+	@mv $$@.new $$@
+	@echo "views: $(2), $(3) constraints at $(5)"
+endef
+
 # Path group reports of the routed design by mode and corner, one session each, with the corner's
 # extracted SPEF
 define routed_paths
@@ -202,7 +214,7 @@ endef
 # of the two targets
 define layout_views
 $(3): $(2)/$(TOP).def $(2)/$(TOP).gds $(2)/$(TOP).lef $(2)/$(TOP).v \
-  $(2)/$(TOP)_func.sdc $(2)/$(TOP)_scan.sdc \
+  $(foreach mode,func scan,$(foreach corner,ss ff,$(2)/$(TOP)_$(mode)_$(corner).sdc)) \
   $(2)/$(TOP)_ss.lib $(2)/$(TOP)_ff.lib $(2)/$(TOP)_scan_ss.lib $(2)/$(TOP)_scan_ff.lib \
   $(2)/$(TOP)_ss.spef $(2)/$(TOP)_ff.spef $(2)/spares.tsv
 $(4): $(foreach mode,func scan,$(foreach corner,ss ff,$(2)/timing/$(mode)_$(corner).rpt))
@@ -228,16 +240,12 @@ $(2)/views_%.sdc: constraints/%.sdc
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 
-# Each mode's constraints as sign-off reads them, with the budgets tied to their reference pins
-$(2)/$(TOP)_%.sdc: $(1)/$(TOP).odb constraints/%.sdc flow/mode_sdc.tcl $(COMMON)
-	@mkdir -p $$(@D)
-	@STAGE_IN=$$< SDC=constraints/$$*.sdc OUT=$$@ $(PNR_SIDE) flow/mode_sdc.tcl > $$(@:.sdc=_sdc.log) 2>&1 \
-	  || { tail -20 $$(@:.sdc=_sdc.log); exit 1; }
-	@$(STRIP_TOOL_HEADER) $$@
-	@echo "views: $(2), $$* constraints"
-
 $$(eval $$(call corner_views,$(1),$(2),slow,ss,$(2)/$(TOP).lef $(2)/$(TOP).v))
 $$(eval $$(call corner_views,$(1),$(2),fast,ff,))
+$$(eval $$(call mode_sdc,$(1),$(2),func,slow,ss))
+$$(eval $$(call mode_sdc,$(1),$(2),func,fast,ff))
+$$(eval $$(call mode_sdc,$(1),$(2),scan,slow,ss))
+$$(eval $$(call mode_sdc,$(1),$(2),scan,fast,ff))
 $$(eval $$(call routed_paths,$(1),$(2),func,slow,ss))
 $$(eval $$(call routed_paths,$(1),$(2),func,fast,ff))
 $$(eval $$(call routed_paths,$(1),$(2),scan,slow,ss))
@@ -275,8 +283,7 @@ power-split: $(FINAL)/$(TOP).def
 HANDOFF := views
 HANDOFF_FROM := $(ECO)/final
 HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_scan_ss.lib $(TOP)_scan_ff.lib \
-  $(TOP)_func.sdc $(TOP)_scan.sdc \
-  $(foreach mode,func scan,$(foreach corner,ss ff,timing/$(mode)_$(corner).rpt))
+  $(foreach mode,func scan,$(foreach corner,ss ff,$(TOP)_$(mode)_$(corner).sdc timing/$(mode)_$(corner).rpt))
 handoff: eco-views eco-timing-reports
 	@mkdir -p $(HANDOFF)/timing
 	@for file in $(HANDOFF_VIEWS); do cp $(HANDOFF_FROM)/$$file $(HANDOFF)/$$file; done
@@ -351,10 +358,12 @@ check-selftest: $(BUILD)/synth/$(TOP).v $(BUILD)/floorplan/$(TOP).def $(BUILD)/g
   $(BUILD)/global_place/$(TOP).def $(BUILD)/detail_place/$(TOP).odb
 	PNR="$(PNR_SIDE)" SYNTH_NAMES="$(SYNTH_NAMES)" scripts/test_checks.sh
 
-# SRAM macro derates in every constraint file, against the kit's own corner ratios
+# SRAM macro derates in every constraint file and committed hand-off SDC, against the kit's own corner
+# ratios
 MACRO_DERATE_SDC ?= constraints/func.sdc constraints/scan.sdc constraints/flow.sdc
-check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC)
-	python3 scripts/macro_derate.py --check $(MACRO_DERATE_SDC)
+MACRO_DERATE_VIEWS ?= $(foreach mode,func scan,$(foreach corner,ss ff,$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
+check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC) $(MACRO_DERATE_VIEWS)
+	python3 scripts/macro_derate.py --check $(MACRO_DERATE_SDC) --views $(MACRO_DERATE_VIEWS)
 .PHONY: check-macro-derate
 
 # CI: every step runs, and any failure fails the whole

@@ -463,8 +463,10 @@ derates taken from the kit's own cells, which ``scripts/macro_derate.py`` derive
 variation on top: the delays from the corner ratios of the kit's buffers and flop clock-to-output, and the
 setup and hold times from those of the kit's flops' own setup and hold constraints. Sign-off allows no
 derate that makes a macro faster than its view, and asks for 10% either way on its delays. Each sign-off
-session applies its own corner's row. The mode constraints in ``views/`` are written without a corner, so
-they carry the SS row.
+session applies its own corner's row. The mode constraints in ``views/`` are written once for each corner,
+in a session with that corner alone loaded, so that each file carries its own corner's row. Use each
+file at its own corner only. At FF the SS file would time the macros' clock-to-output as slow as at SS and
+their hold 1.6 times longer than their view.
 
 .. list-table::
    :header-rows: 1
@@ -659,10 +661,12 @@ them. The text views are committed in ``views/`` at the root of the repository. 
      - no
      - None of its own. It is the extraction behind the Liberty view of its corner, and sign-off
        extracts afresh
-   * - SDC, ``func`` and ``scan``
+   * - SDC of each mode at SS and FF (``dammam_wge_func_ss.sdc``, ``dammam_wge_func_ff.sdc``,
+       ``dammam_wge_scan_ss.sdc``, ``dammam_wge_scan_ff.sdc``)
      - ``make views``
      - yes
-     - Sign-off, ``sdc``, ``constrained`` and ``exceptions``
+     - Sign-off, ``sdc``, ``constrained`` and ``exceptions``. ``make check-macro-derate`` holds each
+       file's macro derates to its corner's row
    * - Routed timing reports
      - ``make timing-reports``
      - yes

@@ -1,5 +1,10 @@
-# Hand-off constraints of one mode
+# Hand-off constraints of one mode and corner
 
+# Load the one corner, whose name also picks the constraints' macro derates
+set timing_corners $::env(CORNER)
+if {$timing_corners ni {slow fast}} {
+  error "mode_sdc: CORNER is '$timing_corners', not slow or fast"
+}
 source flow/settings.tcl
 source flow/load.tcl
 
@@ -11,3 +16,4 @@ set_propagated_clock [all_clocks]
 
 # Write them out with every budget tied to its reference pin
 write_sdc $::env(OUT)
+puts "mode_sdc: $::env(SDC) at the $timing_corners corner, $::env(OUT)"

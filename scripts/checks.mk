@@ -20,8 +20,8 @@ CHECK_NETLIST ?= build/flow/final/dammam_wge.v
 endif
 FLOORPLAN_DEF ?= build/flow/floorplan/dammam_wge.def
 FINAL_DIR := build/flow/final
-NAME_FILES ?= $(FINAL_DIR)/dammam_wge_ss.spef $(FINAL_DIR)/dammam_wge_ff.spef $(FINAL_DIR)/dammam_wge_func.sdc \
-  $(FINAL_DIR)/dammam_wge_scan.sdc $(foreach mode,func scan,$(foreach corner,ss ff,$(FINAL_DIR)/timing/$(mode)_$(corner).rpt))
+NAME_FILES ?= $(FINAL_DIR)/dammam_wge_ss.spef $(FINAL_DIR)/dammam_wge_ff.spef \
+  $(foreach mode,func scan,$(foreach corner,ss ff,$(FINAL_DIR)/dammam_wge_$(mode)_$(corner).sdc $(FINAL_DIR)/timing/$(mode)_$(corner).rpt))
 CLOCK_CORNERS := ss ff
 
 # Simulation sources

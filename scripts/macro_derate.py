@@ -206,6 +206,43 @@ def sdc_derates(paths):
     return found
 
 
+def view_derates(paths):
+    """Collect the macro derates of hand-off SDCs, as {path: (corner, {macro: {(early_late, kind): value}})}.
+
+    The timer writes each derate per library cell, and the header names the Liberty files that the
+    session had loaded, whose corner the file must carry alone.
+    """
+    found = {}
+    pattern = re.compile(r"^set_timing_derate\s+-(cell_delay|cell_check)\s+-(early|late)\s+([0-9.]+)"
+                         r"\s+\[get_lib_cells \{(\w+)/(\w+)\}\]\s*$")
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        header = re.search(r"^# libraries: (.*)$", text, re.M)
+        if not header:
+            raise ValueError(f"{path}: no libraries line, so the session's corner is unknown")
+        corners = set(re.findall(r"_(" + "|".join(CORNERS) + r")_nldm_", header.group(1)))
+        if len(corners) != 1:
+            raise ValueError(f"{path}: written with Liberty of {len(corners)} corners ({', '.join(sorted(corners))}), not one")
+        corner = corners.pop()
+        named = re.search(r"_(" + "|".join(CORNERS) + r")\.sdc$", path, re.I)
+        if named and named.group(1).upper() != corner:
+            raise ValueError(f"{path}: named for {named.group(1).upper()} but written at {corner}")
+        values = {}
+        for line in text.splitlines():
+            if not line.startswith("set_timing_derate") or "get_lib_cells" not in line:
+                continue
+            match = pattern.match(line)
+            if not match or match.group(4) != match.group(5) or match.group(4) not in MACROS:
+                raise ValueError(f"{path}: unexpected derate line: {line}")
+            key = (match.group(2), match.group(1))
+            if key in values.setdefault(match.group(4), {}):
+                raise ValueError(f"{path}: -{key[0]} -{key[1]} is set twice on {match.group(4)}")
+            values[match.group(4)][key] = float(match.group(3))
+        found[path] = (corner, values)
+    return found
+
+
 def judge(path, corner, values, wanted, failed):
     """Print each derate against the derived one; return True if any is kinder or missing."""
     for key, direction in KINDS.items():
@@ -227,6 +264,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("PLATFORM_DIR", ""), "lib", "NLDM"))
     parser.add_argument("--check", nargs="*", default=[], help="SDC files whose macro derates must be at least as pessimistic")
+    parser.add_argument("--views", nargs="*", default=[], help="hand-off SDC files, each written at one corner, held likewise")
     args = parser.parse_args()
 
     # Compare the kit's cells at SS and FF with TT
@@ -293,9 +331,20 @@ def main():
                     failed = True
                 else:
                     failed = judge(path, corner, corners[corner], wanted[corner], failed)
+
+    # Hold each hand-off SDC's derates, macro by macro, to those of the corner it was written at
+    try:
+        views = view_derates(args.views)
+    except ValueError as error:
+        print(f"macro_derate: FAIL {error}")
+        return 1
+    for path, (corner, macros) in views.items():
+        print(f"macro_derate: {path} was written at {corner}")
+        for macro in MACROS:
+            failed = judge(f"{path} {macro}", corner, macros.get(macro, {}), wanted[corner], failed)
     if failed:
         return 1
-    if args.check:
+    if args.check or args.views:
         print("macro_derate: PASS")
     return 0
 

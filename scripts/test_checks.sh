@@ -131,6 +131,14 @@ sed 's/^set_timing_derate -early 1.00 -cell_check/set_timing_derate -early 0.90 
 expect_failure macro_derate_flow "$work/derate_flow.sdc one set: -early -cell_check" \
   python3 scripts/macro_derate.py --check $work/derate_flow.sdc
 
+# Hand-off constraints: an SS view under an FF name, and an FF view with the SS early delay derate
+cp views/dammam_wge_func_ss.sdc $work/dammam_wge_func_ff.sdc
+expect_failure macro_derate_view_corner "$work/dammam_wge_func_ff.sdc: named for FF but written at SS" \
+  python3 scripts/macro_derate.py --views $work/dammam_wge_func_ff.sdc
+sed 's/^\(set_timing_derate -cell_delay -early\) 0.6500 /\1 0.9000 /' views/dammam_wge_func_ff.sdc > $work/view_early.sdc
+expect_failure macro_derate_view "$work/view_early.sdc fakeram_256x64 FF: -early -cell_delay" \
+  python3 scripts/macro_derate.py --views $work/view_early.sdc
+
 # Register names: two registers that would share a name, one named like another instance, one named
 # like a net, and a dollar sign that is no synthesis tag
 python3 - $build/synth/raw.v $work <<'PY'

@@ -22,12 +22,20 @@ committed = "views/dammam_wge_ff.lib"
 built = "build/flow/final/dammam_wge_ff.lib"
 
 [[rebuilt]]
-committed = "views/dammam_wge_func.sdc"
-built = "build/flow/final/dammam_wge_func.sdc"
+committed = "views/dammam_wge_func_ss.sdc"
+built = "build/flow/final/dammam_wge_func_ss.sdc"
 
 [[rebuilt]]
-committed = "views/dammam_wge_scan.sdc"
-built = "build/flow/final/dammam_wge_scan.sdc"
+committed = "views/dammam_wge_func_ff.sdc"
+built = "build/flow/final/dammam_wge_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views/dammam_wge_scan_ss.sdc"
+built = "build/flow/final/dammam_wge_scan_ss.sdc"
+
+[[rebuilt]]
+committed = "views/dammam_wge_scan_ff.sdc"
+built = "build/flow/final/dammam_wge_scan_ff.sdc"
 
 [[rebuilt]]
 committed = "views/dammam_wge_scan_ss.lib"

@@ -87,7 +87,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the SRAM macro derates in every constraint file, runs the sign-off command's function checks
+It checks the SRAM macro derates in every constraint file and hand-off SDC, runs the sign-off command's function checks
 (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement with the
 flow's checks, the equivalence proof of the placed netlist against the RTL, the early sign-off on the
 placed DEF and the floorplan and scan check. Other targets:
@@ -96,7 +96,7 @@ placed DEF and the floorplan and scan check. Other targets:
 |---|---|
 | `make synth` | Synthesis at SS, with each register named after its RTL register and bit |
 | `make place` | Floorplan, power grid, scan flop swap, global placement, spare cells and detailed placement, with timing reports in each mode |
-| `make views` | Scan stitching, clock tree with the chains ordered by leaf, routing with decap, fill, ECO, and the hand-off views: GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC for each mode, and the spare cell lists |
+| `make views` | Scan stitching, clock tree with the chains ordered by leaf, routing with decap, fill, ECO, and the hand-off views: GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC for each mode and corner, and the spare cell lists |
 | `make timing-reports` | Routed timing by path group, from the extracted SPEF, at SS and FF in each mode |
 | `make eco-views`, `make eco-timing-reports` | The same views and reports of revision 2, from its routed database in `build/eco/layout/` into `build/eco/final/` |
 | `make handoff` | Copies revision 2's text views and timing reports into `views/`, which sign-off holds equal to a rebuild |
@@ -130,6 +130,6 @@ goal, because the limits have gained the 66.4 mW bound since that release.
 | `flow/` | One script per layout stage, the flow's settings and the decap capacitance table |
 | `scripts/` | The project's own checks and reports |
 | `signoff/` | The sign-off configuration, the strap-end drop analysis and the locked limits |
-| `views/` | The hand-off text views: LEF, SS and FF Liberty of both modes, SDC for each mode and the routed timing reports |
+| `views/` | The hand-off text views: LEF, SS and FF Liberty of both modes, SDC for each mode and corner, and the routed timing reports |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool |

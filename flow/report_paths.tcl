@@ -47,7 +47,7 @@ proc ps {what value} {
 
 # Return the slack and endpoint of the worst path of a group
 proc worst {group side} {
-  set ends [find_timing_paths -path_group $group -path_delay $side -group_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
     return {}
   }
@@ -109,6 +109,10 @@ set groups [list accumulate_loop "C2 loop, accumulator and exponent registers to
 set product_registers [require "product registers" [get_cells u_mac_array.*.u_cell.product*]]
 group_path -name multiply -to $product_registers
 lappend groups multiply "C1, paths ending at the product and product exponent registers"
+
+# Multiply into the loop
+group_path -name multiply_to_loop -from $product_registers -to $loop_registers
+lappend groups multiply_to_loop "C1 to C2, product and product exponent registers to the accumulator and exponent registers"
 
 # Ports by interface and direction
 # The clock and reset ports are left out here, since the resets have groups of their own below.
@@ -208,6 +212,38 @@ set gates [require "clock gate cells" [get_cells -filter "ref_name =~ ICG*" *]]
 group_path -name clock_gating -to $gates
 lappend groups clock_gating "enable checks at [llength $gates] clock gate cells"
 
+# The timer's own groups, which take every path that no group above takes
+# A clock's group holds the paths that it captures, and "path delay" the bounded ones.
+set clock_names [lmap clock [require clocks [all_clocks]] { get_full_name $clock }]
+set timer_groups [sta::path_group_names]
+foreach name $clock_names {
+  if {$name ni $timer_groups} {
+    fail "clock $name has no path group"
+  }
+}
+set timer_descriptions {
+  "path delay" "paths bounded by set_max_delay or set_min_delay that no group above takes"
+  asynchronous "recovery and removal checks"
+  "gated clock" "clock gating checks that the timer infers on plain gates"
+}
+set own_groups [dict keys $groups]
+foreach name $timer_groups {
+  if {$name in $own_groups || $name eq "unconstrained"} continue
+  if {$name in $clock_names} {
+    lappend groups $name "paths captured by $name that no group above takes"
+  } elseif {[dict exists $timer_descriptions $name]} {
+    lappend groups $name [dict get $timer_descriptions $name]
+  } else {
+    fail "path group '$name' is unknown to this report"
+  }
+}
+dict set unchecked "path delay" setup "none, every bounded path is in a group above"
+dict set unchecked "path delay" hold $dropped
+foreach label {setup hold} {
+  dict set unchecked asynchronous $label "none, no register has an asynchronous set or clear"
+  dict set unchecked "gated clock" $label "none, the clock gates are kit cells, checked in clock_gating"
+}
+
 # Find the worst paths overall, and check them against the timer's own worst slack
 foreach {side label} {max setup min hold} {
   set end [lindex [require "$label paths" [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]] 0]
@@ -217,29 +253,35 @@ foreach {side label} {max setup min hold} {
   }
   record ${label}_ps $slack
   record ${label}_endpoint [get_full_name [get_property $end endpoint]]
+  dict set overall $label [list $slack [get_full_name [get_property $end endpoint]]]
 }
 
 # Report each group
 set text ""
 set slacks {}
+set holders {}
 foreach {name description} $groups {
   append text "\nGroup $name: $description\n"
+  set key [string map {" " _} $name]
   foreach {side label} {max setup min hold} {
     set found [worst $name $side]
     if {![llength $found]} {
       if {![dict exists $unchecked $name $label]} {
         fail "group $name: no $label path"
       }
-      record ${name}_${label}_ps none
+      record ${key}_${label}_ps none
       append text "  $label: [dict get $unchecked $name $label]\n"
       dict set slacks $name $label none
       continue
     }
     lassign $found slack endpoint
-    record ${name}_${label}_ps $slack
-    record ${name}_${label}_endpoint $endpoint
+    record ${key}_${label}_ps $slack
+    record ${key}_${label}_endpoint $endpoint
     append text "  $label: $slack ps at $endpoint\n"
     dict set slacks $name $label $slack
+    if {[list $slack $endpoint] eq [dict get $overall $label]} {
+      dict lappend holders $label $name
+    }
   }
 
   # Print the worst three paths each way
@@ -247,13 +289,31 @@ foreach {name description} $groups {
   foreach {side label fields} {max setup {slew cap fanout} min hold {}} {
     if {[dict get $slacks $name $label] eq "none"} continue
     with_output_to_variable paths {
-      report_checks -path_group $name -path_delay $side -group_path_count 3 -sort_by_slack -fields $fields -digits 1
+      report_checks -path_group [list $name] -path_delay $side -group_path_count 3 -sort_by_slack -fields $fields -digits 1
     }
     if {![regexp {slack \((MET|VIOLATED)\)} $paths]} {
       fail "group $name: no $label paths printed"
     }
     append text $paths
   }
+}
+
+# List the endpoints that no constraint reaches, such as the inputs that the design leaves unread
+set loose [find_timing_paths -unconstrained -path_group unconstrained -group_path_count 100000 -endpoint_path_count 1]
+set loose_names [lsort -dictionary [lmap end $loose { get_full_name [get_property $end endpoint] }]]
+record unconstrained_endpoints [llength $loose_names]
+append text "\nUnconstrained endpoints: [llength $loose_names]\n"
+foreach endpoint $loose_names {
+  append text "  $endpoint\n"
+}
+
+# Expect the design's worst setup and hold paths each in some group
+foreach label {setup hold} {
+  if {![dict exists $holders $label]} {
+    lassign [dict get $overall $label] slack endpoint
+    fail "the worst $label path, $slack ps at $endpoint, is in no reported group"
+  }
+  record ${label}_group [join [dict get $holders $label] ,]
 }
 set sections [dict create "Path groups" $text]
 

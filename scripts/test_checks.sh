@@ -139,6 +139,12 @@ sed 's/^\(set_timing_derate -cell_delay -early\) 0.6500 /\1 0.9000 /' views/damm
 expect_failure macro_derate_view "$work/view_early.sdc fakeram_256x64 FF: -early -cell_delay" \
   python3 scripts/macro_derate.py --views $work/view_early.sdc
 
+# Path reports: hold dropped for every path that apb_clk captures, which leaves its groups without one
+cp constraints/func.sdc $work/no_apb_hold.sdc
+echo 'set_false_path -hold -to [get_clocks apb_clk]' >> $work/no_apb_hold.sdc
+expect_failure paths_no_hold "group [a-z_]*: no hold path" env STAGE_IN=$detail_placed SDC=$work/no_apb_hold.sdc \
+  MODE=func CORNER=slow REPORT=$work/no_apb_hold.rpt $PNR flow/report_paths.tcl
+
 # Register names: two registers that would share a name, one named like another instance, one named
 # like a net, and a dollar sign that is no synthesis tag
 python3 - $build/synth/raw.v $work <<'PY'

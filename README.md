@@ -97,7 +97,7 @@ placed DEF and the floorplan and scan check. Other targets:
 | `make synth` | Synthesis at SS, with each register named after its RTL register and bit |
 | `make place` | Floorplan, power grid, scan flop swap, global placement, spare cells and detailed placement, with timing reports in each mode |
 | `make views` | Scan stitching, clock tree with the chains ordered by leaf, routing with decap, fill, ECO, and the hand-off views: GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC for each mode and corner, and the spare cell lists |
-| `make timing-reports` | Routed timing by path group, from the extracted SPEF, at SS and FF in each mode |
+| `make timing-reports` | Routed timing by path group, the timer's own clock groups included, from the extracted SPEF, at SS and FF in each mode |
 | `make eco-views`, `make eco-timing-reports` | The same views and reports of revision 2, from its routed database in `build/eco/layout/` into `build/eco/final/` |
 | `make handoff` | Copies revision 2's text views and timing reports into `views/`, which sign-off holds equal to a rebuild |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off, the project's own checks and the strap-end drop analysis |

@@ -188,6 +188,18 @@ def main():
         """A register's QN net."""
         return plan.net_of(instance, 'QN')
 
+    def delayed(net):
+        """The end of the longest chain of buffers on a net, where hold repair left one."""
+        best = (0, net)
+        stack = [(net, 0)]
+        while stack:
+            current, depth = stack.pop()
+            best = max(best, (depth, current))
+            for instance, pin in base.loads.get(current, []):
+                if re.match(r'^(BUF|HB)', base.instances[instance][0]):
+                    stack.append((plan.net_of(instance, 'Y'), depth + 1))
+        return best[1]
+
     # Find the sticky bit's spare flop: the free-running one nearest the other sticky bits
     sticky_place = positions[APB + 'nonfinite_flag']
     flop_clock = plan.net_of(APB + 'nonfinite_flag', 'CLK')
@@ -288,7 +300,9 @@ def main():
     plan.connect(next_gate, 'Y', plan.new_net('eco_saturated_next'))
     plan.connect(flop, 'D', plan.net_of(next_gate, 'Y'))
 
-    # Read the bit into STATUS bit 5 of the answer, ahead of the answer register's own input
+    # Read the bit into STATUS bit 5 of the answer, ahead of the answer register's own input. The
+    # select bits are taken behind the hold buffers that the other answer bits' select logic has, since
+    # the scan mode times request_select into the answer register with both clocks from one tester.
     answer = APB + 'answer_value[5]'
     answer_place = positions[answer]
     flag_buffer = plan.take('^BUFx4', here, 'STATUS.SATURATED driven towards the answer register')
@@ -296,7 +310,7 @@ def main():
     flag_far = plan.new_net('eco_saturated_q_n_far')
     plan.connect(flag_buffer, 'Y', flag_far)
     select_one = plan.take('^INVx', answer_place, 'request_select[1] in true polarity')
-    plan.connect(select_one, 'A', output(APB + 'request_select[1]'))
+    plan.connect(select_one, 'A', delayed(output(APB + 'request_select[1]')))
     plan.connect(select_one, 'Y', plan.new_net('eco_select_one'))
     status_term = plan.take('^NOR2x', answer_place, 'STATUS.SATURATED when STATUS is selected, low select bit aside')
     plan.connect(status_term, 'A', plan.net_of(select_one, 'Y'))
@@ -313,7 +327,7 @@ def main():
         sink = (driver[0], 'A')
     say(f'STATUS bit 5 joins at {sink[0]}/{sink[1]}')
     status_bit = plan.take('^AO21x', answer_place, 'STATUS bit 5 into the answer register')
-    plan.connect(status_bit, 'A1', output(APB + 'request_select[0]'))
+    plan.connect(status_bit, 'A1', delayed(output(APB + 'request_select[0]')))
     plan.connect(status_bit, 'A2', plan.net_of(status_term, 'Y'))
     plan.connect(status_bit, 'B', plan.net_of(*sink))
     plan.connect(status_bit, 'Y', plan.new_net('eco_answer_bit5'))

@@ -16,6 +16,59 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 reason = "revision 2 is mapped onto release 1.1's spare cells in metal, on base layers that are taped out"
 
+# Hand-off views committed for integration, equal to revision 2's, built from the committed scripts
+[[rebuilt]]
+committed = "views/dammam_wge.lef"
+built = "build/eco/final/dammam_wge.lef"
+
+[[rebuilt]]
+committed = "views/dammam_wge_ss.lib"
+built = "build/eco/final/dammam_wge_ss.lib"
+
+[[rebuilt]]
+committed = "views/dammam_wge_ff.lib"
+built = "build/eco/final/dammam_wge_ff.lib"
+
+[[rebuilt]]
+committed = "views/dammam_wge_func_ss.sdc"
+built = "build/eco/final/dammam_wge_func_ss.sdc"
+
+[[rebuilt]]
+committed = "views/dammam_wge_func_ff.sdc"
+built = "build/eco/final/dammam_wge_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views/dammam_wge_scan_ss.sdc"
+built = "build/eco/final/dammam_wge_scan_ss.sdc"
+
+[[rebuilt]]
+committed = "views/dammam_wge_scan_ff.sdc"
+built = "build/eco/final/dammam_wge_scan_ff.sdc"
+
+[[rebuilt]]
+committed = "views/dammam_wge_scan_ss.lib"
+built = "build/eco/final/dammam_wge_scan_ss.lib"
+
+[[rebuilt]]
+committed = "views/dammam_wge_scan_ff.lib"
+built = "build/eco/final/dammam_wge_scan_ff.lib"
+
+[[rebuilt]]
+committed = "views/timing/func_ss.rpt"
+built = "build/eco/final/timing/func_ss.rpt"
+
+[[rebuilt]]
+committed = "views/timing/func_ff.rpt"
+built = "build/eco/final/timing/func_ff.rpt"
+
+[[rebuilt]]
+committed = "views/timing/scan_ss.rpt"
+built = "build/eco/final/timing/scan_ss.rpt"
+
+[[rebuilt]]
+committed = "views/timing/scan_ff.rpt"
+built = "build/eco/final/timing/scan_ff.rpt"
+
 # A bubble inside every tile must show in the throughput figures (review finding R12)
 [[fault]]
 patch = "tests/faults/tile_bubble.patch"

@@ -294,19 +294,32 @@ handoff: eco-views eco-timing-reports
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views copied from $(HANDOFF_FROM)/ to $(HANDOFF)/"
 .PHONY: handoff
 
-# Everything from a clean checkout: layout, views, the whole sign-off, then the project's own checks
-signoff: views timing-reports check-final
+# Everything from a clean checkout: release 1.1's layout and views, revision 2's ECO and views, the whole
+# sign-off of each in turn, then the project's own checks on both layouts
+signoff: views timing-reports check-final eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_rev2 || status=1; \
+	$(MAKE) --no-print-directory check-release-1.1 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-edge-feed || status=1; \
 	exit $$status
 
 # Static drop with the supplies fed at the strap ends alone, which the parent may choose. It is given for
 # integration beside sign-off's three-point feed, and held to the same limit.
-signoff-edge-feed: views
+signoff-edge-feed: views eco-views
 	signoff run signoff/dammam_wge_edge_feed.toml -j $(SIGNOFF_JOBS) --only ir --out build/signoff_edge_feed
+	signoff run signoff/dammam_wge_edge_feed.toml -j $(SIGNOFF_JOBS) --only ir --out build/signoff_rev2_edge_feed \
+	  -D layout=$(ECO) -D design=eco/design.json
 .PHONY: signoff-edge-feed
+
+# Release 1.1's database, layout, netlist and parasitics, rebuilt here, against the checksums in its record
+check-release-1.1: $(BUILD)/eco/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v \
+  $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_ff.spef
+	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release-1.1.sha256
+	@echo "check-release-1.1: PASS"
+.PHONY: check-release-1.1
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).def
@@ -371,7 +384,7 @@ check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC) $(MACRO_DERATE_V
 .PHONY: check-macro-derate
 
 # CI: every step runs, and any failure fails the whole
-CI_STEPS := check-macro-derate signoff-function ci-flow equivalence signoff-early check-floorplan
+CI_STEPS := check-macro-derate signoff-function eco-signoff-function ci-flow equivalence signoff-early check-floorplan
 ci: tool-versions
 	@failed=""; \
 	for step in $(CI_STEPS); do \
@@ -440,6 +453,23 @@ $(ECO)/layout/$(TOP).odb: $(ECO)/layout/inputs.sha256
 	@grep '^eco:' $(@D)/eco.log
 $(ECO)/layout/$(TOP).def $(ECO)/layout/$(TOP).v: $(ECO)/layout/$(TOP).odb ;
 .PHONY: eco-layout
+
+# Revision 2 from release 1.1's routed database, with its views and routed reports
+ECO_SIGNOFF_CONFIG := signoff/dammam_wge_rev2.toml
+eco: eco-layout eco-views eco-timing-reports
+.PHONY: eco
+
+# Revision 2's function checks, which CI runs on the patched copies
+eco-signoff-function: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_rev2_function
+.PHONY: eco-signoff-function
+
+# The project's own checks on revision 2's layout and RTL
+eco-own-checks: eco-views eco-timing-reports
+	@$(MAKE) --no-print-directory own-checks CHECK_ODB=$(ECO)/layout/$(TOP).odb CHECK_DEF=$(ECO)/final/$(TOP).def \
+	  CHECK_NETLIST=$(ECO)/final/$(TOP).v CHECK_OUT=build/checks/rev2 XPROP_RTL="$(ECO_RTL_FILES)" \
+	  FINAL_DIR=$(ECO)/final
+.PHONY: eco-own-checks
 
 # The project's own checks
 -include scripts/checks.mk

@@ -4,14 +4,20 @@
 # block's edges.
 # Run it by itself for the static drop (--only ir); the sign-off configuration is the one that judges.
 
+# Revision 2's layout is read with -D layout=build/eco -D design=eco/design.json.
+
 include = "signoff/dammam_wge.limits.toml"
 name = "dammam_wge-edge-feed"
+design = "$design"
+
+[vars]
+layout = "build/flow"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/dammam_wge.v"
-def = "build/flow/final/dammam_wge.def"
-gds = "build/flow/final/dammam_wge.gds"
+synth = "$layout/synth/dammam_wge.v"
+def = "$layout/final/dammam_wge.def"
+gds = "$layout/final/dammam_wge.gds"
 
 [power]
 sources.VDD = [

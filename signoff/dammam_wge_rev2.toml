@@ -16,6 +16,29 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 reason = "revision 2 is mapped onto release 1.1's spare cells in metal, on base layers that are taped out"
 
+# The ECO's own targets. The plan routes 38 nets (12 new ones, and 26 whose pins it moves), and the
+# router may shift a few neighbours to fit them, so a change that reroutes more than 50 nets has strayed
+# beyond the plan. A metal-only change adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # Hand-off views committed for integration, equal to revision 2's, built from the committed scripts
 [[rebuilt]]
 committed = "views/dammam_wge.lef"

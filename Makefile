@@ -338,16 +338,16 @@ decap-table:
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --out flow/decap_cells.tsv
 .PHONY: decap-table
 
-# Floorplan picture of the final layout, at the scale of the copy in runs/
-# The highlights and labels work only in a GUI session, which -gui opens offscreen.
-picture: $(FINAL)/layout.png
-$(FINAL)/layout.png: $(FINAL)/$(TOP).def scripts/picture.tcl flow/settings.tcl
-	DEF=$< IMAGE=$@ $(PICTURE) -gui scripts/picture.tcl > $(FINAL)/picture.log 2>&1 \
-	  || { tail -5 $(FINAL)/picture.log; exit 1; }
-	@grep '^picture:' $(FINAL)/picture.log
+# Floorplan picture of revision 2's layout, with the ECO's spares and wires, at the scale of the copy in
+# runs/
+picture: $(ECO)/final/layout.png
+$(ECO)/final/layout.png: $(ECO)/final/$(TOP).def $(ECO)/plan/edits.tcl scripts/picture.tcl flow/settings.tcl
+	DEF=$< IMAGE=$@ ECO_NETS="$$(sed -n 's/^set eco_nets {\(.*\)}$$/\1/p' $(ECO)/plan/edits.tcl | tr -d '{}')" \
+	  $(PICTURE) -gui scripts/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+	@grep '^picture:' $(@D)/picture.log
 
 # Replace the committed picture only when asked
-runs/layout.png: $(FINAL)/layout.png
+runs/layout.png: $(ECO)/final/layout.png
 	cp $< $@
 
 # Timing of the Liberty views in a parent that ties out every port, one session per mode and corner, then the

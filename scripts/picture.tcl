@@ -80,6 +80,39 @@ foreach inst [$block getInsts] {
 }
 puts "picture: decap: $decap_count cells"
 
+# Highlight the ECO's nets, wires included, where a list of them is given
+# Each wire is a fraction of a pixel wide, so a label also marks each net's driver.
+set eco_count 0
+if {[info exists ::env(ECO_NETS)] && $::env(ECO_NETS) ne ""} {
+  foreach name $::env(ECO_NETS) {
+    # The DEF keeps the bus brackets of a net's name escaped
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set name [string map {[ \\[ ] \\]} $name]
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL"} {
+      error "ECO net $name is not in the layout"
+    }
+    if {[$net getWire] eq "NULL"} {
+      error "ECO net $name has no wire"
+    }
+    gui::select Net $name "" "" true 6
+    incr eco_count
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp "^${spare_prefix}_" [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [string match eco_* [[$iterm getNet] getName]]} {
+        set box [$inst getBBox]
+        gui::add_label [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}] \
+          "●" center #ffff00 9
+      }
+    }
+  }
+  puts "picture: ECO: $eco_count nets"
+}
+
 # Name each macro after its wrapper instance, and outline its halo
 set halo [expr {round($macro_halo * $dbu)}]
 set macros 0
@@ -173,6 +206,9 @@ foreach {region pattern group colour} $regions {
   lappend entries "■ $region" $colour
 }
 lappend entries "□ halo" yellow "◯ spare" #ff3030 "■ decap" #0000ff
+if {$eco_count > 0} {
+  lappend entries "● ECO spare and wires" #ffff00
+}
 foreach {interface colour} $interfaces {
   lappend entries "■ $interface" $colour
 }

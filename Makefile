@@ -327,6 +327,13 @@ check-liberty:
 	exit $$status
 .PHONY: check-liberty
 
+# Pin access and detailed routing to every signal pin of the abstract, placed as a fixed block in a parent
+# with one port for each pin, then the same on a copy with one pin moved under the obstruction
+PIN_ACCESS_LEF ?= $(HANDOFF)/$(TOP).lef
+check-pin-access:
+	PNR="$(PNR_SIDE)" BLOCK_LEF=$(PIN_ACCESS_LEF) WORK_DIR=build/checks/pin_access scripts/check_pin_access.sh
+.PHONY: check-pin-access
+
 # Each own check fails once on a broken copy
 check-selftest: $(BUILD)/synth/$(TOP).v $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).odb \
   $(BUILD)/global_place/$(TOP).def $(BUILD)/detail_place/$(TOP).odb

@@ -103,6 +103,7 @@ placed DEF and the floorplan and scan check. Other targets:
 | `make signoff-edge-feed` | The static drop with the supplies fed at the strap ends alone, on the last layout |
 | `make own-checks` | Clock tree with the loop skew of each array cell, threshold-voltage share, utilization, scan chains, scan shift, hold-buffer count, four-state simulations and the names in the hand-off views |
 | `make check-liberty` | The block's Liberty views of both modes timed under a parent netlist against the port budgets |
+| `make check-pin-access` | The LEF abstract placed in a parent with a port for each signal pin, routed in detail to every pin, then the same on a copy with one pin moved under the obstruction, which must fail |
 | `make correlation` | Every endpoint's slack on the flow's extraction against sign-off's, from the last whole sign-off, with the ECO margins that follow |
 | `make power-split` | The workload's power by standard cells, clock tree and macros, from the last whole sign-off |
 | `make picture` | The floorplan picture of the final layout |

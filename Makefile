@@ -208,7 +208,8 @@ $(FINAL)/views_%.sdc: constraints/%.sdc
 
 # Functional views extract the corner's wires; the scan views read them back
 define corner_views
-$(FINAL)/$(TOP)_$(2).lib $(FINAL)/$(TOP)_$(2).spef $(3) &: $(BUILD)/eco/$(TOP).odb $(FINAL)/views_func.sdc flow/views.tcl $(COMMON)
+$(FINAL)/$(TOP)_$(2).lib $(FINAL)/$(TOP)_$(2).spef $(3) &: $(BUILD)/eco/$(TOP).odb $(FINAL)/views_func.sdc flow/views.tcl \
+  flow/lef_windows.py $(COMMON)
 	@echo "views: $(1) corner"
 	@MODE=func CORNER=$(1) STAGE_IN=$$< SDC=$(FINAL)/views_func.sdc VIEW_DIR=$(FINAL) $(PNR) flow/views.tcl \
 	  > $(FINAL)/views_$(2).log 2>&1 || { tail -20 $(FINAL)/views_$(2).log; exit 1; }

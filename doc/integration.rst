@@ -88,9 +88,11 @@ open.
 
 The LEF abstract obstructs the whole outline on every layer from M1 to M8. Signals inside use M1 to M7,
 and M8 carries the lower supply mesh. M9 holds only the supply straps, which are the block's supply pins,
-so M9 is left out of the obstructions and the pins describe it exactly. Route the NPU's nets in channels
-that you leave between the copies, or across a copy on Pad, and reach each pin at its edge on its own
-layer.
+so M9 is left out of the obstructions and the pins describe it exactly. Round each signal pin the
+obstruction of the pin's layer is opened by one track pitch and the minimum spacing (72 nm on M4 and M5),
+wherever the block has no metal there but the pin and the pin's own wire along its track, so that no
+obstruction covers a pin. Route the NPU's nets in channels that you leave between the copies, or across a
+copy on Pad, and reach each pin at its edge on its own layer.
 
 Supplies
 --------
@@ -634,7 +636,7 @@ them. The text views are committed in ``views/`` at the root of the repository.
      - ``make views``
      - yes
      - Written from the signed-off layout. Your own sign-off's ``macros`` check compares its pins with the
-       Liberty and the RTL
+       Liberty and the RTL. ``make check-pin-access`` routes a parent to every signal pin
    * - Liberty, SS and FF, functional mode (``dammam_wge_ss.lib``, ``dammam_wge_ff.lib``)
      - ``make views``
      - yes

@@ -61,5 +61,10 @@ if {$mode eq "func" && $timing_corners eq "slow"} {
   set lef [open $out_dir/$design_top.lef w]
   puts -nonewline $lef [join $kept \n]
   close $lef
+
+  # Open a window round each signal pin in the obstruction of its layer, from the stage's routed DEF
+  exec python3 flow/lef_windows.py --lef $out_dir/$design_top.lef --def [file rootname $::env(STAGE_IN)].def \
+    --tech-lef $tech_lef --cell-lefs {*}$cell_lefs {*}$macro_lefs >@ stdout 2>@ stderr
+
   write_verilog $out_dir/$design_top.v
 }

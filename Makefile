@@ -179,7 +179,8 @@ route: $(BUILD)/eco/$(TOP).odb
 
 # Functional views extract the corner's wires; the scan views read them back
 define corner_views
-$(2)/$(TOP)_$(4).lib $(2)/$(TOP)_$(4).spef $(5) &: $(1)/$(TOP).odb $(2)/views_func.sdc flow/views.tcl $(COMMON)
+$(2)/$(TOP)_$(4).lib $(2)/$(TOP)_$(4).spef $(5) &: $(1)/$(TOP).odb $(2)/views_func.sdc flow/views.tcl \
+  flow/lef_windows.py $(COMMON)
 	@echo "views: $(2), $(3) corner"
 	@MODE=func CORNER=$(3) STAGE_IN=$$< SDC=$(2)/views_func.sdc VIEW_DIR=$(2) $(PNR) flow/views.tcl \
 	  > $(2)/views_$(4).log 2>&1 || { tail -20 $(2)/views_$(4).log; exit 1; }
@@ -369,6 +370,13 @@ check-liberty:
 	  scripts/test_check_liberty.sh || status=1; \
 	exit $$status
 .PHONY: check-liberty
+
+# Pin access and detailed routing to every signal pin of the abstract, placed as a fixed block in a parent
+# with one port for each pin, then the same on a copy with one pin moved under the obstruction
+PIN_ACCESS_LEF ?= $(HANDOFF)/$(TOP).lef
+check-pin-access:
+	PNR="$(PNR_SIDE)" BLOCK_LEF=$(PIN_ACCESS_LEF) WORK_DIR=build/checks/pin_access scripts/check_pin_access.sh
+.PHONY: check-pin-access
 
 # Each own check fails once on a broken copy
 check-selftest: $(BUILD)/synth/$(TOP).v $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).odb \

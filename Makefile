@@ -473,10 +473,10 @@ eco-signoff-function: eco-sources
 .PHONY: eco-signoff-function
 
 # The project's own checks on revision 2's layout and RTL
-eco-own-checks: eco-views eco-timing-reports
+eco-own-checks: eco-views eco-timing-reports $(ECO)/plan/spares_used.tsv
 	@$(MAKE) --no-print-directory own-checks CHECK_ODB=$(ECO)/layout/$(TOP).odb CHECK_DEF=$(ECO)/final/$(TOP).def \
 	  CHECK_NETLIST=$(ECO)/final/$(TOP).v CHECK_OUT=build/checks/rev2 XPROP_RTL="$(ECO_RTL_FILES)" \
-	  FINAL_DIR=$(ECO)/final
+	  FINAL_DIR=$(ECO)/final SPARES_IN_USE=$(ECO)/plan/spares_used.tsv
 .PHONY: eco-own-checks
 
 # The project's own checks

@@ -81,13 +81,26 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--table', required=True, help='chain lengths and inversions, for the shift simulation')
     parser.add_argument('--order', required=True, help='the flops of each chain from scan_in to scan_out')
+    parser.add_argument('--spares-in-use', help='table of the spares that an ECO put to use, by name in its first column')
     args = parser.parse_args()
+
+    # Spare flops that an ECO put to use count as functional flops
+    in_use = set()
+    if args.spares_in_use:
+        with open(args.spares_in_use) as table:
+            table.readline()
+            in_use = {line.split('\t')[0] for line in table if line.strip()}
+        if not in_use:
+            sys.exit(f'check_scan_chains: FAIL, no spares in {args.spares_in_use}')
 
     # Read the netlist and find the scan flops with their clocks and enables
     netlist = Netlist(args.netlist)
     flops = sorted(name for name, (master, pins) in netlist.instances.items() if SCAN_FLOP.match(master))
-    spares = [flop for flop in flops if SPARE.match(flop)]
-    flops = [flop for flop in flops if not SPARE.match(flop)]
+    spares = [flop for flop in flops if SPARE.match(flop) and flop not in in_use]
+    flops = [flop for flop in flops if not SPARE.match(flop) or flop in in_use]
+    if in_use:
+        print(f'check_scan_chains: {len([flop for flop in flops if flop in in_use])} spare flops in use, '
+              f'from {args.spares_in_use}', flush=True)
     print(f'check_scan_chains: {len(netlist.instances)} instances, {len(flops)} scan flops and {len(spares)} '
           f'spare flops in {args.netlist}', flush=True)
     clocks = {}

@@ -30,6 +30,8 @@ RTL_MODELS := $(wildcard rtl/models/*.sv)
 MACRO_MODELS := $(wildcard rtl/models/fake*.sv)
 CELL_MODELS := $(CHECKS)/models/cells.v
 SCAN_TABLE ?=
+# Spares that an ECO put to use, which count as functional flops
+SPARES_IN_USE ?=
 
 # Stop when an input is missing. The layout's files are not made from here, so that a check never
 # starts a flow stage.
@@ -79,7 +81,8 @@ check-scan-chains: scripts/check_scan_chains.py scripts/netlist.py
 	@$(call require,$(CHECK_NETLIST))
 	@mkdir -p $(CHECK_OUT)/scan_chains
 	@timeout $(CHECK_TIMEOUT) python3 scripts/check_scan_chains.py --netlist $(CHECK_NETLIST) \
-	  --table $(CHECK_OUT)/scan_chains/chains.tsv --order $(CHECK_OUT)/scan_chains/order.tsv
+	  --table $(CHECK_OUT)/scan_chains/chains.tsv --order $(CHECK_OUT)/scan_chains/order.tsv \
+	  $(if $(SPARES_IN_USE),--spares-in-use $(SPARES_IN_USE))
 
 # Hold buffers by the pin they feed, against the target for the whole netlist
 HOLD_BUFFER_LIMIT ?= 1500
@@ -108,7 +111,8 @@ check-scan-shift: $(CELL_MODELS) tests/scan/scan_shift_tb.sv scripts/check_scan_
 	if [ -z "$$table" ]; then \
 	  table=$(CHECK_OUT)/scan_shift/chains.tsv; \
 	  timeout $(CHECK_TIMEOUT) python3 scripts/check_scan_chains.py --netlist $(CHECK_NETLIST) \
-	    --table $$table --order $(CHECK_OUT)/scan_shift/order.tsv > $(CHECK_OUT)/scan_shift/trace.log 2>&1; \
+	    --table $$table --order $(CHECK_OUT)/scan_shift/order.tsv $(if $(SPARES_IN_USE),--spares-in-use $(SPARES_IN_USE)) \
+	    > $(CHECK_OUT)/scan_shift/trace.log 2>&1; \
 	fi; \
 	echo "scan_shift: $(CHECK_NETLIST), $$(($$(wc -l < $$table) - 1)) chains in $$table"; \
 	plusargs=$$(awk 'NR > 1 { printf "+chain%d_length=%d +chain%d_inverting=%d ", $$1, $$2, $$1, $$3 }' $$table); \

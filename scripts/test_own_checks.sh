@@ -108,6 +108,12 @@ PY
 expect_failure spares_off_chains 'FAIL spares_off_chains' "check-scan-chains" \
   "check-scan-chains CHECK_NETLIST=$work/spare.v"
 
+# Scan chains: a spare flop that an ECO would put to use, left off every chain
+spare_flop=$(grep -oE 'spare_[a-z]+_[0-9]+_flop_[0-9]+' "$CHECK_NETLIST" | head -1)
+printf 'spare\tmaster\n%s\tSDFHx1_ASAP7_75t_R\n' "$spare_flop" > $work/spares_in_use.tsv
+expect_failure spares_in_use 'FAIL every_flop_on_a_chain' "check-scan-chains" \
+  "check-scan-chains SPARES_IN_USE=$work/spares_in_use.tsv"
+
 # Four states: the RTL with the readout queue's valid flags left without reset
 mkdir -p $work/rtl
 rtl_files=""

@@ -152,6 +152,36 @@ correlation-selftest: scripts/correlation.py scripts/test_correlation.sh flow/co
 	@PNR="$(PNR_SIDE)" CORRELATION_ODB=$(CORRELATION_ODB) SIGNOFF_SPEF=$(SIGNOFF_SPEF_slow) scripts/test_correlation.sh
 .PHONY: correlation correlation-selftest
 
+# Skew between the core_clk and apb_clk pins that the scan-mode crossings allow, from the worst crossing
+# slacks at SS and FF, one session a corner. The layout and its SPEFs are read as they stand, so that a
+# later revision's database can be named instead and no flow stage is started.
+SCAN_SKEW := build/scan_skew
+SCAN_SKEW_ODB ?= $(BUILD)/eco/$(TOP).odb
+SCAN_SKEW_SPEF_slow ?= $(FINAL)/$(TOP)_ss.spef
+SCAN_SKEW_SPEF_fast ?= $(FINAL)/$(TOP)_ff.spef
+SCAN_SKEW_SDC ?= constraints/scan.sdc
+scan-skew: flow/scan_skew.tcl scripts/scan_skew.py
+	@for file in $(SCAN_SKEW_ODB) $(SCAN_SKEW_SPEF_slow) $(SCAN_SKEW_SPEF_fast) $(SCAN_SKEW_SDC); do \
+	  [ -f $$file ] || { echo "scan-skew: FAIL, no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(SCAN_SKEW)
+	@rm -f $(SCAN_SKEW)/scan_ss.tsv $(SCAN_SKEW)/scan_ff.tsv
+	@start=$$(date +%s); \
+	for corner in slow fast; do \
+	  case $$corner in slow) spef=$(SCAN_SKEW_SPEF_slow) ;; fast) spef=$(SCAN_SKEW_SPEF_fast) ;; esac; \
+	  log=$(SCAN_SKEW)/scan_$$corner.log; \
+	  STAGE_IN=$(SCAN_SKEW_ODB) SPEF=$$spef SDC=$(SCAN_SKEW_SDC) CORNER=$$corner OUT_DIR=$(SCAN_SKEW) \
+	    $(PNR_SIDE) flow/scan_skew.tcl > $$log 2>&1 || { grep FAIL $$log || tail -20 $$log; exit 1; }; \
+	  grep '^scan_skew: .* sdc ' $$log; \
+	done; \
+	python3 scripts/scan_skew.py --dir $(SCAN_SKEW) --out $(SCAN_SKEW)/summary.txt || exit 1; \
+	echo "scan-skew: $$(( $$(date +%s) - start )) s"
+
+# The derivation fails on a missing, cut or short corner table, and the session on an empty crossing
+scan-skew-selftest: scripts/scan_skew.py scripts/test_scan_skew.sh flow/scan_skew.tcl
+	@PNR="$(PNR_SIDE)" SCAN_SKEW_ODB=$(SCAN_SKEW_ODB) SCAN_SKEW_SPEF=$(SCAN_SKEW_SPEF_fast) scripts/test_scan_skew.sh
+.PHONY: scan-skew scan-skew-selftest
+
 place: $(BUILD)/detail_place/$(TOP).odb reports $(BUILD)/detail_place/paths_func_ss.rpt \
   $(BUILD)/detail_place/check_layout.rpt check-placed
 reports: $(foreach stage,global_place detail_place,$(foreach mode,$(MODES),$(BUILD)/$(stage)/timing_$(mode).rpt))

@@ -104,6 +104,7 @@ placed DEF and the floorplan and scan check. Other targets:
 | `make own-checks` | Clock tree with the loop skew of each array cell, threshold-voltage share, utilization, scan chains, scan shift, hold-buffer count, four-state simulations and the names in the hand-off views |
 | `make check-liberty` | The block's Liberty views of both modes timed under a parent netlist against the port budgets |
 | `make correlation` | Every endpoint's slack on the flow's extraction against sign-off's, from the last whole sign-off, with the ECO margins that follow |
+| `make scan-skew` | The skew between the `core_clk` and `apb_clk` pins that the scan-mode crossings allow, from their worst slacks at SS and FF on a routed layout (`SCAN_SKEW_ODB`, the release layout by default) |
 | `make power-split` | The workload's power by standard cells, clock tree and macros, from the last whole sign-off |
 | `make picture` | The floorplan picture of the final layout |
 | `make decap-table` | The decap cells' capacitance from the kit's cell netlists, which the decap step reads |

@@ -290,7 +290,8 @@ def main():
     plan.connect(flop, 'QN', flag_n)
     hold_gate = plan.take('^NOR2x', here, 'sticky bit held unless CLEAR')
     plan.connect(hold_gate, 'A', flag_n)
-    plan.connect(hold_gate, 'B', query('CLEAR taken', clear, here))
+    # CLEAR comes from the APB side, so take it behind the hold buffers that the other sticky bits have
+    plan.connect(hold_gate, 'B', delayed(query('CLEAR taken', clear, here)))
     held = plan.new_net('eco_saturated_held')
     plan.connect(hold_gate, 'Y', held)
     next_gate = plan.take('^OA21x', here, 'sticky bit next state, cleared in reset')

@@ -14,6 +14,22 @@ create_clock -name apb_clk -period 10000.0000 [get_ports {apb_clk}]
 set_clock_uncertainty -setup 35.0000 apb_clk
 set_clock_uncertainty -hold 8.0000 apb_clk
 set_propagated_clock [get_clocks {apb_clk}]
+set_clock_uncertainty -rise_from [get_clocks {apb_clk}] -rise_to [get_clocks {core_clk}]  -hold 48.0000
+set_clock_uncertainty -rise_from [get_clocks {apb_clk}] -rise_to [get_clocks {core_clk}]  -setup 135.0000
+set_clock_uncertainty -rise_from [get_clocks {apb_clk}] -fall_to [get_clocks {core_clk}]  -hold 48.0000
+set_clock_uncertainty -rise_from [get_clocks {apb_clk}] -fall_to [get_clocks {core_clk}]  -setup 135.0000
+set_clock_uncertainty -fall_from [get_clocks {apb_clk}] -rise_to [get_clocks {core_clk}]  -hold 48.0000
+set_clock_uncertainty -fall_from [get_clocks {apb_clk}] -rise_to [get_clocks {core_clk}]  -setup 135.0000
+set_clock_uncertainty -fall_from [get_clocks {apb_clk}] -fall_to [get_clocks {core_clk}]  -hold 48.0000
+set_clock_uncertainty -fall_from [get_clocks {apb_clk}] -fall_to [get_clocks {core_clk}]  -setup 135.0000
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -rise_to [get_clocks {apb_clk}]  -hold 108.0000
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -rise_to [get_clocks {apb_clk}]  -setup 75.0000
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -fall_to [get_clocks {apb_clk}]  -hold 108.0000
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -fall_to [get_clocks {apb_clk}]  -setup 75.0000
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -rise_to [get_clocks {apb_clk}]  -hold 108.0000
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -rise_to [get_clocks {apb_clk}]  -setup 75.0000
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -fall_to [get_clocks {apb_clk}]  -hold 108.0000
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -fall_to [get_clocks {apb_clk}]  -setup 75.0000
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_mac_array.g_row[3].g_col[3].u_cell.product[2]/CLK}] [get_ports {act_tdata[0]}]
 set_input_delay 590.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_mac_array.g_row[3].g_col[3].u_cell.product[2]/CLK}] [get_ports {act_tdata[0]}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_mac_array.g_row[3].g_col[3].u_cell.product[2]/CLK}] [get_ports {act_tdata[100]}]

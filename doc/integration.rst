@@ -395,12 +395,13 @@ so that neighbours in a chain share a clock leaf.
      - Run
    * - 0 to 6
      - ``core_clk``
-     - 804 or 805 flops each
-     - R19
+     - 804 or 805 flops each: 804 in chains 0, 1, 4 and 5, 805 in chains 2, 3 and 6. Revision 2's
+       register lengthens chain 2 from 804 to 805
+     - R24, own scan checks on revision 2
    * - 7
      - ``apb_clk``
      - 50 flops
-     - R19
+     - R24
 
 Hold ``test_mode`` at 1 for the whole scan test. It bypasses both reset synchronizers, so that the reset
 ports act on the registers directly. Raise ``scan_en`` to shift. The flops then take their scan inputs
@@ -434,6 +435,33 @@ and there are no recovery or removal checks.
    * - ``test_mode``
      - Both
      - Held constant, so not timed
+
+During the test the block times the paths between ``core_clk`` and ``apb_clk`` as paths of one tester
+clock, so the skew between the two clock pins matters. The scan constraints allow ``core_clk`` to reach
+its pin up to 40 ps after ``apb_clk`` reaches its own, or up to 100 ps before it, and the chip must keep
+the skew within that window at every corner during shift and capture. Both figures are round values
+under what revision 2's layout allows (``make scan-skew`` on the flow's extraction). Setup on the
+crossings leaves more than 9 ns either way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 24 46
+
+   * - Direction
+     - Allowed
+     - Layout bound
+     - Limiting path
+   * - ``core_clk`` late
+     - 40 ps
+     - 53.7 ps, hold at FF
+     - ``u_apb_regs.request_select[0]`` to ``u_apb_regs.answer_value[5]``
+   * - ``core_clk`` early
+     - 100 ps
+     - 111.8 ps, hold at FF
+     - ``u_apb_regs.acknowledge`` to ``u_apb_regs.u_acknowledge_sync.first_stage``
+
+Release 1.1's layout allows 55.9 ps late, set by ``u_apb_regs.request_clear`` into
+``u_apb_regs.act_frame_flag``, and 111.7 ps early.
 
 In functional use, tie ``test_mode``, ``scan_en`` and ``scan_in[7:0]`` to 0. You can leave
 ``scan_out[7:0]`` open. Each chain ends on a register that the synchronized reset clears, so the scan
@@ -580,6 +608,78 @@ clock gate with their neighbours, so they are clocked only while that gate is op
    * - Control
      - 4
      - (37, 6), (41, 56), (120, 10), (96, 22)
+
+Revision 2
+----------
+
+Revision 2 adds ``STATUS.SATURATED`` and reads version 2 in ``ID`` (*Dammam-WGE interface*, section
+Revisions). It was made in metal alone on release 1.1's spare cells, so its base layers are those of
+release 1.1. ``make eco`` builds it from release 1.1's routed database. The script ``eco/plan.py`` finds
+the nets that carry the signals it needs by their function on random patterns, takes the nearest free
+spares, and checks every register's next state against the synthesis of revision 2's RTL before anything
+is routed. ``eco/eco.tcl`` then connects the spares and routes the nets that changed. The sticky bit is
+the free-running spare flop of control cluster 1, on the same ungated ``core_clk`` leaf as the other
+sticky bits, and is stitched into chain 2 after ``u_apb_regs.nonfinite_flag``. The version field's bits 8
+and 9 take each other's next-state logic, which needs no spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_control_1_flop_0``
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``STATUS.SATURATED``, on the ungated ``core_clk`` leaf
+   * - ``spare_control_1_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - Holds the bit unless ``CLEAR`` is taken
+   * - ``spare_control_1_oa21_0``
+     - ``OA21x2_ASAP7_75t_R``
+     - The bit's next state, cleared in reset
+   * - ``spare_control_1_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - A saturation in a stage that holds a word (stage 2 or 6 valid)
+   * - ``spare_drain_2_nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - A saturated conversion in either lane, from the lowest mantissa bit of stage 2
+   * - ``spare_drain_3_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+     - A saturated sum in either lane: exponent 255 or more in stage 6, sum not zero
+   * - ``spare_array_2_buf4_0``, ``spare_array_2_buf2_0``
+     - ``BUFx4_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - Repeaters on the two 85 um nets from the drain to the sticky bit
+   * - ``spare_control_1_buf4_0``
+     - ``BUFx4_ASAP7_75t_R``
+     - Drives the bit over 50 um to the answer register
+   * - ``spare_control_0_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - ``request_select[1]`` in true polarity
+   * - ``spare_control_0_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - The bit when the high select bit is 0
+   * - ``spare_control_0_ao21_0``
+     - ``AO21x1_ASAP7_75t_R``
+     - STATUS bit 5 into the answer register, ahead of its hold buffers
+
+The conversion is taken from stage 2's register rather than from the exponent compare in stage 1,
+because the compare settles about 1,040 ps into the cycle at SS and the 85 um to the sticky bit then
+missed setup by 27 ps (R22). An exact conversion of a 24-bit accumulator never sets the lowest mantissa
+bit, so that bit is set exactly when the conversion saturated. The select bits and ``CLEAR`` cross from
+the APB side, and scan mode times them with one tester clock, so they are taken behind the hold buffers
+that the other status bits already have (R22 and R23).
+
+The ECO routed 38 nets: 12 new ones, and 26 whose pins it moved, with the five clusters' tie nets among
+them. Sign-off counted 41 rerouted nets, the router having shifted three neighbours, against the bound of
+50 in revision 2's targets. No cell was added, removed, resized or moved (R24). The plan takes about 10 s
+and the routing 6 s on 8 threads.
+
+Spares left for revision 3, by kind: 92 ``inv``, 61 ``nand2``, 60 ``nor2``, 60 ``ao22``, 30 ``ao21``,
+30 ``oa21``, 30 ``buf2``, 29 ``buf4`` and 30 ``flop``, 422 cells, with every cluster's tie cell. By region
+223 lie in the array, 90 in the feeder, 88 in the drain and 52 in the control clusters. Control cluster 1
+has given its free-running flop, so a change that needs another ungated register must move a spare
+flop's clock pin to an ungated leaf in metal. ``build/eco/plan/spares_used.tsv`` lists the spares used.
 
 What is not checked
 -------------------

@@ -8,6 +8,8 @@ were found while the design was built. R18 to R22 come from a second review of t
 built design, in which each case was run as a directed test or timing check, and R23 from those tests.
 R24 to R30 come from a review of the signed-off layout, its constraints and its records, and R31 to R46
 from a review of release 1.0's hand-off as an integrator reads it, and of its hold buffers and clock tree.
+R47 to R51 come from the same reading of release 1.1's hand-off, and R52 to R56 from the review of
+revision 2's change and of its mapping onto the spare cells, each case timed on the ECO's layout.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +354,76 @@ from a review of release 1.0's hand-off as an integrator reads it, and of its ho
      - minor
      - 31 clusters of spare cells over the feeder, array, drain and control regions, listed with the views
      - R19 ``spares.tsv`` and ``spare_clusters.tsv``, and the picture
+   * - R47
+     - Every signal pin of the abstract lay under a die-wide M4 or M5 obstruction, which the abstract
+       writer draws over occupied layers, so a parent's router could find no access point (DRT-0073)
+     - serious
+     - A window round each pin, the pin plus one pitch and the layer's spacing, is cut out of the
+       obstructions, with the block's other metal in reach kept covered
+     - ``make check-pin-access``, which routes every pin of the abstract in a small parent. Release 1.1's
+       abstract passed it, so the fault was not reproduced there; a copy with one pin moved into the
+       block fails with DRT-0073
+   * - R48
+     - The scan constraints timed both clocks as one ideal tester clock. With ``core_clk`` 56 ps after
+       ``apb_clk``, hold failed at FF from ``request_clear`` into ``act_frame_flag``
+     - serious
+     - The scan constraints allow ``core_clk`` 40 ps late and 100 ps early as inter-clock uncertainty,
+       below what revision 2's crossing slacks permit (53.7 and 111.8 ps)
+     - ``make scan-skew`` on revision 2's layout, R25, and sign-off ``slack`` in scan mode
+   * - R49
+     - The hand-off constraints carried only the SS macro derates, so at FF the SRAMs' clock-to-output
+       read slower and their hold time 1.6 times longer than they are
+     - minor
+     - One constraint file per mode and corner, each written with that corner's derates alone
+     - ``make check-macro-derate`` on the views, and sign-off ``rebuilt``
+   * - R50
+     - The timing reports printed no ``core_clk`` or ``apb_clk`` group, so the worst setup path (+40.8 ps,
+       multiply into ``exponent[9]``) and the worst hold path (+10.2 ps, drain stage 2) appeared nowhere
+     - minor
+     - Every group is printed, the multiply-to-loop paths have a group of their own, and the report fails
+       if the design's worst setup or hold path lies in no printed group
+     - ``views/timing/``, and the report script's own selftest
+   * - R51
+     - The documents claimed recovery and removal checks on the scan-mode resets, which meet only
+       synchronous resets, and cited release 1.0 for the correlation margins. The records disagreed on
+       the picture's run and on the spare count, gave one hold-buffer count without its spread, and
+       named releases by tags that a clone may not carry
+     - minor
+     - The text says setup and hold, the figures come from revision 2's correlation run, and the records
+       agree. Releases are named by commit
+     - Reading of the README, the plan, the integration notes and the run records; ``make correlation``
+       on revision 2 (R25)
+   * - R52
+     - 29 of the 31 spare flops take a gated clock, so a sticky bit on one of them would miss a
+       saturation or a ``CLEAR`` in a cycle when its gate is shut
+     - serious
+     - The sticky bit is the free-running flop of control cluster 1, on the same ungated ``core_clk``
+       leaf as the other sticky bits, so no clock pin moves and the clock tree stays frozen
+     - Sign-off ``frozen`` (clock tree kept), ``equiv`` and ``rtl`` against revision 2's RTL
+   * - R53
+     - Taken from the exponent compare in stage 1, a saturated conversion reached the sticky bit over
+       85 um and two spares and missed setup by 26.7 ps at SS
+     - serious
+     - The conversion is read from stage 2's lowest mantissa bit, which only a saturated conversion sets,
+       in revision 2's RTL and in the mapping alike
+     - R22 and R23, flow timing at SS; sign-off ``slack``
+   * - R54
+     - STATUS bit 5 joined the answer register behind its hold buffers, with the select straight from
+       ``request_select``. In scan mode, one tester clock on both sides, hold failed by 72.3 ps at FF
+     - serious
+     - Bit 5 joins ahead of the answer register's hold buffers, and the select bits are taken from the
+       ends of the hold-buffer chains that the other answer bits use
+     - R22 to R24, flow timing; sign-off ``slack`` in scan mode
+   * - R55
+     - ``CLEAR`` was taken from the middle of a hold-buffer chain, which cut the skew that the scan-mode
+       crossings allow from 55.9 ps to 25.0 ps
+     - minor
+     - ``CLEAR`` is taken at the chain's end, as the other sticky bits take it
+     - ``make scan-skew`` on revision 2's layout, R24 and R25
+   * - R56
+     - A new register outside the scan chains would lose its stuck-at coverage, and one added to a chain
+       of 805 flops would unbalance the chains
+     - minor
+     - The register is stitched in metal after ``nonfinite_flag``, on its own clock leaf, into chain 2,
+       which grows from 804 to 805 flops
+     - Own scan chain and shift checks on revision 2, with the spares in use read from the plan

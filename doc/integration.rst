@@ -397,11 +397,11 @@ so that neighbours in a chain share a clock leaf.
      - ``core_clk``
      - 804 or 805 flops each: 804 in chains 0, 1, 4 and 5, 805 in chains 2, 3 and 6. Revision 2's
        register lengthens chain 2 from 804 to 805
-     - R24, own scan checks on revision 2
+     - R25, own scan checks on revision 2
    * - 7
      - ``apb_clk``
      - 50 flops
-     - R24
+     - R25
 
 Hold ``test_mode`` at 1 for the whole scan test. It bypasses both reset synchronizers, so that the reset
 ports act on the registers directly. Raise ``scan_en`` to shift. The flops then take their scan inputs

@@ -14,3 +14,18 @@ dammam_wge,setup_slack_ns,0.05064
 dammam_wge,synth_cells,35035
 dammam_wge,timed_endpoints,30162
 dammam_wge,wire_length_um,275159
+dammam_wge_rev2,bench_macs_per_cycle,32
+dammam_wge_rev2,bench_tile_cycles,272
+dammam_wge_rev2,cell_area_um2,5492.59
+dammam_wge_rev2,core_area_um2,16388.4
+dammam_wge_rev2,die_area_um2,17522.6
+dammam_wge_rev2,excepted_endpoints,12250
+dammam_wge_rev2,exceptions,19
+dammam_wge_rev2,hold_slack_ns,0.010099
+dammam_wge_rev2,max_delays_ns,16.176
+dammam_wge_rev2,period_ns,1.176
+dammam_wge_rev2,power_mw,63.6225
+dammam_wge_rev2,setup_slack_ns,0.050644
+dammam_wge_rev2,synth_cells,35290
+dammam_wge_rev2,timed_endpoints,30167
+dammam_wge_rev2,wire_length_um,275641

@@ -210,10 +210,10 @@ foreach flavor {L R SL} {
 
 # ECO
 # Margins that the routed repair keeps in hand for what sign-off extraction reads differently.
-# make correlation on the release 1.0 layout timed every endpoint on both extractions, setup at SS
+# make correlation on revision 2's layout (R25) timed every endpoint on both extractions, setup at SS
 # and hold at FF in both modes. At the critical endpoints (setup under 100 ps, hold under 30 ps) the
-# flow's setup slack was never above sign-off's (815 endpoints in func mode 4.0 to 15.5 ps below it,
-# the one in scan mode 0.3 ps), and its hold slack was at most 3.3 ps above (5,296 endpoints, 0.5 ps
-# above on average). Each margin covers that optimism, rounded up to the next ps.
+# flow's setup slack was never above sign-off's (593 endpoints in func mode, 3.3 to 15.2 ps below it),
+# and its hold slack was at most 3.9 ps above (10,130 endpoints, 0.5 ps above on average). Each margin
+# covers that optimism, rounded up to the next ps.
 set eco_setup_margin 0
 set eco_hold_margin 4

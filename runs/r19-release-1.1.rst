@@ -155,7 +155,9 @@ insertion 274.1 ps late at SS, skew 67.5 ps late at SS, loop skew 2.7 ps at wors
 14.8 ps of the mean, SLVT 5.10%, 1,319 hold buffers, the eight chains and their shift simulation, the
 four-state simulations and the names. ``make check-liberty`` passed in both modes at both corners.
 ``make correlation`` found the flow's extraction at most 3.3 ps optimistic on hold at critical endpoints
-and never on setup, as on release 1.0, so the ECO margins of 0 and 4 ps stand.
+and never on setup, as on release 1.0, so the ECO margins of 0 and 4 ps stand. Release 1.2 took the figures
+again on revision 2's layout (R25, ``runs/r22-revision-2.rst``): the flow is never optimistic on setup at
+critical endpoints and at most 3.9 ps optimistic on hold, which the same margins cover.
 
 R20, ``make signoff`` on a fresh clone of the release commit, b82813f, with an empty build folder. It
 took 2,432 s on 8 threads: the layout, the views, the whole sign-off, the own checks and the strap-end

@@ -67,9 +67,9 @@ and 3.7 mW in the clock tree. Sign-off feeds the supplies at three points along 
 
 Figures that rest on the SRAM macros' timing are estimates, because the kit ships only a typical view of
 them, which the constraints scale by the kit's own cells' corner ratios. The SS Liberty view's minimum
-period for `core_clk` is 1,135.2 ps, from the flow's own extraction, which reads the internal paths 4 to
-15 ps slower than sign-off does at the critical endpoints (R19, `make correlation`), so it is about
-10 ps more pessimistic than the sign-off slack above.
+period for `core_clk` is 1,135.2 ps, from the flow's own extraction, which reads the internal paths 3.3
+to 15.2 ps slower than sign-off does at the critical endpoints (R25, `make correlation` on revision 2),
+so it is about 10 ps more pessimistic than the sign-off slack above.
 
 Not checked, each for the reason that the integration notes give: current density (the kit's LEF has no
 current-density rules), dynamic drop (only the static drop is computed), antennas (the kit has no antenna

@@ -394,7 +394,7 @@ revision 2's change and of its mapping onto the spare cells, each case timed on 
      - Reading of the README, the plan, the integration notes and the run records; ``make correlation``
        on revision 2 (R25)
    * - R52
-     - 29 of the 31 spare flops take a gated clock, so a sticky bit on one of them would miss a
+     - 30 of the 31 spare flops take a gated clock, so a sticky bit on one of them would miss a
        saturation or a ``CLEAR`` in a cycle when its gate is shut
      - serious
      - The sticky bit is the free-running flop of control cluster 1, on the same ungated ``core_clk``

@@ -585,8 +585,10 @@ A spare is named ``spare_<region>_<n>_<kind>_<i>``, so that a script finds it by
 cell ``spare_<region>_<n>_tie``. ``make views`` writes every spare with its master and place to
 ``build/flow/final/spares.tsv`` and the clusters to ``spare_clusters.tsv``. The logic spares, their tie
 cells and tie nets carry ``dont_touch``, which you must clear before you connect one. The spare flops
-carry none, because the tree builder stops at a flop that does. Of the 31 spare flops, 29 sit behind a
-clock gate with their neighbours, so they are clocked only while that gate is open.
+carry none, because the tree builder stops at a flop that does. Of the 31 spare flops, 30 sit behind a
+clock gate with their neighbours, so they are clocked only while that gate is open, by a trace of each
+clock pin to its source in the netlist. Release 1.1's notes gave 29. The one on an ungated ``core_clk``
+leaf, in control cluster 1, is revision 2's sticky bit.
 
 .. list-table::
    :header-rows: 1

@@ -262,6 +262,42 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 3 tracks
      - 0
      - 16,388 (59.3%)
+   * - R22
+     - df0970a, with the ECO scripts uncommitted
+     - Revision 2's first mapping, flow timing
+     - -26.7
+     -
+     - -72.3
+     -
+     - 0
+     - 16,388 (59.3%)
+   * - R23
+     - 1c95461
+     - Revision 2, conversion from stage 2, flow timing
+     - +40.8
+     - 0
+     - -48.8
+     -
+     - 0
+     - 16,388 (59.3%)
+   * - R24
+     - 80f14dd
+     - Revision 2, select behind the hold buffers; whole sign-off without the testbench patch
+     - +50.6
+     - 0
+     - +10.1
+     -
+     - 0
+     - 16,388 (59.3%)
+   * - R25
+     - 25cf056, c339976
+     - Revision 2, whole sign-off (``--record``)
+     - +50.6
+     - 0
+     - +10.1
+     -
+     - 0
+     - 16,388 (59.3%)
    * - CI
      - b82813f
      - Global placement
@@ -277,7 +313,8 @@ R03 to R05 ran with the RTL of the commit given and with layout scripts that wer
 the static drop.
 
 The picture ``layout.png`` is drawn by ``make picture`` (``scripts/picture.tcl``, 0.25 um a pixel) from
-the final DEF of R19, which R20 rebuilt unchanged. Release 1.0's picture was drawn from R11's.
+the final DEF of revision 2 (R25). Release 1.1's picture was drawn from R19's, which R20 rebuilt
+unchanged, and release 1.0's from R11's.
 
 R08 ran at the commit that ends each scan chain on a synchronously reset register on an ungated clock.
 Every check but ``record`` passed, and all six own checks, the four-state simulation of the final netlist
@@ -326,3 +363,9 @@ R20 is ``make signoff`` on a fresh clone of b82813f, the commit of release 1.1, 
 and R21 the release run on its build. Every figure and every hand-off file of R20 equals R19's. Their
 record is ``r19-release-1.1.rst``. The CI row is ``.ci/run`` on a fresh clone of the same commit with an
 empty HOME, which passed in 10 min 23 s.
+
+R22 to R25 are revision 2, a metal-only ECO on release 1.1's routed database, so each keeps release 1.1's
+overflow and area. R22 and R23 give the flow's own timing of the routed ECO, R24 and R25 sign-off's. R24's
+sign-off failed every check that runs the testbench, because the locked testbench expects version 1 in
+``ID``, and passed the rest. R25 passed every check. Their record is ``r22-revision-2.rst``. The picture is
+drawn from R25's layout, with the ECO's spares and wires marked.

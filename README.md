@@ -4,64 +4,96 @@ Dammam-WGE is the block floating-point weight-gradient engine of the on-device t
 step of a rank-1 update per cycle, eight activations sharing one exponent and four rows of BF16 errors
 that it quantizes in 32-step blocks, accumulates the 32 products in a 4 x 8 array of 24-bit accumulators,
 and adds each 256-step tile, converted to FP32, into one of 32 gradient slots that you read out on a
-stream. It is hardened flat on ASAP7 at 850 MHz at the SS corner, with 35,736 synthesized cells and nine
+stream. It is hardened flat on ASAP7 at 850 MHz at the SS corner, with 35,290 synthesized cells and nine
 SRAM macros.
 
-<img src="runs/layout.png" alt="Final layout: macros with their halos, feeder, array and drain cells, decap, spare clusters and pins by interface" width="480">
+<img src="runs/layout.png" alt="Revision 2's layout: macros with their halos, feeder, array and drain cells, decap, spare clusters, the ECO's spares and wires, and pins by interface" width="480">
 
-The picture is the final layout of run R19, drawn by `make picture`: the nine SRAM macros with their halos,
-the feeder (green), array (cyan) and drain (magenta) cells, the decap cells (blue), the 31 spare cell
-clusters (red rings), and the pins coloured by interface.
+The picture is revision 2's layout, drawn by `make picture`: the nine SRAM macros with their halos, the
+feeder (green), array (cyan) and drain (magenta) cells, the decap cells (blue), the 31 spare cell
+clusters (red rings), the 12 spares that revision 2 uses (yellow dots) with the wires of the nets that it
+routed, and the pins coloured by interface.
 
-**Status: release 1.1, signed off.** Release 1.1 is commit b82813f, which `git checkout b82813f` gives in
-any clone. `make signoff` from a clean checkout of it (run R20) gave SIGNOFF PASS with the power goal met
-and every figure equal to R19's, all of the project's own checks passed, and the strap-end analysis read
-2.05% on both rails. The release run, `signoff run signoff/dammam_wge.toml --release` (R21), gave SIGNOFF
-PASS, and CI passed on a fresh clone of that commit. `tb/pending` is empty. Listed but not failing: four
-surviving mutants, explained in `runs/`; 29 of the 31 spare flops sit behind clock gates; the flow times the
-SRAM hold time at SS with the FF factor, since it sets one derate for both corners; the SRAM figures are
-estimates. The release, its hand-off files and a table of release 1.0 against 1.1 are in
-[runs/r19-release-1.1.rst](runs/r19-release-1.1.rst).
+**Status: release 1.2, revision 2.** Revision 2 adds the sticky bit `STATUS.SATURATED` and reads
+version 2 in `ID` (*Dammam-WGE interface*, section Revisions). It is a metal-only change of release 1.1,
+whose base layers are taped out: a script maps it onto 12 of release 1.1's spare cells and routes 38
+nets on release 1.1's routed database, and no cell is added, removed, resized or moved. Release 1.2 also
+corrects release 1.1's hand-off: a window round each pin in the LEF's obstructions, the skew between the
+two clock pins in the scan constraints, one hand-off SDC per mode and corner, every path group in the
+timing reports, and the documents. Revision 2's whole sign-off (R25) gave SIGNOFF PASS, and release 1.1's
+configuration still passes on its own layout with these scripts. The committed views in `views/` are
+revision 2's. `tb/pending` is empty. Listed but not failing: four surviving mutants, explained in
+`runs/`; 30 of the 31 spare flops sit behind clock gates (release 1.1's records said 29), and the only
+free-running one is now in use;
+the flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners;
+the SRAM figures are estimates. The record of revision 2's runs is
+[runs/r22-revision-2.rst](runs/r22-revision-2.rst).
 
 ## Targets and results
 
-Measured figures come from run R19, the whole sign-off of the release 1.1 layout, and from the project's
-own checks on that layout. The sign-off's figures are recorded in `runs/signoff.csv`, and each later run
-is held within 2% of them (a slack within 2% of the period). Paths are named by their path group. The
-routed reports by group are in `views/timing/`.
+Measured figures come from run R25, the whole sign-off of revision 2's layout, and from the project's
+own checks on that layout. The sign-off's figures are recorded in `runs/signoff.csv`, for release 1.1
+(R19) and for revision 2 (R25), and each later run is held within 2% of its own (a slack within 2% of the
+period). Paths are named by their path group. The routed reports by group are in `views/timing/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, `func` | 1.176 ns (850 MHz), setup slack >= 0 | +50.6 ps, group `core_clk`: cell (0,3)'s `product_exp[4]`, the multiply's register, into the loop's `exponent[9]` | R19, sign-off `setup/func/SS` |
-| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +62.3 ps worst, cell (1,7) | R19, `make correlation` on sign-off's SPEF |
-| Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,859 ps, `apb_rst_n` through the test bypass to `apb_prdata[14]` | R19, sign-off `output_setup/scan/SS` |
-| Hold, both modes, FF | >= 0 | +10.1 ps | R19, sign-off `hold/func/FF` and `hold/scan/FF` |
-| Uncertainty, derates, port budgets, drivers and loads | 35 / 8 ps, 5% (macros from the kit's corners), 590 / 470 / 2,250 ps, BUFx4, 5 fF | as specified (`sdc` passes); macros per corner, given in the integration notes | R19 |
-| Clock insertion delay, latest sink with the late derate | <= 350 ps | 274.1 ps SS, 174.0 ps FF (nominal 254.3 and 160.5 ps) | R19, own check |
-| Clock skew among the late arrivals, registers and SRAM clock pins | <= 80 ps | 67.5 ps SS, 51.2 ps FF (nominal 63.5 and 46.9 ps) | R19, own check |
-| Skew among each array cell's loop registers | <= 15 ps at SS | 2.7 ps, cell (2,1) | R19, own check |
-| Port registers from the mean arrival | <= 50 ps | 14.8 ps SS and FF | R19, own check |
-| SLVT share | <= 25% of instances | 5.10% | R19, own check |
-| Starting utilization, aspect | 54%, about 1.3:1 | 53.8%, 1.30 (core 145.908 x 112.32 um, fixed since RTL freeze) | R19, own check |
-| Die area | <= 17,523 um2 | 17,522.6 um2 (150.228 x 116.64 um) | R19, sign-off `goals` |
-| Static IR drop per rail, 2.5 mW per SRAM, fed at three points per strap | <= 3% | 1.20% VDD, 1.22% VSS | R19, sign-off `ir` |
-| The same, fed at the strap ends alone | <= 3% | 2.05% VDD, 2.05% VSS | R19, strap-end analysis |
-| Power at the workload, typical corner | <= 66.4 mW | 65.7 mW | R19, sign-off `goals` |
-| Hold buffers | <= 1,500 | 1,319 (298 at SRAM inputs, 82 at scan inputs). The seven R18 layouts held 822 to 1,666, because the placement, which even the register names change, decides which stream input registers are clocked late and need padding, and the global route's repair added up to 980 more | R19, own check; R18 |
-| Scan | 8 chains, chain 7 `apb_clk` alone | 7 chains of 804 or 805 flops and one of 50, ordered by clock leaf; shift simulation passes | R19, own checks |
-| No unknown control output after reset | none | RTL and final netlist pass | R19, own check |
+| Core clock at SS, `func` | 1.176 ns (850 MHz), setup slack >= 0 | +50.6 ps, group `core_clk` | R25, sign-off `setup/func/SS` |
+| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +62.3 ps worst, cell (1,7) | R25, `make correlation` on sign-off's SPEF |
+| Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,859 ps, `apb_rst_n` through the test bypass to `apb_prdata[14]` | R25, sign-off `setup/scan/SS` |
+| Hold, both modes, FF | >= 0 | +10.1 ps, drain stage 2 | R25, sign-off `hold/func/FF` and `hold/scan/FF` |
+| Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 53.7 and 111.8 ps that the crossings allow | R25, `make scan-skew` |
+| Uncertainty, derates, port budgets, drivers and loads | 35 / 8 ps, 5% (macros from the kit's corners), 590 / 470 / 2,250 ps, BUFx4, 5 fF | as specified (`sdc` passes); macros per corner, given in the integration notes | R25 |
+| Clock insertion delay, latest sink with the late derate | <= 350 ps | 274.1 ps SS, 174.0 ps FF (nominal 254.3 and 160.5 ps) | R25, own check |
+| Clock skew among the late arrivals, registers and SRAM clock pins | <= 80 ps | 67.5 ps SS, 51.2 ps FF (nominal 63.5 and 46.9 ps) | R25, own check |
+| Skew among each array cell's loop registers | <= 15 ps at SS | 2.7 ps, cell (2,1) | R25, own check |
+| Port registers from the mean arrival | <= 50 ps | 14.8 ps SS and FF | R25, own check |
+| SLVT share | <= 25% of instances | 5.10% | R25, own check |
+| Starting utilization, aspect | 54%, about 1.3:1 | 53.8%, 1.30 (core 145.908 x 112.32 um, fixed since RTL freeze) | R25, own check |
+| Die area | <= 17,523 um2 | 17,522.6 um2 (150.228 x 116.64 um) | R25, sign-off `goals` |
+| Static IR drop per rail, 2.5 mW per SRAM, fed at three points per strap | <= 3% | 1.20% VDD, 1.21% VSS | R25, sign-off `ir` |
+| The same, fed at the strap ends alone | <= 3% | 2.05% VDD, 2.05% VSS | R19 on release 1.1's grid, which revision 2 keeps |
+| Power at the workload, typical corner | <= 66.4 mW | 63.6 mW | R25, sign-off `goals` |
+| Metal-only change: nets rerouted | <= 50, from the ECO's plan of 38 | 41 | R25, sign-off `frozen` and `goals` |
+| Metal-only change: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; ports, pins, outline, base layers, clock tree, M8, V8 and M9 unchanged | R25, sign-off `frozen` |
+| Hold buffers | <= 1,500 | 1,319 (298 at SRAM inputs, 82 at scan inputs). The seven R18 layouts held 822 to 1,666, because the placement, which even the register names change, decides which stream input registers are clocked late and need padding, and the global route's repair added up to 980 more | R25, own check; R18 |
+| Scan | 8 chains, chain 7 `apb_clk` alone | 7 chains of 804 or 805 flops and one of 50, ordered by clock leaf, with revision 2's register in chain 2; shift simulation passes | R25, own checks |
+| No unknown control output after reset | none | RTL and final netlist pass | R25, own check |
 | No input reaching an output without a register, `func` | none | none, with clear and preset arcs timed | CI, flow check |
-| Multiply-accumulates per cycle | >= 32 | 32.0 | R19 |
-| Cycles per tile | <= 272 | 272 | R19 |
-| Cells | at most 100,000; the requirements estimate about 50,000, and the first synthesis gave 36,147 at `ARRAY_ROWS` = 4 | 35,035 synthesized, 39,624 placed logic cells, 434 spare cells in 31 clusters with a tie cell each (465 cells in all), 15,421 decap cells | R19 |
-| DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R19 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches | R19 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85.0%; the four survivors are explained in `runs/` | R19 |
+| Pin access in a parent | every signal pin | 500 of 500 pins routed, no violation | `make check-pin-access` on revision 2's abstract |
+| Multiply-accumulates per cycle | >= 32 | 32.0 | R25 |
+| Cycles per tile | <= 272 | 272 | R25 |
+| Cells | at most 100,000; the requirements estimate about 50,000, and the first synthesis gave 36,147 at `ARRAY_ROWS` = 4 | 35,290 synthesized (revision 2's RTL), 39,624 placed logic cells, 434 spare cells in 31 clusters with a tie cell each (465 cells in all, 12 in use), 15,421 decap cells | R25 |
+| DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R25 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | R25 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85.0%; the four survivors are explained in `runs/` | R25 |
 
-The workload's power at the typical corner is 65.7 mW (R19, `make power-split`): 7.7 mW in standard
-cells, 2.2 mW in the clock tree, and 55.8 mW in the nine SRAM macros, of which 33.3 mW is their Liberty
-power and 22.5 mW the 2.5 mW that sign-off adds for each. Release 1.0 drew 67.4 mW, with 8.0 mW in cells
-and 3.7 mW in the clock tree. Sign-off feeds the supplies at three points along each M9 strap, about
+The worst path of each main group, on the flow's extraction and on sign-off's (R25, `make correlation`):
+
+| Group | Check | Flow | Sign-off | Path (sign-off's) |
+|---|---|---|---|---|
+| `core_clk` | setup, func SS | +40.8 ps | +49.4 ps | cell (1,2)'s `product_exp[5]`, the multiply's register, into the loop's `exponent[9]` |
+| `accumulate_loop` | setup, func SS | +53.7 ps | +62.3 ps | cell (1,7)'s `exponent[0]` into `exponent[9]` |
+| `multiply` | setup, func SS | +84.0 ps | +91.4 ps | row 2's error mantissa into cell (2,2)'s `product[14]` |
+| `apb_clk` | setup, func SS | +3,995.1 ps | +3,999.0 ps | `access_data[13]` to `scan_out[7]` |
+| `core_clk` | hold, FF | +10.2 ps | +10.1 ps | `u_grad_acc.s2_overwrite` into drain stage 2's `word[0]` scan input |
+| `accumulate_loop` | hold, FF | +12.2 ps | +11.4 ps | cell (0,3)'s `accumulator[18]` into cell (0,1)'s `accumulator[23]` scan input |
+| `apb_clk` | hold, func FF | +19.8 ps | +19.6 ps | `scan_in[7]` into `request_select[1]` |
+
+The sign-off's own worst setup path of the whole design (+50.6 ps) is in cell (0,3), where the flow's
+extraction puts cell (1,2) first: the two extractions rank paths within a few ps differently.
+
+Revision 2's sticky bit has its worst setup path at +59.0 ps at SS, from lane 1's stage 6 guard bit
+through the sum's exponent compare and the repeater to its data pin, and its worst hold path at +25.5 ps
+at FF in scan mode, from ``request_clear`` (flow's extraction, R25).
+
+The workload's power at the typical corner is 63.6 mW for revision 2 (R25, `make power-split`): 5.6 mW
+in standard cells, 2.2 mW in the clock tree, and 55.8 mW in the nine SRAM macros, of which 33.3 mW is their Liberty power and 22.5 mW the 2.5 mW that
+sign-off adds for each. Release 1.1 drew 65.7 mW (R19, `make power-split`), with 7.7 mW in standard
+cells. The difference is the workload's, not the layout's: revision 2's testbench runs eight more tiles
+and 85 `STATUS` reads after the throughput measurement, and the power figure averages over the whole
+run, 7,535 ns against release 1.1's 4,191 ns, with less array activity in the added part.
+Release 1.0 drew 67.4 mW, with 8.0 mW in cells and 3.7 mW in the clock tree. Sign-off feeds the supplies at three points along each M9 strap, about
 50 um apart, which stand for the parent's Pad straps. The strap-end analysis
 (`signoff/dammam_wge_edge_feed.toml`) feeds them at their north and south ends on the die edge alone.
 
@@ -87,10 +119,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the SRAM macro derates in every constraint file and hand-off SDC, runs the sign-off command's function checks
-(lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement with the
-flow's checks, the equivalence proof of the placed netlist against the RTL, the early sign-off on the
-placed DEF and the floorplan and scan check. Other targets:
+It checks the SRAM macro derates in every constraint file and hand-off SDC, runs the sign-off command's
+function checks (lock, design, bench, coverage, mutants) and revision 2's (lock, design, bench, on the
+patched copies), synthesis and the layout flow through global placement with the flow's checks, the
+equivalence proof of the placed netlist against the RTL, the early sign-off on the placed DEF and the
+floorplan and scan check. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -98,9 +131,12 @@ placed DEF and the floorplan and scan check. Other targets:
 | `make place` | Floorplan, power grid, scan flop swap, global placement, spare cells and detailed placement, with timing reports in each mode |
 | `make views` | Scan stitching, clock tree with the chains ordered by leaf, routing with decap, fill, ECO, and the hand-off views: GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC for each mode and corner, and the spare cell lists |
 | `make timing-reports` | Routed timing by path group, the timer's own clock groups included, from the extracted SPEF, at SS and FF in each mode |
-| `make eco-views`, `make eco-timing-reports` | The same views and reports of revision 2, from its routed database in `build/eco/layout/` into `build/eco/final/` |
+| `make eco` | Revision 2 from release 1.1's routed database: the patched sources, their synthesis, the mapping onto spare cells with its random-pattern check, the metal-only ECO, and revision 2's views and routed reports |
+| `make eco-views`, `make eco-timing-reports` | The same views and reports as for release 1.1, of revision 2's routed database in `build/eco/layout/`, into `build/eco/final/` |
 | `make handoff` | Copies revision 2's text views and timing reports into `views/`, which sign-off holds equal to a rebuild |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off, the project's own checks and the strap-end drop analysis |
+| `make signoff` | Everything from a clean checkout: release 1.1's layout and revision 2's ECO, the whole sign-off of each (`signoff/dammam_wge.toml`, `signoff/dammam_wge_rev2.toml`), release 1.1's checksums, the project's own checks on both layouts and the strap-end drop analysis of both |
+| `make check-release-1.1` | Release 1.1's database, DEF, GDS, netlist and SPEFs, as rebuilt here, against the checksums of its record (`runs/release-1.1.sha256`) |
+| `make eco-own-checks` | The project's own checks on revision 2's layout and RTL |
 | `make signoff-edge-feed` | The static drop with the supplies fed at the strap ends alone, on the last layout |
 | `make own-checks` | Clock tree with the loop skew of each array cell, threshold-voltage share, utilization, scan chains, scan shift, hold-buffer count, four-state simulations and the names in the hand-off views |
 | `make check-liberty` | The block's Liberty views of both modes timed under a parent netlist against the port budgets |
@@ -108,7 +144,7 @@ placed DEF and the floorplan and scan check. Other targets:
 | `make correlation` | Every endpoint's slack on the flow's extraction against sign-off's, from the last whole sign-off, with the ECO margins that follow |
 | `make scan-skew` | The skew between the `core_clk` and `apb_clk` pins that the scan-mode crossings allow, from their worst slacks at SS and FF on a routed layout (`SCAN_SKEW_ODB`, the release layout by default) |
 | `make power-split` | The workload's power by standard cells, clock tree and macros, from the last whole sign-off |
-| `make picture` | The floorplan picture of the final layout |
+| `make picture` | The floorplan picture of revision 2's layout, with the ECO's spares and wires |
 | `make decap-table` | The decap cells' capacitance from the kit's cell netlists, which the decap step reads |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), the installed `signoff`
@@ -116,10 +152,13 @@ command, which is the project's sign-off, ngspice for `make decap-table`, and th
 simulation and equivalence tools that [tools/README.rst](tools/README.rst) names with their versions. Build
 results go to `build/`.
 
-Release 1.0 is commit ed73626. Check it out by commit, since tags need not come with a clone. In a clean
-clone, `git checkout ed73626` followed by `make views` rebuilds its layout and hand-off views from its own
-scripts, and its record gives their checksums. `make signoff` there runs today's sign-off, which fails its
-`lock` check and the power goal, because the limits have gained the 66.4 mW bound since that release.
+Release 1.2 is revision 2, built by `make eco` on release 1.1's database, which `make signoff` rebuilds
+from this checkout's unchanged scripts. Release 1.1 is commit b82813f and release 1.0 commit ed73626.
+Check them out by commit, since tags need not come with a clone: in a clean clone, `git checkout b82813f`
+followed by `make signoff` rebuilds and signs off release 1.1 from its own scripts, and its record,
+`runs/r19-release-1.1.rst`, gives the checksums of its hand-off files. At ed73626, `make views` rebuilds
+release 1.0's layout and views, and `make signoff` there fails its `lock` check and the power goal,
+because the limits have gained the 66.4 mW bound since that release.
 
 ## Contents
 
@@ -131,7 +170,8 @@ scripts, and its record gives their checksums. `make signoff` there runs today's
 | `constraints/` | Constraints for the `func` and `scan` modes and the flow's own |
 | `flow/` | One script per layout stage, the flow's settings and the decap capacitance table |
 | `scripts/` | The project's own checks and reports |
-| `signoff/` | The sign-off configuration, the strap-end drop analysis and the locked limits |
+| `signoff/` | The sign-off configurations of release 1.1 and revision 2 with their shared settings, the strap-end drop analysis and the locked limits |
+| `eco/` | Revision 2: the patches to the RTL, the model and the testbench, the plan that maps the change onto spare cells, and the ECO script |
 | `views/` | The hand-off text views: LEF, SS and FF Liberty of both modes, SDC for each mode and corner, and the routed timing reports |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool |

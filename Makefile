@@ -334,6 +334,12 @@ signoff: views timing-reports check-final eco
 	$(MAKE) --no-print-directory check-release-1.1 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory check-liberty LIBERTY_VIEWS=$(FINAL) LIBERTY_CHECK=build/checks/liberty_1.1 || status=1; \
+	$(MAKE) --no-print-directory check-liberty || status=1; \
+	$(MAKE) --no-print-directory check-pin-access || status=1; \
+	$(MAKE) --no-print-directory scan-skew || status=1; \
+	$(MAKE) --no-print-directory scan-skew SCAN_SKEW_ODB=$(ECO)/layout/$(TOP).odb \
+	  SCAN_SKEW_SPEF_slow=$(ECO)/final/$(TOP)_ss.spef SCAN_SKEW_SPEF_fast=$(ECO)/final/$(TOP)_ff.spef || status=1; \
 	$(MAKE) --no-print-directory signoff-edge-feed || status=1; \
 	exit $$status
 
@@ -384,19 +390,23 @@ runs/layout.png: $(ECO)/final/layout.png
 # Timing of the Liberty views in a parent that ties out every port, one session per mode and corner, then the
 # same check on broken copies. The views are read as they stand, so that a missing one fails the check
 # instead of starting the flow.
-LIBERTY_CHECK := build/checks/liberty
+LIBERTY_CHECK ?= build/checks/liberty
+# The unused inputs come from the settings that both sign-off configurations share
+SIGNOFF_COMMON := signoff/dammam_wge_common.toml
+# Revision 2 by default, whose views are the ones handed off
+LIBERTY_VIEWS ?= $(ECO)/final
 check-liberty:
 	@mkdir -p $(LIBERTY_CHECK)
 	@status=0; \
 	for mode in func scan; do \
 	  for corner in slow fast; do \
 	    log=$(LIBERTY_CHECK)/$${mode}_$$corner.log; \
-	    MODE=$$mode CORNER=$$corner VIEW_DIR=$(FINAL) OUT_DIR=$(LIBERTY_CHECK) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	    MODE=$$mode CORNER=$$corner VIEW_DIR=$(LIBERTY_VIEWS) OUT_DIR=$(LIBERTY_CHECK) SIGNOFF_CONFIG=$(SIGNOFF_COMMON) \
 	      $(PNR_SIDE) scripts/check_block_liberty.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(read:|check_liberty:|FAIL)' $$log || tail -5 $$log; \
 	  done; \
 	done; \
-	PNR="$(PNR_SIDE)" VIEW_DIR=$(FINAL) WORK=$(LIBERTY_CHECK)/selftest SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	PNR="$(PNR_SIDE)" VIEW_DIR=$(LIBERTY_VIEWS) WORK=$(LIBERTY_CHECK)/selftest SIGNOFF_CONFIG=$(SIGNOFF_COMMON) \
 	  scripts/test_check_liberty.sh || status=1; \
 	exit $$status
 .PHONY: check-liberty

@@ -8,6 +8,8 @@ around them. What the block does at its ports and registers is specified in *Dam
 these notes refer to its sections rather than repeat them.
 
 Every measured figure below is given with the run that produced it. The run records describe each run.
+Revision 2 keeps release 1.1's cells, clock tree and supply grid, so a figure of those that comes from
+release 1.1's run R19 holds for revision 2 too, where revision 2's runs measured the same value.
 
 Stream progress
 ---------------
@@ -674,7 +676,7 @@ that the other status bits already have (R22 and R23).
 
 The ECO routed 38 nets: 12 new ones, and 26 whose pins it moved, with the five clusters' tie nets among
 them. Sign-off counted 41 rerouted nets, the router having shifted three neighbours, against the bound of
-50 in revision 2's targets. No cell was added, removed, resized or moved (R24). The plan takes about 10 s
+50 in revision 2's targets. No cell was added, removed, resized or moved (R25). The plan takes about 10 s
 and the routing 6 s on 8 threads.
 
 Spares left for revision 3, by kind: 92 ``inv``, 61 ``nand2``, 60 ``nor2``, 60 ``ao22``, 30 ``ao21``,
@@ -877,6 +879,16 @@ none, and every interface within its budget. In the scan mode it drives both clo
 
 Releases
 --------
+
+Release 1.2 is revision 2 (*Dammam-WGE interface*, section Revisions), made in metal alone on release
+1.1's layout, with the hand-off corrections that these notes describe: a window round each pin in the
+LEF, the clock pins' skew in scan mode, one SDC per mode and corner, and every path group in the timing
+reports. Its views are those in ``views/``, and its runs are recorded in ``runs/r22-revision-2.rst``.
+``make signoff`` rebuilds release 1.1's layout from the unchanged scripts, checks its database, DEF,
+GDS, netlist and SPEFs against release 1.1's recorded checksums, builds revision 2 with ``make eco`` and
+signs off both. Release 1.1's sign-off configuration stays in ``signoff/dammam_wge.toml``, and revision
+2's is ``signoff/dammam_wge_rev2.toml``, with the same limits, a ``[frozen]`` table on release 1.1's
+routed layout and its own targets.
 
 Release 1.1 is commit b82813f (``git checkout b82813f``), signed off by ``make signoff`` from a clean
 checkout (R20) and by the release run (R21). Its views are those in ``views/`` at that commit, and its

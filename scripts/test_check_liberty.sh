@@ -21,7 +21,7 @@ done
 expect_failure() {
   local name=$1 mode=$2 finding=$3 view_dir=$4 script=$5
   local log=$work/$name.log
-  if MODE=$mode CORNER=slow VIEW_DIR=$view_dir OUT_DIR=$work/$name SIGNOFF_CONFIG=${SIGNOFF_CONFIG:-signoff/dammam_wge.toml} \
+  if MODE=$mode CORNER=slow VIEW_DIR=$view_dir OUT_DIR=$work/$name SIGNOFF_CONFIG=${SIGNOFF_CONFIG:-signoff/dammam_wge_common.toml} \
       $PNR "$script" > "$log" 2>&1; then
     echo "check_liberty selftest $name: FAIL, the check passed on a broken input"
     failures=$((failures + 1))

@@ -451,6 +451,24 @@ their tie cells are kept from repair by ``dont_touch``. The spare flops are not,
 stops at a ``dont_touch`` flop, and each takes the clock net of the nearest register, so that it adds no
 leaf of its own. Spare flops are on no scan chain.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 (*Dammam-WGE interface*, section Revisions) is made in metal alone on release 1.1's routed
+layout, whose base layers are taped out. Its RTL is release 1.1's with ``eco/rtl.patch``. The sticky bit
+needs a register that sees every cycle in which it can be set or cleared, and 30 of the 31 spare flops
+sit behind clock gates, so it takes the one on the ungated ``core_clk`` leaf of the other sticky bits, in
+control cluster 1. That leaf lies about 85 um west of the drain lanes, where the saturations occur, and
+50 um north of the answer register. The conversion term is therefore taken from a register, stage 2's
+lowest mantissa bit, which only a saturated conversion sets, rather than from the exponent compare, which
+settles about 1,040 ps into the cycle. Each of the two 85 um nets gets a spare buffer halfway, in array
+cluster 2, and the bit's output a BUFx4 towards the answer register. The version field's two bits trade
+next-state logic, so that change needs no spare.
+
+The plan touches 38 nets: 12 new ones, and 26 whose pins it moves, with the five used clusters' tie nets.
+The router may shift a few neighbours while it fits them, so revision 2's targets bound the rerouted nets
+at 50, about 30% over the plan, and allow no cell to be added, removed, resized or moved.
+
 Verification
 ------------
 

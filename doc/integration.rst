@@ -880,10 +880,12 @@ none, and every interface within its budget. In the scan mode it drives both clo
 Releases
 --------
 
-Release 1.2 is revision 2 (*Dammam-WGE interface*, section Revisions), made in metal alone on release
-1.1's layout, with the hand-off corrections that these notes describe: a window round each pin in the
+Release 1.2 is commit 301effa (``git checkout 301effa``), signed off by ``make signoff`` from a clean
+checkout (R26) and by the release run of revision 2 (R27). It is revision 2 (*Dammam-WGE interface*,
+section Revisions), made in metal alone on release 1.1's layout, with the hand-off corrections that these notes describe: a window round each pin in the
 LEF, the clock pins' skew in scan mode, one SDC per mode and corner, and every path group in the timing
-reports. Its views are those in ``views/``, and its runs are recorded in ``runs/r22-revision-2.rst``.
+reports. Its views are those in ``views/``, its runs are recorded in ``runs/r22-revision-2.rst``, and its
+record, ``runs/r26-release-1.2.rst``, gives the size and checksum of every hand-off file.
 ``make signoff`` rebuilds release 1.1's layout from the unchanged scripts, checks its database, DEF,
 GDS, netlist and SPEFs against release 1.1's recorded checksums, builds revision 2 with ``make eco`` and
 signs off both. Release 1.1's sign-off configuration stays in ``signoff/dammam_wge.toml``, and revision

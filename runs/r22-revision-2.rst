@@ -105,7 +105,9 @@ What failed or went unchecked
 -----------------------------
 
 The check that release 1.1's files keep their recorded checksums was seen to fail once, on a copy of the
-DEF with one byte added. The random-pattern comparison in the plan is no proof. The proofs are sign-off's
+DEF with one byte added. The plan's own check was seen to fail once, given release 1.1's synthesis as the
+reference in place of revision 2's: ``3 registers or outputs differ from revision 2:
+['u_apb_regs.access_data[8]', 'u_apb_regs.access_data[9]', 'u_apb_regs.answer_value[5]']``. The random-pattern comparison in the plan is no proof. The proofs are sign-off's
 ``equiv`` and ``rtl`` on the routed netlist. A saturation in the same cycle as a ``CLEAR`` cannot be aimed
 from the ports, so an assertion in revision 2's RTL covers it, and the testbench sweeps ``CLEAR`` across a
 saturating slot update without deciding the boundary cycle.

@@ -298,6 +298,24 @@ utilization in brackets. The records beside this file give the causes and fixes.
      -
      - 0
      - 16,388 (59.3%)
+   * - R26
+     - 301effa
+     - ``make signoff`` on a fresh clone, both configurations
+     - +50.6
+     - 0
+     - +10.1
+     - 3 tracks
+     - 0
+     - 16,388 (59.3%)
+   * - R27
+     - 301effa
+     - Release run of revision 2 (``--release``)
+     - +50.6
+     - 0
+     - +10.1
+     - 3 tracks
+     - 0
+     - 16,388 (59.3%)
    * - CI
      - b82813f
      - Global placement
@@ -369,3 +387,8 @@ overflow and area. R22 and R23 give the flow's own timing of the routed ECO, R24
 sign-off failed every check that runs the testbench, because the locked testbench expects version 1 in
 ``ID``, and passed the rest. R25 passed every check. Their record is ``r22-revision-2.rst``. The picture is
 drawn from R25's layout, with the ECO's spares and wires marked.
+
+R26 and R27 are release 1.2's runs: ``make signoff`` on a fresh clone of 301effa with an empty build
+folder, which rebuilt release 1.1's layout to the bytes of its record and revision 2's to the bytes of
+R25, and the release run of revision 2's configuration on that build. Their record is
+``r26-release-1.2.rst``. CI passed on a fresh clone of 301effa in 14 minutes.

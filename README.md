@@ -20,14 +20,18 @@ whose base layers are taped out: a script maps it onto 12 of release 1.1's spare
 nets on release 1.1's routed database, and no cell is added, removed, resized or moved. Release 1.2 also
 corrects release 1.1's hand-off: a window round each pin in the LEF's obstructions, the skew between the
 two clock pins in the scan constraints, one hand-off SDC per mode and corner, every path group in the
-timing reports, and the documents. Revision 2's whole sign-off (R25) gave SIGNOFF PASS, and release 1.1's
-configuration still passes on its own layout with these scripts. The committed views in `views/` are
-revision 2's. `tb/pending` is empty. Listed but not failing: four surviving mutants, explained in
+timing reports, and the documents. Release 1.2 is commit 301effa. `make signoff` on a fresh clone of it
+with an empty build folder (R26) rebuilt release 1.1's layout to the checksums of its record and gave
+SIGNOFF PASS for both configurations, `signoff/dammam_wge.toml` (release 1.1) and
+`signoff/dammam_wge_rev2.toml` (revision 2), with every own check passing on both layouts. The release
+run of revision 2 (R27) gave SIGNOFF PASS, and CI passed on a fresh clone of that commit. The committed
+views in `views/` are revision 2's. `tb/pending` is empty. Listed but not failing: four surviving mutants, explained in
 `runs/`; 30 of the 31 spare flops sit behind clock gates (release 1.1's records said 29), and the only
 free-running one is now in use;
 the flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners;
-the SRAM figures are estimates. The record of revision 2's runs is
-[runs/r22-revision-2.rst](runs/r22-revision-2.rst).
+the SRAM figures are estimates. The records are [runs/r22-revision-2.rst](runs/r22-revision-2.rst) for
+revision 2's runs and [runs/r26-release-1.2.rst](runs/r26-release-1.2.rst) for the release, with a table of
+release 1.1 against revision 2 and the hand-off files' checksums.
 
 ## Targets and results
 
@@ -52,7 +56,7 @@ period). Paths are named by their path group. The routed reports by group are in
 | Starting utilization, aspect | 54%, about 1.3:1 | 53.8%, 1.30 (core 145.908 x 112.32 um, fixed since RTL freeze) | R25, own check |
 | Die area | <= 17,523 um2 | 17,522.6 um2 (150.228 x 116.64 um) | R25, sign-off `goals` |
 | Static IR drop per rail, 2.5 mW per SRAM, fed at three points per strap | <= 3% | 1.20% VDD, 1.21% VSS | R25, sign-off `ir` |
-| The same, fed at the strap ends alone | <= 3% | 2.05% VDD, 2.05% VSS | R19 on release 1.1's grid, which revision 2 keeps |
+| The same, fed at the strap ends alone | <= 3% | 2.02% VDD, 2.02% VSS (release 1.1: 2.05% on both, R19) | R25, strap-end analysis |
 | Power at the workload, typical corner | <= 66.4 mW | 63.6 mW | R25, sign-off `goals` |
 | Metal-only change: nets rerouted | <= 50, from the ECO's plan of 38 | 41 | R25, sign-off `frozen` and `goals` |
 | Metal-only change: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; ports, pins, outline, base layers, clock tree, M8, V8 and M9 unchanged | R25, sign-off `frozen` |

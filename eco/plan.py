@@ -61,7 +61,7 @@ def read_spares(path):
 
 
 class Plan:
-    """The edits, kept both as laypnr commands and as changes to the netlist model."""
+    """The edits, kept both as layout commands and as changes to the netlist model."""
 
     def __init__(self, netlist, positions, spares):
         self.netlist = netlist

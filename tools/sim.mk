@@ -15,3 +15,8 @@ sim-version:
 	@poppy --version | grep -q '^$(SIM_VERSION) ' || { echo "simulator: want $(SIM_VERSION), have $$(poppy --version)"; exit 1; }
 	@echo "simulator: $(SIM_VERSION)"
 .PHONY: sim-version
+
+# Simulator command for scripts, the option that drops assertions, and the message of a failed one
+SIM_RUN := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
+SIM_NO_ASSERTIONS := --no-assert
+SIM_ASSERTION_FAILED := concurrent assertion failed

@@ -245,7 +245,9 @@ position of the top bit of ``|A|`` (0 to 23), the biased FP32 exponent is ``n + 
 - An exponent of 0 or less gives +0.
 - An exponent of 255 or more gives the largest finite value with the sign of ``A``
   (``0x7F7FFFFF`` or ``0xFF7FFFFF``).
-- Otherwise the conversion is exact, because ``|A|`` has at most 24 significant bits.
+- Otherwise the conversion is exact, because ``|A|`` is at most 2^23 and so has at most 23 significant
+  bits. The lowest mantissa bit of an exact conversion is therefore 0, while both saturated values have
+  it set.
 
 Slot update
 ~~~~~~~~~~~

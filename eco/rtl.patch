@@ -95,8 +95,8 @@
        s2_stored <= read_word[32*l +: 32];
      end
  
-+    // An exact conversion leaves the lowest mantissa bit 0, since |A| has at most 23 significant
-+    // bits below 2^23, so that bit is set exactly when the conversion saturated
++    // An exact conversion leaves the lowest mantissa bit 0, because |A| is at most 2^23 and so has at
++    // most 23 significant bits. The bit is therefore set exactly when the conversion saturated.
 +    assign conversion_saturated[l] = s2_converted[0];
 +
      // Order the operands by magnitude

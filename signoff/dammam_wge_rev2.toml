@@ -9,9 +9,9 @@ synth = "build/eco/synth/dammam_wge.v"
 def = "build/eco/final/dammam_wge.def"
 gds = "build/eco/final/dammam_wge.gds"
 
-# Metal-only change on release 1.1's routed layout
+# Metal-only change on release 1.1's routed layout, whose DEF make check-release-1.1 holds to its record
 [frozen]
-start = "build/flow/eco/dammam_wge.def"
+start = "build/flow/final/dammam_wge.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 reason = "revision 2 is mapped onto release 1.1's spare cells in metal, on base layers that are taped out"

@@ -431,8 +431,9 @@ def main():
         report.write('spare\tmaster\tx_um\ty_um\tfunction\n')
         for name, master, x, y, function in plan.used:
             report.write(f'{name}\t{master}\t{x:.3f}\t{y:.3f}\t{function}\n')
-    say(f'{len(plan.used)} spares used, {len(plan.free)} left, {len(plan.touched)} nets to route '
-        f'({len(plan.new_nets)} new)')
+    ties = sum(1 for spare in plan.free if spare[1].startswith('TIE'))
+    say(f'{len(plan.used)} spares used, {len(plan.free) - ties} left besides {ties} tie cells, '
+        f'{len(plan.touched)} nets to route ({len(plan.new_nets)} new)')
     print('eco plan: PASS', flush=True)
 
 

@@ -334,6 +334,7 @@ signoff: views timing-reports check-final eco
 	$(MAKE) --no-print-directory check-release-1.1 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory clear-cover || status=1; \
 	$(MAKE) --no-print-directory check-liberty LIBERTY_VIEWS=$(FINAL) LIBERTY_CHECK=build/checks/liberty_1.1 || status=1; \
 	$(MAKE) --no-print-directory check-liberty || status=1; \
 	$(MAKE) --no-print-directory check-pin-access || status=1; \
@@ -432,7 +433,7 @@ check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC) $(MACRO_DERATE_V
 .PHONY: check-macro-derate
 
 # CI: every step runs, and any failure fails the whole
-CI_STEPS := check-macro-derate signoff-function eco-signoff-function ci-flow equivalence signoff-early check-floorplan
+CI_STEPS := check-macro-derate signoff-function eco-signoff-function clear-cover ci-flow equivalence signoff-early check-floorplan
 ci: tool-versions
 	@failed=""; \
 	for step in $(CI_STEPS); do \
@@ -518,6 +519,13 @@ eco-own-checks: eco-views eco-timing-reports $(ECO)/plan/spares_used.tsv
 	  CHECK_NETLIST=$(ECO)/final/$(TOP).v CHECK_OUT=build/checks/rev2 XPROP_RTL="$(ECO_RTL_FILES)" \
 	  FINAL_DIR=$(ECO)/final SPARES_IN_USE=$(ECO)/plan/spares_used.tsv
 .PHONY: eco-own-checks
+
+# Revision 2's CLEAR sweep with a probe that counts the cycles in which a saturation meets a CLEAR, a run
+# without the sweep that the count must fail, and the mutant that lets a CLEAR win
+clear-cover: eco-sources scripts/clear_cover.sh tests/clear_cover/clear_cover_probe.sv tests/clear_cover/clear_wins.patch
+	@SIM_RUN="$(SIM_RUN)" SIM_NO_ASSERTIONS="$(SIM_NO_ASSERTIONS)" SIM_ASSERTION_FAILED="$(SIM_ASSERTION_FAILED)" \
+	  SRC=$(ECO_SRC) WORK=build/checks/clear_cover scripts/clear_cover.sh
+.PHONY: clear-cover
 
 # The project's own checks
 -include scripts/checks.mk

@@ -335,6 +335,7 @@ signoff: views timing-reports check-final eco
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory clear-cover || status=1; \
+	$(MAKE) --no-print-directory rerouted-nets || status=1; \
 	$(MAKE) --no-print-directory check-liberty LIBERTY_VIEWS=$(FINAL) LIBERTY_CHECK=build/checks/liberty_1.1 || status=1; \
 	$(MAKE) --no-print-directory check-liberty || status=1; \
 	$(MAKE) --no-print-directory check-pin-access || status=1; \
@@ -526,6 +527,18 @@ clear-cover: eco-sources scripts/clear_cover.sh tests/clear_cover/clear_cover_pr
 	@SIM_RUN="$(SIM_RUN)" SIM_NO_ASSERTIONS="$(SIM_NO_ASSERTIONS)" SIM_ASSERTION_FAILED="$(SIM_ASSERTION_FAILED)" \
 	  SRC=$(ECO_SRC) WORK=build/checks/clear_cover scripts/clear_cover.sh
 .PHONY: clear-cover
+
+# Nets whose wiring revision 2's ECO changed, against its plan, with every clock net held to release 1.1's
+# wiring, then the same check on broken copies. The DEFs are read as they stand, so that no stage starts.
+REROUTED := build/checks/rerouted
+rerouted-nets: scripts/rerouted_nets.py scripts/test_rerouted_nets.sh
+	@for file in $(FINAL)/$(TOP).def $(ECO)/final/$(TOP).def $(ECO)/plan/edits.tcl; do \
+	  [ -f $$file ] || { echo "rerouted-nets: FAIL, no $$file"; exit 1; }; \
+	done
+	python3 scripts/rerouted_nets.py --before $(FINAL)/$(TOP).def --after $(ECO)/final/$(TOP).def \
+	  --plan $(ECO)/plan/edits.tcl --out $(REROUTED)/rerouted.tsv --max 50
+	WORK_DIR=$(REROUTED)/selftest scripts/test_rerouted_nets.sh
+.PHONY: rerouted-nets
 
 # The project's own checks
 -include scripts/checks.mk

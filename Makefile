@@ -148,12 +148,12 @@ correlation-selftest: scripts/correlation.py scripts/test_correlation.sh flow/co
 .PHONY: correlation correlation-selftest
 
 # Skew between the core_clk and apb_clk pins that the scan-mode crossings allow, from the worst crossing
-# slacks at SS and FF, one session a corner. The layout and its SPEFs are read as they stand, so that a
-# later revision's database can be named instead and no flow stage is started.
-SCAN_SKEW := build/scan_skew
+# slacks at SS and FF on sign-off's extraction, one session a corner. The layout and its SPEFs are read as
+# they stand, so that a later revision's database can be named instead and no flow stage is started.
+SCAN_SKEW ?= build/scan_skew
 SCAN_SKEW_ODB ?= $(BUILD)/eco/$(TOP).odb
-SCAN_SKEW_SPEF_slow ?= $(FINAL)/$(TOP)_ss.spef
-SCAN_SKEW_SPEF_fast ?= $(FINAL)/$(TOP)_ff.spef
+SCAN_SKEW_SPEF_slow ?= build/signoff_full/parasitics/SS.spef
+SCAN_SKEW_SPEF_fast ?= build/signoff_full/parasitics/FF.spef
 SCAN_SKEW_SDC ?= constraints/scan.sdc
 scan-skew: flow/scan_skew.tcl scripts/scan_skew.py
 	@for file in $(SCAN_SKEW_ODB) $(SCAN_SKEW_SPEF_slow) $(SCAN_SKEW_SPEF_fast) $(SCAN_SKEW_SDC); do \
@@ -340,8 +340,9 @@ signoff: views timing-reports check-final eco
 	$(MAKE) --no-print-directory check-liberty || status=1; \
 	$(MAKE) --no-print-directory check-pin-access || status=1; \
 	$(MAKE) --no-print-directory scan-skew || status=1; \
-	$(MAKE) --no-print-directory scan-skew SCAN_SKEW_ODB=$(ECO)/layout/$(TOP).odb \
-	  SCAN_SKEW_SPEF_slow=$(ECO)/final/$(TOP)_ss.spef SCAN_SKEW_SPEF_fast=$(ECO)/final/$(TOP)_ff.spef || status=1; \
+	$(MAKE) --no-print-directory scan-skew SCAN_SKEW=build/scan_skew_rev2 SCAN_SKEW_ODB=$(ECO)/layout/$(TOP).odb \
+	  SCAN_SKEW_SPEF_slow=build/signoff_rev2/parasitics/SS.spef \
+	  SCAN_SKEW_SPEF_fast=build/signoff_rev2/parasitics/FF.spef || status=1; \
 	$(MAKE) --no-print-directory signoff-edge-feed || status=1; \
 	exit $$status
 

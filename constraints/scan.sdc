@@ -160,12 +160,13 @@ set_false_path -hold -from [get_clocks apb_clk] -through $reset_ports -to [get_c
 # within a clock.
 
 # Skew between the clock pins
-# The chip may deliver core_clk up to 40 ps after apb_clk or up to 100 ps before it. The routed
-# crossings of revision 2's layout allow 53.7 ps and 111.8 ps at FF (make scan-skew), and each
-# figure keeps at least 5 ps of that for the flow's extraction, which reads hold up to 3.3 ps more
-# optimistically than sign-off's. Release 1.1's layout allows 55.9 ps and 111.7 ps. A late core_clk takes hold from the paths into core_clk and setup
-# from the paths back, and an early one the other two checks. The timer puts an inter-clock
-# uncertainty in place of the clocks' own, so each value below is the skew plus 35 ps or 8 ps.
+# The chip may deliver core_clk up to 40 ps after apb_clk or up to 100 ps before it. On sign-off's
+# extraction the routed crossings of revision 2 allow 50.8 ps and 112.2 ps at FF, and those of release
+# 1.1 allow 55.5 ps and 112.1 ps (make scan-skew, R28). The flow's extraction reads hold up to 3.9 ps
+# more optimistically than sign-off's at the critical endpoints (R25, make correlation). A late core_clk
+# takes hold from the paths into core_clk and setup from the paths back, and an early one the other two
+# checks. The timer puts an inter-clock uncertainty in place of the clocks' own, so each value below is
+# the skew plus 35 ps or 8 ps.
 set core_clk_late 40
 set core_clk_early 100
 set_clock_uncertainty -from [get_clocks apb_clk] -to [get_clocks core_clk] -hold [expr {8 + $core_clk_late}]

@@ -79,9 +79,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, type=Path, help="folder of the corners' TSVs")
     parser.add_argument("--out", required=True, type=Path, help="summary to write")
-    parser.add_argument("--margin", type=float, default=5.0,
-                        help="slack (ps) kept under the bound when the figure is rounded, which covers the flow's "
-                             "extraction reading hold up to 4 ps above sign-off's")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="slack (ps) kept under the bound when the figure is rounded. Sign-off's wires need "
+                             "none. The flow's extraction reads hold up to 3.9 ps more optimistically than "
+                             "sign-off's at the critical endpoints (R25, make correlation), so give 3.9 with its "
+                             "wires.")
     parser.add_argument("--step", type=float, default=10.0, help="step (ps) that the figure is rounded down to")
     args = parser.parse_args()
 
@@ -115,8 +117,8 @@ def main():
         figure = max(math.floor((bound - args.margin) / args.step) * args.step, 0.0)
         lines.append(f"core_clk {direction}: bound {bound:.2f} ps, set by {bound_key[0]} {bound_key[1]} at "
                      f"{bound_corner.upper()}, {row['startpoint']} -> {row['endpoint']}")
-        lines.append(f"{'':14} allowed by the constraints {in_sdc:.2f} ps, "
-                     f"a round figure {args.margin:g} ps under the bound {figure:.0f} ps")
+        lines.append(f"{'':14} allowed by the constraints {in_sdc:.2f} ps, {bound - in_sdc:.2f} ps under the bound")
+        lines.append(f"{'':14} largest multiple of {args.step:g} ps with {args.margin:g} ps kept: {figure:.0f} ps")
         for corner in CORNERS:
             for key in keys:
                 if corners[corner][key]["sdc_slack"] < 0:

@@ -24,7 +24,7 @@ dammam_wge_rev2,exceptions,19
 dammam_wge_rev2,hold_slack_ns,0.010099
 dammam_wge_rev2,max_delays_ns,16.176
 dammam_wge_rev2,period_ns,1.176
-dammam_wge_rev2,power_mw,63.6225
+dammam_wge_rev2,power_mw,65.7054
 dammam_wge_rev2,setup_slack_ns,0.050644
 dammam_wge_rev2,synth_cells,35290
 dammam_wge_rev2,timed_endpoints,30167

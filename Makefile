@@ -308,9 +308,12 @@ signoff-early: $(BUILD)/global_place/$(TOP).def
 signoff-timing: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff_timing
 
-# Power of the workload by part, from the last whole sign-off run
-power-split: $(FINAL)/$(TOP).def
-	python3 scripts/power_split.py --instances build/signoff_full/power/instances.tsv --def $< \
+# Power of the workload by part, from the last whole sign-off run of release 1.1 unless POWER_RUN and
+# POWER_DEF name another
+POWER_RUN ?= build/signoff_full
+POWER_DEF ?= $(FINAL)/$(TOP).def
+power-split:
+	python3 scripts/power_split.py --instances $(POWER_RUN)/power/instances.tsv --def $(POWER_DEF) \
 	  --limits signoff/dammam_wge.limits.toml
 .PHONY: power-split
 

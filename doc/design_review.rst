@@ -9,7 +9,8 @@ built design, in which each case was run as a directed test or timing check, and
 R24 to R30 come from a review of the signed-off layout, its constraints and its records, and R31 to R46
 from a review of release 1.0's hand-off as an integrator reads it, and of its hold buffers and clock tree.
 R47 to R51 come from the same reading of release 1.1's hand-off, and R52 to R56 from the review of
-revision 2's change and of its mapping onto the spare cells, each case timed on the ECO's layout.
+revision 2's change and of its mapping onto the spare cells, each case timed on the ECO's layout. R57 to
+R61 come from a reading of release 1.2, its testbench and its records.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +369,9 @@ revision 2's change and of its mapping onto the spare cells, each case timed on 
        ``apb_clk``, hold failed at FF from ``request_clear`` into ``act_frame_flag``
      - serious
      - The scan constraints allow ``core_clk`` 40 ps late and 100 ps early as inter-clock uncertainty,
-       below what revision 2's crossing slacks permit (53.7 and 111.8 ps)
-     - ``make scan-skew`` on revision 2's layout, R25, and sign-off ``slack`` in scan mode
+       below what revision 2's crossing slacks permit on sign-off's extraction (50.8 and 112.2 ps)
+     - ``make scan-skew`` on revision 2's layout and sign-off's SPEF, R28, and sign-off ``slack`` in
+       scan mode
    * - R49
      - The hand-off constraints carried only the SS macro derates, so at FF the SRAMs' clock-to-output
        read slower and their hold time 1.6 times longer than they are
@@ -427,3 +429,47 @@ revision 2's change and of its mapping onto the spare cells, each case timed on 
      - The register is stitched in metal after ``nonfinite_flag``, on its own clock leaf, into chain 2,
        which grows from 804 to 805 flops
      - Own scan chain and shift checks on revision 2, with the spares in use read from the plan
+   * - R57
+     - The testbench stepped ``CLEAR`` two core cycles at a time across a saturating tile's slot update
+       and could not show that any point met the saturation's cycle, so the rule that a saturation wins
+       rested on an assertion that no run was known to exercise
+     - minor
+     - The sweep searches for the last ``CLEAR`` start that leaves ``SATURATED`` set, then steps one core
+       cycle at a time round it, with ``apb_clk`` moved at each point so that the command reaches the
+       core one cycle later. A probe bound into the register block counts the cycles in which a
+       saturation meets a ``CLEAR``
+     - ``make clear-cover`` (R28): two such cycles, the bit set after each and the assertion held. A run
+       without the sweep fails the count, and the mutant in which ``CLEAR`` wins dies on the assertion
+       and passes the testbench's own checks
+   * - R58
+     - Revision 2's workload run streamed eight more tiles after the throughput measurement, so its
+       power averaged over a run 1.8 times longer and less active than release 1.1's
+     - minor
+     - The added stream runs in ``test=arith``, and the workload run is release 1.1's again
+     - Sign-off ``power`` on revision 2 (R28), with the recorded figure renewed
+   * - R59
+     - The scan-mode skew allowed to the integrator came from the flow's extraction, the documents gave
+       three correlation figures (3.3, 3.9 and up to 4 ps), and the release record said each allowance
+       kept at least 13 ps where the early one kept 11.8 ps
+     - minor
+     - ``make scan-skew`` reads sign-off's SPEFs. The constraints and documents give one correlation
+       figure, 3.9 ps of hold at the critical endpoints from R25, and the headroom of each allowance
+     - ``make scan-skew`` on both layouts, R28
+   * - R60
+     - Revision 2's ``[frozen]`` comparison started from a DEF that the release 1.1 check did not cover,
+       and the records neither named the 41 rerouted nets nor showed that the clock nets kept their wires
+     - minor
+     - The comparison starts from release 1.1's final DEF, whose checksum the check holds, and
+       ``make rerouted-nets`` lists every rerouted net and fails if a clock net's wiring changed
+     - ``make check-release-1.1`` and ``make rerouted-nets`` with its selftest, R28
+   * - R61
+     - The records gave two figures for the new register's setup slack (+59.0 and +59.1 ps) and for the
+       spares left (422 and 453), the specification allowed ``|A|`` 24 significant bits where the
+       conversion flag relies on 23, and the notes did not say that release 1.1's abstract had passed
+       the pin access test
+     - minor
+     - One figure for each fact (+59.1 ps on the flow's extraction, +71.4 ps on sign-off's, and 422
+       spares besides the 31 tie cells), the specification states the property of the lowest mantissa
+       bit, and the notes call the pin windows a precaution
+     - Reading of the README, the specification, the integration notes and the run records; the ECO
+       plan's log

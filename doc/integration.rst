@@ -93,8 +93,11 @@ and M8 carries the lower supply mesh. M9 holds only the supply straps, which are
 so M9 is left out of the obstructions and the pins describe it exactly. Round each signal pin the
 obstruction of the pin's layer is opened by one track pitch and the minimum spacing (72 nm on M4 and M5),
 wherever the block has no metal there but the pin and the pin's own wire along its track, so that no
-obstruction covers a pin. Route the NPU's nets in channels that you leave between the copies, or across a
-copy on Pad, and reach each pin at its edge on its own layer.
+obstruction covers a pin. Each window opens only on the pin's own layer, so a parent reaches the pin on
+that layer from the die edge. Release 1.1's abstract, which had no windows, also passed the parent pin
+access test (``make check-pin-access``), so the windows are a precaution and not the fix of a failure
+seen here. Route the NPU's nets in channels that you leave between the copies, or across a copy on Pad,
+and reach each pin at its edge on its own layer.
 
 Supplies
 --------
@@ -250,6 +253,8 @@ period. The share of the SRAM macros is assumed, not measured.
    * - Total (limit 66.4 mW)
      - 65.7 mW
      - R19
+
+Revision 2 draws the same 65.7 mW, split the same way, over the same workload run of 4,190.7 ns (R28).
 
 The decap cells have no Liberty view, so their leakage is left out. The transistor models give it as
 about 0.15 uW in all.
@@ -442,8 +447,8 @@ During the test the block times the paths between ``core_clk`` and ``apb_clk`` a
 clock, so the skew between the two clock pins matters. The scan constraints allow ``core_clk`` to reach
 its pin up to 40 ps after ``apb_clk`` reaches its own, or up to 100 ps before it, and the chip must keep
 the skew within that window at every corner during shift and capture. Both figures are round values
-under what revision 2's layout allows (``make scan-skew`` on the flow's extraction). Setup on the
-crossings leaves more than 9 ns either way.
+under what revision 2's layout allows on sign-off's extraction (``make scan-skew``, R28), which leaves
+10.8 ps late and 12.2 ps early. Setup on the crossings leaves more than 9 ns either way.
 
 .. list-table::
    :header-rows: 1
@@ -455,15 +460,15 @@ crossings leaves more than 9 ns either way.
      - Limiting path
    * - ``core_clk`` late
      - 40 ps
-     - 53.7 ps, hold at FF
+     - 50.8 ps, hold at FF
      - ``u_apb_regs.request_select[0]`` to ``u_apb_regs.answer_value[5]``
    * - ``core_clk`` early
      - 100 ps
-     - 111.8 ps, hold at FF
+     - 112.2 ps, hold at FF
      - ``u_apb_regs.acknowledge`` to ``u_apb_regs.u_acknowledge_sync.first_stage``
 
-Release 1.1's layout allows 55.9 ps late, set by ``u_apb_regs.request_clear`` into
-``u_apb_regs.act_frame_flag``, and 111.7 ps early.
+Release 1.1's layout allows 55.5 ps late, set by ``u_apb_regs.request_clear`` into
+``u_apb_regs.act_frame_flag``, and 112.1 ps early, on the same extraction.
 
 In functional use, tie ``test_mode``, ``scan_en`` and ``scan_in[7:0]`` to 0. You can leave
 ``scan_out[7:0]`` open. Each chain ends on a register that the synchronized reset clears, so the scan
@@ -669,19 +674,21 @@ and 9 take each other's next-state logic, which needs no spare.
 
 The conversion is taken from stage 2's register rather than from the exponent compare in stage 1,
 because the compare settles about 1,040 ps into the cycle at SS and the 85 um to the sticky bit then
-missed setup by 27 ps (R22). An exact conversion of a 24-bit accumulator never sets the lowest mantissa
-bit, so that bit is set exactly when the conversion saturated. The select bits and ``CLEAR`` cross from
+missed setup by 27 ps (R22). An exact conversion leaves the lowest mantissa bit 0, because ``|A|`` is at
+most 2^23 and so has at most 23 significant bits (*Dammam-WGE interface*, section FP32 conversion), so
+that bit is set exactly when the conversion saturated. The select bits and ``CLEAR`` cross from
 the APB side, and scan mode times them with one tester clock, so they are taken behind the hold buffers
 that the other status bits already have (R22 and R23).
 
 The ECO routed 38 nets: 12 new ones, and 26 whose pins it moved, with the five clusters' tie nets among
 them. Sign-off counted 41 rerouted nets, the router having shifted three neighbours, against the bound of
-50 in revision 2's targets. No cell was added, removed, resized or moved (R25). The plan takes about 10 s
+50 in revision 2's targets. ``make rerouted-nets`` names them from release 1.1's routed DEF and revision
+2's, and shows that no clock net's wiring changed (R28). No cell was added, removed, resized or moved (R25). The plan takes about 10 s
 and the routing 6 s on 8 threads.
 
 Spares left for revision 3, by kind: 92 ``inv``, 61 ``nand2``, 60 ``nor2``, 60 ``ao22``, 30 ``ao21``,
-30 ``oa21``, 30 ``buf2``, 29 ``buf4`` and 30 ``flop``, 422 cells, with every cluster's tie cell. By region
-223 lie in the array, 90 in the feeder, 88 in the drain and 52 in the control clusters. Control cluster 1
+30 ``oa21``, 30 ``buf2``, 29 ``buf4`` and 30 ``flop``, 422 cells, besides every cluster's tie cell. By
+region 208 lie in the array, 84 in the feeder, 82 in the drain and 48 in the control clusters. Control cluster 1
 has given its free-running flop, so a change that needs another ungated register must move a spare
 flop's clock pin to an ungated leaf in metal. ``build/eco/plan/spares_used.tsv`` lists the spares used.
 
@@ -879,6 +886,11 @@ none, and every interface within its budget. In the scan mode it drives both clo
 
 Releases
 --------
+
+Release 1.2.1 keeps every layout file and view of release 1.2. Its testbench reaches the cycle in which a saturation meets a ``CLEAR``, revision
+2's power is measured over release 1.1's workload run, the scan-mode skew above comes from sign-off's
+extraction, and ``make rerouted-nets`` names the rerouted nets. Its record is
+``runs/r28-release-1.2.1.rst``.
 
 Release 1.2 is commit 301effa (``git checkout 301effa``), signed off by ``make signoff`` from a clean
 checkout (R26) and by the release run of revision 2 (R27). It is revision 2 (*Dammam-WGE interface*,

@@ -478,3 +478,12 @@ sustained workload, random stalls on all three streams, each reset alone in mid-
 the first cycle after it, non-finite and subnormal errors, rounding ties and saturation, accumulator
 overflow and exponent extremes, FP32 saturation, the readout rules and the register map. The workload run
 prints ``FIGURE macs_per_cycle`` and ``FIGURE tile_cycles`` and gives the activity for power.
+
+Revision 2's testbench patch checks ``STATUS.SATURATED`` in the existing runs and leaves the workload run
+as release 1.1 has it, so both revisions' power comes from the same activity. The arithmetic run adds
+conversions and slot sums at the edge of saturation, and a stream that comes close to 2^128 without
+reaching it. The register map run searches for the last ``CLEAR`` that leaves the bit set after a tile
+that saturates in one drain word, then steps ``CLEAR`` one core cycle at a time round it, so that one
+point meets the saturation's cycle. Which point that is can't be seen at the ports, so ``make
+clear-cover`` binds a probe into the register block that counts those cycles, and the RTL's assertion
+checks the bit there.

@@ -33,8 +33,8 @@ from ``request_select`` had lost the two hold buffers that the answer register's
 R23: conversion from stage 2
 ----------------------------
 
-An exact conversion of a 24-bit accumulator never sets the lowest mantissa bit, because ``|A|`` has at
-most 23 significant bits below 2^23, while a saturated one sets it. Revision 2's RTL therefore flags a
+An exact conversion never sets the lowest mantissa bit, because ``|A|`` is at most 2^23 and so has at
+most 23 significant bits, while a saturated one sets it. Revision 2's RTL therefore flags a
 conversion from ``s2_converted[0]`` while stage 2 holds the word, and the mapping follows it with one
 NAND2 of the two lanes' inverted bits. Bit 5 now joins ahead of the answer register's hold buffers
 (1c95461). The setup miss went, with +59.1 ps at the sticky bit, and hold at the answer register read
@@ -97,6 +97,9 @@ flops by the scan chain check.
    check_scan_chains: chain 2: 805 flops, ['core_clk'], inverting, last u_feeder.g_row[0].row_step_first
    check_scan_chains: PASS balance: core chains of 804 to 805 flops, bound 8 (1% of the mean 804.4)
    own-checks: PASS
+
+The plan's count of 453 spares left includes the 31 tie cells, which stay with their clusters. The
+integration notes count 422 spares besides them, and from release 1.2.1 the plan prints the same.
 
 Release 1.1's sign-off configuration, run on release 1.1's layout with these scripts and constraints,
 passed (30 passed; not applicable: frozen, antenna, rebuilt, levels), its figures within the record.

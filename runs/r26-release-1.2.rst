@@ -312,8 +312,9 @@ proofs are sign-off's ``equiv`` and ``rtl``. Weaknesses found and left as they a
 - 30 of the 31 spare flops take a gated clock, and the one ungated spare is now in use, so a later change
   that needs a free-running register must move a spare flop's clock pin in metal.
 - The scan-mode skew margins rest on the flow's extraction, which reads hold up to 3.9 ps more
-  optimistically than sign-off's at the critical endpoints. Each allowance keeps at least 13 ps of the
-  layout's bound.
+  optimistically than sign-off's at the critical endpoints. The late allowance keeps 13.7 ps of the
+  layout's bound and the early one 11.8 ps. (This item read "at least 13 ps" until release 1.2.1, whose
+  record gives the bounds on sign-off's extraction.)
 - The patched testbench's workload run is longer than release 1.1's, so the two power figures are not
   comparable as they stand.
 - The testbench checks that ``STATUS.SATURATED`` is set once ``TILES`` counts the tile only as closely as

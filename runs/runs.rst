@@ -316,6 +316,15 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 3 tracks
      - 0
      - 16,388 (59.3%)
+   * - R28
+     - ba3799e
+     - Revision 2's bench, power, drop and own checks on R25's layout
+     - +50.6
+     - 0
+     - +10.1
+     - 3 tracks
+     - 0
+     - 16,388 (59.3%)
    * - CI
      - b82813f
      - Global placement
@@ -392,3 +401,10 @@ R26 and R27 are release 1.2's runs: ``make signoff`` on a fresh clone of 301effa
 folder, which rebuilt release 1.1's layout to the bytes of its record and revision 2's to the bytes of
 R25, and the release run of revision 2's configuration on that build. Their record is
 ``r26-release-1.2.rst``. CI passed on a fresh clone of 301effa in 14 minutes.
+
+R28 is release 1.2.1's set of runs on R25's layout, whose files it left unchanged: sign-off's design,
+bench, coverage, gatesim and power checks of revision 2 with the new testbench patch, its power renewed
+with ``--record``, its static drop at three points per strap and at the strap ends, ``make clear-cover``,
+``make scan-skew`` on both layouts with sign-off's SPEFs, ``make rerouted-nets``, and the new register's
+timing on both extractions. Its slack columns are R25's, which it did not rerun. Its record is
+``r28-release-1.2.1.rst``.

@@ -14,31 +14,48 @@ feeder (green), array (cyan) and drain (magenta) cells, the decap cells (blue), 
 clusters (red rings), the 12 spares that revision 2 uses (yellow dots) with the wires of the nets that it
 routed, and the pins coloured by interface.
 
-**Status: release 1.2, revision 2.** Revision 2 adds the sticky bit `STATUS.SATURATED` and reads
+**Status: release 1.2.1, revision 2.** Revision 2 adds the sticky bit `STATUS.SATURATED` and reads
 version 2 in `ID` (*Dammam-WGE interface*, section Revisions). It is a metal-only change of release 1.1,
-whose base layers are taped out: a script maps it onto 12 of release 1.1's spare cells and routes 38
-nets on release 1.1's routed database, and no cell is added, removed, resized or moved. Release 1.2 also
-corrects release 1.1's hand-off: a window round each pin in the LEF's obstructions, the skew between the
-two clock pins in the scan constraints, one hand-off SDC per mode and corner, every path group in the
-timing reports, and the documents. Release 1.2 is commit 301effa. `make signoff` on a fresh clone of it
-with an empty build folder (R26) rebuilt release 1.1's layout to the checksums of its record and gave
-SIGNOFF PASS for both configurations, `signoff/dammam_wge.toml` (release 1.1) and
-`signoff/dammam_wge_rev2.toml` (revision 2), with every own check passing on both layouts. The release
-run of revision 2 (R27) gave SIGNOFF PASS, and CI passed on a fresh clone of that commit. The committed
-views in `views/` are revision 2's. `tb/pending` is empty. Listed but not failing: four surviving mutants, explained in
-`runs/`; 30 of the 31 spare flops sit behind clock gates (release 1.1's records said 29), and the only
-free-running one is now in use;
-the flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners;
-the SRAM figures are estimates. The records are [runs/r22-revision-2.rst](runs/r22-revision-2.rst) for
-revision 2's runs and [runs/r26-release-1.2.rst](runs/r26-release-1.2.rst) for the release, with a table of
-release 1.1 against revision 2 and the hand-off files' checksums.
+whose base layers are taped out. A script maps it onto 12 of release 1.1's spare cells and routes 38 nets
+on release 1.1's routed database, and no cell is added, removed, resized or moved. Release 1.2 also
+corrected release 1.1's hand-off with a window round each pin in the LEF's obstructions, the skew between
+the two clock pins in the scan constraints, one hand-off SDC per mode and corner, every path group in the
+timing reports, and the documents.
+
+Release 1.2.1 changes no layer of revision 2's layout. Its testbench reaches the cycle in which a
+saturation meets a `CLEAR`, which a probe counts (`make clear-cover`). Revision 2's workload run is
+release 1.1's again, so the two power figures come from the same activity. The scan-mode skew that the
+integrator may allow comes from sign-off's extraction, the rerouted nets are named
+(`make rerouted-nets`), and the records give one figure for each fact.
+
+`make signoff` on a fresh clone with an empty build folder rebuilds release 1.1's layout, checks it
+against the checksums of its record, builds revision 2, and signs off both configurations,
+`signoff/dammam_wge.toml` (release 1.1) and `signoff/dammam_wge_rev2.toml` (revision 2), with every own
+check on both layouts. The committed views in `views/` are revision 2's, unchanged since release 1.2.
+`tb/pending` is empty.
+
+These items are listed but do not fail:
+
+- Four mutants survive, as explained in `runs/`.
+- A mutant in which `CLEAR` wins over a saturation in the same cycle dies only on the RTL's assertion.
+  The testbench's own checks can't see it from the ports, because the specification fixes the latency of
+  neither the saturation nor the `CLEAR`.
+- 30 of the 31 spare flops sit behind clock gates, and the only free-running one is now in use.
+- The flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners.
+- The SRAM figures are estimates.
+
+The records are [runs/r22-revision-2.rst](runs/r22-revision-2.rst) for revision 2's runs,
+[runs/r26-release-1.2.rst](runs/r26-release-1.2.rst) for release 1.2, and
+[runs/r28-release-1.2.1.rst](runs/r28-release-1.2.1.rst) for release 1.2.1, with a table of release 1.1
+against revision 2, the rerouted nets and the hand-off files' checksums.
 
 ## Targets and results
 
 Measured figures come from run R25, the whole sign-off of revision 2's layout, and from the project's
-own checks on that layout. The sign-off's figures are recorded in `runs/signoff.csv`, for release 1.1
-(R19) and for revision 2 (R25), and each later run is held within 2% of its own (a slack within 2% of the
-period). Paths are named by their path group. The routed reports by group are in `views/timing/`.
+own checks on that layout, except where R28 is named. R28 ran release 1.2.1's testbench and checks on the
+same layout. The sign-off's figures are recorded in `runs/signoff.csv`, for
+release 1.1 (R19) and for revision 2 (R25, with the power renewed in R28), and each later run is held
+within 2% of its own (a slack within 2% of the period). Paths are named by their path group. The routed reports by group are in `views/timing/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,7 +63,7 @@ period). Paths are named by their path group. The routed reports by group are in
 | Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +62.3 ps worst, cell (1,7) | R25, `make correlation` on sign-off's SPEF |
 | Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,859 ps, `apb_rst_n` through the test bypass to `apb_prdata[14]` | R25, sign-off `setup/scan/SS` |
 | Hold, both modes, FF | >= 0 | +10.1 ps, drain stage 2 | R25, sign-off `hold/func/FF` and `hold/scan/FF` |
-| Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 53.7 and 111.8 ps that the crossings allow | R25, `make scan-skew` |
+| Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 50.8 and 112.2 ps that the crossings allow on sign-off's extraction | R28, `make scan-skew` |
 | Uncertainty, derates, port budgets, drivers and loads | 35 / 8 ps, 5% (macros from the kit's corners), 590 / 470 / 2,250 ps, BUFx4, 5 fF | as specified (`sdc` passes); macros per corner, given in the integration notes | R25 |
 | Clock insertion delay, latest sink with the late derate | <= 350 ps | 274.1 ps SS, 174.0 ps FF (nominal 254.3 and 160.5 ps) | R25, own check |
 | Clock skew among the late arrivals, registers and SRAM clock pins | <= 80 ps | 67.5 ps SS, 51.2 ps FF (nominal 63.5 and 46.9 ps) | R25, own check |
@@ -55,10 +72,10 @@ period). Paths are named by their path group. The routed reports by group are in
 | SLVT share | <= 25% of instances | 5.10% | R25, own check |
 | Starting utilization, aspect | 54%, about 1.3:1 | 53.8%, 1.30 (core 145.908 x 112.32 um, fixed since RTL freeze) | R25, own check |
 | Die area | <= 17,523 um2 | 17,522.6 um2 (150.228 x 116.64 um) | R25, sign-off `goals` |
-| Static IR drop per rail, 2.5 mW per SRAM, fed at three points per strap | <= 3% | 1.20% VDD, 1.21% VSS | R25, sign-off `ir` |
-| The same, fed at the strap ends alone | <= 3% | 2.02% VDD, 2.02% VSS (release 1.1: 2.05% on both, R19) | R25, strap-end analysis |
-| Power at the workload, typical corner | <= 66.4 mW | 63.6 mW | R25, sign-off `goals` |
-| Metal-only change: nets rerouted | <= 50, from the ECO's plan of 38 | 41 | R25, sign-off `frozen` and `goals` |
+| Static IR drop per rail, 2.5 mW per SRAM, fed at three points per strap | <= 3% | 1.20% VDD, 1.22% VSS | R28, sign-off `ir` |
+| The same, fed at the strap ends alone | <= 3% | 2.05% VDD, 2.05% VSS, as for release 1.1 (R19) | R28, strap-end analysis |
+| Power at the workload, typical corner | <= 66.4 mW | 65.7 mW over release 1.1's workload run (4,190.7 ns), as for release 1.1 | R28, sign-off `power` |
+| Metal-only change: nets rerouted | <= 50, from the ECO's plan of 38 | 41, the plan's 38 and three neighbours, with none of the 598 clock nets changed | R25, sign-off `frozen` and `goals`; R28, `make rerouted-nets` |
 | Metal-only change: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; ports, pins, outline, base layers, clock tree, M8, V8 and M9 unchanged | R25, sign-off `frozen` |
 | Hold buffers | <= 1,500 | 1,319 (298 at SRAM inputs, 82 at scan inputs). The seven R18 layouts held 822 to 1,666, because the placement, which even the register names change, decides which stream input registers are clocked late and need padding, and the global route's repair added up to 980 more | R25, own check; R18 |
 | Scan | 8 chains, chain 7 `apb_clk` alone | 7 chains of 804 or 805 flops and one of 50, ordered by clock leaf, with revision 2's register in chain 2; shift simulation passes | R25, own checks |
@@ -87,16 +104,17 @@ The worst path of each main group, on the flow's extraction and on sign-off's (R
 The sign-off's own worst setup path of the whole design (+50.6 ps) is in cell (0,3), where the flow's
 extraction puts cell (1,2) first: the two extractions rank paths within a few ps differently.
 
-Revision 2's sticky bit has its worst setup path at +59.0 ps at SS, from lane 1's stage 6 guard bit
-through the sum's exponent compare and the repeater to its data pin, and its worst hold path at +25.5 ps
-at FF in scan mode, from ``request_clear`` (flow's extraction, R25).
+Revision 2's sticky bit has its worst setup path at +59.1 ps at SS on the flow's extraction and +71.4 ps
+on sign-off's, from lane 1's stage 6 guard bit through the sum's exponent compare and the repeater to its
+data pin. Its worst hold path is +25.5 ps and +24.8 ps at FF in scan mode, from `request_clear` (R28, on
+R25's layout).
 
-The workload's power at the typical corner is 63.6 mW for revision 2 (R25, `make power-split`): 5.6 mW
-in standard cells, 2.2 mW in the clock tree, and 55.8 mW in the nine SRAM macros, of which 33.3 mW is their Liberty power and 22.5 mW the 2.5 mW that
-sign-off adds for each. Release 1.1 drew 65.7 mW (R19, `make power-split`), with 7.7 mW in standard
-cells. The difference is the workload's, not the layout's: revision 2's testbench runs eight more tiles
-and 85 `STATUS` reads after the throughput measurement, and the power figure averages over the whole
-run, 7,535 ns against release 1.1's 4,191 ns, with less array activity in the added part.
+The workload's power at the typical corner is 65.7 mW for revision 2 (R28, `make power-split`), with
+7.7 mW in standard cells, 2.2 mW in the clock tree, and 55.8 mW in the nine SRAM macros, of which 33.3 mW
+is their Liberty power and 22.5 mW the 2.5 mW that sign-off adds for each. Release 1.1 drew 65.7 mW
+(R19), with the same split. Both figures average over the whole workload run, 4,190.7 ns, which is the
+same in both testbenches. Release 1.2 gave 63.6 mW for revision 2 (R25) over a run that streamed eight
+more tiles after the throughput measurement, and that stream now runs in `test=arith`.
 Release 1.0 drew 67.4 mW, with 8.0 mW in cells and 3.7 mW in the clock tree. Sign-off feeds the supplies at three points along each M9 strap, about
 50 um apart, which stand for the parent's Pad straps. The strap-end analysis
 (`signoff/dammam_wge_edge_feed.toml`) feeds them at their north and south ends on the die edge alone.
@@ -125,7 +143,7 @@ The test command, which CI runs, is:
 
 It checks the SRAM macro derates in every constraint file and hand-off SDC, runs the sign-off command's
 function checks (lock, design, bench, coverage, mutants) and revision 2's (lock, design, bench, on the
-patched copies), synthesis and the layout flow through global placement with the flow's checks, the
+patched copies), the count of cycles in which a saturation meets a `CLEAR` (`make clear-cover`), synthesis and the layout flow through global placement with the flow's checks, the
 equivalence proof of the placed netlist against the RTL, the early sign-off on the placed DEF and the
 floorplan and scan check. Other targets:
 
@@ -138,7 +156,7 @@ floorplan and scan check. Other targets:
 | `make eco` | Revision 2 from release 1.1's routed database: the patched sources, their synthesis, the mapping onto spare cells with its random-pattern check, the metal-only ECO, and revision 2's views and routed reports |
 | `make eco-views`, `make eco-timing-reports` | The same views and reports as for release 1.1, of revision 2's routed database in `build/eco/layout/`, into `build/eco/final/` |
 | `make handoff` | Copies revision 2's text views and timing reports into `views/`, which sign-off holds equal to a rebuild |
-| `make signoff` | Everything from a clean checkout: release 1.1's layout and revision 2's ECO, the whole sign-off of each (`signoff/dammam_wge.toml`, `signoff/dammam_wge_rev2.toml`), release 1.1's checksums, the project's own checks on both layouts and the strap-end drop analysis of both |
+| `make signoff` | Everything from a clean checkout: release 1.1's layout and revision 2's ECO, the whole sign-off of each (`signoff/dammam_wge.toml`, `signoff/dammam_wge_rev2.toml`), release 1.1's checksums, the project's own checks on both layouts, the CLEAR cover and rerouted-net checks, the scan-mode skew of both layouts, and the strap-end drop analysis of both |
 | `make check-release-1.1` | Release 1.1's database, DEF, GDS, netlist and SPEFs, as rebuilt here, against the checksums of its record (`runs/release-1.1.sha256`) |
 | `make eco-own-checks` | The project's own checks on revision 2's layout and RTL |
 | `make signoff-edge-feed` | The static drop with the supplies fed at the strap ends alone, on the last layout |
@@ -146,8 +164,10 @@ floorplan and scan check. Other targets:
 | `make check-liberty` | The block's Liberty views of both modes timed under a parent netlist against the port budgets |
 | `make check-pin-access` | The LEF abstract placed in a parent with a port for each signal pin, routed in detail to every pin, then the same on a copy with one pin moved under the obstruction, which must fail |
 | `make correlation` | Every endpoint's slack on the flow's extraction against sign-off's, from the last whole sign-off, with the ECO margins that follow |
-| `make scan-skew` | The skew between the `core_clk` and `apb_clk` pins that the scan-mode crossings allow, from their worst slacks at SS and FF on a routed layout (`SCAN_SKEW_ODB`, the release layout by default) |
-| `make power-split` | The workload's power by standard cells, clock tree and macros, from the last whole sign-off |
+| `make scan-skew` | The skew between the `core_clk` and `apb_clk` pins that the scan-mode crossings allow, from their worst slacks at SS and FF on a routed layout (`SCAN_SKEW_ODB`, release 1.1's by default) and sign-off's SPEFs of it |
+| `make clear-cover` | Revision 2's register map run with a probe that counts the cycles in which a saturation meets a `CLEAR`, a run without the sweep that must fail the count, and the mutant in which `CLEAR` wins, with and without assertions |
+| `make rerouted-nets` | The nets whose wiring revision 2's ECO changed, against its plan, with every clock net held to release 1.1's wiring, and the same check on broken copies |
+| `make power-split` | The workload's power by standard cells, clock tree and macros, from the last whole sign-off of release 1.1 (`POWER_RUN` and `POWER_DEF` name another run and its DEF) |
 | `make picture` | The floorplan picture of revision 2's layout, with the ECO's spares and wires |
 | `make decap-table` | The decap cells' capacitance from the kit's cell netlists, which the decap step reads |
 
@@ -156,8 +176,10 @@ command, which is the project's sign-off, ngspice for `make decap-table`, and th
 simulation and equivalence tools that [tools/README.rst](tools/README.rst) names with their versions. Build
 results go to `build/`.
 
-Release 1.2 is revision 2, built by `make eco` on release 1.1's database, which `make signoff` rebuilds
-from this checkout's unchanged scripts. Release 1.1 is commit b82813f and release 1.0 commit ed73626.
+Releases 1.2 and 1.2.1 are revision 2, built by `make eco` on release 1.1's database, which
+`make signoff` rebuilds from this checkout's unchanged scripts. Release 1.2 is commit 301effa and differs
+from release 1.2.1 in the testbench patch, the checks and the documents, not in any layout file. Release
+1.1 is commit b82813f and release 1.0 commit ed73626.
 Check them out by commit, since tags need not come with a clone: in a clean clone, `git checkout b82813f`
 followed by `make signoff` rebuilds and signs off release 1.1 from its own scripts, and its record,
 `runs/r19-release-1.1.rst`, gives the checksums of its hand-off files. At ed73626, `make views` rebuilds

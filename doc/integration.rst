@@ -887,7 +887,9 @@ none, and every interface within its budget. In the scan mode it drives both clo
 Releases
 --------
 
-Release 1.2.1 keeps every layout file and view of release 1.2. Its testbench reaches the cycle in which a saturation meets a ``CLEAR``, revision
+Release 1.2.1 is commit 7ad70c8 (``git checkout 7ad70c8``), signed off by ``make signoff`` from a clean
+checkout (R29) and by the release run of revision 2 (R30). It keeps every layout file and view of release
+1.2, with the checksums of its record. Its testbench reaches the cycle in which a saturation meets a ``CLEAR``, revision
 2's power is measured over release 1.1's workload run, the scan-mode skew above comes from sign-off's
 extraction, and ``make rerouted-nets`` names the rerouted nets. Its record is
 ``runs/r28-release-1.2.1.rst``.

@@ -12,7 +12,8 @@ CLEAR against a saturation
 
 The specification says that a sticky bit set in the same cycle as a ``CLEAR`` stays set. Release 1.2's
 ``clear_sweep`` stepped ``CLEAR`` two core cycles at a time, each at whatever phase ``apb_clk`` had, and
-no run was known to reach that cycle. The register map run now uses ``saturating_tile``, whose gradient 0
+no run was known to reach that cycle. A probe run on that testbench in R28 found that two of its 26
+points did meet it, by chance of the clocks' phases. The register map run now uses ``saturating_tile``, whose gradient 0
 alone converts at exponent 255, so a single drain word saturates and the flag is raised in one cycle.
 Each point delivers the tile, moves the next rising edge of ``apb_clk`` to a whole number of core cycles
 after the last beat, at 0.4 of a core period, and then writes ``CLEAR``. The command therefore reaches
@@ -191,11 +192,63 @@ mantissa bit of an exact conversion is 0, and revision 2's patch comment says th
 notes say that release 1.1's abstract also passed the pin access test, so the windows are a precaution,
 and that each window opens on the pin's own layer.
 
+Sign-off
+--------
+
+R29, ``make signoff`` on a fresh clone of 7ad70c8 with an empty build folder, took 1 h 37 min on 8
+threads. Release 1.1's database, DEF, GDS, netlist and SPEFs matched its record (``check-release-1.1:
+PASS``), and both configurations gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_macs_per_cycle=32 bench_tile_cycles=272 synth_cells=35035 die_area_um2=17523
+     core_area_um2=16388 cell_area_um2=5492.6 wire_length_um=2.7516e+05 power_mw=65.705 period_ns=1.176
+     setup_slack_ns=0.05064 hold_slack_ns=0.010099 timed_endpoints=30162 exceptions=19
+     excepted_endpoints=12244 max_delays_ns=16.176
+   SIGNOFF PASS dammam_wge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 266 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_macs_per_cycle=32 bench_tile_cycles=272 synth_cells=35290 die_area_um2=17523
+     core_area_um2=16388 cell_area_um2=5492.6 wire_length_um=2.7564e+05 power_mw=65.705 period_ns=1.176
+     setup_slack_ns=0.050644 hold_slack_ns=0.010099 timed_endpoints=30167 exceptions=19
+     excepted_endpoints=12250 max_delays_ns=16.176
+   SIGNOFF PASS dammam_wge_rev2: 32 passed; not applicable: antenna, levels
+
+Revision 2's goals read 65.705 mW of power (limit 66.4), 41 nets rerouted (limit 50) and no cell added,
+removed, resized or moved, and ``frozen`` passed its 9 items from release 1.1's final DEF. Both
+configurations kept the four mutant survivors of release 1.1 (26, 96, 106 and 108), and none of the drawn
+mutants fell on the saturation or ``CLEAR`` logic. The static drop at three points per strap was 1.20% on
+VDD and 1.22% on VSS for both layouts, and at the strap ends alone 2.05% on both rails for both.
+
+The project's own checks passed on both layouts, as did the Liberty views in a parent, the pin access
+test and its broken copy, ``make clear-cover`` with the same lines as in R28, and ``make rerouted-nets``
+with its nine selftest cases. ``make scan-skew`` on sign-off's SPEFs gave 55.54 and 112.14 ps for
+release 1.1 and 50.77 and 112.15 ps for revision 2. The 16 files of revision 2's hand-off (database,
+GDS, DEF, netlist, both SPEFs, LEF, four Liberty views, four SDC files and the spare list) have the
+checksums of release 1.2's record, so that record's table of sizes and checksums holds for release 1.2.1.
+
+R30, ``signoff run signoff/dammam_wge_rev2.toml --release`` on R29's build, gave:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_macs_per_cycle=32 bench_tile_cycles=272 synth_cells=35290 die_area_um2=17523
+     core_area_um2=16388 cell_area_um2=5492.6 wire_length_um=2.7564e+05 power_mw=65.705 period_ns=1.176
+     setup_slack_ns=0.050644 hold_slack_ns=0.010099 timed_endpoints=30167 exceptions=19
+     excepted_endpoints=12250 max_delays_ns=16.176
+   SIGNOFF PASS dammam_wge_rev2: 32 passed; not applicable: antenna, levels
+
+CI (``.ci/run`` with an empty HOME) passed on fresh clones of ba3799e, whose build and checks are those
+of the release commit, in 16 min 32 s, and of 7ad70c8 in 16 min 44 s, beside R30.
+
 What failed or went unchecked
 -----------------------------
 
-Nothing failed in R28. It did not rerun sign-off's mutants, timing, DRC or LVS, because no layout file
-changed. Weaknesses that stay:
+Nothing failed in R28, R29 or R30. R28 did not rerun sign-off's mutants, timing, DRC or LVS, because no
+layout file changed, and R29 ran them all. Weaknesses that stay:
 
 - The mutant in which ``CLEAR`` wins survives the testbench's port checks and dies only on the RTL's
   assertion, in the project's own run. Sign-off's mutant runs leave assertions out.

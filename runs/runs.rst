@@ -325,8 +325,35 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 3 tracks
      - 0
      - 16,388 (59.3%)
+   * - R29
+     - 7ad70c8
+     - ``make signoff`` on a fresh clone, both configurations
+     - +50.6
+     - 0
+     - +10.1
+     - 3 tracks
+     - 0
+     - 16,388 (59.3%)
+   * - R30
+     - 7ad70c8
+     - Release run of revision 2 (``--release``)
+     - +50.6
+     - 0
+     - +10.1
+     - 3 tracks
+     - 0
+     - 16,388 (59.3%)
    * - CI
      - b82813f
+     - Global placement
+     - +29.6
+     - 0
+     - -5.6
+     -
+     -
+     - 16,388
+   * - CI
+     - 7ad70c8
      - Global placement
      - +29.6
      - 0
@@ -406,5 +433,8 @@ R28 is release 1.2.1's set of runs on R25's layout, whose files it left unchange
 bench, coverage, gatesim and power checks of revision 2 with the new testbench patch, its power renewed
 with ``--record``, its static drop at three points per strap and at the strap ends, ``make clear-cover``,
 ``make scan-skew`` on both layouts with sign-off's SPEFs, ``make rerouted-nets``, and the new register's
-timing on both extractions. Its slack columns are R25's, which it did not rerun. Its record is
-``r28-release-1.2.1.rst``.
+timing on both extractions. Its slack columns are R25's, which it did not rerun. R29 and R30 are
+release 1.2.1's runs: ``make signoff`` on a fresh clone of 7ad70c8 with an empty build folder, which
+rebuilt release 1.1's layout to the bytes of its record and revision 2's to the bytes of release 1.2's,
+and the release run of revision 2's configuration on that build. Their record is
+``r28-release-1.2.1.rst``, as is R28's.

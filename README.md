@@ -28,11 +28,12 @@ release 1.1's again, so the two power figures come from the same activity. The s
 integrator may allow comes from sign-off's extraction, the rerouted nets are named
 (`make rerouted-nets`), and the records give one figure for each fact.
 
-`make signoff` on a fresh clone with an empty build folder rebuilds release 1.1's layout, checks it
-against the checksums of its record, builds revision 2, and signs off both configurations,
-`signoff/dammam_wge.toml` (release 1.1) and `signoff/dammam_wge_rev2.toml` (revision 2), with every own
-check on both layouts. The committed views in `views/` are revision 2's, unchanged since release 1.2.
-`tb/pending` is empty.
+Release 1.2.1 is commit 7ad70c8. `make signoff` on a fresh clone of it with an empty build folder (R29)
+rebuilt release 1.1's layout to the checksums of its record. It gave SIGNOFF PASS for both
+configurations, `signoff/dammam_wge.toml` (release 1.1) and `signoff/dammam_wge_rev2.toml` (revision 2),
+and every own check passed on both layouts. The release run of revision 2 (R30) gave SIGNOFF PASS, and CI
+passed on a fresh clone. The committed views in `views/` are revision 2's, and every hand-off file has the
+checksum of release 1.2's record. `tb/pending` is empty.
 
 These items are listed but do not fail:
 
@@ -53,7 +54,7 @@ against revision 2, the rerouted nets and the hand-off files' checksums.
 
 Measured figures come from run R25, the whole sign-off of revision 2's layout, and from the project's
 own checks on that layout, except where R28 is named. R28 ran release 1.2.1's testbench and checks on the
-same layout. The sign-off's figures are recorded in `runs/signoff.csv`, for
+same layout, and R29 repeated every figure. The sign-off's figures are recorded in `runs/signoff.csv`, for
 release 1.1 (R19) and for revision 2 (R25, with the power renewed in R28), and each later run is held
 within 2% of its own (a slack within 2% of the period). Paths are named by their path group. The routed reports by group are in `views/timing/`.
 
@@ -177,7 +178,8 @@ simulation and equivalence tools that [tools/README.rst](tools/README.rst) names
 results go to `build/`.
 
 Releases 1.2 and 1.2.1 are revision 2, built by `make eco` on release 1.1's database, which
-`make signoff` rebuilds from this checkout's unchanged scripts. Release 1.2 is commit 301effa and differs
+`make signoff` rebuilds from this checkout's unchanged scripts. Release 1.2.1 is commit 7ad70c8. Release
+1.2 is commit 301effa and differs
 from release 1.2.1 in the testbench patch, the checks and the documents, not in any layout file. Release
 1.1 is commit b82813f and release 1.0 commit ed73626.
 Check them out by commit, since tags need not come with a clone: in a clean clone, `git checkout b82813f`

@@ -27,7 +27,9 @@ set_keep_hierarchy -all -across
 # lets functional mode's case analysis cut the raw reset off at the synchronizer
 set_dont_touch [get_cells {u_core_rst u_apb_rst}]
 
-# Read the flow constraints
+# Read the flow constraints after the part's period file. read_sdc sees copies of the script's
+# scalar variables, so the period file is sourced into the script itself.
+source $period_sdc
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep the instantiated clock gates, the always-enabled ones too

@@ -6,11 +6,39 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOOKS
 
 TOP := dammam_wge
-BUILD := build/flow
-FINAL := $(BUILD)/final
 ECO := build/eco
-SIGNOFF_CONFIG := signoff/dammam_wge.toml
 RTL_FILES := $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wildcard rtl/*.sv)))
+# Revision 2's sources, which make eco-sources patches from the base RTL, model and testbench
+ECO_SRC := $(ECO)/src
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+# Part
+# 850 is the 850 MHz part: release 1.1's layout in build/flow, which revision 2 changes in metal alone.
+# 950 is the 950 MHz part: revision 2's RTL laid out anew in build/flow_950. Each part's period stands in
+# constraints/period_PART.sdc and its own flow settings in flow/part_PART.tcl.
+PART ?= 850
+export PART
+ifeq ($(PART),850)
+BUILD := build/flow
+SIGNOFF_CONFIG := signoff/dammam_wge.toml
+DESIGN_RTL := $(RTL_FILES)
+SUFFIX :=
+else ifeq ($(PART),950)
+BUILD := build/flow_950
+SIGNOFF_CONFIG := signoff/dammam_wge_950.toml
+DESIGN_RTL := $(ECO_RTL_FILES)
+SUFFIX := _950
+else
+$(error PART is 850 or 950, not $(PART))
+endif
+FINAL := $(BUILD)/final
+PERIOD_SDC := constraints/period_$(PART).sdc
+PART_SETTINGS := flow/part_$(PART).tcl
+# Release 1.1's layout, which revision 2's ECO starts from whichever part is built
+BUILD_850 := build/flow
+FINAL_850 := $(BUILD_850)/final
+# The part's whole sign-off run
+SIGNOFF_OUT := build/signoff$(if $(SUFFIX),$(SUFFIX),_full)
 MODES := flow func scan
 
 # Sign-off function checks run in CI
@@ -25,8 +53,8 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 all: place
 
 # Stage inputs, hashed so that a stage is redone only when their content changes
-COMMON := flow/settings.tcl flow/load.tcl $(PNR_FILES)
-INPUTS_synth := $(RTL_FILES) constraints/flow.sdc flow/settings.tcl $(SYNTH_FILES)
+COMMON := flow/settings.tcl $(PART_SETTINGS) $(PERIOD_SDC) flow/load.tcl $(PNR_FILES)
+INPUTS_synth := $(DESIGN_RTL) constraints/flow.sdc flow/settings.tcl $(PART_SETTINGS) $(PERIOD_SDC) $(SYNTH_FILES)
 INPUTS_floorplan := $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/guides.tcl constraints/flow.sdc $(COMMON)
 INPUTS_power_grid := $(BUILD)/floorplan/$(TOP).odb flow/power_grid.tcl $(COMMON)
 INPUTS_scan := $(BUILD)/power_grid/$(TOP).odb flow/scan.tcl $(COMMON)
@@ -59,7 +87,7 @@ endef
 
 synth: $(BUILD)/synth/$(TOP).v
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
-	$(call synthesize,$(RTL_FILES))
+	$(call synthesize,$(DESIGN_RTL))
 
 # Layout stages, each from the checkpoint before it
 define layout_stage
@@ -112,12 +140,12 @@ $(eval $(call placed_paths,scan,fast,ff))
 # Endpoint slacks of the flow's extraction against sign-off's, setup at SS and hold at FF, one session
 # for each mode, corner and extraction. The layout and both SPEFs are read as they stand, so that the
 # comparison never starts a flow stage.
-CORRELATION := build/correlation
+CORRELATION := build/correlation$(SUFFIX)
 CORRELATION_ODB ?= $(BUILD)/eco/$(TOP).odb
 FLOW_SPEF_slow ?= $(FINAL)/$(TOP)_ss.spef
 FLOW_SPEF_fast ?= $(FINAL)/$(TOP)_ff.spef
-SIGNOFF_SPEF_slow ?= build/signoff_full/parasitics/SS.spef
-SIGNOFF_SPEF_fast ?= build/signoff_full/parasitics/FF.spef
+SIGNOFF_SPEF_slow ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SIGNOFF_SPEF_fast ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 correlation: flow/correlate.tcl scripts/correlation.py
 	@for file in $(CORRELATION_ODB) $(FLOW_SPEF_slow) $(FLOW_SPEF_fast) $(SIGNOFF_SPEF_slow) $(SIGNOFF_SPEF_fast); do \
 	  [ -f $$file ] || { echo "correlation: FAIL, no $$file"; exit 1; }; \
@@ -150,10 +178,10 @@ correlation-selftest: scripts/correlation.py scripts/test_correlation.sh flow/co
 # Skew between the core_clk and apb_clk pins that the scan-mode crossings allow, from the worst crossing
 # slacks at SS and FF on sign-off's extraction, one session a corner. The layout and its SPEFs are read as
 # they stand, so that a later revision's database can be named instead and no flow stage is started.
-SCAN_SKEW ?= build/scan_skew
+SCAN_SKEW ?= build/scan_skew$(SUFFIX)
 SCAN_SKEW_ODB ?= $(BUILD)/eco/$(TOP).odb
-SCAN_SKEW_SPEF_slow ?= build/signoff_full/parasitics/SS.spef
-SCAN_SKEW_SPEF_fast ?= build/signoff_full/parasitics/FF.spef
+SCAN_SKEW_SPEF_slow ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SCAN_SKEW_SPEF_fast ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 SCAN_SKEW_SDC ?= constraints/scan.sdc
 scan-skew: flow/scan_skew.tcl scripts/scan_skew.py
 	@for file in $(SCAN_SKEW_ODB) $(SCAN_SKEW_SPEF_slow) $(SCAN_SKEW_SPEF_fast) $(SCAN_SKEW_SDC); do \
@@ -199,9 +227,9 @@ ci-flow: flow-checks $(foreach mode,$(MODES),$(BUILD)/global_place/timing_$(mode
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/equivalence/pass
-$(BUILD)/equivalence/pass: $(BUILD)/global_place/$(TOP).v $(RTL_FILES) $(EQUIV)
+$(BUILD)/equivalence/pass: $(BUILD)/global_place/$(TOP).v $(DESIGN_RTL) $(EQUIV)
 	@rm -f $@
-	@EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) $< $(BUILD)/equivalence $(BUILD)/synth/stages $(RTL_FILES)
+	@EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) $< $(BUILD)/equivalence $(BUILD)/synth/stages $(DESIGN_RTL)
 	@touch $@
 
 # Routed design after the ECO
@@ -289,7 +317,9 @@ endef
 
 # Release 1.1, and revision 2, whose metal-only ECO leaves its database, DEF and netlist in $(ECO)/layout
 $(eval $(call layout_views,$(BUILD)/eco,$(FINAL),views,timing-reports))
+ifeq ($(PART),850)
 $(eval $(call layout_views,$(ECO)/layout,$(ECO)/final,eco-views,eco-timing-reports))
+endif
 
 # Scan flops and the floorplan rules on the final layout
 check-final: $(BUILD)/floorplan/$(TOP).def $(FINAL)/$(TOP).def
@@ -453,7 +483,6 @@ clean:
 
 # Revision 2: the RTL, model and testbench with eco/'s patches applied to copies, which the revision's
 # sign-off configuration names
-ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 eco-sources: $(ECO_SRC)/patched
 $(ECO_SRC)/patched: $(RTL_FILES) $(wildcard rtl/models/*.sv) model/wge_model_pkg.sv tb/wge_tb_pkg.sv \
@@ -466,10 +495,14 @@ $(ECO_SRC)/patched: $(RTL_FILES) $(wildcard rtl/models/*.sv) model/wge_model_pkg
 	done
 	@touch $@
 	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+$(ECO_RTL_FILES): $(ECO_SRC)/patched ;
 .PHONY: eco-sources
 
+# Revision 2's synthesis, ECO and views are made from release 1.1's layout, in the 850 MHz part's
+# session alone
+ifeq ($(PART),850)
+
 # Revision 2's RTL synthesized as release 1.1's was, which its sign-off compares the layout with
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 $(ECO)/synth/inputs.sha256: $(ECO_SRC)/patched FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_RTL_FILES) $(filter-out $(RTL_FILES),$(INPUTS_synth)) > $@.new
@@ -543,6 +576,8 @@ rerouted-nets: scripts/rerouted_nets.py scripts/test_rerouted_nets.sh
 	  --plan $(ECO)/plan/edits.tcl --out $(REROUTED)/rerouted.tsv --max 50
 	WORK_DIR=$(REROUTED)/selftest scripts/test_rerouted_nets.sh
 .PHONY: rerouted-nets
+
+endif
 
 # The project's own checks
 -include scripts/checks.mk

@@ -52,7 +52,7 @@
   "model": "model/wge_model_pkg.sv",
   "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/flow.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/period_850.sdc", "constraints/flow.sdc"]},
   "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,7 +1,11 @@
 # Flow constraints
 
 # Clocks
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# The core clock's period comes from the part's period file, which is read first.
+if {![info exists core_clk_period]} {
+  error "core_clk_period is not set: read the part's period file ahead of this one"
+}
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -104,7 +108,7 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 # The input delay of 0 only lets the timer count that register as constrained, and the bound of one
 # cycle replaces its setup check.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
 # With test_mode free the synchronizers' test bypass is live, so both ports reach every register as
@@ -129,10 +133,10 @@ set_false_path -hold -from [get_clocks apb_clk] -through $reset_ports -to [get_c
 # Clock domain crossings
 # Configuration and command levels reach wge_sync first stages and registers qualified by them.
 # Bound the bits' skew to one core cycle, which the synchronizers need in functional use.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Requests, acknowledges and the answer register reach the APB side. The answer register holds
 # still while its acknowledge is synchronized, so one core cycle of skew is enough here too.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The scan mode times hold across the clocks at the tester's shared edge. The functional periods
 # have no common edge that stands for it, so a minimum delay of 0 with both trees' latencies asks
 # each crossing for the hold that one clock would.

@@ -81,6 +81,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/period_850.sdc",
       "constraints/flow.sdc"
     ]
   },

@@ -8,7 +8,7 @@ set start [clock seconds]
 
 read_db $::env(BASE_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 set block [ord::get_db_block]

@@ -21,7 +21,7 @@ proc finding {check ok detail} {
 
 # Read the constraints, taking any warning as a failure
 utl::redirectStringBegin
-set failed [catch {read_sdc $sdc} message]
+set failed [catch {read_constraints $sdc} message]
 set text [utl::redirectStringEnd]
 set warnings [lsearch -all -inline -regexp [split $text \n] {WARNING|ERROR|Warning|Error}]
 if {$failed} {

@@ -6,7 +6,7 @@ source flow/load.tcl
 set out_dir $::env(STAGE_DIR)
 
 read_db $::env(STAGE_IN)
-read_sdc constraints/flow.sdc
+read_constraints constraints/flow.sdc
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 run_hook clock_tree
 
@@ -45,6 +45,7 @@ dict for {cell registers} $loop_registers {
     -buffer_name clkbuf_loop_r${row}c${column} -net_name clknet_loop_r${row}c${column}
 }
 puts "clock tree: [dict size $loop_registers] array cells with a loop buffer"
+join_guides
 detailed_placement
 
 # Build the trees
@@ -147,6 +148,7 @@ dict for {macro pins} $macro_clocks {
     [$macro getName] [$chosen getName] $chosen_distance $chosen_time]
 }
 global_connect
+join_guides
 detailed_placement
 estimate_parasitics -placement
 
@@ -273,6 +275,7 @@ dict for {clock values} $times {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $means $clock]]
 }
 puts "clock tree: $delayed early leaves delayed, $kept left early for their launch slack, $kept_for_inputs for their inputs' hold"
+join_guides
 detailed_placement
 
 # Keep the hand-placed clock buffers through the repairs
@@ -283,7 +286,7 @@ source flow/scan_order.tcl
 
 # Time with the tree: the port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -291,6 +294,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_guides
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -103,8 +103,8 @@ if {[catch {read_spef $spef} message]} {
   fail "read_spef $spef: $message"
 }
 set ::clock_tree_built 1
-if {[catch {read_sdc $::env(SDC)} message]} {
-  fail "read_sdc $::env(SDC): $message"
+if {[catch {read_constraints $::env(SDC)} message]} {
+  fail "read_constraints $::env(SDC): $message"
 }
 set_propagated_clock [all_clocks]
 

@@ -5,9 +5,11 @@ source flow/load.tcl
 set out_dir $::env(STAGE_DIR)
 
 read_db $::env(STAGE_IN)
-read_sdc constraints/flow.sdc
+read_constraints constraints/flow.sdc
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 run_hook detail_place
+
+join_guides
 
 detailed_placement
 optimize_mirroring

@@ -7,7 +7,7 @@ set out_dir $::env(STAGE_DIR)
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 run_hook detail_route

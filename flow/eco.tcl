@@ -7,7 +7,7 @@ set out_dir $::env(STAGE_DIR)
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 run_hook eco
@@ -46,6 +46,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+  join_guides
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \

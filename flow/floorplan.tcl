@@ -6,7 +6,7 @@ set out_dir $::env(STAGE_DIR)
 
 read_verilog $::env(NETLIST)
 link_design $design_top
-read_sdc constraints/flow.sdc
+read_constraints constraints/flow.sdc
 run_hook floorplan
 
 # Sum the synthesized cell and macro areas

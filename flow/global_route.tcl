@@ -7,7 +7,7 @@ set out_dir $::env(STAGE_DIR)
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 foreach {layers share} $route_adjustments {
@@ -30,6 +30,7 @@ if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $route_hold_margin
+join_guides
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

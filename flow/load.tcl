@@ -44,3 +44,44 @@ proc run_hook {name} {
     }
   }
 }
+
+# Read a mode's constraints after the part's period file, which sets the core clock's period
+proc read_constraints {sdc} {
+  read_sdc $::period_sdc
+  read_sdc $sdc
+}
+
+# Put the cells that repairs added inside a placement guide into the guide's group. The legalizer
+# keeps every cell outside a group out of the guides, so a repair buffer that the timer put among
+# the array's cells was moved up to 50 um away, beyond the guide's edge.
+proc join_guides {} {
+  if {!$::guide_new_cells} {
+    return
+  }
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2 group
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "join_guides: $joined cells joined the guide that they stand in"
+}

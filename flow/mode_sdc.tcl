@@ -11,7 +11,7 @@ source flow/load.tcl
 # Read the routed design with its tree, and the mode's constraints
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Write them out with every budget tied to its reference pin

@@ -74,14 +74,14 @@ if {$spef ne ""} {
     fail "read_spef $spef: $message"
   }
   set ::clock_tree_built 1
-  if {[catch {read_sdc $::env(SDC)} message]} {
-    fail "read_sdc $::env(SDC): $message"
+  if {[catch {read_constraints $::env(SDC)} message]} {
+    fail "read_constraints $::env(SDC): $message"
   }
   set_propagated_clock [all_clocks]
   set parasitics "extracted, $spef"
 } else {
-  if {[catch {read_sdc $::env(SDC)} message]} {
-    fail "read_sdc $::env(SDC): $message"
+  if {[catch {read_constraints $::env(SDC)} message]} {
+    fail "read_constraints $::env(SDC): $message"
   }
   set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
   estimate_parasitics -placement

@@ -6,7 +6,7 @@ set mode $::env(MODE)
 set report_file $::env(REPORT)
 
 read_db $::env(STAGE_IN)
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 estimate_parasitics -placement
 

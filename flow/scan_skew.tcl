@@ -43,8 +43,8 @@ if {[catch {read_spef $::env(SPEF)} message]} {
   fail "read_spef $::env(SPEF): $message"
 }
 set ::clock_tree_built 1
-if {[catch {read_sdc $::env(SDC)} message]} {
-  fail "read_sdc $::env(SDC): $message"
+if {[catch {read_constraints $::env(SDC)} message]} {
+  fail "read_constraints $::env(SDC): $message"
 }
 set_propagated_clock [all_clocks]
 foreach clock {core_clk apb_clk} {

@@ -1,5 +1,18 @@
 # Flow settings
 
+# Part
+# Release 1.1 and revision 2 are the 850 MHz part and share one layout; the 950 MHz part is laid out
+# apart. PART names the part, whose period file the constraints read first, and whose own settings
+# stand in flow/part_PART.tcl, read after these.
+if {![info exists ::env(PART)]} {
+  error "settings: PART is not set, give 850 or 950"
+}
+set part $::env(PART)
+set period_sdc constraints/period_$part.sdc
+if {![file exists $period_sdc] || ![file exists flow/part_$part.tcl]} {
+  error "settings: no period file or settings for part $part"
+}
+
 # Platform
 set design_top dammam_wge
 set platform_dir $::env(PLATFORM_DIR)
@@ -95,6 +108,8 @@ set tap_distance 25
 set row_min_width 4.0
 set guide_density 0.5
 set guide_min_width 5.4
+# Repair and clock buffers placed inside a guide stay outside its group
+set guide_new_cells 0
 
 # Power grid
 set rail_width 0.018
@@ -217,3 +232,6 @@ foreach flavor {L R SL} {
 # covers that optimism, rounded up to the next ps.
 set eco_setup_margin 0
 set eco_hold_margin 4
+
+# Settings of the part, which override the ones above
+source flow/part_$part.tcl

@@ -10,7 +10,7 @@ set suffix [dict get {slow ss fast ff} $timing_corners]
 # Read the design and the constraints that the integrator's own drivers replace
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires in the functional session, and read them again in the scan one

@@ -152,7 +152,9 @@ if {$mode eq "func"} {
     core_reset [list core_clk 0 {setup} {core_rst_n} {}] \
     apb_reset [list apb_clk 0 {setup} {apb_rst_n} {}]
   set constants {test_mode 0 scan_en 0}
-  set clocks {core_clk 1176 apb_clk 5000}
+  # The core clock's period is the part's
+  source $period_sdc
+  set clocks [list core_clk $core_clk_period apb_clk 5000]
 } else {
   # The tester drives the chain ends, scan_en and both resets within 4 ns of its 10 ns cycle, and holds
   # test_mode at 1. The resets reach every register of their domain through the test bypass, and

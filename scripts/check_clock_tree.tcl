@@ -45,6 +45,7 @@ if {[file extension $layout] eq ".def"} {
   read_db $layout
 }
 set block [ord::get_db_block]
+read_sdc $period_sdc
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 

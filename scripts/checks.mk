@@ -4,7 +4,7 @@ include tools/sim.mk
 
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECKS := build/checks
-CHECK_OUT ?= $(CHECKS)
+CHECK_OUT ?= $(CHECKS)$(SUFFIX)
 CHECK_TIMEOUT := 1800
 
 # Layout under check: the database after the ECO with the hand-off DEF and netlist, or one stage's
@@ -14,18 +14,18 @@ CHECK_ODB ?= $(CHECK_DIR)/dammam_wge.odb
 CHECK_DEF ?= $(CHECK_DIR)/dammam_wge.def
 CHECK_NETLIST ?= $(CHECK_DIR)/dammam_wge.v
 else
-CHECK_ODB ?= build/flow/eco/dammam_wge.odb
-CHECK_DEF ?= build/flow/final/dammam_wge.def
-CHECK_NETLIST ?= build/flow/final/dammam_wge.v
+CHECK_ODB ?= $(BUILD)/eco/dammam_wge.odb
+CHECK_DEF ?= $(FINAL)/dammam_wge.def
+CHECK_NETLIST ?= $(FINAL)/dammam_wge.v
 endif
-FLOORPLAN_DEF ?= build/flow/floorplan/dammam_wge.def
-FINAL_DIR := build/flow/final
+FLOORPLAN_DEF ?= $(BUILD)/floorplan/dammam_wge.def
+FINAL_DIR := $(FINAL)
 NAME_FILES ?= $(FINAL_DIR)/dammam_wge_ss.spef $(FINAL_DIR)/dammam_wge_ff.spef \
   $(foreach mode,func scan,$(foreach corner,ss ff,$(FINAL_DIR)/dammam_wge_$(mode)_$(corner).sdc $(FINAL_DIR)/timing/$(mode)_$(corner).rpt))
 CLOCK_CORNERS := ss ff
 
 # Simulation sources
-XPROP_RTL ?= $(RTL_FILES)
+XPROP_RTL ?= $(DESIGN_RTL)
 RTL_MODELS := $(wildcard rtl/models/*.sv)
 MACRO_MODELS := $(wildcard rtl/models/fake*.sv)
 CELL_MODELS := $(CHECKS)/models/cells.v

@@ -3,6 +3,10 @@
 include = ["signoff/dammam_wge.limits.toml", "signoff/dammam_wge_common.toml"]
 design = "design.json"
 
+[vars]
+# The 850 MHz part, whose period file the modes read first
+part = "850"
+
 [files]
 synth = "build/flow/synth/dammam_wge.v"
 def = "build/flow/final/dammam_wge.def"

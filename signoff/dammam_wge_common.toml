@@ -1,4 +1,4 @@
-# Dammam-WGE sign-off settings shared by both revisions
+# Dammam-WGE sign-off settings shared by every part and revision
 
 # Static drop, fed where the parent's grid lands on the M9 pins: three points along each strap,
 # about 50 um apart
@@ -86,14 +86,14 @@ names = [
 ]
 reason = "Dammam-WGE interface, Registers: a write of CONTROL or COMMAND uses bits 1 and 0 alone, under apb_pstrb[0]"
 
-# Modes
+# Modes, each read after the part's period file, which the configuration names by its part
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/period_$part.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "scan"
-sdc = ["constraints/scan.sdc"]
+sdc = ["constraints/period_$part.sdc", "constraints/scan.sdc"]
 
 # SRAM macros with the project's own simulation models
 [[macro]]

@@ -4,6 +4,10 @@ include = ["signoff/dammam_wge.limits.toml", "signoff/dammam_wge_common.toml"]
 name = "dammam_wge_rev2"
 design = "eco/design.json"
 
+[vars]
+# The 850 MHz part, whose period file the modes read first
+part = "850"
+
 [files]
 synth = "build/eco/synth/dammam_wge.v"
 def = "build/eco/final/dammam_wge.def"

@@ -1,0 +1,4 @@
+# Core clock period of the 850 MHz parts, release 1.1 and revision 2, in ps
+# The functional and flow constraints take the core clock's period from this one variable. Each part's
+# sign-off modes and flow sessions read its period file ahead of the mode's own constraints.
+set core_clk_period 1176

@@ -5,3 +5,24 @@
 # legalizing leaves them beside the cells that they drive. At 1.052 ns the broadcast wires from the
 # feeder had no slack for the 40 to 50 um that the legalizer moved them out of the guides.
 set guide_new_cells 1
+
+# Spare cells
+# Each cluster adds a flop on the clock of the nearest free-running register, core_clk or apb_clk,
+# since the nearest register's clock that the first flop takes is mostly a gated leaf.
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  inv INVx2_ASAP7_75t_R 3
+  ao21 AO21x1_ASAP7_75t_R 1
+  oa21 OA21x2_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 2
+  buf2 BUFx2_ASAP7_75t_R 1
+  buf4 BUFx4_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 1
+  free_flop SDFHx1_ASAP7_75t_R 1
+}
+set spare_free_kinds {free_flop}
+# The array's clusters keep to the tenth of its cells along its west and east edges, where the
+# feeder's data enters each row and the results leave through the drain multiplexers. A change inside
+# a MAC cell would repeat in all 32 of them, more than the array's spares could serve.
+set spare_edge_shares {array 0.1}

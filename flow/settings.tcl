@@ -179,6 +179,10 @@ set spare_mix {
   flop SDFHx1_ASAP7_75t_R 1
 }
 set spare_tie TIELOx1_ASAP7_75t_R
+# Kinds of spare_mix whose flops take a free-running clock instead of the nearest register's
+set spare_free_kinds {}
+# Regions whose clusters keep to their west and east edges, with the share of cells at each edge
+set spare_edge_shares {}
 
 # Clock tree
 # The tree builder sizes each buffer for its load from this list, and the root takes the largest.

@@ -2,20 +2,26 @@
 # Spare cell list
 
 import argparse
+import collections
 import math
 import re
 import sys
 
-NAME = re.compile(r'^(?P<prefix>[a-z]+)_(?P<region>[a-z]+)_(?P<cluster>\d+)_(?P<kind>[a-z0-9]+)(?:_(?P<index>\d+))?$')
+NAME = re.compile(r'^(?P<prefix>[a-z]+)_(?P<region>[a-z]+)_(?P<cluster>\d+)_(?P<kind>[a-z0-9]+(?:_[a-z][a-z0-9]*)*)'
+                  r'(?:_(?P<index>\d+))?$')
+NET = re.compile(r'^\s*-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)', re.M)
+CONNECTION = re.compile(r'\(\s*(\S+)\s+(\S+)\s*\)')
 
 
-def read_components(path, prefix):
-    text = open(path).read()
+def read_components(text, prefix):
     dbu = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
     section = re.search(r'^COMPONENTS \d+ ;(.*?)^END COMPONENTS', text, re.M | re.S).group(1)
     spares = []
+    masters = {}
     for entry in section.split(';'):
         match = re.match(r'\s*-\s+(\S+)\s+(\S+)(.*)', entry, re.S)
+        if match:
+            masters[match.group(1)] = match.group(2)
         if not match or not match.group(1).startswith(prefix + '_'):
             continue
         name, master, rest = match.groups()
@@ -29,7 +35,40 @@ def read_components(path, prefix):
             'name': name, 'master': master, 'x': int(place.group(2)) / dbu, 'y': int(place.group(3)) / dbu,
             'region': parts.group('region'), 'cluster': int(parts.group('cluster')), 'kind': parts.group('kind'),
         })
-    return spares
+    return spares, masters
+
+
+def read_nets(text):
+    section = re.search(r'^NETS \d+ ;(.*?)^END NETS', text, re.M | re.S)
+    if not section:
+        raise ValueError('no NETS section')
+    nets = {}
+    pins = {}
+    for match in NET.finditer(section.group(1)):
+        connections = CONNECTION.findall(match.group(2))
+        nets[match.group(1)] = connections
+        for connection in connections:
+            pins[connection] = match.group(1)
+    return nets, pins
+
+
+def clock_source(flop, masters, nets, pins):
+    """Follow a flop's clock up through buffers and inverters to a clock gate or a clock port."""
+    net = pins[(flop, 'CLK')]
+    for _ in range(100):
+        drivers = [(cell, pin) for cell, pin in nets[net] if cell == 'PIN' or pin in ('Y', 'GCLK')]
+        if len(drivers) != 1:
+            raise ValueError(f'clock net {net} of {flop} has drivers {drivers}')
+        cell, pin = drivers[0]
+        if cell == 'PIN':
+            return 'free', pin
+        master = masters.get(cell, '')
+        if master.startswith('ICG') and pin == 'GCLK':
+            return 'gated', cell
+        if not master.startswith(('BUF', 'INV', 'HB')) or (cell, 'A') not in pins:
+            raise ValueError(f'clock of {flop} comes from {cell} ({master}) pin {pin}, not a buffer, gate or port')
+        net = pins[(cell, 'A')]
+    raise ValueError(f'clock of {flop} passes more than 100 buffers')
 
 
 def main():
@@ -40,11 +79,22 @@ def main():
     parser.add_argument('--clusters', required=True, help='one line a cluster')
     args = parser.parse_args()
 
-    # Read the spares and write the list
-    spares = read_components(args.def_file, args.prefix)
+    # Read the spares
+    text = open(args.def_file).read()
+    spares, masters = read_components(text, args.prefix)
     if not spares:
         print(f'spare_report: FAIL, no {args.prefix}_* cell in {args.def_file}', flush=True)
         return 1
+    print(f'spare_report: {len(spares)} spare cells in {args.def_file}', flush=True)
+
+    # Trace each spare flop's clock to a clock gate or a clock port
+    nets, pins = read_nets(text)
+    leaves = {}
+    for spare in spares:
+        if (spare['name'], 'CLK') in pins:
+            leaves[spare['name']] = clock_source(spare['name'], masters, nets, pins)
+
+    # Write the list
     spares.sort(key=lambda spare: (spare['region'], spare['cluster'], spare['name']))
     with open(args.list, 'w') as out:
         out.write('name\tmaster\tx_um\ty_um\tregion\n')
@@ -73,6 +123,13 @@ def main():
     print(f'spare_report: {len(spares)} cells in {len(clusters)} clusters, '
           + ', '.join(f'{region} {count}' for region, count in sorted(regions.items())), flush=True)
     print('spare_report: by kind ' + ', '.join(f'{kind} {count}' for kind, count in by_kind.items()), flush=True)
+    for region in sorted(regions):
+        flops = [leaves[spare['name']] for spare in spares if spare['region'] == region and spare['name'] in leaves]
+        gated = sum(1 for leaf, source in flops if leaf == 'gated')
+        roots = collections.Counter(source for leaf, source in flops if leaf == 'free')
+        free = ', '.join(f'{root} {count}' for root, count in sorted(roots.items()))
+        print(f'spare_report: {region}: {len(flops)} spare flops, {gated} on gated leaves, '
+              f'{len(flops) - gated} on free-running leaves' + (f' ({free})' if free else ''), flush=True)
     return 0
 
 

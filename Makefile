@@ -329,14 +329,14 @@ check-final: $(BUILD)/floorplan/$(TOP).def $(FINAL)/$(TOP).def
 # Sign-off runs
 SIGNOFF_JOBS := 8
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff_function$(SUFFIX)
 
 signoff-early: $(BUILD)/global_place/$(TOP).def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff_early$(SUFFIX)
 
 # Timing alone on the routed layout, between layouts
 signoff-timing: views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff_timing
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff_timing$(SUFFIX)
 
 # Power of the workload by part, from the last whole sign-off run of release 1.1 unless POWER_RUN and
 # POWER_DEF name another
@@ -347,19 +347,28 @@ power-split:
 	  --limits signoff/dammam_wge.limits.toml
 .PHONY: power-split
 
-# Committed hand-off views of revision 2, which sign-off holds equal to the ones just built
+# Committed hand-off views, which sign-off holds equal to the ones just built: revision 2's in views/,
+# and the 950 MHz part's in views_950/
+ifeq ($(PART),850)
 HANDOFF := views
 HANDOFF_FROM := $(ECO)/final
+handoff: eco-views eco-timing-reports
+else
+HANDOFF := views_950
+HANDOFF_FROM := $(FINAL)
+handoff: views timing-reports
+endif
 HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_scan_ss.lib $(TOP)_scan_ff.lib \
   $(foreach mode,func scan,$(foreach corner,ss ff,$(TOP)_$(mode)_$(corner).sdc timing/$(mode)_$(corner).rpt))
-handoff: eco-views eco-timing-reports
+handoff:
 	@mkdir -p $(HANDOFF)/timing
 	@for file in $(HANDOFF_VIEWS); do cp $(HANDOFF_FROM)/$$file $(HANDOFF)/$$file; done
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views copied from $(HANDOFF_FROM)/ to $(HANDOFF)/"
 .PHONY: handoff
 
 # Everything from a clean checkout: release 1.1's layout and views, revision 2's ECO and views, the whole
-# sign-off of each in turn, then the project's own checks on both layouts
+# sign-off of each in turn, the project's own checks on both layouts, then the same for the 950 MHz part
+ifeq ($(PART),850)
 signoff: views timing-reports check-final eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
@@ -377,15 +386,45 @@ signoff: views timing-reports check-final eco
 	  SCAN_SKEW_SPEF_slow=build/signoff_rev2/parasitics/SS.spef \
 	  SCAN_SKEW_SPEF_fast=build/signoff_rev2/parasitics/FF.spef || status=1; \
 	$(MAKE) --no-print-directory signoff-edge-feed || status=1; \
+	$(MAKE) --no-print-directory PART=950 signoff || status=1; \
 	exit $$status
+else
+# The 950 MHz part alone: its layout, views and whole sign-off, then the project's own checks on it. The
+# scan-mode skew comes from sign-off's extraction, so it is held to its committed copy after the run.
+signoff: views timing-reports check-final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-liberty || status=1; \
+	$(MAKE) --no-print-directory check-pin-access || status=1; \
+	$(MAKE) --no-print-directory scan-skew || status=1; \
+	$(MAKE) --no-print-directory check-scan-skew-view || status=1; \
+	$(MAKE) --no-print-directory signoff-edge-feed || status=1; \
+	exit $$status
+endif
 
 # Static drop with the supplies fed at the strap ends alone, which the parent may choose. It is given for
 # integration beside sign-off's three-point feed, and held to the same limit.
+ifeq ($(PART),850)
 signoff-edge-feed: views eco-views
 	signoff run signoff/dammam_wge_edge_feed.toml -j $(SIGNOFF_JOBS) --only ir --out build/signoff_edge_feed
 	signoff run signoff/dammam_wge_edge_feed.toml -j $(SIGNOFF_JOBS) --only ir --out build/signoff_rev2_edge_feed \
 	  -D layout=$(ECO) -D design=eco/design.json
+else
+signoff-edge-feed: views
+	signoff run signoff/dammam_wge_edge_feed.toml -j $(SIGNOFF_JOBS) --only ir --out build/signoff_edge_feed$(SUFFIX) \
+	  -D layout=$(BUILD) -D design=design_950.json
+endif
 .PHONY: signoff-edge-feed
+
+# The scan-mode skew that the committed views give against the one just derived
+check-scan-skew-view:
+	@for file in $(SCAN_SKEW)/summary.txt $(HANDOFF)/scan_skew.txt; do \
+	  [ -f $$file ] || { echo "check-scan-skew-view: FAIL, no $$file"; exit 1; }; \
+	done
+	@cmp $(SCAN_SKEW)/summary.txt $(HANDOFF)/scan_skew.txt || { echo "check-scan-skew-view: FAIL, $(HANDOFF)/scan_skew.txt differs"; exit 1; }
+	@echo "check-scan-skew-view: PASS, $(HANDOFF)/scan_skew.txt equals $(SCAN_SKEW)/summary.txt"
+.PHONY: check-scan-skew-view
 
 # Release 1.1's database, layout, netlist and parasitics, rebuilt here, against the checksums in its record
 check-release-1.1: $(BUILD)/eco/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v \
@@ -426,11 +465,11 @@ runs/layout.png: $(ECO)/final/layout.png
 # Timing of the Liberty views in a parent that ties out every port, one session per mode and corner, then the
 # same check on broken copies. The views are read as they stand, so that a missing one fails the check
 # instead of starting the flow.
-LIBERTY_CHECK ?= build/checks/liberty
+LIBERTY_CHECK ?= build/checks/liberty$(SUFFIX)
 # The unused inputs come from the settings that both sign-off configurations share
 SIGNOFF_COMMON := signoff/dammam_wge_common.toml
 # Revision 2 by default, whose views are the ones handed off
-LIBERTY_VIEWS ?= $(ECO)/final
+LIBERTY_VIEWS ?= $(HANDOFF_FROM)
 check-liberty:
 	@mkdir -p $(LIBERTY_CHECK)
 	@status=0; \
@@ -451,7 +490,7 @@ check-liberty:
 # with one port for each pin, then the same on a copy with one pin moved under the obstruction
 PIN_ACCESS_LEF ?= $(HANDOFF)/$(TOP).lef
 check-pin-access:
-	PNR="$(PNR_SIDE)" BLOCK_LEF=$(PIN_ACCESS_LEF) WORK_DIR=build/checks/pin_access scripts/check_pin_access.sh
+	PNR="$(PNR_SIDE)" BLOCK_LEF=$(PIN_ACCESS_LEF) WORK_DIR=build/checks/pin_access$(SUFFIX) scripts/check_pin_access.sh
 .PHONY: check-pin-access
 
 # Each own check fails once on a broken copy
@@ -468,18 +507,26 @@ check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC) $(MACRO_DERATE_V
 .PHONY: check-macro-derate
 
 # CI: every step runs, and any failure fails the whole
+# The 950 MHz part's steps run in its own session, as PART=950 STEP, after the 850 MHz part's
 CI_STEPS := check-macro-derate signoff-function eco-signoff-function clear-cover ci-flow equivalence signoff-early check-floorplan
+CI_STEPS_950 := check-macro-derate signoff-function ci-flow equivalence signoff-early check-floorplan
 ci: tool-versions
 	@failed=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_STEPS) $(addprefix PART=950:,$(CI_STEPS_950)); do \
 	  echo "ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  start=$$(date +%s); \
+	  case $$step in \
+	    PART=950:*) $(MAKE) --no-print-directory PART=950 $${step#PART=950:} || failed="$$failed $$step" ;; \
+	    *) $(MAKE) --no-print-directory $$step || failed="$$failed $$step" ;; \
+	  esac; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
 clean:
-	rm -rf $(BUILD) build/signoff_function build/signoff_early build/signoff_timing build/signoff_full
+	rm -rf $(BUILD) build/signoff_function$(SUFFIX) build/signoff_early$(SUFFIX) build/signoff_timing$(SUFFIX) \
+	  $(SIGNOFF_OUT)
 
 # Revision 2: the RTL, model and testbench with eco/'s patches applied to copies, which the revision's
 # sign-off configuration names

@@ -360,11 +360,24 @@ handoff: views timing-reports
 endif
 HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_scan_ss.lib $(TOP)_scan_ff.lib \
   $(foreach mode,func scan,$(foreach corner,ss ff,$(TOP)_$(mode)_$(corner).sdc timing/$(mode)_$(corner).rpt))
+# The 950 MHz part's folder also holds the netlist, compressed, and the spare lists. Its scan-mode skew
+# comes from sign-off's extraction and is copied from the last make scan-skew when present.
+ifeq ($(PART),950)
+HANDOFF_VIEWS += $(TOP).v.gz spares.tsv spare_clusters.tsv
+handoff: $(FINAL)/$(TOP).v.gz
+endif
 handoff:
 	@mkdir -p $(HANDOFF)/timing
 	@for file in $(HANDOFF_VIEWS); do cp $(HANDOFF_FROM)/$$file $(HANDOFF)/$$file; done
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views copied from $(HANDOFF_FROM)/ to $(HANDOFF)/"
+	@if [ "$(PART)" = 950 ] && [ -f $(SCAN_SKEW)/summary.txt ]; then \
+	  cp $(SCAN_SKEW)/summary.txt $(HANDOFF)/scan_skew.txt; echo "handoff: $(HANDOFF)/scan_skew.txt from $(SCAN_SKEW)"; fi
 .PHONY: handoff
+
+# Netlist, compressed without a time stamp so that a rebuild gives the same bytes
+$(FINAL)/$(TOP).v.gz: $(FINAL)/$(TOP).v
+	gzip -n -9 -c $< > $@.new
+	@mv $@.new $@
 
 # Everything from a clean checkout: release 1.1's layout and views, revision 2's ECO and views, the whole
 # sign-off of each in turn, the project's own checks on both layouts, then the same for the 950 MHz part
@@ -391,7 +404,7 @@ signoff: views timing-reports check-final eco
 else
 # The 950 MHz part alone: its layout, views and whole sign-off, then the project's own checks on it. The
 # scan-mode skew comes from sign-off's extraction, so it is held to its committed copy after the run.
-signoff: views timing-reports check-final
+signoff: views timing-reports check-final $(FINAL)/$(TOP).v.gz
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -14,6 +14,71 @@ synth = "build/flow_950/synth/dammam_wge.v"
 def = "build/flow_950/final/dammam_wge.def"
 gds = "build/flow_950/final/dammam_wge.gds"
 
+# Hand-off views of the 950 MHz part, committed for integration and built from the committed scripts
+[[rebuilt]]
+committed = "views_950/dammam_wge.lef"
+built = "build/flow_950/final/dammam_wge.lef"
+
+[[rebuilt]]
+committed = "views_950/dammam_wge_ss.lib"
+built = "build/flow_950/final/dammam_wge_ss.lib"
+
+[[rebuilt]]
+committed = "views_950/dammam_wge_ff.lib"
+built = "build/flow_950/final/dammam_wge_ff.lib"
+
+[[rebuilt]]
+committed = "views_950/dammam_wge_scan_ss.lib"
+built = "build/flow_950/final/dammam_wge_scan_ss.lib"
+
+[[rebuilt]]
+committed = "views_950/dammam_wge_scan_ff.lib"
+built = "build/flow_950/final/dammam_wge_scan_ff.lib"
+
+[[rebuilt]]
+committed = "views_950/dammam_wge_func_ss.sdc"
+built = "build/flow_950/final/dammam_wge_func_ss.sdc"
+
+[[rebuilt]]
+committed = "views_950/dammam_wge_func_ff.sdc"
+built = "build/flow_950/final/dammam_wge_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views_950/dammam_wge_scan_ss.sdc"
+built = "build/flow_950/final/dammam_wge_scan_ss.sdc"
+
+[[rebuilt]]
+committed = "views_950/dammam_wge_scan_ff.sdc"
+built = "build/flow_950/final/dammam_wge_scan_ff.sdc"
+
+[[rebuilt]]
+committed = "views_950/timing/func_ss.rpt"
+built = "build/flow_950/final/timing/func_ss.rpt"
+
+[[rebuilt]]
+committed = "views_950/timing/func_ff.rpt"
+built = "build/flow_950/final/timing/func_ff.rpt"
+
+[[rebuilt]]
+committed = "views_950/timing/scan_ss.rpt"
+built = "build/flow_950/final/timing/scan_ss.rpt"
+
+[[rebuilt]]
+committed = "views_950/timing/scan_ff.rpt"
+built = "build/flow_950/final/timing/scan_ff.rpt"
+
+[[rebuilt]]
+committed = "views_950/dammam_wge.v.gz"
+built = "build/flow_950/final/dammam_wge.v.gz"
+
+[[rebuilt]]
+committed = "views_950/spares.tsv"
+built = "build/flow_950/final/spares.tsv"
+
+[[rebuilt]]
+committed = "views_950/spare_clusters.tsv"
+built = "build/flow_950/final/spare_clusters.tsv"
+
 # A bubble inside every tile must show in the throughput figures (review finding R12)
 [[fault]]
 patch = "tests/faults/tile_bubble.patch"

@@ -41,8 +41,13 @@ FINAL_850 := $(BUILD_850)/final
 SIGNOFF_OUT := build/signoff$(if $(SUFFIX),$(SUFFIX),_full)
 MODES := flow func scan
 
-# Sign-off function checks run in CI
+# Sign-off function checks run in CI. Release 1.1's RTL is frozen, so CI runs its bench alone and
+# keeps coverage and mutants for revision 2's RTL, at the 950 MHz part's period. make signoff runs all.
+ifeq ($(PART),850)
+FUNCTION_CHECKS ?= lock,design,bench
+else
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+endif
 
 .SECONDEXPANSION:
 .PHONY: all synth floorplan power_grid scan global_place spares place reports flow-checks equivalence \
@@ -463,6 +468,7 @@ decap-table:
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --out flow/decap_cells.tsv
 .PHONY: decap-table
 
+ifeq ($(PART),850)
 # Floorplan picture of revision 2's layout, with the ECO's spares and wires, at the scale of the copy in
 # runs/
 picture: $(ECO)/final/layout.png
@@ -474,6 +480,17 @@ $(ECO)/final/layout.png: $(ECO)/final/$(TOP).def $(ECO)/plan/edits.tcl scripts/p
 # Replace the committed picture only when asked
 runs/layout.png: $(ECO)/final/layout.png
 	cp $< $@
+else
+# Floorplan picture of the 950 MHz part's layout, at the scale of the copy in runs/
+picture: $(FINAL)/layout.png
+$(FINAL)/layout.png: $(FINAL)/$(TOP).def scripts/picture.tcl flow/settings.tcl
+	DEF=$< IMAGE=$@ ECO_NETS= $(PICTURE) -gui scripts/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+	@grep '^picture:' $(@D)/picture.log
+
+# Replace the committed picture only when asked
+runs/layout_950.png: $(FINAL)/layout.png
+	cp $< $@
+endif
 
 # Timing of the Liberty views in a parent that ties out every port, one session per mode and corner, then the
 # same check on broken copies. The views are read as they stand, so that a missing one fails the check

@@ -417,6 +417,7 @@ signoff: views timing-reports check-final $(FINAL)/$(TOP).v.gz
 	$(MAKE) --no-print-directory check-pin-access || status=1; \
 	$(MAKE) --no-print-directory scan-skew || status=1; \
 	$(MAKE) --no-print-directory check-scan-skew-view || status=1; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory signoff-edge-feed || status=1; \
 	exit $$status
 endif
@@ -434,6 +435,13 @@ signoff-edge-feed: views
 	  -D layout=$(BUILD) -D design=design_950.json
 endif
 .PHONY: signoff-edge-feed
+
+# Every pin of the 950 MHz part's committed abstract against revision 2's, so that a parent keeps its
+# pins, then the same on broken copies
+check-pins:
+	python3 scripts/compare_pins.py --reference views/$(TOP).lef --lef views_950/$(TOP).lef
+	REFERENCE=views/$(TOP).lef LEF=views_950/$(TOP).lef WORK=build/checks/compare_pins scripts/test_compare_pins.sh
+.PHONY: check-pins
 
 # The scan-mode skew that the committed views give against the one just derived
 check-scan-skew-view:
@@ -539,7 +547,7 @@ check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC) $(MACRO_DERATE_V
 # CI: every step runs, and any failure fails the whole
 # The 950 MHz part's steps run in its own session, as PART=950 STEP, after the 850 MHz part's
 CI_STEPS := check-macro-derate signoff-function eco-signoff-function clear-cover ci-flow equivalence signoff-early check-floorplan
-CI_STEPS_950 := check-macro-derate signoff-function ci-flow equivalence signoff-early check-floorplan
+CI_STEPS_950 := check-macro-derate check-pins signoff-function ci-flow equivalence signoff-early check-floorplan
 ci: tool-versions
 	@failed=""; \
 	for step in $(CI_STEPS) $(addprefix PART=950:,$(CI_STEPS_950)); do \

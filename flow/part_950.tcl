@@ -6,6 +6,20 @@
 # feeder had no slack for the 40 to 50 um that the legalizer moved them out of the guides.
 set guide_new_cells 1
 
+# Scan chain ends
+# The scan pins stay where release 1.1 has them, so that the parent's abstract keeps every pin. The
+# stitching would otherwise move each pair above its own chain's strip, up to 2 um from release 1.1's.
+set scan_pin_positions {
+  {scan_in[0]} 8.700 {scan_out[0]} 20.220
+  {scan_in[1]} 29.052 {scan_out[1]} 35.292
+  {scan_in[2]} 45.420 {scan_out[2]} 59.436
+  {scan_in[3]} 71.820 {scan_out[3]} 82.620
+  {scan_in[4]} 92.412 {scan_out[4]} 101.244
+  {scan_in[5]} 110.172 {scan_out[5]} 119.196
+  {scan_in[6]} 129.612 {scan_out[6]} 141.420
+  {scan_in[7]} 55.788 {scan_out[7]} 101.052
+}
+
 # Spare cells
 # Each cluster adds a flop on the clock of the nearest free-running register, core_clk or apb_clk,
 # since the nearest register's clock that the first flop takes is mostly a gated leaf.

@@ -248,6 +248,12 @@ proc move_pin {name x} {
     -force_to_die_boundary
 }
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  if {[dict size $scan_pin_positions]} {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      move_pin $name [expr {round([dict get $scan_pin_positions $name] * $dbu)}]
+    }
+    continue
+  }
   lassign [lindex $strips $chain] west east
   move_pin "scan_in\[$chain\]" [free_track [expr {$west + ($east - $west) / 4}]]
   move_pin "scan_out\[$chain\]" [free_track [expr {$east - ($east - $west) / 4}]]

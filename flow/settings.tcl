@@ -146,6 +146,9 @@ set scan_twins {
 }
 # Chains are walked in bands of eight rows, about the spacing of the flops in the array.
 set scan_band_height 2.16
+# Pin centres of the chain ends, in um, which the stitching keeps instead of placing each pair over its
+# chain's strip when given
+set scan_pin_positions {}
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Placement

@@ -352,6 +352,13 @@ power-split:
 	  --limits signoff/dammam_wge.limits.toml
 .PHONY: power-split
 
+# Threshold-voltage flavours by region and hold buffers by what they feed, on the part's final layout,
+# for the tables of the plan
+region-report:
+	python3 scripts/vt_by_region.py --def $(FINAL)/$(TOP).def --netlist $(FINAL)/$(TOP).v
+	python3 scripts/hold_buffer_sources.py --netlist $(FINAL)/$(TOP).v
+.PHONY: region-report
+
 # Committed hand-off views, which sign-off holds equal to the ones just built: revision 2's in views/,
 # and the 950 MHz part's in views_950/
 ifeq ($(PART),850)

@@ -10,7 +10,9 @@ R24 to R30 come from a review of the signed-off layout, its constraints and its 
 from a review of release 1.0's hand-off as an integrator reads it, and of its hold buffers and clock tree.
 R47 to R51 come from the same reading of release 1.1's hand-off, and R52 to R56 from the review of
 revision 2's change and of its mapping onto the spare cells, each case timed on the ECO's layout. R57 to
-R61 come from a reading of release 1.2, its testbench and its records.
+R61 come from a reading of release 1.2, its testbench and its records. R62 to R67 were found while the
+950 MHz part was built. Its floorplan, power grid and clock tree structure are release 1.1's, so those
+sections of the plan are unchanged and were not reviewed again.
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +475,58 @@ R61 come from a reading of release 1.2, its testbench and its records.
        bit, and the notes call the pin windows a precaution
      - Reading of the README, the specification, the integration notes and the run records; the ECO
        plan's log
+   * - R62
+     - The legalizer keeps every cell outside a placement guide's group out of the guides, so the repair
+       buffers that global placement put among the array's cells on the feeder's broadcast nets were
+       moved up to 52 um, beyond the guides' edges. At 1.052 ns the placed layout missed by 105.3 ps with
+       ideal clocks, from a feeder row register into cell (3,2)'s product
+     - serious
+     - Before each legalization, the 950 MHz part's flow adds every cell that stands inside a guide and
+       belongs to no group to that guide's group. The 850 MHz part keeps its layout, which the repair
+       after the clock tree closed
+     - Placement with ideal clocks from -105.3 to +3.8 ps, largest move from 52.3 to 23.8 um (R32, R33);
+       routed +35.2 ps on the flow's extraction (R35)
+   * - R63
+     - The functional and flow constraints bounded the core reset port and both clock-domain crossings
+       with ``set_max_delay 1176``, one 850 MHz cycle, and the Liberty check built ``core_clk`` at 1,176 ps
+     - minor
+     - Each part's period file sets ``core_clk_period``, which the constraints and the check read, and a
+       constraint file read without it stops. The port budgets, uncertainties and scan figures are
+       absolute and stay as they are
+     - Search of the constraints, scripts and sign-off settings, and the 850 MHz part rebuilt to its
+       checksums with its views unchanged (R31); sign-off's ``sdc``, ``exceptions`` and ``clocks`` on
+       the 950 MHz part (R36)
+   * - R64
+     - At 1.052 ns a mutant that holds ``pipeline_busy`` at 0 survived, because the readout run with seed
+       1 no longer writes ``READOUT`` while steps are still in the array's pipeline. No APB phase from
+       0.25 to 4.75 ns brought it back
+     - minor
+     - The 950 MHz part's design file runs the readout test with seed 2 in place of seed 1, within the
+       testbench's 12 runs. It catches the mutant at 1.052 ns and passes without it at both periods
+     - Sign-off ``mutants`` on the 950 MHz part (R34 found it, R36)
+   * - R65
+     - Release 1.1 has one spare flop in each cluster, on the nearest register's clock, and 30 of the 31
+       are gated, so a metal change that needs a free-running register has one spare, which revision 2
+       used
+     - minor
+     - Each of the 950 MHz part's clusters adds a flop on the nearest free-running register's clock: 31
+       of its 62 spare flops are free-running, in every region. The array's clusters stand along its
+       west and east edges
+     - ``make PART=950 views`` spare report and own checks (R35)
+   * - R66
+     - The 31 free-running spare flops widened the tree builder's own skew figure from 47.8 to 70.8 ps,
+       close to the 80 ps limit
+     - minor
+     - None needed: over every register and SRAM clock pin with the late derate, the skew is 64.7 ps at
+       SS and FF, and setup and hold moved by less than 4 ps
+     - Own clock check on R35's layout
+   * - R67
+     - The stitching places each chain's ``scan_in`` and ``scan_out`` over that chain's strip, and the 950
+       MHz part's strips differ a little from release 1.1's, so its first routed layout had the 16 scan
+       pins up to 2.0 um from release 1.1's (``scan_in[7]``), which a parent built on release 1.1's
+       abstract would miss
+     - serious
+     - The 950 MHz part's stitching keeps the chain ends at release 1.1's positions
+       (``scan_pin_positions``)
+     - Comparison of every pin of the part's LEF with revision 2's: 502 of 502 equal in layer, shape and
+       position (R37)

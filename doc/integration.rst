@@ -692,6 +692,240 @@ region 208 lie in the array, 84 in the feeder, 82 in the drain and 48 in the con
 has given its free-running flop, so a change that needs another ungated register must move a spare
 flop's clock pin to an ungated leaf in metal. ``build/eco/plan/spares_used.tsv`` lists the spares used.
 
+950 MHz part
+------------
+
+The 950 MHz part, sign-off configuration ``dammam_wge_950``, has revision 2's function (*Dammam-WGE
+interface*, section Revisions) at a ``core_clk`` period of 1.052 ns. Its registers, ``ID`` included, read
+as revision 2's. It was laid out anew from synthesis in the same outline, with the same pins, macros and
+power grid, and its LEF opens the windows round the pins by the same rule, so it takes revision 2's place
+and connections in the NPU. Every one of its 502 pins has revision 2's layer, shape and position, the 16
+scan chain ends on the north edge included, which the part's stitching keeps at release 1.1's places
+rather than over its own chain strips. No cell position, clock tree or routing is shared
+with revision 2. The pins, supply straps, resets, test ports, macros and port budgets described above
+hold for the part unchanged, since the budgets are absolute, but the measured figures do not. Use the
+ones below.
+
+The part's final layout is that of R37, which passed the project's own checks and sign-off's
+``parasitics``, ``slack``, ``electrical``, ``clocks``, ``ir`` and ``power`` checks. R37 did not run
+sign-off's other checks on this layout, among them ``drc``, ``lvs`` and ``equiv``. R36 ran the whole
+sign-off on the part's earlier layout, which differed from scan stitching onwards, and its ``bench``,
+``coverage`` and ``mutants`` results hold for this layout too, since they depend only on the RTL and the
+testbench.
+
+The part's power is that of the testbench's workload at the typical corner and the part's own period,
+over a run of 3,756.2 ns. With either feed the static drop is worst at ``u_quant_rf``, and its limit is
+3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 36 18
+
+   * - Figure
+     - Value
+     - Run
+   * - Standard cells, with fill, taps and spares
+     - 8.8 mW
+     - R37
+   * - Clock tree, 702 buffers and clock gates
+     - 2.8 mW
+     - R37
+   * - SRAM macros, their Liberty power
+     - 37.1 mW
+     - R37
+   * - SRAM macros, 2.5 mW assumed for each of nine
+     - 22.5 mW
+     - assumed
+   * - Total (limit 74.2 mW)
+     - 71.17 mW
+     - R37
+   * - Static drop, three points along each strap
+     - 1.295% on ``VDD`` (9.06 mV), 1.307% on ``VSS`` (9.15 mV)
+     - R37
+   * - Static drop, north and south ends of each strap
+     - 2.21% on ``VDD`` and on ``VSS`` (15.4 mV)
+     - R37, strap-end analysis
+
+The clock figures below come from the project's own clock tree check on the routed layout, and the
+slacks from sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - Insertion delay to the latest sink, with the late derate
+     - 283.7 ps
+     - 181.7 ps
+     - R37
+   * - Mean arrival at the core registers
+     - 216.1 ps
+     - 132.7 ps
+     - R37
+   * - Skew among the late arrivals
+     - 77.1 ps
+     - 61.2 ps
+     - R37
+   * - Offset of the stream port registers from the mean arrival
+     - 41.7 ps
+     - 26.9 ps
+     - R37
+   * - Skew among each array cell's loop registers, worst cell
+     - 2.7 ps
+     - 2.8 ps
+     - R37
+   * - Worst setup slack, functional mode
+     - +47.4 ps
+     -
+     - R37
+   * - Worst hold slack, both modes
+     -
+     - +6.9 ps
+     - R37
+
+On sign-off's extraction the latest port register, ``u_core_rst.second_stage``, is clocked 41.6 ps
+after the mean arrival at SS, of the 52.6 ps that sign-off allows (R37).
+
+Give the NPU registers that talk to the part's streams the part's own insertion delay. The table below
+compares the part's committed Liberty views (``views_950/``, from R37's layout) with revision 2's at a
+few ports, with a 20 ps transition at the clock pin and at the input, a 5 fF load, and the larger of
+rise and fall. The arcs start at the block's clock pin. Over all stream inputs the part's setup and hold
+times differ from revision 2's by up to 96 ps at SS, bit by bit and in either direction, so time the
+part with its own views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 15 15
+
+   * - Port
+     - Arc
+     - 950 MHz, SS
+     - Revision 2, SS
+     - 950 MHz, FF
+     - Revision 2, FF
+   * - ``act_tdata[0]``
+     - Setup / hold
+     - -12.9 / 115.9 ps
+     - 34.9 / 89.6 ps
+     - -27.5 / 84.5 ps
+     - -9.3 / 73.7 ps
+   * - ``act_tvalid``
+     - Setup / hold
+     - 91.7 / 152.9 ps
+     - 168.1 / 128.6 ps
+     - 41.5 / 93.8 ps
+     - 73.6 / 77.3 ps
+   * - ``err_tdata[0]``
+     - Setup / hold
+     - -11.7 / 110.4 ps
+     - 2.5 / 119.4 ps
+     - -27.1 / 79.4 ps
+     - -19.1 / 76.9 ps
+   * - ``grad_tready``
+     - Setup / hold
+     - 258.5 / 93.2 ps
+     - 326.9 / 112.0 ps
+     - 117.6 / 64.5 ps
+     - 158.2 / 78.5 ps
+   * - ``apb_pwdata[0]``
+     - Setup / hold
+     - 888.3 / -18.2 ps
+     - 562.6 / -38.3 ps
+     - 428.0 / -3.3 ps
+     - 275.9 / -12.8 ps
+   * - ``act_tready``
+     - Clock to output, latest
+     - 521.3 ps
+     - 504.8 ps
+     - 305.4 ps
+     - 267.9 ps
+   * - ``grad_tvalid``
+     - Clock to output, latest
+     - 588.0 ps
+     - 588.4 ps
+     - 353.3 ps
+     - 328.6 ps
+   * - ``grad_tdata[0]``
+     - Clock to output, latest
+     - 435.4 ps
+     - 449.2 ps
+     - 233.0 ps
+     - 244.3 ps
+   * - ``apb_prdata[0]``
+     - Clock to output, latest
+     - 597.8 ps
+     - 529.0 ps
+     - 290.3 ps
+     - 259.7 ps
+
+The part has 1,490 hold buffers (R37) against revision 2's 1,319: 394 on the stream input registers,
+458 at SRAM inputs, 95 at scan inputs and 543 elsewhere. Repair also swapped 104 of the stream inputs'
+port buffers for HB2xp67 delay cells. A stream input may change at the mean clock arrival, so every
+stream bit in use but the two ``tvalid`` carries one to three delay cells (*Dammam-WGE implementation
+plan*, section 950 MHz part).
+
+Each of the 31 spare clusters holds revision 2's mix (Spare cells) and a second ``SDFHx1_ASAP7_75t_R``
+of kind ``free_flop``, which takes the clock net of the nearest free-running register, so a cluster has
+16 cells with its tie cell and the part 496. Of the 62 spare flops, 29 sit behind clock gates and 33 run
+free, since in two control clusters the nearest register is itself free-running and both flops there
+are. The array's clusters keep to the tenth of its cells at its west and east edges, where the feeder's
+data enters each row and the results leave through the drain multiplexers. ``views_950/spares.tsv``
+lists every spare with its master and place, and ``views_950/spare_clusters.tsv`` every cluster. The
+``dont_touch`` rules of Spare cells hold unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 8 10 14 46
+
+   * - Region
+     - Clusters
+     - Cells
+     - Gated flops
+     - Free-running flops
+     - Centres, x and y in um from the die's southwest corner
+   * - Feeder
+     - 6
+     - 96
+     - 6
+     - 6, ``core_clk``
+     - (27, 18), (26, 30), (20, 63), (39, 22), (46, 47), (56, 68)
+   * - Array
+     - 15
+     - 240
+     - 15
+     - 15, ``core_clk``
+     - West edge (71, 12), (71, 24), (71, 40), (71, 52), (71, 64), (72, 77), (71, 91), (72, 101). East
+       edge (112, 11), (112, 28), (113, 47), (115, 60), (115, 73), (113, 88), (113, 105)
+   * - Drain
+     - 6
+     - 96
+     - 6
+     - 6, ``core_clk``
+     - (123, 37), (130, 48), (125, 56), (127, 65), (128, 73), (121, 94)
+   * - Control
+     - 4
+     - 64
+     - 2
+     - 4 ``apb_clk``, 2 ``core_clk``
+     - (34, 6), (34, 20), (120, 10), (50, 63)
+
+The part's hand-off folder is ``views_950/``, which holds the same text views as ``views/``, the netlist
+compressed (``dammam_wge.v.gz``) and the two spare lists. ``make PART=950 views`` builds its GDS and its
+SS and FF SPEFs into ``build/flow_950/final/``, and they are not committed because of their size (GDS
+68 MB, each SPEF 48 MB). ``make check-pins`` compares every pin of ``views_950/dammam_wge.lef`` with
+revision 2's abstract, and ``make PART=950 check-pin-access`` routes a parent to all 500 signal pins
+(R37). ``make PART=950 check-liberty`` finds every interface of the part's views within its budget, with
+at least +104.5 ps of setup (``grad_tready``, SS) and +37.3 ps of hold (``apb_rst_n`` in scan mode, FF)
+(R37). The scan chains keep their clocks and lengths but are stitched anew, with 805 flops in chains 2,
+4 and 6 and 804 in chains 0, 1, 3 and 5 (R37, own scan checks), and 50 in chain 7. The scan constraints
+allow the same clock pin skew as revision 2's (Test). On sign-off's extraction the part's layout allows
+``core_clk`` to reach its pin up to 57.1 ps after ``apb_clk`` or 118.1 ps before it (R37), which leaves
+17.1 ps and 18.1 ps beyond the constraints' 40 ps and 100 ps. ``make PART=950 scan-skew`` derives these
+bounds and ``views_950/scan_skew.txt`` holds them. What is not checked below holds for the part too.
+
 What is not checked
 -------------------
 
@@ -736,56 +970,74 @@ timing reports. ``make signoff`` builds the views from a clean checkout and runs
 them. The text views are committed in ``views/`` at the root of the repository. For revision 2,
 ``make eco-views`` and ``make eco-timing-reports`` build the same files from its routed database in
 ``build/eco/layout/`` into ``build/eco/final/``, and ``make handoff`` copies its text views into
-``views/``.
+``views/``. For the 950 MHz part, ``make PART=950 views`` and ``make PART=950 timing-reports`` build them
+into ``build/flow_950/final/``, and ``make PART=950 handoff`` copies its text views, the compressed
+netlist, the spare lists and the last scan-mode skew into ``views_950/``. The sign-off of revision 2 and
+of the 950 MHz part holds every committed view but the scan-mode skew equal to the one that it builds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 12 44
+   :widths: 22 20 11 11 36
 
    * - View
      - Built by
      - In ``views/``
+     - In ``views_950/``
      - Checked by
    * - GDS
      - ``make views``
      - no
+     - no, 68 MB
      - Sign-off, ``drc`` and ``lvs``
    * - LEF abstract
      - ``make views``
+     - yes
      - yes
      - Written from the signed-off layout. Your own sign-off's ``macros`` check compares its pins with the
        Liberty and the RTL. ``make check-pin-access`` routes a parent to every signal pin
    * - Liberty, SS and FF, functional mode (``dammam_wge_ss.lib``, ``dammam_wge_ff.lib``)
      - ``make views``
      - yes
+     - yes
      - ``make check-liberty``, a timing check at the parent level
    * - Liberty, SS and FF, scan mode (``dammam_wge_scan_ss.lib``, ``dammam_wge_scan_ff.lib``)
      - ``make views``
+     - yes
      - yes
      - ``make check-liberty``, with the tester's budgets
    * - Netlist
      - ``make views``
      - no; the release record gives its checksum
+     - compressed, ``dammam_wge.v.gz``
      - Sign-off, ``equiv``, ``rtl`` and ``gatesim`` on the same layout
    * - Spare cells, one line a cell (``spares.tsv``) and by cluster (``spare_clusters.tsv``)
      - ``make views``
      - no
+     - yes
      - Written from the final DEF
    * - SPEF, SS and FF
      - ``make views``
      - no
+     - no, 48 MB each
      - None of its own. It is the extraction behind the Liberty view of its corner, and sign-off
        extracts afresh
    * - SDC of each mode at SS and FF (``dammam_wge_func_ss.sdc``, ``dammam_wge_func_ff.sdc``,
        ``dammam_wge_scan_ss.sdc``, ``dammam_wge_scan_ff.sdc``)
      - ``make views``
      - yes
+     - yes
      - Sign-off, ``sdc``, ``constrained`` and ``exceptions``. ``make check-macro-derate`` holds each
        file's macro derates to its corner's row
    * - Routed timing reports
      - ``make timing-reports``
      - yes
+     - yes
      - Sign-off, ``slack``, which times the same layout
+   * - Scan-mode skew between the clock pins (``scan_skew.txt``)
+     - ``make PART=950 scan-skew``, on sign-off's extraction
+     - no
+     - yes
+     - ``make PART=950 check-scan-skew-view`` holds it equal to the last run's summary
 
 Each register instance in the netlist, the DEF, the SPEF, the mode constraints and the timing reports is
 named after its RTL register and bit, under its module path, as in

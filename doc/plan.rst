@@ -469,6 +469,214 @@ The plan touches 38 nets: 12 new ones, and 26 whose pins it moves, with the five
 The router may shift a few neighbours while it fits them, so revision 2's targets bound the rerouted nets
 at 50, about 30% over the plan, and allow no cell to be added, removed, resized or moved.
 
+950 MHz part
+~~~~~~~~~~~~
+
+The 950 MHz part (``dammam_wge_950``) is revision 2's RTL laid out anew from synthesis at a ``core_clk``
+period of 1.052 ns, in release 1.1's outline. Its floorplan, macro and pin positions, power grid and
+clock tree structure are release 1.1's. ``PART=950`` selects it in make. Only the period file,
+``constraints/period_950.sdc``, and three settings in ``flow/part_950.tcl`` differ from release 1.1's
+implementation:
+
+- Repair and clock buffers that stand inside an array, feeder or drain guide join that guide's group
+  before each legalization (``guide_new_cells``). The legalizer keeps every cell outside a group out of
+  the guides, and with release 1.1's settings it moved the repair buffers of the broadcast nets 40 to
+  52 um, beyond the guides' edges, which left -105.3 ps at detailed placement with ideal clocks (R32).
+  With the buffers kept in their guides that stage met timing by 3.8 ps, and the largest move fell to
+  23.8 um (R33).
+- Each spare cluster holds a second flop, on the clock of the nearest free-running register, and the
+  array's clusters keep to the tenth of its cells at its west and east edges (R35).
+- The stitching keeps the 16 scan chain ends at release 1.1's positions, which
+  ``scan_pin_positions`` lists, instead of placing each pair over its own chain's strip. The part's
+  strips lie a little apart from release 1.1's, and in the layout of R35 and R36 the stitching had moved
+  these pins by up to 2.0 um, off the places where a parent built for revision 2 connects them. In the
+  final layout (R37) every one of the 502 pins has revision 2's layer, shape and position, and
+  ``make check-pins`` fails on any pin that differs.
+
+The budgets are those of Budgets, derived again at 1,052 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Budget at 1.052 ns
+   * - Accumulate loop
+     - 1,052 ps less 35 ps uncertainty, about 110 ps for the scan flop's clock-to-output and setup, and
+       about 30 ps of derate on the launch and capture clock paths leaves about 880 ps. The 5% derate on
+       the logic leaves about 835 ps, 18 gate levels at SS LVT where 1.176 ns allowed 20. Twenty levels
+       take about 42 ps each, which SLVT gives on about three quarters of them (INVx2 at SS: 28.7 ps
+       RVT, 23.2 ps LVT, 19.6 ps SLVT)
+   * - Stream inputs
+     - 1,052 - 590 - 35 leaves about 427 ps from the pin to the first register, less setup, 124 ps less
+       than at 1.176 ns, since the port budgets are absolute
+   * - Stream outputs
+     - About 427 ps for ``tready`` and 547 ps for ``grad_*`` from the register's clock to the pin,
+       counted from the mean clock arrival, less that register's offset from the mean
+   * - APB, SRAM read
+     - Unchanged. The APB budget and clock do not depend on ``core_clk``, and an SRAM read's 358 ps
+       still leaves the capturing path more than half the cycle
+   * - Threshold voltage
+     - SLVT at most 25% of the logic cells
+
+In the final layout (R37, routed, on the flow's extraction) the worst loop path keeps 44.5 ps at SS, in
+cell (1,2). Its clock-to-output and setup take 93 ps, and its 29 cells take 878 ps, about 30 ps a cell,
+with 22 of them SLVT, 6 LVT and 1 RVT. The loop launches and captures on one leaf, so after the common
+clock path's pessimism is removed the clock derate costs it 1.1 ps of the 30 ps allowed. On sign-off's
+extraction ``make PART=950 correlation`` gives the same path 55.4 ps (R37). The stream inputs keep
+104.2 ps (activation) and 99.2 ps (error), and the outputs 80.1 ps (``act_tready``) and 122.7 ps
+(``grad_tvalid``). Both outputs' worst paths start at ``u_core_rst.second_stage``, the latest port
+register, 41.7 ps after the mean arrival at SS. Sign-off's worst setup path, +47.4 ps, is not in the
+array. It is the crossing from ``u_apb_regs.request_select[0]`` into ``answer_value[5]``, which the
+constraints bound at one ``core_clk`` period and which carries eight hold buffers for scan mode's hold
+checks (R37).
+
+Synthesis at 1.052 ns and the repairs chose SLVT for 4,643 of the 40,775 logic cells (11.39%, R37), where
+the cap allows 10,193, against 2,020 of 39,624 in revision 2 (5.10%). The array's cells hold 88% of them.
+Their loop cone runs at 17% SLVT and their multiply cone at 21%, more than twice revision 2's shares. The
+table counts the logic cells by instance name with ``scripts/vt_by_region.py``, with taps, fill, decap
+and macros left out as in the SLVT check. Each array cell's logic is sorted by the registers that its
+outputs reach: the accumulator and exponent registers (loop) or the product registers (multiply).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Region
+     - SLVT, 950 MHz
+     - Share
+     - SLVT, revision 2
+     - Share
+   * - Array cells, loop cone
+     - 2,882
+     - 17.3%
+     - 1,132
+     - 7.3%
+   * - Array cells, multiply cone
+     - 1,206
+     - 20.9%
+     - 373
+     - 6.7%
+   * - Array drain multiplexers
+     - 87
+     - 10.0%
+     - 19
+     - 2.4%
+   * - Feeder
+     - 6
+     - 0.3%
+     - 8
+     - 0.3%
+   * - Drain (``wge_grad_acc``, ``wge_grad_out``)
+     - 52
+     - 1.2%
+     - 56
+     - 1.3%
+   * - Input side (``wge_act_in``, ``wge_err_quant``)
+     - 12
+     - 0.3%
+     - 8
+     - 0.2%
+   * - Control (``wge_tile_ctrl``, ``wge_apb_regs``)
+     - 25
+     - 3.3%
+     - 9
+     - 1.2%
+   * - Repair buffers outside the modules
+     - 229
+     - 14.2%
+     - 181
+     - 10.1%
+   * - Logic that repair rebuilt, outside the modules
+     - 18
+     - 32.7%
+     - 175
+     - 28.4%
+   * - Clock tree buffers
+     - 32
+     - 4.8%
+     - 32
+     - 5.8%
+   * - Hold and port buffers, top-level and other logic
+     - 94
+     -
+     - 27
+     -
+   * - All logic cells (cap 25%)
+     - 4,643
+     - 11.39%
+     - 2,020
+     - 5.10%
+
+Hold is checked at FF and does not depend on the period, but the faster cells shorten the minimum paths
+too. The part has 1,490 hold buffers (R37), 10 under the hold buffer check's limit of 1,500, against
+revision 2's 1,319. The table sorts them by what they feed with ``scripts/hold_buffer_sources.py``, which
+takes the hold buffer check's rules for SRAM and scan inputs. The array's own paths, whose SLVT share more
+than doubled, took 91 where revision 2's took 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Hold buffers feeding
+     - 950 MHz
+     - Revision 2
+   * - Stream input registers, on the pin's path alone
+     - 297
+     - 268
+   * - Stream input registers, where pin and register paths meet
+     - 97
+     - 269
+   * - SRAM inputs
+     - 458
+     - 298
+   * - Scan inputs
+     - 95
+     - 82
+   * - SRAM inputs through logic
+     - 123
+     - 191
+   * - Feeder registers
+     - 226
+     - 87
+   * - Array cells
+     - 91
+     - 2
+   * - APB registers
+     - 66
+     - 41
+   * - Other registers
+     - 37
+     - 81
+   * - All
+     - 1,490
+     - 1,319
+
+Every stream input has a minimum input delay of 0 from the mean clock arrival of the core registers, so
+it may change at that arrival, and the skid registers take most pins straight from their port buffers. At
+FF the timer launches the input at the mean arrival taken early, 121.5 ps in the routed reports (R37),
+and captures it at the register's own arrival taken late, about 140 ps for a register at the mean of
+132.7 ps. With 8 ps of uncertainty and a hold time of about 4 ps, the path from the pin must take about
+30 ps, where the pin and its BUFx2 give about 20 ps, and a register clocked d after the mean needs about
+d more. Every stream bit that reaches a skid register from its port buffer alone therefore needs a delay
+cell, either a hold buffer or a port buffer that repair swapped for an HB2xp67 (104 on the part's stream
+inputs and 106 in revision 2, not counted in the table). Of the 210 stream bits in use, the part has one
+delay cell on 25 and two or three on 183, and revision 2 one on 60 and two or three on 148. Only the two
+``tvalid`` pins, which pass through logic, have none. On sign-off's extraction the stream inputs keep at
+least +18.7 ps of hold at FF, from ``act_tvalid`` into ``u_act_in.accept_step[0]``. The part's worst hold
+path, +6.9 ps at FF in both modes, is a shift path from ``u_feeder.fetch_act[56]`` into the scan input of
+``u_feeder.fetch_act[59]`` (R37).
+
+At FF the port registers are clocked from 11.9 ps before to 26.9 ps after the mean arrival in the part
+(R37), and from 14.7 ps before to 7.4 ps after it in revision 2 (R25). The latest of them,
+``u_core_rst.second_stage``, launches the stream outputs and captures no stream input. The registers that
+capture the stream inputs are clocked from 12.7 to 3.0 ps before the mean arrival on sign-off's
+extraction (R37), so the later port registers did not raise the count. Repair still put more hold
+buffers on the pins' paths alone than revision 2's repair did, 297 against 268. Release 1.1's repair also
+padded the inputs of the main registers behind the skid buffers and of the gradient skid's data
+registers, where a pin's path meets a register's (188 and 81 buffers). The part's repair put 97 on the
+first and none on the second.
+
 Verification
 ------------
 

@@ -361,6 +361,69 @@ utilization in brackets. The records beside this file give the causes and fixes.
      -
      -
      - 16,388
+   * - R31
+     - 6f4ace6, 1d26e3b
+     - 850 MHz part rebuilt after the split by part, twice
+     - +50.6
+     - 0
+     - +10.1
+     - 3 tracks
+     - 0
+     - 16,388 (59.3%)
+   * - R32
+     - 6f4ace6 with ``guide_new_cells`` 0
+     - 950 MHz part, detailed placement
+     - -105.3
+     - -1,036.8
+     - -5.8
+     - 
+     - 
+     - 16,388 (57.7%)
+   * - R33
+     - 6f4ace6
+     - 950 MHz part, routed, flow's extraction
+     - +34.3
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 16,388
+   * - R34
+     - 6f4ace6
+     - 950 MHz part, whole sign-off of R33
+     - +44.6
+     - 0
+     - +7.4
+     - 
+     - 0
+     - 16,388
+   * - R35
+     - 1d26e3b
+     - 950 MHz part with the new spares, routed, flow's extraction, own checks
+     - +35.2
+     - 0
+     - +7.1
+     - 3 tracks
+     - 0
+     - 16,388 (59.7%)
+   * - R36
+     - b4f839e
+     - 950 MHz part, whole sign-off of R35 with ``--record``
+     - +47.6
+     - 0
+     - +7.7
+     - 3 tracks
+     - 0
+     - 16,388 (59.7%)
+   * - R37
+     - c40aea6
+     - 950 MHz part with release 1.1's scan pin positions, routed, own checks, sign-off's timing, drop and power
+     - +47.4
+     - 0
+     - +6.9
+     - 2 tracks
+     - 0
+     - 16,388 (59.7%)
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -438,3 +501,13 @@ release 1.2.1's runs: ``make signoff`` on a fresh clone of 7ad70c8 with an empty
 rebuilt release 1.1's layout to the bytes of its record and revision 2's to the bytes of release 1.2's,
 and the release run of revision 2's configuration on that build. Their record is
 ``r28-release-1.2.1.rst``, as is R28's.
+
+R31 to R37 are the 950 MHz part's runs. R31 rebuilt release 1.1's layout and revision 2's ECO after the
+constraints took the period from one file per part, and again after the 950 MHz part's own settings,
+with every checksum and committed view unchanged; its slack columns are R25's. R32 was the first
+placement at 1.052 ns, whose repair buffers the legalizer moved out of the array's guides. R33 kept them
+in the guides and met timing when routed, and R34 signed it off but for the missing record row. R35 added
+the free-running spare flops, and R36 is the whole sign-off of that layout, which wrote the part's row in
+``signoff.csv``. R37 kept the scan chain ends at release 1.1's positions, which R36's layout had moved,
+and is the final layout. Their record is ``r31-950-mhz.rst``. Placement slack is with ideal clocks, and
+R32's hold is before repair.

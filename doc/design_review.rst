@@ -509,17 +509,18 @@ sections of the plan are unchanged and were not reviewed again.
        are gated, so a metal change that needs a free-running register has one spare, which revision 2
        used
      - minor
-     - Each of the 950 MHz part's clusters adds a flop on the nearest free-running register's clock: 31
+     - Each of the 950 MHz part's clusters adds a flop on the nearest free-running register's clock: 33
        of its 62 spare flops are free-running, in every region. The array's clusters stand along its
        west and east edges
      - ``make PART=950 views`` spare report and own checks (R35)
    * - R66
-     - The 31 free-running spare flops widened the tree builder's own skew figure from 47.8 to 70.8 ps,
+     - The free-running spare flops widened the tree builder's own skew figure from 47.8 to 70.8 ps,
        close to the 80 ps limit
      - minor
-     - None needed: over every register and SRAM clock pin with the late derate, the skew is 64.7 ps at
-       SS and FF, and setup and hold moved by less than 4 ps
-     - Own clock check on R35's layout
+     - None needed: over every register and SRAM clock pin with the late derate, the skew was 64.7 ps at
+       SS and FF in R35, and setup and hold moved by less than 4 ps. The final layout reads 77.1 ps at
+       SS, because its clock tree differs from the stitching on, and passes with 2.9 ps to spare
+     - Own clock check on R35's and R37's layouts
    * - R67
      - The stitching places each chain's ``scan_in`` and ``scan_out`` over that chain's strip, and the 950
        MHz part's strips differ a little from release 1.1's, so its first routed layout had the 16 scan

@@ -1139,6 +1139,13 @@ none, and every interface within its budget. In the scan mode it drives both clo
 Releases
 --------
 
+Release 1.3 is commit c40aea6 (``git checkout c40aea6``), signed off by ``make signoff`` from a clean
+checkout (R38), which signs off release 1.1, revision 2 and the 950 MHz part, and by the release run of
+the 950 MHz part (R39). It adds the 950 MHz part, whose views are those in ``views_950/``, and leaves
+every file of release 1.1 and revision 2 with the checksums of their records. Its record,
+``runs/r38-release-1.3.rst``, compares revision 2 with the 950 MHz part and gives the size and checksum
+of every 950 MHz hand-off file.
+
 Release 1.2.1 is commit 7ad70c8 (``git checkout 7ad70c8``), signed off by ``make signoff`` from a clean
 checkout (R29) and by the release run of revision 2 (R30). It keeps every layout file and view of release
 1.2, with the checksums of its record. Its testbench reaches the cycle in which a saturation meets a ``CLEAR``, revision

@@ -424,6 +424,24 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 2 tracks
      - 0
      - 16,388 (59.7%)
+   * - R38
+     - c40aea6
+     - ``make signoff`` on a fresh clone, all three configurations (950 MHz part's figures)
+     - +47.4
+     - 0
+     - +6.9
+     - 2 tracks
+     - 0
+     - 16,388 (59.7%)
+   * - R39
+     - c40aea6
+     - Release run of the 950 MHz part (``--release``)
+     - +47.4
+     - 0
+     - +6.9
+     - 2 tracks
+     - 0
+     - 16,388 (59.7%)
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -511,3 +529,8 @@ the free-running spare flops, and R36 is the whole sign-off of that layout, whic
 ``signoff.csv``. R37 kept the scan chain ends at release 1.1's positions, which R36's layout had moved,
 and is the final layout. Their record is ``r31-950-mhz.rst``. Placement slack is with ideal clocks, and
 R32's hold is before repair.
+
+R38 and R39 are release 1.3's runs: ``make signoff`` on a fresh clone of c40aea6 with an empty build
+folder, which rebuilt release 1.1's layout to the bytes of its record, revision 2's to the bytes of
+release 1.2's and the 950 MHz part's to the bytes of R37, and signed off all three, and the release run
+of the 950 MHz part's configuration on that build. Their record is ``r38-release-1.3.rst``.

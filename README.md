@@ -4,57 +4,132 @@ Dammam-WGE is the block floating-point weight-gradient engine of the on-device t
 step of a rank-1 update per cycle, eight activations sharing one exponent and four rows of BF16 errors
 that it quantizes in 32-step blocks, accumulates the 32 products in a 4 x 8 array of 24-bit accumulators,
 and adds each 256-step tile, converted to FP32, into one of 32 gradient slots that you read out on a
-stream. It is hardened flat on ASAP7 at 850 MHz at the SS corner, with 35,290 synthesized cells and nine
-SRAM macros.
+stream. It is hardened flat on ASAP7 at the SS corner with nine SRAM macros, in two speed grades that
+share one outline, one pin map and one function:
 
-<img src="runs/layout.png" alt="Revision 2's layout: macros with their halos, feeder, array and drain cells, decap, spare clusters, the ECO's spares and wires, and pins by interface" width="480">
+| Part | Core clock | Layout | Sign-off configuration | Hand-off views |
+|---|---|---|---|---|
+| 950 MHz part (newest) | 1.052 ns | revision 2's RTL laid out anew from synthesis, `build/flow_950` | `signoff/dammam_wge_950.toml` | `views_950/` |
+| Revision 2, 850 MHz | 1.176 ns | metal-only change of release 1.1's layout, `build/eco` | `signoff/dammam_wge_rev2.toml` | `views/` |
+| Release 1.1, 850 MHz | 1.176 ns | `build/flow`, base layers taped out | `signoff/dammam_wge.toml` | in its record |
 
-The picture is revision 2's layout, drawn by `make picture`: the nine SRAM macros with their halos, the
-feeder (green), array (cyan) and drain (magenta) cells, the decap cells (blue), the 31 spare cell
-clusters (red rings), the 12 spares that revision 2 uses (yellow dots) with the wires of the nets that it
-routed, and the pins coloured by interface.
+<img src="runs/layout_950.png" alt="The 950 MHz part's layout: macros with their halos, feeder, array and drain cells, decap, spare clusters, and pins by interface" width="480">
 
-**Status: release 1.2.1, revision 2.** Revision 2 adds the sticky bit `STATUS.SATURATED` and reads
-version 2 in `ID` (*Dammam-WGE interface*, section Revisions). It is a metal-only change of release 1.1,
-whose base layers are taped out. A script maps it onto 12 of release 1.1's spare cells and routes 38 nets
-on release 1.1's routed database, and no cell is added, removed, resized or moved. Release 1.2 also
-corrected release 1.1's hand-off with a window round each pin in the LEF's obstructions, the skew between
-the two clock pins in the scan constraints, one hand-off SDC per mode and corner, every path group in the
-timing reports, and the documents.
+The picture is the 950 MHz part's layout, drawn by `make PART=950 picture`: the nine SRAM macros with
+their halos, the feeder (green), array (cyan) and drain (magenta) cells, the decap cells (blue), the 31
+spare cell clusters (red rings), and the pins coloured by interface. Revision 2's picture, with the
+spares and wires of its change, is `runs/layout.png`.
 
-Release 1.2.1 changes no layer of revision 2's layout. Its testbench reaches the cycle in which a
-saturation meets a `CLEAR`, which a probe counts (`make clear-cover`). Revision 2's workload run is
-release 1.1's again, so the two power figures come from the same activity. The scan-mode skew that the
-integrator may allow comes from sign-off's extraction, the rerouted nets are named
-(`make rerouted-nets`), and the records give one figure for each fact.
+**Status: release 1.3, the 950 MHz part.** The 950 MHz part is revision 2's function (*Dammam-WGE
+interface*, section Revisions) closed at 950 MHz, for a faster grade of the engine that drops into the
+same slot. It keeps release 1.1's outline, pins, macros, floorplan, power grid and clock tree structure,
+and every target of the specification but the period and the power goal, which scales with it (74.2 mW,
+the 850 MHz part's 66.4 mW at the same energy per cycle). The constraints take the core clock's period
+from one file per part, `constraints/period_850.sdc` or `constraints/period_950.sdc`, and the flow
+settings that differ by part stand in `flow/part_850.tcl` and `flow/part_950.tcl`. Three settings differ:
+repair and clock buffers that stand inside a placement guide join its group, so that legalization leaves
+them beside the cells they drive, each spare cluster holds a second flop on a free-running clock, and the
+scan chain ends keep release 1.1's positions.
+Release 1.1 and revision 2 stay as they were, and `make signoff` rebuilds them to their records.
 
-Release 1.2.1 is commit 7ad70c8. `make signoff` on a fresh clone of it with an empty build folder (R29)
-rebuilt release 1.1's layout to the checksums of its record. It gave SIGNOFF PASS for both
-configurations, `signoff/dammam_wge.toml` (release 1.1) and `signoff/dammam_wge_rev2.toml` (revision 2),
-and every own check passed on both layouts. The release run of revision 2 (R30) gave SIGNOFF PASS, and CI
-passed on a fresh clone. The committed views in `views/` are revision 2's, and every hand-off file has the
-checksum of release 1.2's record. `tb/pending` is empty.
+Release 1.3 is commit c40aea6. `make signoff` on a fresh clone of it with an empty build folder (R38)
+rebuilt release 1.1's layout to the checksums of its record and revision 2's hand-off files to those of
+release 1.2's record, built the 950 MHz part to the bytes of R37, and gave SIGNOFF PASS for all three
+configurations: `signoff/dammam_wge.toml` (release 1.1), `signoff/dammam_wge_rev2.toml` (revision 2) and
+`signoff/dammam_wge_950.toml` (the 950 MHz part). Every own check passed on all three layouts. The
+release run of the 950 MHz part (R39) gave SIGNOFF PASS, and CI passed on a fresh clone. The committed
+views in `views/` are revision 2's and those in `views_950/` the 950 MHz part's. `tb/pending` is empty.
 
 These items are listed but do not fail:
 
-- Four mutants survive, as explained in `runs/`.
+- Four mutants survive in every configuration, as explained in `runs/`.
 - A mutant in which `CLEAR` wins over a saturation in the same cycle dies only on the RTL's assertion.
   The testbench's own checks can't see it from the ports, because the specification fixes the latency of
   neither the saturation nor the `CLEAR`.
-- 30 of the 31 spare flops sit behind clock gates, and the only free-running one is now in use.
+- The 950 MHz part's readout run uses seed 2 where the 850 MHz parts use seed 1, because at 1.052 ns
+  seed 1 no longer catches a mutant that holds the pipeline's busy flag at 0 (R36).
+- The 950 MHz part passes its clock skew, port register offset and hold buffer limits with little to
+  spare (77.1 of 80 ps, 41.7 of 50 ps, 1,490 of 1,500), as the targets table below says.
+- In release 1.1 and revision 2, 30 of the 31 spare flops sit behind clock gates, and the only
+  free-running one is in use. Of the 950 MHz part's 62 spare flops, 33 are free-running.
 - The flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners.
 - The SRAM figures are estimates.
 
-The records are [runs/r22-revision-2.rst](runs/r22-revision-2.rst) for revision 2's runs,
+The records are [runs/r31-950-mhz.rst](runs/r31-950-mhz.rst) for the 950 MHz part's runs,
+[runs/r38-release-1.3.rst](runs/r38-release-1.3.rst) for release 1.3, with a table of revision 2 against
+the 950 MHz part and the hand-off files' checksums,
+[runs/r22-revision-2.rst](runs/r22-revision-2.rst) for revision 2's runs,
 [runs/r26-release-1.2.rst](runs/r26-release-1.2.rst) for release 1.2, and
 [runs/r28-release-1.2.1.rst](runs/r28-release-1.2.1.rst) for release 1.2.1, with a table of release 1.1
 against revision 2, the rerouted nets and the hand-off files' checksums.
 
-## Targets and results
+## The 950 MHz part: targets and results
+
+Measured figures come from run R37, the 950 MHz part's final layout: its flow, the project's own checks,
+and sign-off's parasitics, slack, electrical, clock, drop and power checks. R38, the whole sign-off of the
+same layout on a fresh clone, repeated each of those figures and passed every other check. Coverage, mutants
+and the testbench's figures depend only on the RTL and the testbench, and come from R36, the whole
+sign-off of the layout before the scan pins were fixed. Sign-off's figures are recorded in
+`runs/signoff.csv` under `dammam_wge_950` (R36), and each later run is held within 2% of them. The routed
+reports by path group are in `views_950/timing/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, `func` | 1.052 ns (950 MHz), setup slack >= 0 | +47.4 ps, the crossing bound from `request_select[0]` to `answer_value[5]` | R37, sign-off `setup/func/SS` |
+| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +55.4 ps worst, cell (1,2), on sign-off's extraction; +44.5 ps on the flow's | R37, `make PART=950 correlation` |
+| Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,915 ps, `apb_rst_n` through the test bypass to `apb_prdata[16]` | R37, sign-off `setup/scan/SS` |
+| Hold, both modes, FF | >= 0 | +6.9 ps, `u_feeder.fetch_act[56]` into `fetch_act[59]`'s scan input | R37, sign-off `hold/func/FF` and `hold/scan/FF` |
+| Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 57.1 and 118.1 ps that the crossings allow on sign-off's extraction | R37, `make PART=950 scan-skew`, `views_950/scan_skew.txt` |
+| Uncertainty, derates, port budgets, drivers and loads | 35 / 8 ps, 5% (macros from the kit's corners), 590 / 470 / 2,250 ps, BUFx4, 5 fF | as specified (`sdc` passes); the constraints take the period from `constraints/period_950.sdc` | R36, R38 |
+| Clock insertion delay, latest sink with the late derate | <= 350 ps | 283.7 ps SS, 181.7 ps FF (nominal 263.2 and 166.9 ps) | R37, own check |
+| Clock skew among the late arrivals, registers and SRAM clock pins | <= 80 ps | 77.1 ps SS, 61.2 ps FF (nominal 73.0 and 55.3 ps) | R37, own check |
+| Skew among each array cell's loop registers | <= 15 ps at SS | 2.7 ps, cell (0,3) | R37, own check |
+| Port registers from the mean arrival | <= 50 ps | 41.7 ps SS, 26.9 ps FF, at `u_core_rst.second_stage` | R37, own check |
+| SLVT share | <= 25% of instances | 11.39% of 40,775 logic cells | R37, own check |
+| Starting utilization, aspect | 54%, about 1.3:1 | 54.12%, 1.30, in release 1.1's core (145.908 x 112.32 um) | R37, own check |
+| Die area and pins | <= 17,523 um2, release 1.1's pins | 17,522.6 um2 (150.228 x 116.64 um); all 502 pins equal to revision 2's in layer, shape and position | R37, `make check-pins` |
+| Static IR drop per rail, 2.5 mW per SRAM, fed at three points per strap | <= 3% | 1.30% VDD, 1.31% VSS | R37, sign-off `ir` |
+| The same, fed at the strap ends alone | <= 3% | 2.21% VDD, 2.21% VSS | R37, strap-end analysis |
+| Power at the workload, typical corner | <= 74.2 mW | 71.2 mW over the whole workload run at 1.052 ns (3,756.2 ns), with 8.8 mW in standard cells, 2.8 mW in the clock tree and 59.6 mW in the nine macros (37.1 mW from their Liberty, 22.5 mW assumed) | R37, sign-off `power`, `make power-split` |
+| Hold buffers | <= 1,500 | 1,490 (458 at SRAM inputs, 95 at scan inputs, 394 on the stream inputs), against revision 2's 1,319 | R37, own check |
+| Scan | 8 chains, chain 7 `apb_clk` alone | 7 chains of 804 or 805 flops and one of 50, ordered by clock leaf, with the 62 spare flops on none; shift simulation passes | R37, own checks |
+| No unknown control output after reset | none | RTL and final netlist pass | R37, own check |
+| No input reaching an output without a register, `func` | none | none, with clear and preset arcs timed | CI, flow check |
+| Liberty views in a parent | the port budgets | both modes at SS and FF pass at 1,052 ps, and broken copies fail | R37, `make PART=950 check-liberty` |
+| Pin access in a parent | every signal pin | 500 of 500 pins routed, no violation | R37, `make PART=950 check-pin-access` on `views_950/dammam_wge.lef` |
+| Multiply-accumulates per cycle | >= 32 | 32.0 | R36 |
+| Cycles per tile | <= 272 | 272 | R36 |
+| Cells | at most 100,000 | 36,028 synthesized (36,019 in sign-off's count), 40,775 placed logic cells with 465 spare cells in 31 clusters and a tie cell each | R37 |
+| DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R38 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | R36 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85.0%, with release 1.1's four survivors | R36 |
+
+The worst path of each main group at 1.052 ns on the flow's extraction and on sign-off's (R37,
+`make PART=950 correlation`), against revision 2's at 1.176 ns on the flow's extraction (R25):
+
+| Group | Check | Revision 2, flow | 950 MHz, flow | 950 MHz, sign-off | Path (sign-off's) |
+|---|---|---|---|---|---|
+| `core_clk` | setup, func SS | +43.7 ps | +36.8 ps | +46.5 ps | cell (2,7)'s `product_exp[6]` into its `exponent[4]` |
+| `accumulate_loop` | setup, func SS | +53.7 ps | +44.5 ps | +55.4 ps | cell (1,2)'s `exponent[2]` into its `accumulator[18]` |
+| `multiply` | setup, func SS | +84.0 ps | +42.3 ps | +51.9 ps | row 1's error mantissa into cell (1,2)'s `product[14]` |
+| `act_in`, `err_in` | setup, func SS | +150.5, +153.6 ps | +104.2, +99.2 ps | +106.1, +100.9 ps | `act_tvalid` and `err_tvalid` into `u_err_quant.lead[7]` |
+| `grad_in`, `clock_gating` | setup, func SS | +111.6, +111.6 ps | +51.5 ps | +57.0 ps | `grad_tready` into an output entry's gate enable |
+| `core_clk` | hold, FF | +10.2 ps | +7.4 ps | +6.9 ps | `u_feeder.fetch_act[56]` into `fetch_act[59]`'s scan input |
+| `accumulate_loop` | hold, FF | +12.2 ps | +8.9 ps | +8.8 ps | cell (2,2)'s `accumulator[23]` into cell (2,4)'s `accumulator[0]` scan input |
+
+The sign-off timer itself reads +47.4 ps as the worst setup path of the whole design, the crossing above.
+The flow's timer with sign-off's SPEF puts cell (2,7) 1 ps below it.
+
+The skew, the port register offset and the hold buffers pass with 2.9 ps, 8.3 ps and 10 buffers to
+spare. The layout before the scan pins were fixed, which differed only from the stitching on, had 64.7 ps,
+24.5 ps and 1,170 (R35). The clock tree and the hold repair follow the stitched chains and the placement,
+so these three figures move by that much from one layout to the next.
+
+## The 850 MHz part: targets and results
 
 Measured figures come from run R25, the whole sign-off of revision 2's layout, and from the project's
 own checks on that layout, except where R28 is named. R28 ran release 1.2.1's testbench and checks on the
-same layout, and R29 repeated every figure. The sign-off's figures are recorded in `runs/signoff.csv`, for
+same layout, and R29 and R38 repeated every figure. The sign-off's figures are recorded in `runs/signoff.csv`, for
 release 1.1 (R19) and for revision 2 (R25, with the power renewed in R28), and each later run is held
 within 2% of its own (a slack within 2% of the period). Paths are named by their path group. The routed reports by group are in `views/timing/`.
 
@@ -143,13 +218,18 @@ The test command, which CI runs, is:
     make ci
 
 It checks the SRAM macro derates in every constraint file and hand-off SDC, runs the sign-off command's
-function checks (lock, design, bench, coverage, mutants) and revision 2's (lock, design, bench, on the
-patched copies), the count of cycles in which a saturation meets a `CLEAR` (`make clear-cover`), synthesis and the layout flow through global placement with the flow's checks, the
-equivalence proof of the placed netlist against the RTL, the early sign-off on the placed DEF and the
-floorplan and scan check. Other targets:
+function checks of release 1.1 and of revision 2 (lock, design, bench, revision 2's on the patched
+copies), the count of cycles in which a saturation meets a `CLEAR` (`make clear-cover`), synthesis and
+the layout flow through global placement with the flow's checks, the equivalence proof of the placed
+netlist against the RTL, the early sign-off on the placed DEF and the floorplan and scan check. It then
+runs the same steps for the 950 MHz part (`PART=950`) and checks its pins against revision 2's. The 950
+MHz part's function checks add coverage and mutants, on revision 2's RTL at 1.052 ns, and its
+equivalence proof compares its placed netlist with revision 2's RTL. Release 1.1's coverage and mutant
+runs are left to `make signoff`, because its RTL is frozen and CI would otherwise take about 30 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
+| `make PART=950 TARGET` | Any layout, view, check or sign-off target below for the 950 MHz part, in `build/flow_950`, from revision 2's RTL at 1.052 ns |
 | `make synth` | Synthesis at SS, with each register named after its RTL register and bit |
 | `make place` | Floorplan, power grid, scan flop swap, global placement, spare cells and detailed placement, with timing reports in each mode |
 | `make views` | Scan stitching, clock tree with the chains ordered by leaf, routing with decap, fill, ECO, and the hand-off views: GDS, LEF, SS and FF Liberty of both modes, netlist, SPEF, SDC for each mode and corner, and the spare cell lists |
@@ -157,7 +237,8 @@ floorplan and scan check. Other targets:
 | `make eco` | Revision 2 from release 1.1's routed database: the patched sources, their synthesis, the mapping onto spare cells with its random-pattern check, the metal-only ECO, and revision 2's views and routed reports |
 | `make eco-views`, `make eco-timing-reports` | The same views and reports as for release 1.1, of revision 2's routed database in `build/eco/layout/`, into `build/eco/final/` |
 | `make handoff` | Copies revision 2's text views and timing reports into `views/`, which sign-off holds equal to a rebuild |
-| `make signoff` | Everything from a clean checkout: release 1.1's layout and revision 2's ECO, the whole sign-off of each (`signoff/dammam_wge.toml`, `signoff/dammam_wge_rev2.toml`), release 1.1's checksums, the project's own checks on both layouts, the CLEAR cover and rerouted-net checks, the scan-mode skew of both layouts, and the strap-end drop analysis of both |
+| `make PART=950 handoff` | Copies the 950 MHz part's text views, timing reports, compressed netlist, spare lists and scan-mode skew into `views_950/` |
+| `make signoff` | Everything from a clean checkout: release 1.1's layout and revision 2's ECO, the whole sign-off of each (`signoff/dammam_wge.toml`, `signoff/dammam_wge_rev2.toml`), release 1.1's checksums, the project's own checks on both layouts, the CLEAR cover and rerouted-net checks, the scan-mode skew of both layouts, and the strap-end drop analysis of both, then the same for the 950 MHz part (`make PART=950 signoff`, `signoff/dammam_wge_950.toml`) with its scan-mode skew held to `views_950/scan_skew.txt` |
 | `make check-release-1.1` | Release 1.1's database, DEF, GDS, netlist and SPEFs, as rebuilt here, against the checksums of its record (`runs/release-1.1.sha256`) |
 | `make eco-own-checks` | The project's own checks on revision 2's layout and RTL |
 | `make signoff-edge-feed` | The static drop with the supplies fed at the strap ends alone, on the last layout |
@@ -170,6 +251,9 @@ floorplan and scan check. Other targets:
 | `make rerouted-nets` | The nets whose wiring revision 2's ECO changed, against its plan, with every clock net held to release 1.1's wiring, and the same check on broken copies |
 | `make power-split` | The workload's power by standard cells, clock tree and macros, from the last whole sign-off of release 1.1 (`POWER_RUN` and `POWER_DEF` name another run and its DEF) |
 | `make picture` | The floorplan picture of revision 2's layout, with the ECO's spares and wires |
+| `make PART=950 picture` | The floorplan picture of the 950 MHz part's layout |
+| `make region-report` | The threshold-voltage flavours of the logic cells by region and the hold buffers by what they feed, on the part's final layout, for the plan's tables |
+| `make check-pins` | Every pin of the 950 MHz part's committed abstract against revision 2's, in layer, shape and position, then the same on broken copies |
 | `make decap-table` | The decap cells' capacitance from the kit's cell netlists, which the decap step reads |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), the installed `signoff`
@@ -177,8 +261,9 @@ command, which is the project's sign-off, ngspice for `make decap-table`, and th
 simulation and equivalence tools that [tools/README.rst](tools/README.rst) names with their versions. Build
 results go to `build/`.
 
-Releases 1.2 and 1.2.1 are revision 2, built by `make eco` on release 1.1's database, which
-`make signoff` rebuilds from this checkout's unchanged scripts. Release 1.2.1 is commit 7ad70c8. Release
+Release 1.3 is commit c40aea6, which adds the 950 MHz part and leaves release 1.1's and revision 2's
+files unchanged. Releases 1.2 and 1.2.1 are revision 2, built by `make eco` on release 1.1's database,
+which `make signoff` rebuilds from this checkout's scripts. Release 1.2.1 is commit 7ad70c8. Release
 1.2 is commit 301effa and differs
 from release 1.2.1 in the testbench patch, the checks and the documents, not in any layout file. Release
 1.1 is commit b82813f and release 1.0 commit ed73626.
@@ -195,11 +280,12 @@ because the limits have gained the 66.4 mW bound since that release.
 | `doc/` | The specification (`interface.rst`), the plan with floorplan and clocking (`plan.rst`), the integration notes (`integration.rst`) and the design review (`design_review.rst`) |
 | `rtl/` | The RTL, one module per file, and `rtl/models/`, the simulation models of the macros and kit cells |
 | `model/`, `tb/`, `tests/` | The bit-exact reference model, the testbench, the generated test cases, and `tb/pending`, the list of open items |
-| `constraints/` | Constraints for the `func` and `scan` modes and the flow's own |
-| `flow/` | One script per layout stage, the flow's settings and the decap capacitance table |
+| `constraints/` | Constraints for the `func` and `scan` modes and the flow's own, and each part's core clock period (`period_850.sdc`, `period_950.sdc`) |
+| `flow/` | One script per layout stage, the flow's settings, each part's own settings (`part_850.tcl`, `part_950.tcl`) and the decap capacitance table |
 | `scripts/` | The project's own checks and reports |
-| `signoff/` | The sign-off configurations of release 1.1 and revision 2 with their shared settings, the strap-end drop analysis and the locked limits |
+| `signoff/` | The sign-off configurations of release 1.1, revision 2 and the 950 MHz part with their shared settings, the strap-end drop analysis and the locked limits of both speed grades |
 | `eco/` | Revision 2: the patches to the RTL, the model and the testbench, the plan that maps the change onto spare cells, and the ECO script |
-| `views/` | The hand-off text views: LEF, SS and FF Liberty of both modes, SDC for each mode and corner, and the routed timing reports |
+| `views/` | Revision 2's hand-off text views: LEF, SS and FF Liberty of both modes, SDC for each mode and corner, and the routed timing reports |
+| `views_950/` | The 950 MHz part's hand-off views: the same files, the netlist (compressed), the spare lists and the scan-mode skew between the clock pins. Its GDS and SPEFs are built by `make PART=950 views` |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool |

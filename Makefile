@@ -12,10 +12,16 @@ RTL_FILES := $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wild
 ECO_SRC := $(ECO)/src
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
+# Revision 3's sources: revision 2's with eco/rev3.patch on top, which gates the SRAM macros' clocks
+REV3 := build/rev3
+REV3_SRC := $(REV3)/src
+REV3_RTL_FILES := $(addprefix $(REV3_SRC)/,$(RTL_FILES))
+
 # Part
 # 850 is the 850 MHz part: release 1.1's layout in build/flow, which revision 2 changes in metal alone.
 # 950 is the 950 MHz part: revision 2's RTL laid out anew in build/flow_950. Each part's period stands in
-# constraints/period_PART.sdc and its own flow settings in flow/part_PART.tcl.
+# constraints/period_PART.sdc and its own flow settings in flow/part_PART.tcl. rev3 is revision 3, the 950 MHz
+# part with gated SRAM clocks, laid out anew in build/flow_rev3 from revision 3's RTL.
 PART ?= 850
 export PART
 ifeq ($(PART),850)
@@ -28,10 +34,26 @@ BUILD := build/flow_950
 SIGNOFF_CONFIG := signoff/dammam_wge_950.toml
 DESIGN_RTL := $(ECO_RTL_FILES)
 SUFFIX := _950
+else ifeq ($(PART),rev3)
+BUILD := build/flow_rev3
+SIGNOFF_CONFIG := signoff/dammam_wge_rev3.toml
+DESIGN_RTL := $(REV3_RTL_FILES)
+SUFFIX := _rev3
 else
-$(error PART is 850 or 950, not $(PART))
+$(error PART is 850, 950 or rev3, not $(PART))
 endif
 FINAL := $(BUILD)/final
+# The part's patched source tree, the target that makes it and its design file, whose core clock period
+# the own simulations take. The 850 MHz part's tree is revision 2's.
+ifeq ($(PART),rev3)
+PART_SRC := $(REV3_SRC)
+PART_SOURCES := rev3-sources
+PART_DESIGN := design_rev3.json
+else
+PART_SRC := $(ECO_SRC)
+PART_SOURCES := eco-sources
+PART_DESIGN := $(if $(filter 950,$(PART)),design_950.json,eco/design.json)
+endif
 PERIOD_SDC := constraints/period_$(PART).sdc
 PART_SETTINGS := flow/part_$(PART).tcl
 # Release 1.1's layout, which revision 2's ECO starts from whichever part is built
@@ -576,19 +598,27 @@ clean:
 # Revision 2: the RTL, model and testbench with eco/'s patches applied to copies, which the revision's
 # sign-off configuration names
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
-eco-sources: $(ECO_SRC)/patched
-$(ECO_SRC)/patched: $(RTL_FILES) $(wildcard rtl/models/*.sv) model/wge_model_pkg.sv tb/wge_tb_pkg.sv \
-  tb/dammam_wge_tb.sv $(ECO_PATCHES)
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl model tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "eco-sources: FAIL, $$patch"; exit 1; }; \
+# Revision 3: revision 2's patches, then eco/rev3.patch
+REV3_PATCHES := $(ECO_PATCHES) eco/rev3.patch
+
+# Copies of the sources with patches applied: the target's name, the folder and the patches
+define patched_sources
+$(1): $(2)/patched
+$(2)/patched: $(RTL_FILES) $(wildcard rtl/models/*.sv) model/wge_model_pkg.sv tb/wge_tb_pkg.sv \
+  tb/dammam_wge_tb.sv $(3)
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@cp -r rtl model tb $(2)/
+	@for patch in $(3); do \
+	  patch -s -p1 -d $(2) --no-backup-if-mismatch < $$$$patch || { echo "$(1): FAIL, $$$$patch"; exit 1; }; \
 	done
-	@touch $@
-	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-$(ECO_RTL_FILES): $(ECO_SRC)/patched ;
-.PHONY: eco-sources
+	@touch $$@
+	@echo "$(1): $(words $(3)) patches applied in $(2)"
+$(addprefix $(2)/,$(RTL_FILES)): $(2)/patched ;
+.PHONY: $(1)
+endef
+$(eval $(call patched_sources,eco-sources,$(ECO_SRC),$(ECO_PATCHES)))
+$(eval $(call patched_sources,rev3-sources,$(REV3_SRC),$(REV3_PATCHES)))
 
 # Revision 2's synthesis, ECO and views are made from release 1.1's layout, in the 850 MHz part's
 # session alone
@@ -650,13 +680,6 @@ eco-own-checks: eco-views eco-timing-reports $(ECO)/plan/spares_used.tsv
 	  FINAL_DIR=$(ECO)/final SPARES_IN_USE=$(ECO)/plan/spares_used.tsv
 .PHONY: eco-own-checks
 
-# Revision 2's CLEAR sweep with a probe that counts the cycles in which a saturation meets a CLEAR, a run
-# without the sweep that the count must fail, and the mutant that lets a CLEAR win
-clear-cover: eco-sources scripts/clear_cover.sh tests/clear_cover/clear_cover_probe.sv tests/clear_cover/clear_wins.patch
-	@SIM_RUN="$(SIM_RUN)" SIM_NO_ASSERTIONS="$(SIM_NO_ASSERTIONS)" SIM_ASSERTION_FAILED="$(SIM_ASSERTION_FAILED)" \
-	  SRC=$(ECO_SRC) WORK=build/checks/clear_cover scripts/clear_cover.sh
-.PHONY: clear-cover
-
 # Nets whose wiring revision 2's ECO changed, against its plan, with every clock net held to release 1.1's
 # wiring, then the same check on broken copies. The DEFs are read as they stand, so that no stage starts.
 REROUTED := build/checks/rerouted
@@ -673,5 +696,7 @@ endif
 
 # The project's own checks
 -include scripts/checks.mk
+-include scripts/gating.mk
+-include scripts/readout.mk
 
 FORCE:

@@ -33,6 +33,10 @@ SCAN_TABLE ?=
 # Spares that an ECO put to use, which count as functional flops
 SPARES_IN_USE ?=
 
+# Core clock period of a design file, which fails unless there is exactly one and it is positive
+core_period = python3 -c 'import json, sys; [period] = [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] \
+  if clock["port"] == "core_clk"]; sys.exit(1) if not period > 0 else print(period)' $(1) 2>/dev/null
+
 # Stop when an input is missing. The layout's files are not made from here, so that a check never
 # starts a flow stage.
 require = for file in $(1); do [ -f $$file ] || { echo "$@: FAIL, no $$file"; exit 1; }; done
@@ -123,24 +127,38 @@ check-scan-shift: $(CELL_MODELS) tests/scan/scan_shift_tb.sv scripts/check_scan_
 	if [ $$status -ne 0 ] || ! grep -q '^scan_shift: PASS' $(CHECK_OUT)/scan_shift/sim.log; then \
 	  tail -3 $(CHECK_OUT)/scan_shift/sim.log; echo "check-scan-shift: FAIL"; exit 1; fi
 
-# Four-state reset simulation of the RTL and of the netlist
+# Four-state reset simulation of the RTL and of the netlist at the part's core period
+XPROP_DESIGN ?= $(PART_DESIGN)
 check-xprop: $(XPROP_RTL) $(CELL_MODELS) tests/xprop/xprop_tb.sv
-	@$(call require,$(CHECK_NETLIST))
+	@$(call require,$(CHECK_NETLIST) $(XPROP_DESIGN))
 	@mkdir -p $(CHECK_OUT)/xprop
-	@echo "xprop rtl: $(words $(XPROP_RTL)) files"
-	@rtl=ok; \
-	timeout $(CHECK_TIMEOUT) $(call simulate,xprop_tb,tests/xprop/xprop_tb.sv $(RTL_MODELS) $(XPROP_RTL),,$(CHECK_OUT)/xprop/rtl.log) \
+	@period=$$($(call core_period,$(XPROP_DESIGN))) \
+	  || { echo "check-xprop: FAIL, no core_clk period in '$(XPROP_DESIGN)'"; exit 1; }; \
+	echo "xprop: core_clk $$period ns from $(XPROP_DESIGN)"; \
+	echo "xprop rtl: $(words $(XPROP_RTL)) files"; \
+	rtl=ok; \
+	timeout $(CHECK_TIMEOUT) $(call simulate,xprop_tb,tests/xprop/xprop_tb.sv $(RTL_MODELS) $(XPROP_RTL),+period_ns=$$period,$(CHECK_OUT)/xprop/rtl.log) \
 	  || rtl=failed; \
 	grep -q '^xprop: PASS' $(CHECK_OUT)/xprop/rtl.log || rtl=failed; \
 	grep '^xprop' $(CHECK_OUT)/xprop/rtl.log | sed 's/^xprop/xprop rtl/'; \
 	echo "xprop netlist: $(CHECK_NETLIST)"; \
 	netlist=ok; \
 	timeout $(CHECK_TIMEOUT) $(call simulate_gates,xprop_tb,tests/xprop/xprop_tb.sv $(CELL_MODELS) $(MACRO_MODELS) \
-	  $(CHECK_NETLIST),,$(CHECK_OUT)/xprop/netlist.log) || netlist=failed; \
+	  $(CHECK_NETLIST),+period_ns=$$period,$(CHECK_OUT)/xprop/netlist.log) || netlist=failed; \
 	grep -q '^xprop: PASS' $(CHECK_OUT)/xprop/netlist.log || netlist=failed; \
 	grep '^xprop' $(CHECK_OUT)/xprop/netlist.log | sed 's/^xprop/xprop netlist/'; \
 	if [ $$rtl != ok ] || [ $$netlist != ok ]; then \
+	  [ $$rtl = ok ] || tail -2 $(CHECK_OUT)/xprop/rtl.log | sed 's/^/xprop rtl log: /'; \
+	  [ $$netlist = ok ] || tail -2 $(CHECK_OUT)/xprop/netlist.log | sed 's/^/xprop netlist log: /'; \
 	  echo "check-xprop: FAIL, rtl $$rtl, netlist $$netlist"; exit 1; fi
+
+# Saturation against CLEAR in the part's register map at its core period: the CLEAR sweep with a probe that
+# counts the cycles in which a saturation meets a CLEAR, a run without the sweep that must fail the count, and
+# the mutant in which CLEAR wins
+clear-cover: $(PART_SOURCES) scripts/clear_cover.sh tests/clear_cover/clear_cover_probe.sv tests/clear_cover/clear_wins.patch
+	@SIM_RUN="$(SIM_RUN)" SIM_NO_ASSERTIONS="$(SIM_NO_ASSERTIONS)" SIM_ASSERTION_FAILED="$(SIM_ASSERTION_FAILED)" \
+	  SRC=$(PART_SRC) DESIGN_FILE=$(PART_DESIGN) WORK=$(CHECKS)/clear_cover$(SUFFIX) scripts/clear_cover.sh
+.PHONY: clear-cover
 
 # Each check fails once on a broken copy of its input
 own-checks-selftest:

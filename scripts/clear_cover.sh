@@ -7,17 +7,25 @@ fail() {
   exit 1
 }
 
-for name in SIM_RUN SIM_NO_ASSERTIONS SIM_ASSERTION_FAILED SRC WORK; do
+for name in SIM_RUN SIM_NO_ASSERTIONS SIM_ASSERTION_FAILED SRC DESIGN_FILE WORK; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
 probe=tests/clear_cover/clear_cover_probe.sv
 mutant=tests/clear_cover/clear_wins.patch
-design=eco/design.json
-for file in "$SRC/rtl/files.f" "$probe" "$mutant" "$design"; do
+for file in "$SRC/rtl/files.f" "$probe" "$mutant" "$DESIGN_FILE"; do
   [ -f "$file" ] || fail "no $file"
 done
-period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
-  || fail "no clock period in $design"
+
+# Read the core clock period of the part's design file
+period=$(python3 - "$DESIGN_FILE" 2>/dev/null <<'PY'
+import json, sys
+[period] = [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "core_clk"]
+if not period > 0:
+    sys.exit(1)
+print(period)
+PY
+) || fail "no core_clk period in $DESIGN_FILE"
+echo "clear_cover: core_clk $period ns from $DESIGN_FILE, sources in $SRC"
 rm -rf "$WORK"
 mkdir -p "$WORK"
 

@@ -129,6 +129,11 @@ else
   expect_failure xprop 'xprop rtl: grad_tvalid first unknown' "check-xprop" "check-xprop XPROP_RTL='$rtl_files'"
 fi
 
+# Four states: a design file without the core clock's period
+echo '{"clocks": [{"port": "apb_clk", "period_ns": 5.0}]}' > $work/no_core_period.json
+expect_failure xprop_period 'check-xprop: FAIL, no core_clk period' "check-xprop" \
+  "check-xprop XPROP_DESIGN=$work/no_core_period.json"
+
 # Names: a register that keeps a dollar sign, and a component placed twice
 python3 - "$CHECK_NETLIST" "$CHECK_DEF" $work <<'PY'
 import re, sys

@@ -4,7 +4,6 @@
 
 module xprop_tb;
 
-  localparam realtime CORE_PERIOD = 1.176ns;
   localparam realtime APB_PERIOD = 5ns;
   localparam int RESET_APB_CYCLES = 8;
   localparam int IDLE_CORE_CYCLES = 400;
@@ -24,6 +23,7 @@ module xprop_tb;
   logic         apb_pslverr;
   logic [7:0]   scan_out;
 
+  real     core_period;
   logic    checking = 1'b0;
   int      samples;
   int      unknown;
@@ -64,7 +64,15 @@ module xprop_tb;
     .scan_out    (scan_out)
   );
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  // Run core_clk at the part's period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $fatal(1, "xprop: FAIL, +period_ns is missing or not positive");
+    end
+    $display("xprop: core_clk %0.3f ns, apb_clk %0.3f ns", core_period, APB_PERIOD);
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
   always #(APB_PERIOD / 2) apb_clk = ~apb_clk;
 
   // Look at every control output in the middle of each cycle of either clock

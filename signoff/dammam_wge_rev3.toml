@@ -1,0 +1,82 @@
+# Dammam-WGE revision 3 sign-off
+# Revision 3: the 950 MHz part with gated SRAM clocks, laid out anew in release 1.1's outline, with the same pins and macros
+
+include = ["signoff/dammam_wge_rev3.limits.toml", "signoff/dammam_wge_common.toml"]
+name = "dammam_wge_rev3"
+design = "design_rev3.json"
+
+[vars]
+# Revision 3, whose period file (the 950 MHz part's period) the modes read first
+part = "rev3"
+
+[files]
+synth = "build/flow_rev3/synth/dammam_wge.v"
+def = "build/flow_rev3/final/dammam_wge.def"
+gds = "build/flow_rev3/final/dammam_wge.gds"
+
+# Hand-off views of revision 3, committed for integration and built from the committed scripts
+[[rebuilt]]
+committed = "views_rev3/dammam_wge.lef"
+built = "build/flow_rev3/final/dammam_wge.lef"
+
+[[rebuilt]]
+committed = "views_rev3/dammam_wge_ss.lib"
+built = "build/flow_rev3/final/dammam_wge_ss.lib"
+
+[[rebuilt]]
+committed = "views_rev3/dammam_wge_ff.lib"
+built = "build/flow_rev3/final/dammam_wge_ff.lib"
+
+[[rebuilt]]
+committed = "views_rev3/dammam_wge_scan_ss.lib"
+built = "build/flow_rev3/final/dammam_wge_scan_ss.lib"
+
+[[rebuilt]]
+committed = "views_rev3/dammam_wge_scan_ff.lib"
+built = "build/flow_rev3/final/dammam_wge_scan_ff.lib"
+
+[[rebuilt]]
+committed = "views_rev3/dammam_wge_func_ss.sdc"
+built = "build/flow_rev3/final/dammam_wge_func_ss.sdc"
+
+[[rebuilt]]
+committed = "views_rev3/dammam_wge_func_ff.sdc"
+built = "build/flow_rev3/final/dammam_wge_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views_rev3/dammam_wge_scan_ss.sdc"
+built = "build/flow_rev3/final/dammam_wge_scan_ss.sdc"
+
+[[rebuilt]]
+committed = "views_rev3/dammam_wge_scan_ff.sdc"
+built = "build/flow_rev3/final/dammam_wge_scan_ff.sdc"
+
+[[rebuilt]]
+committed = "views_rev3/timing/func_ss.rpt"
+built = "build/flow_rev3/final/timing/func_ss.rpt"
+
+[[rebuilt]]
+committed = "views_rev3/timing/func_ff.rpt"
+built = "build/flow_rev3/final/timing/func_ff.rpt"
+
+[[rebuilt]]
+committed = "views_rev3/timing/scan_ss.rpt"
+built = "build/flow_rev3/final/timing/scan_ss.rpt"
+
+[[rebuilt]]
+committed = "views_rev3/timing/scan_ff.rpt"
+built = "build/flow_rev3/final/timing/scan_ff.rpt"
+
+[[rebuilt]]
+committed = "views_rev3/spares.tsv"
+built = "build/flow_rev3/final/spares.tsv"
+
+[[rebuilt]]
+committed = "views_rev3/spare_clusters.tsv"
+built = "build/flow_rev3/final/spare_clusters.tsv"
+
+# A bubble inside every tile must show in the throughput figures (review finding R12)
+[[fault]]
+patch = "tests/faults/tile_bubble.patch"
+build = "make rev3-sources"
+fails = "bench"

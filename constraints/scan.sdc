@@ -162,7 +162,8 @@ set_false_path -hold -from [get_clocks apb_clk] -through $reset_ports -to [get_c
 # Skew between the clock pins
 # The chip may deliver core_clk up to 40 ps after apb_clk or up to 100 ps before it. On sign-off's
 # extraction the routed crossings of revision 2 allow 50.8 ps and 112.2 ps at FF, and those of release
-# 1.1 allow 55.5 ps and 112.1 ps (make scan-skew, R28). The flow's extraction reads hold up to 3.9 ps
+# 1.1 allow 55.5 ps and 112.1 ps (make scan-skew, R28). Those of the 950 MHz part allow 57.1 ps and
+# 118.1 ps at FF (make PART=950 scan-skew, R37). The flow's extraction reads hold up to 3.9 ps
 # more optimistically than sign-off's at the critical endpoints (R25, make correlation). A late core_clk
 # takes hold from the paths into core_clk and setup from the paths back, and an early one the other two
 # checks. The timer puts an inter-clock uncertainty in place of the clocks' own, so each value below is

@@ -488,14 +488,20 @@ sections of the plan are unchanged and were not reviewed again.
        routed +35.2 ps on the flow's extraction (R35)
    * - R63
      - The functional and flow constraints bounded the core reset port and both clock-domain crossings
-       with ``set_max_delay 1176``, one 850 MHz cycle, and the Liberty check built ``core_clk`` at 1,176 ps
+       with ``set_max_delay 1176``, one 850 MHz cycle, and the Liberty check built ``core_clk`` at 1,176 ps.
+       The search for such figures missed two checks: the CLEAR cover took its period from revision 2's
+       design file and ran only on revision 2's sources, and the four-state reset testbench fixed a
+       1.176 ns ``core_clk``, with which it simulated the 950 MHz part's netlist in R35, R37 and R38
      - minor
      - Each part's period file sets ``core_clk_period``, which the constraints and the check read, and a
-       constraint file read without it stops. The port budgets, uncertainties and scan figures are
-       absolute and stay as they are
+       constraint file read without it stops. ``make clear-cover`` and ``make check-xprop`` take the
+       period from the part's design file. The port budgets, uncertainties and scan figures are absolute
+       and stay as they are
      - Search of the constraints, scripts and sign-off settings, and the 850 MHz part rebuilt to its
        checksums with its views unchanged (R31); sign-off's ``sdc``, ``exceptions`` and ``clocks`` on
-       the 950 MHz part (R36)
+       the 950 MHz part (R36); ``make clear-cover`` at 1.176 ns, ``make PART=950 clear-cover`` at
+       1.052 ns with two cycles in which a saturation met a ``CLEAR``, and ``make PART=950 check-xprop``
+       at 1.052 ns on the final netlist, 510 samples and none unknown (R40)
    * - R64
      - At 1.052 ns a mutant that holds ``pipeline_busy`` at 0 survived, because the readout run with seed
        1 no longer writes ``READOUT`` while steps are still in the array's pipeline. No APB phase from

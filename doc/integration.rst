@@ -706,12 +706,15 @@ with revision 2. The pins, supply straps, resets, test ports, macros and port bu
 hold for the part unchanged, since the budgets are absolute, but the measured figures do not. Use the
 ones below.
 
-The part's final layout is that of R37, which passed the project's own checks and sign-off's
-``parasitics``, ``slack``, ``electrical``, ``clocks``, ``ir`` and ``power`` checks. R37 did not run
-sign-off's other checks on this layout, among them ``drc``, ``lvs`` and ``equiv``. R36 ran the whole
-sign-off on the part's earlier layout, which differed from scan stitching onwards, and its ``bench``,
-``coverage`` and ``mutants`` results hold for this layout too, since they depend only on the RTL and the
-testbench.
+The part's final layout is that of R37, which rebuilt the layout from the stitching on. R37 ran the
+router's own check (no violation left), the project's own checks, with the four-state reset simulation
+still at a 1.176 ns core period (R40 repeated it at 1.052 ns), the Liberty, pin access, pin comparison,
+scan-skew and correlation checks, the strap-end drop, and sign-off's ``parasitics``, ``slack``,
+``electrical``, ``clocks``, ``ir`` and ``power`` checks. It did not run sign-off's other checks, among
+them ``drc``, ``lvs``, ``equiv``, ``constrained`` and ``gatesim``. Those ran in R38, the whole sign-off
+of a fresh build whose layout files are byte-equal to R37's, and passed there. R36 ran the whole sign-off
+on the part's earlier layout, which differed from scan stitching onwards, and its ``bench``, ``coverage``
+and ``mutants`` results hold for this layout too, since they depend only on the RTL and the testbench.
 
 The part's power is that of the testbench's workload at the typical corner and the part's own period,
 over a run of 3,756.2 ns. With either feed the static drop is worst at ``u_quant_rf``, and its limit is
@@ -867,14 +870,14 @@ port buffers for HB2xp67 delay cells. A stream input may change at the mean cloc
 stream bit in use but the two ``tvalid`` carries one to three delay cells (*Dammam-WGE implementation
 plan*, section 950 MHz part).
 
-Each of the 31 spare clusters holds revision 2's mix (Spare cells) and a second ``SDFHx1_ASAP7_75t_R``
-of kind ``free_flop``, which takes the clock net of the nearest free-running register, so a cluster has
-16 cells with its tie cell and the part 496. Of the 62 spare flops, 29 sit behind clock gates and 33 run
-free, since in two control clusters the nearest register is itself free-running and both flops there
-are. The array's clusters keep to the tenth of its cells at its west and east edges, where the feeder's
-data enters each row and the results leave through the drain multiplexers. ``views_950/spares.tsv``
-lists every spare with its master and place, and ``views_950/spare_clusters.tsv`` every cluster. The
-``dont_touch`` rules of Spare cells hold unchanged.
+Each of the 31 spare clusters holds revision 2's mix (Spare cells) and a second ``SDFHx1_ASAP7_75t_R`` of
+kind ``free_flop``, which takes the clock net of the nearest free-running register, so a cluster has 16
+cells with its tie cell and the part 496. Of the 62 spare flops, 29 sit behind clock gates and 33 run
+free: the 31 flops of kind ``free_flop`` and the plain flops of control clusters 1 and 3, whose nearest
+register is itself free-running. The array's clusters keep to the tenth of its cells at its west and east
+edges, where the feeder's data enters each row and the results leave through the drain multiplexers.
+``views_950/spares.tsv`` lists every spare with its master and place, and
+``views_950/spare_clusters.tsv`` every cluster. The ``dont_touch`` rules of Spare cells hold unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -925,6 +928,20 @@ allow the same clock pin skew as revision 2's (Test). On sign-off's extraction t
 ``core_clk`` to reach its pin up to 57.1 ps after ``apb_clk`` or 118.1 ps before it (R37), which leaves
 17.1 ps and 18.1 ps beyond the constraints' 40 ps and 100 ps. ``make PART=950 scan-skew`` derives these
 bounds and ``views_950/scan_skew.txt`` holds them. What is not checked below holds for the part too.
+
+Two items of the released part are known and not fixed. Eleven inverters in its final netlist drive
+nothing: ``rebuffer25``, ``rebuffer64``, ``rebuffer184``, ``rebuffer187``, ``rebuffer511``,
+``rebuffer612``, ``rebuffer1794``, ``rebuffer1802``, ``rebuffer1813``, ``_3245_`` and ``_3246_``. Until
+the chains are stitched, each scan input is connected to its own flop's ``QN``, and the repair in global
+placement left these inverters with such a scan input as their only load. The stitching moved those scan
+inputs to their chain neighbours, and no later stage removes a cell without a load. They cost area and
+leakage alone. The routed timing reports in ``views_950/timing/`` list 209 unconstrained endpoints in
+func mode, against revision 2's 170. Both lists hold the 83 input bits that the block leaves unread, 48
+unused macro read outputs, 5 macro write clock pins and the outputs of 30 unused spare flops. The 39 more
+are the outputs of the 31 ``free_flop`` spares, of control cluster 1's spare flop, which revision 2 uses,
+and of the eleven inverters, less four inverters of release 1.1's layout that drive nothing. Sign-off's
+``constrained`` check found no unconstrained endpoint in R36, whose layout has the same eleven inverters
+and the same 209 in its timing reports.
 
 What is not checked
 -------------------

@@ -478,12 +478,14 @@ clock tree structure are release 1.1's. ``PART=950`` selects it in make. Only th
 ``constraints/period_950.sdc``, and three settings in ``flow/part_950.tcl`` differ from release 1.1's
 implementation:
 
-- Repair and clock buffers that stand inside an array, feeder or drain guide join that guide's group
-  before each legalization (``guide_new_cells``). The legalizer keeps every cell outside a group out of
-  the guides, and with release 1.1's settings it moved the repair buffers of the broadcast nets 40 to
-  52 um, beyond the guides' edges, which left -105.3 ps at detailed placement with ideal clocks (R32).
-  With the buffers kept in their guides that stage met timing by 3.8 ps, and the largest move fell to
-  23.8 um (R33).
+- Every placed cell that belongs to no group and stands inside a placement guide joins that guide's group
+  before each legalization (``join_guides``, set by ``guide_new_cells``). The repair and clock buffers
+  are the cells that this is for, but synthesized logic, port buffers and spare cells that placement
+  left inside a guide join too (R37's detailed placement joined 179 repair buffers, 155 synthesized cells
+  and 12 spare cells). The legalizer keeps every cell outside a group out of the guides, and with release
+  1.1's settings it moved the repair buffers of the broadcast nets 40 to 52 um, beyond the guides' edges,
+  which left -105.3 ps at detailed placement with ideal clocks (R32). With the buffers kept in their
+  guides that stage met timing by 3.8 ps, and the largest move fell to 23.8 um (R33).
 - Each spare cluster holds a second flop, on the clock of the nearest free-running register, and the
   array's clusters keep to the tenth of its cells at its west and east edges (R35).
 - The stitching keeps the 16 scan chain ends at release 1.1's positions, which
@@ -518,6 +520,19 @@ The budgets are those of Budgets, derived again at 1,052 ps.
        still leaves the capturing path more than half the cycle
    * - Threshold voltage
      - SLVT at most 25% of the logic cells
+   * - Port registers
+     - Within 50 ps of the mean clock arrival, as at 1.176 ns (Budgets, Clock tree). The port budgets of
+       the limits count from that mean with a minimum delay of 0, since every stream signal is sampled and
+       driven on the rising edge (*Dammam-WGE interface*, section Ports). A register's offset therefore
+       comes straight off the block's share: an output launched 50 ps late keeps 377 of its 427 ps
+       (``tready``) or 497 of 547 ps (``grad_*``), and an input captured d after the mean needs d more
+       delay on each bit at FF. Sign-off's clock check allows 5% of the period, 52.6 ps at 1.052 ns
+       (R37) and 58.8 ps at 1.176 ns, so the 50 ps still binds
+   * - Hold buffers
+     - At most 1,500 in the whole netlist, the target to which release 1.1's layouts were built (R18)
+       after release 1.0's 4,086 had helped push the workload power over its goal. Hold is checked at FF
+       against the clock edge that launches the data, with the limits' 8 ps hold uncertainty and a minimum
+       port delay of 0, none of which depends on the period, so the bound stands at 1.052 ns
 
 In the final layout (R37, routed, on the flow's extraction) the worst loop path keeps 44.5 ps at SS, in
 cell (1,2). Its clock-to-output and setup take 93 ps, and its 29 cells take 878 ps, about 30 ps a cell,
@@ -607,6 +622,16 @@ outputs reach: the accumulator and exponent registers (loop) or the product regi
      - 11.39%
      - 2,020
      - 5.10%
+
+The share does not grow from synthesis to the final layout. Synthesis chose SLVT for 4,113 of 36,019
+cells (11.42%), the repair after global placement took the share to 13.48%, mostly by swapping the
+array's cells to SLVT, and the spares and port buffers diluted it to 13.16% by the stitching. The repair
+after the clock tree resizes cells for slack and area over the whole design and gives SLVT back, to
+11.50% in R37. R35's layout, identical up to the stitching, fell to 9.95% there and ended at 9.96%. R37's
+clock tree had its latest sink about 10 ps later, so its setup repair started from -69.5 ps at 125
+endpoints where R35's started from -49.2 ps at 66, and it left 621 more cells of the array's loop and
+multiply cones on SLVT (2,882 against 2,551 and 1,206 against 916). That is the 1.4-point rise from R35
+to R37. The record of R31 to R37 gives the share at every stage (section SLVT share by stage).
 
 Hold is checked at FF and does not depend on the period, but the faster cells shorten the minimum paths
 too. The part has 1,490 hold buffers (R37), 10 under the hold buffer check's limit of 1,500, against

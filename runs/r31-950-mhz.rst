@@ -21,8 +21,15 @@ four mode SDCs and four routed reports were byte-equal to the committed ``views/
 The numbers that assumed 1.176 ns were looked for in every constraint file, flow script, check and
 sign-off setting. The three ``set_max_delay 1176`` lines of the functional and flow constraints (the
 core reset port and the two clock-domain crossings, each bounded to one core cycle) and the
-Liberty check's clock period were the only ones, and all four now take the part's period. The port
+Liberty check's clock period were found, and all four now take the part's period. The port
 budgets, uncertainties and scan-mode figures are absolute and stay as they were.
+
+The search missed two checks. ``make clear-cover`` took its period from revision 2's design file
+(1.176 ns) and ran only on revision 2's sources, and the four-state reset testbench fixed a 1.176 ns
+``core_clk``, so the own checks of R35 and R37 simulated the 950 MHz part's netlist at 1.176 ns. Since
+commit e20a624 both read the part's design file. In R40 ``make clear-cover`` passed at 1.176 ns,
+``make PART=950 clear-cover`` passed at 1.052 ns with two cycles in which a saturation met a ``CLEAR``,
+and ``make PART=950 check-xprop`` passed at 1.052 ns on the final netlist with 510 samples, none unknown.
 
 First placement (R32)
 ---------------------
@@ -51,8 +58,11 @@ Buffers kept in their guide (R33)
 ---------------------------------
 
 Before each legalization, the 950 MHz part's flow now adds every placed cell that belongs to no group,
-but stands inside a guide, to that guide's group (``join_guides``, set by ``guide_new_cells``). The
-first legalization joined 343 cells, and the largest move fell to 23.8 um.
+but stands inside a guide, to that guide's group (``join_guides``, set by ``guide_new_cells``). The first
+legalization joined 343 cells, and the largest move fell to 23.8 um. These are not only repair and clock
+buffers. In R37's flow, which equals R35's up to the stitching, detailed placement joined 346 cells: 179
+repair buffers, 155 synthesized cells of the drain, the error tile wrappers, the control and the top
+level, and 12 spare cells. The stitching joined 39 more, most of them port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +96,10 @@ first legalization joined 343 cells, and the largest move fell to 23.8 um.
 With the broadcast wires left where the placer put them, the routed layout met 1.052 ns with 34 ps to
 spare on the first route, so none of the other levers that the paths suggested was needed: more SLVT in
 the loop and multiply cones, cloning the loop's compare net, faster loop flops, useful skew on each cell's
-loop leaf, or a moved macro. Synthesis at 1.052 ns already chose more SLVT than at 1.176 ns (9.96% of the
-logic cells against 5.10%), under the 25% cap.
+loop leaf, or a moved macro. Synthesis at 1.052 ns already chose more SLVT than at 1.176 ns, under the 25%
+cap: 11.42% of the 36,019 cells of R35's and R37's synthesis, against 9.24% of release 1.1's. The 9.96%
+that R35's own checks give below is the share of its final layout, not of its synthesis (see SLVT
+share by stage).
 
 R34 is the first whole sign-off of R33's layout. It passed 29 checks and failed only ``record``, since
 ``runs/signoff.csv`` had no row for the new configuration: setup +44.6 ps, hold +7.4 ps, power 71.05 mW
@@ -109,7 +121,7 @@ nearest free-running register (``free_flop``), and keeps the array's 15 clusters
 cells along its west and east edges, where the feeder's data enters each row and the results leave
 through the drain multiplexers. A change inside a multiply-accumulate cell would repeat in all 32 cells,
 more than the array's spares could serve. The part has 496 spare cells in 31 clusters, with 62 flops,
-33 of them free-running:
+29 gated and 33 free-running:
 
 .. list-table::
    :header-rows: 1
@@ -141,12 +153,15 @@ more than the array's spares could serve. The part has 496 spare cells in 31 clu
      - 2
      - 6 (4 ``apb_clk``, 2 ``core_clk``)
 
-In two control clusters the nearest register is itself free-running, so both flops there are. The free
-flops widened the tree builder's own skew figure from 47.8 to 70.8 ps. The project's clock check, over
-all registers and SRAM clock pins with the late derate, reads 64.7 ps at SS and FF against the 80 ps
-limit, and the timing is unchanged within 2 ps. The own checks all passed on R35's layout: insertion
-272.2 ps at SS and 185.0 ps at FF, port registers within 24.5 ps of the mean arrival, loop skew 2.6 ps,
-SLVT 9.96%, starting utilization 54.12%, 1,170 hold buffers, eight chains with the spare flops on none.
+In control clusters 1 and 3 the nearest register is itself free-running, so both flops there are, and the
+free-running flops are two more than the 31 cells of kind ``free_flop`` that
+``views_950/spare_clusters.tsv`` counts. The spare report traces each flop's clock to a clock gate or a
+port (``scripts/spare_report.py``), and on the final DEFs of R35 and R37 it reads 29 and 33. The free
+flops widened the tree builder's own skew figure from 47.8 to 70.8 ps. The project's clock check, over all
+registers and SRAM clock pins with the late derate, reads 64.7 ps at SS and FF against the 80 ps limit,
+and the timing is unchanged within 2 ps. The own checks all passed on R35's layout: insertion 272.2 ps at
+SS and 185.0 ps at FF, port registers within 24.5 ps of the mean arrival, loop skew 2.6 ps, SLVT 9.96%,
+starting utilization 54.12%, 1,170 hold buffers, eight chains with the spare flops on none.
 
 Sign-off of the final layout (R36)
 ----------------------------------
@@ -247,3 +262,78 @@ early one, which ``views_950/scan_skew.txt`` gives. The strap-end feed drops 2.2
 2.05% for revision 2, and the power of 71.17 mW splits into 8.8 mW in standard cells, 2.8 mW in the clock
 tree and 59.6 mW in the macros (``make power-split``). The Liberty views pass in a parent in both modes
 at SS and FF, and the abstract routes to all 500 signal pins.
+
+SLVT share by stage
+-------------------
+
+The SLVT share of the logic cells was measured at every stage of ``build/flow_950`` (R37) and of R35's
+layout, whose final DEF is byte-equal to the one that R36 signed off. It is counted as the SLVT check
+counts it, with taps, fill, decap and macros left out, on each stage's DEF and on the synthesized
+netlist. Both layouts come from one synthesized netlist and are identical up to the stitching.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - R35
+     - R37
+   * - Synthesis, floorplan
+     - 11.42% (4,113 of 36,019)
+     - 11.42% (4,113 of 36,019)
+   * - Global placement and its repair
+     - 13.48% (5,085 of 37,731)
+     - 13.48% (5,085 of 37,731)
+   * - Spares, detailed placement
+     - 13.30% (5,085 of 38,227)
+     - 13.30% (5,085 of 38,227)
+   * - Scan stitching
+     - 13.16% (5,086 of 38,647)
+     - 13.16% (5,086 of 38,647)
+   * - Clock tree and its repair
+     - 9.95% (3,989 of 40,075)
+     - 11.50% (4,619 of 40,155)
+   * - Global route with hold repair, detailed route, ECO, final
+     - 9.96% (4,030 of 40,475)
+     - 11.39% (4,643 of 40,775)
+
+The share did not rise from synthesis to the final layout. The repair after global placement swapped
+2,118 cells to SLVT, 1,923 of them in the array's cells, swapped 1,269 away from it and added 225 SLVT
+buffers, which took the share to 13.48%. The spares, which are all RVT, and the port buffers of the
+stitching diluted it to 13.16%. The repair after the clock tree resizes cells for slack and area over the
+whole design, and it gave back SLVT in both layouts, but less in R37. The tree that R37's stitching led
+to had its latest sink later (284.5 ps against 274.8 ps at the tree builder, with 81.0 ps of skew against
+70.8 ps), so R37's setup repair started from -69.5 ps at 125 endpoints, against the margin that it keeps,
+where R35's started from -49.2 ps at 66. Over the clock tree stage R37 moved 1,286 of the array's cells
+off SLVT and 839 onto it, where R35 moved 1,675 and 585. The final layouts differ by 613 SLVT cells, and
+the array's loop and multiply cones account for 621: the loop cone has 2,882 against 2,551 and the
+multiply cone 1,206 against 916 (``scripts/vt_by_region.py``). That is the 1.4-point rise from R35 to
+R37. R37's 300 more logic cells, mostly hold buffers, lower its share by less than 0.1 point. Release 1.1
+at 1.176 ns fell the same way, from 9.24% at synthesis to 5.10% in its final layout.
+
+Cells that drive nothing
+------------------------
+
+These items of the final layout (R37) are known and not fixed in release 1.3.
+
+Eleven inverters in the final netlist and DEF drive nothing: the repair inverters ``rebuffer25``,
+``rebuffer64``, ``rebuffer184``, ``rebuffer187``, ``rebuffer511``, ``rebuffer612``, ``rebuffer1794``,
+``rebuffer1802`` and ``rebuffer1813``, and the synthesized ``_3245_`` and ``_3246_``. The scan flop swap
+connects each flop's scan input to the flop's own ``QN`` until the chains are stitched. The repair in
+global placement buffered nine of those nets with an INVx1 whose only load was the parked scan input (for
+example ``rebuffer25`` on ``u_tile_ctrl.drain_word[0]``, ``rebuffer511`` on cell (1,3)'s
+``accumulator[0]`` and five on the feeder's ``row_err_mantissa`` registers), and left ``_3245_`` and
+``_3246_`` feeding only the scan inputs of ``u_act_in.main_beat[44]`` and ``[45]``. Each inverter still
+had that one load in the netlist of detailed placement and none in that of the stitching, which moved
+every scan input to its chain neighbour, and no later stage removes a cell without a load. R35's layout
+has the same eleven. They cost area and leakage alone.
+
+The routed timing reports of func mode list 209 unconstrained endpoints (``views_950/timing/``), against
+170 for revision 2 (``views/timing/``). Both lists hold the 83 input bits that the block leaves unread
+(50 of ``act_tdata``, 30 of ``apb_pwdata`` and 3 of ``apb_pstrb``), 48 unused read outputs of the error
+tile macros and 5 macro write clock pins. Revision 2's adds the outputs of its 30 unused spare flops and
+of four inverters of release 1.1's layout that drive nothing as well. The 950 MHz part's adds the outputs
+of all 62 spare flops and of the eleven inverters above. The rise of 39 is therefore the 31 ``free_flop``
+cells, control cluster 1's flop, which revision 2 uses for its sticky bit, and the eleven inverters, less
+those four. Sign-off's ``constrained`` check found no unconstrained endpoint on R36's layout, whose
+timing reports list the same 209, and R37's sign-off run did not include that check.

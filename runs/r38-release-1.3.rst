@@ -7,6 +7,11 @@ folder, which builds and signs off all three configurations, and R39,
 ``signoff run signoff/dammam_wge_950.toml --release`` on R38's build. The 950 MHz part's own runs, R31 to
 R37, are recorded in ``r31-950-mhz.rst``.
 
+The release commit c40aea6 holds the part's layout scripts, checks and views, but not its documents. Its
+README still described release 1.2.1. The plan's section on the part, the integration notes' section,
+review rows R62 to R67, this record, the record of R31 to R37 and their rows in the run table came in the
+later commits 31edf2f and 7b1309e (``git show --stat`` of each).
+
 Revision 2 against the 950 MHz part
 -----------------------------------
 
@@ -100,11 +105,12 @@ Slack is sign-off's unless the flow's extraction is named.
      - 2.21% VDD, 2.21% VSS
    * - Spare cells
      - 434 in 31 clusters with 31 tie cells, 31 flops, 30 gated, 12 cells in use
-     - 465 in 31 clusters with 31 tie cells, 62 flops, 33 free-running, none in use
+     - 465 in 31 clusters with 31 tie cells, 62 flops, 29 gated and 33 free-running, none in use
 
 At 1.052 ns each group would lose about 124 ps if nothing else changed, so revision 2's +84.0 ps on
 ``multiply`` would become -40 ps. The part keeps +42.3 ps there because synthesis at the shorter period
-chose faster cells (SLVT 11.39% against 5.10%) and the broadcast nets' buffers stay beside the cells that
+chose faster cells (SLVT 11.42% of the synthesized cells against release 1.1's 9.24% at 1.176 ns, and
+11.39% against 5.10% in the final layouts) and the broadcast nets' buffers stay beside the cells that
 they drive (R32 to R33, -105.3 to +3.8 ps at placement).
 
 
@@ -142,11 +148,20 @@ all 16 of revision 2's hand-off files had release 1.2's recorded checksums. Revi
 the same 12 spares and rerouted the same 41 nets, with no clock net changed. The 950 MHz part's
 ``record`` check held R38's figures within 2% of R36's row. The own checks passed on all three layouts:
 clock tree, threshold-voltage share, utilization, scan chains and shift, hold buffers, four-state reset
-simulation and names, the CLEAR cover, the Liberty views in a parent, pin access, the scan-mode skew of
-each layout, the 950 MHz part's pins against revision 2's and its scan skew against
-``views_950/scan_skew.txt``, and the strap-end drop of each layout (2.05% on both rails for release 1.1 and revision 2, and 2.21% for the 950 MHz part). On the 950 MHz
-part the own checks read R37's figures: skew 77.1 ps at SS, port registers within 41.7 ps of the mean
-arrival, 1,490 hold buffers and SLVT at 11.39%.
+simulation and names, the Liberty views in a parent, pin access, the scan-mode skew of each layout, the
+950 MHz part's pins against revision 2's and its scan skew against ``views_950/scan_skew.txt``, and the
+strap-end drop of each layout (2.05% on both rails for release 1.1 and revision 2, and 2.21% for the 950
+MHz part). On the 950 MHz part the own checks read R37's figures: skew 77.1 ps at SS, port registers
+within 41.7 ps of the mean arrival, 1,490 hold buffers and SLVT at 11.39%.
+
+The four-state reset simulation and the CLEAR cover did not run at the 950 MHz part's period. The
+four-state reset testbench fixed a ``core_clk`` period of 1.176 ns, so it simulated the 950 MHz part's
+final netlist at 1.176 ns. ``make clear-cover`` took its period from revision 2's design file (1.176 ns)
+and ran on revision 2's sources alone, in the 850 MHz half of ``make signoff``. Commit e20a624 makes both
+read the part's design file. In R40, ``make clear-cover`` passed at 1.176 ns,
+``make PART=950 clear-cover`` passed at 1.052 ns with two cycles in which a saturation met a ``CLEAR`` and
+the bit set after both, and ``make PART=950 check-xprop`` passed at 1.052 ns on the 950 MHz part's RTL and
+final netlist, with 510 samples of 14 control outputs and none unknown.
 
 R39 is ``signoff run signoff/dammam_wge_950.toml --release`` on R38's build, which started when R38's
 sign-off of the 950 MHz part ended, beside R38's own checks. It ended:

@@ -27,18 +27,26 @@ and every target of the specification but the period and the power goal, which s
 the 850 MHz part's 66.4 mW at the same energy per cycle). The constraints take the core clock's period
 from one file per part, `constraints/period_850.sdc` or `constraints/period_950.sdc`, and the flow
 settings that differ by part stand in `flow/part_850.tcl` and `flow/part_950.tcl`. Three settings differ:
-repair and clock buffers that stand inside a placement guide join its group, so that legalization leaves
-them beside the cells they drive, each spare cluster holds a second flop on a free-running clock, and the
-scan chain ends keep release 1.1's positions.
+every placed cell that belongs to no group and stands inside a placement guide joins that guide's group,
+so that legalization leaves the repair and clock buffers among them beside the cells they drive, each
+spare cluster holds a second flop on a free-running clock, and the scan chain ends keep release 1.1's
+positions.
 Release 1.1 and revision 2 stay as they were, and `make signoff` rebuilds them to their records.
 
-Release 1.3 is commit c40aea6. `make signoff` on a fresh clone of it with an empty build folder (R38)
+Release 1.3 is commit c40aea6. That commit does not hold the part's documents: its README still
+describes release 1.2.1, and the plan's section on the part, the integration notes' section, review rows
+R62 to R67 and the records of R31 to R39 came in the later commits 31edf2f and 7b1309e.
+`make signoff` on a fresh clone of c40aea6 with an empty build folder (R38)
 rebuilt release 1.1's layout to the checksums of its record and revision 2's hand-off files to those of
 release 1.2's record, built the 950 MHz part to the bytes of R37, and gave SIGNOFF PASS for all three
 configurations: `signoff/dammam_wge.toml` (release 1.1), `signoff/dammam_wge_rev2.toml` (revision 2) and
-`signoff/dammam_wge_950.toml` (the 950 MHz part). Every own check passed on all three layouts. The
-release run of the 950 MHz part (R39) gave SIGNOFF PASS, and CI passed on a fresh clone. The committed
-views in `views/` are revision 2's and those in `views_950/` the 950 MHz part's. `tb/pending` is empty.
+`signoff/dammam_wge_950.toml` (the 950 MHz part). The own checks passed on all three layouts, but two of
+them did not run at the 950 MHz part's period: the four-state reset simulation ran its final netlist at a
+fixed core period of 1.176 ns, and `make clear-cover` ran only on revision 2's sources, at the 1.176 ns
+of its design file. Both now take the period from the part's design file, and R40 ran them at 1.052 ns,
+as release 1.3's record gives. The release run of the 950 MHz part (R39) gave SIGNOFF PASS, and CI passed
+on a fresh clone. The committed views in `views/` are revision 2's and those in `views_950/` the 950 MHz
+part's. `tb/pending` is empty.
 
 These items are listed but do not fail:
 
@@ -51,7 +59,7 @@ These items are listed but do not fail:
 - The 950 MHz part passes its clock skew, port register offset and hold buffer limits with little to
   spare (77.1 of 80 ps, 41.7 of 50 ps, 1,490 of 1,500), as the targets table below says.
 - In release 1.1 and revision 2, 30 of the 31 spare flops sit behind clock gates, and the only
-  free-running one is in use. Of the 950 MHz part's 62 spare flops, 33 are free-running.
+  free-running one is in use. Of the 950 MHz part's 62 spare flops, 29 are gated and 33 free-running.
 - The flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners.
 - The SRAM figures are estimates.
 
@@ -93,7 +101,7 @@ reports by path group are in `views_950/timing/`.
 | Power at the workload, typical corner | <= 74.2 mW | 71.2 mW over the whole workload run at 1.052 ns (3,756.2 ns), with 8.8 mW in standard cells, 2.8 mW in the clock tree and 59.6 mW in the nine macros (37.1 mW from their Liberty, 22.5 mW assumed) | R37, sign-off `power`, `make power-split` |
 | Hold buffers | <= 1,500 | 1,490 (458 at SRAM inputs, 95 at scan inputs, 394 on the stream inputs), against revision 2's 1,319 | R37, own check |
 | Scan | 8 chains, chain 7 `apb_clk` alone | 7 chains of 804 or 805 flops and one of 50, ordered by clock leaf, with the 62 spare flops on none; shift simulation passes | R37, own checks |
-| No unknown control output after reset | none | RTL and final netlist pass | R37, own check |
+| No unknown control output after reset | none | RTL and final netlist pass at 1.052 ns, 510 samples, none unknown | R40, `make PART=950 check-xprop` |
 | No input reaching an output without a register, `func` | none | none, with clear and preset arcs timed | CI, flow check |
 | Liberty views in a parent | the port budgets | both modes at SS and FF pass at 1,052 ps, and broken copies fail | R37, `make PART=950 check-liberty` |
 | Pin access in a parent | every signal pin | 500 of 500 pins routed, no violation | R37, `make PART=950 check-pin-access` on `views_950/dammam_wge.lef` |
@@ -105,11 +113,13 @@ reports by path group are in `views_950/timing/`.
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85.0%, with release 1.1's four survivors | R36 |
 
 The worst path of each main group at 1.052 ns on the flow's extraction and on sign-off's (R37,
-`make PART=950 correlation`), against revision 2's at 1.176 ns on the flow's extraction (R25):
+`make PART=950 correlation`), against revision 2's at 1.176 ns on the flow's extraction (R25). The groups
+are those of the routed timing reports in `views_950/timing/`:
 
 | Group | Check | Revision 2, flow | 950 MHz, flow | 950 MHz, sign-off | Path (sign-off's) |
 |---|---|---|---|---|---|
-| `core_clk` | setup, func SS | +43.7 ps | +36.8 ps | +46.5 ps | cell (2,7)'s `product_exp[6]` into its `exponent[4]` |
+| `core_clk` | setup, func SS | +43.7 ps | +39.1 ps | +49.6 ps at the same endpoint | cell (1,3)'s `first` into its `exponent[4]`, on the flow's extraction |
+| `multiply_to_loop` | setup, func SS | +40.8 ps | +36.8 ps | +46.5 ps | cell (2,7)'s `product_exp[6]` into its `exponent[4]` |
 | `accumulate_loop` | setup, func SS | +53.7 ps | +44.5 ps | +55.4 ps | cell (1,2)'s `exponent[2]` into its `accumulator[18]` |
 | `multiply` | setup, func SS | +84.0 ps | +42.3 ps | +51.9 ps | row 1's error mantissa into cell (1,2)'s `product[14]` |
 | `act_in`, `err_in` | setup, func SS | +150.5, +153.6 ps | +104.2, +99.2 ps | +106.1, +100.9 ps | `act_tvalid` and `err_tvalid` into `u_err_quant.lead[7]` |
@@ -169,7 +179,7 @@ The worst path of each main group, on the flow's extraction and on sign-off's (R
 
 | Group | Check | Flow | Sign-off | Path (sign-off's) |
 |---|---|---|---|---|
-| `core_clk` | setup, func SS | +40.8 ps | +49.4 ps | cell (1,2)'s `product_exp[5]`, the multiply's register, into the loop's `exponent[9]` |
+| `multiply_to_loop` | setup, func SS | +40.8 ps | +49.4 ps | cell (1,2)'s `product_exp[5]`, the multiply's register, into the loop's `exponent[9]` |
 | `accumulate_loop` | setup, func SS | +53.7 ps | +62.3 ps | cell (1,7)'s `exponent[0]` into `exponent[9]` |
 | `multiply` | setup, func SS | +84.0 ps | +91.4 ps | row 2's error mantissa into cell (2,2)'s `product[14]` |
 | `apb_clk` | setup, func SS | +3,995.1 ps | +3,999.0 ps | `access_data[13]` to `scan_out[7]` |
@@ -247,7 +257,7 @@ runs are left to `make signoff`, because its RTL is frozen and CI would otherwis
 | `make check-pin-access` | The LEF abstract placed in a parent with a port for each signal pin, routed in detail to every pin, then the same on a copy with one pin moved under the obstruction, which must fail |
 | `make correlation` | Every endpoint's slack on the flow's extraction against sign-off's, from the last whole sign-off, with the ECO margins that follow |
 | `make scan-skew` | The skew between the `core_clk` and `apb_clk` pins that the scan-mode crossings allow, from their worst slacks at SS and FF on a routed layout (`SCAN_SKEW_ODB`, release 1.1's by default) and sign-off's SPEFs of it |
-| `make clear-cover` | Revision 2's register map run with a probe that counts the cycles in which a saturation meets a `CLEAR`, a run without the sweep that must fail the count, and the mutant in which `CLEAR` wins, with and without assertions |
+| `make clear-cover` | The part's register map run at the core period of its design file, with a probe that counts the cycles in which a saturation meets a `CLEAR`, a run without the sweep that must fail the count, and the mutant in which `CLEAR` wins, with and without assertions |
 | `make rerouted-nets` | The nets whose wiring revision 2's ECO changed, against its plan, with every clock net held to release 1.1's wiring, and the same check on broken copies |
 | `make power-split` | The workload's power by standard cells, clock tree and macros, from the last whole sign-off of release 1.1 (`POWER_RUN` and `POWER_DEF` name another run and its DEF) |
 | `make picture` | The floorplan picture of revision 2's layout, with the ECO's spares and wires |
@@ -262,8 +272,9 @@ simulation and equivalence tools that [tools/README.rst](tools/README.rst) names
 results go to `build/`.
 
 Release 1.3 is commit c40aea6, which adds the 950 MHz part and leaves release 1.1's and revision 2's
-files unchanged. Releases 1.2 and 1.2.1 are revision 2, built by `make eco` on release 1.1's database,
-which `make signoff` rebuilds from this checkout's scripts. Release 1.2.1 is commit 7ad70c8. Release
+files unchanged. Its documents are those of the later commits 31edf2f and 7b1309e. Releases 1.2 and
+1.2.1 are revision 2, built by `make eco` on release 1.1's database, which `make signoff` rebuilds from
+this checkout's scripts. Release 1.2.1 is commit 7ad70c8. Release
 1.2 is commit 301effa and differs
 from release 1.2.1 in the testbench patch, the checks and the documents, not in any layout file. Release
 1.1 is commit b82813f and release 1.0 commit ed73626.

@@ -14,13 +14,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Take the SRAM clock pins off the clock nets while the tree is built, and hang them on the register
-# tree afterwards, so that they are balanced with the registers rather than on a macro tree of their own
+# tree afterwards, so that they are balanced with the registers rather than on a macro tree of their own.
+# A pin behind its own clock gate keeps the gate's short wire, and the gate's clock input is taken off
+# in its place. Each entry keeps the macro pin whose arrival is measured.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach term [$inst getITerms] {
     if {[[$term getMTerm] getSigType] eq "CLOCK" && [$term getNet] ne "NULL"} {
-      dict lappend macro_clocks $inst [list $term [$term getNet]]
+      set probe [$inst getName]/[[$term getMTerm] getName]
+      foreach driver [[$term getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set term [[$driver getInst] findITerm CLK]
+        }
+      }
+      dict lappend macro_clocks $inst [list $term [$term getNet] $probe]
       $term disconnect
     }
   }
@@ -153,7 +161,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Feed an SRAM from one level nearer the root where its pins come later than every register of
-# its clock, since the wire to a far macro can outweigh a buffer stage
+# its clock, since the wire to a far macro can outweigh a buffer stage, and again up to the part's
+# number of levels
 set register_latest [dict create]
 foreach clock {core_clk apb_clk} {
   set latest 0
@@ -166,25 +175,27 @@ foreach clock {core_clk apb_clk} {
   }
   dict set register_latest $clock $latest
 }
-dict for {macro pins} $macro_clocks {
-  set buffer [$block findInst clkbuf_sram_[string map {. _} [$macro getName]]]
-  set found [arrival [get_pins [$macro getName]/[[[lindex $pins 0 0] getMTerm] getName]]]
-  lassign $found clock time
-  if {$found eq "" || $time <= [dict get $register_latest $clock]} continue
-  set feed [[$buffer findITerm A] getNet]
-  set driver ""
-  foreach term [$feed getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
+for {set level 1} {$level <= $clock_sram_feed_levels} {incr level} {
+  dict for {macro pins} $macro_clocks {
+    set buffer [$block findInst clkbuf_sram_[string map {. _} [$macro getName]]]
+    set found [arrival [get_pins [lindex $pins 0 2]]]
+    lassign $found clock time
+    if {$found eq "" || $time <= [dict get $register_latest $clock]} continue
+    set feed [[$buffer findITerm A] getNet]
+    set driver ""
+    foreach term [$feed getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
     }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    puts [format "clock tree: %s at %.1f ps, after the latest register at %.1f ps, fed %d level%s up" \
+      [$macro getName] $time [dict get $register_latest $clock] $level [expr {$level > 1 ? "s" : ""}]]
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  puts [format "clock tree: %s at %.1f ps, after the latest register at %.1f ps, fed one level up" \
-    [$macro getName] $time [dict get $register_latest $clock]]
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 # Measure each leaf: the buffer or clock gate that drives registers, with its input pin, its clock
 # and the mean arrival at its registers
@@ -294,6 +305,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_unloaded_cells
 join_guides
 detailed_placement
 optimize_mirroring

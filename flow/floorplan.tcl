@@ -133,6 +133,11 @@ tapcell -distance $tap_distance \
   -halo_width_y $macro_halo \
   -row_min_width $row_min_width
 
+# Place the SRAM clock gates beside their pins
+if {$macro_gates_at_pins} {
+  source flow/macro_gates.tcl
+}
+
 # List a bus's bits from 0 upwards
 proc bus_bits {name} {
   set block [ord::get_db_block]

@@ -30,6 +30,7 @@ if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $route_hold_margin
+remove_unloaded_cells
 join_guides
 detailed_placement
 global_route -end_incremental

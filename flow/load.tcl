@@ -51,9 +51,10 @@ proc read_constraints {sdc} {
   read_sdc $sdc
 }
 
-# Put the cells that repairs added inside a placement guide into the guide's group. The legalizer
-# keeps every cell outside a group out of the guides, so a repair buffer that the timer put among
-# the array's cells was moved up to 50 um away, beyond the guide's edge.
+# Put every placed cell that belongs to no group and stands inside a placement guide into that guide's
+# group: the repair and clock buffers, and any other cell that placement left there. The legalizer keeps
+# every cell outside a group out of the guides, so a repair buffer that the timer put among the array's
+# cells was moved up to 50 um away, beyond the guide's edge.
 proc join_guides {} {
   if {!$::guide_new_cells} {
     return
@@ -85,3 +86,53 @@ proc join_guides {} {
   }
   puts "join_guides: $joined cells joined the guide that they stand in"
 }
+
+# Remove the cells that the repairs left driving nothing, then any driver that this leaves with no load.
+# Rebuffering can move every load of an inverter to a new buffer and keep the inverter. Spares, whose
+# outputs stay open until a change needs them, are kept.
+proc remove_unloaded_cells {} {
+  if {!$::remove_unloaded} {
+    return
+  }
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [string match ${::spare_prefix}_* [$inst getName]]} continue
+      set outputs 0
+      set used 0
+      foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        incr outputs
+        set net [$term getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+          set used 1
+        }
+      }
+      if {$outputs && !$used} {
+        lappend found $inst
+      }
+    }
+    if {![llength $found]} break
+    foreach inst $found {
+      puts "remove_unloaded_cells: [$inst getName] ([[$inst getMaster] getName]) drives nothing"
+      set nets {}
+      foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} {
+          lappend nets [$term getNet]
+          $term disconnect
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+    }
+  }
+  puts "remove_unloaded_cells: $removed cells removed"
+}
+

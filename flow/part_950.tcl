@@ -1,8 +1,9 @@
 # Settings of the 950 MHz part: revision 2's function, laid out anew in release 1.1's outline
 
 # Placement
-# Repair and clock buffers that stand inside an array, feeder or drain guide join its group, so that
-# legalizing leaves them beside the cells that they drive. At 1.052 ns the broadcast wires from the
+# Every placed cell that belongs to no group and stands inside an array, feeder or drain guide joins
+# its group, the repair and clock buffers among them, so that legalizing leaves them beside the cells
+# that they drive. At 1.052 ns the broadcast wires from the
 # feeder had no slack for the 40 to 50 um that the legalizer moved them out of the guides.
 set guide_new_cells 1
 
@@ -21,8 +22,10 @@ set scan_pin_positions {
 }
 
 # Spare cells
-# Each cluster adds a flop on the clock of the nearest free-running register, core_clk or apb_clk,
-# since the nearest register's clock that the first flop takes is mostly a gated leaf.
+# Kind, master and count in every cluster, as for the 850 MHz part with one more flop. That flop takes
+# the clock of the nearest free-running register, core_clk or apb_clk, since the nearest register's
+# clock that the first flop takes is mostly a gated leaf. The kit has no 2:1 mux, so AO22 with one of
+# the cluster's inverters on the select stands in for it.
 set spare_mix {
   nand2 NAND2x1_ASAP7_75t_R 2
   nor2 NOR2x1_ASAP7_75t_R 2

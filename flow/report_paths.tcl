@@ -78,7 +78,7 @@ if {$spef ne ""} {
     fail "read_constraints $::env(SDC): $message"
   }
   set_propagated_clock [all_clocks]
-  set parasitics "extracted, $spef"
+  set parasitics "the flow's extraction, $spef"
 } else {
   if {[catch {read_constraints $::env(SDC)} message]} {
     fail "read_constraints $::env(SDC): $message"
@@ -91,6 +91,7 @@ set summary {}
 record mode $mode
 record corner $timing_corners
 record database $::env(STAGE_IN)
+record period $::period_sdc
 record sdc $::env(SDC)
 record parasitics $parasitics
 

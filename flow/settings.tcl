@@ -5,7 +5,7 @@
 # apart. PART names the part, whose period file the constraints read first, and whose own settings
 # stand in flow/part_PART.tcl, read after these.
 if {![info exists ::env(PART)]} {
-  error "settings: PART is not set, give 850 or 950"
+  error "settings: PART is not set, give 850, 950 or rev3"
 }
 set part $::env(PART)
 set period_sdc constraints/period_$part.sdc
@@ -106,9 +106,11 @@ set channel_width 24.0
 set macro_gap 4.32
 set tap_distance 25
 set row_min_width 4.0
+# Clock gates of the SRAM clock pins are fixed on the free site nearest their pin
+set macro_gates_at_pins 0
 set guide_density 0.5
 set guide_min_width 5.4
-# Repair and clock buffers placed inside a guide stay outside its group
+# Cells that belong to no group stay outside the guides that they stand in
 set guide_new_cells 0
 
 # Power grid
@@ -168,19 +170,7 @@ set spare_regions {
   control {u_tile_ctrl.* u_apb_regs.*}
 }
 set spare_clusters {feeder 6 array 15 drain 6 control 4}
-# Kind, master and count in every cluster. The kit has no 2:1 mux, so AO22 with one of the
-# cluster's inverters on the select stands in for it.
-set spare_mix {
-  nand2 NAND2x1_ASAP7_75t_R 2
-  nor2 NOR2x1_ASAP7_75t_R 2
-  inv INVx2_ASAP7_75t_R 3
-  ao21 AO21x1_ASAP7_75t_R 1
-  oa21 OA21x2_ASAP7_75t_R 1
-  ao22 AO22x1_ASAP7_75t_R 2
-  buf2 BUFx2_ASAP7_75t_R 1
-  buf4 BUFx4_ASAP7_75t_R 1
-  flop SDFHx1_ASAP7_75t_R 1
-}
+# The kinds, masters and counts of each cluster (spare_mix) are set by each part
 set spare_tie TIELOx1_ASAP7_75t_R
 # Kinds of spare_mix whose flops take a free-running clock instead of the nearest register's
 set spare_free_kinds {}
@@ -209,8 +199,12 @@ set clock_lag_slack 60
 set clock_lag_buffer BUFx4_ASAP7_75t_L
 # Each micron between an SRAM and the leaf that it hangs beside counts as this many ps of lateness
 set clock_sram_wire_ps 0.5
+# Levels up the tree that an SRAM feed may climb while its pins come later than every register
+set clock_sram_feed_levels 1
 
 # Timing repair
+# Cells that the repairs leave driving nothing are removed after them
+set remove_unloaded 0
 set setup_margin 10
 set hold_margin 10
 # The last hold repair before routing mends only what fails outright, and the ECO holds its own margin

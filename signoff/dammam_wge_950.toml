@@ -68,10 +68,6 @@ committed = "views_950/timing/scan_ff.rpt"
 built = "build/flow_950/final/timing/scan_ff.rpt"
 
 [[rebuilt]]
-committed = "views_950/dammam_wge.v.gz"
-built = "build/flow_950/final/dammam_wge.v.gz"
-
-[[rebuilt]]
 committed = "views_950/spares.tsv"
 built = "build/flow_950/final/spares.tsv"
 

@@ -4,13 +4,15 @@
 # block's edges.
 # Run it by itself for the static drop (--only ir); the sign-off configuration is the one that judges.
 
-# Revision 2's layout is read with -D layout=build/eco -D design=eco/design.json.
+# Revision 2's layout is read with -D layout=build/eco -D design=eco/design.json, and a 950 MHz part's with
+# its own layout, design file and limits.
 
-include = "signoff/dammam_wge.limits.toml"
+include = "$limits"
 name = "dammam_wge-edge-feed"
 design = "$design"
 
 [vars]
+limits = "signoff/dammam_wge.limits.toml"
 layout = "build/flow"
 design = "design.json"
 

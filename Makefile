@@ -27,16 +27,19 @@ export PART
 ifeq ($(PART),850)
 BUILD := build/flow
 SIGNOFF_CONFIG := signoff/dammam_wge.toml
+PART_LIMITS := signoff/dammam_wge.limits.toml
 DESIGN_RTL := $(RTL_FILES)
 SUFFIX :=
 else ifeq ($(PART),950)
 BUILD := build/flow_950
 SIGNOFF_CONFIG := signoff/dammam_wge_950.toml
+PART_LIMITS := signoff/dammam_wge_950.limits.toml
 DESIGN_RTL := $(ECO_RTL_FILES)
 SUFFIX := _950
 else ifeq ($(PART),rev3)
 BUILD := build/flow_rev3
 SIGNOFF_CONFIG := signoff/dammam_wge_rev3.toml
+PART_LIMITS := signoff/dammam_wge_rev3.limits.toml
 DESIGN_RTL := $(REV3_RTL_FILES)
 SUFFIX := _rev3
 else
@@ -63,12 +66,12 @@ FINAL_850 := $(BUILD_850)/final
 SIGNOFF_OUT := build/signoff$(if $(SUFFIX),$(SUFFIX),_full)
 MODES := flow func scan
 
-# Sign-off function checks run in CI. Release 1.1's RTL is frozen, so CI runs its bench alone and
-# keeps coverage and mutants for revision 2's RTL, at the 950 MHz part's period. make signoff runs all.
-ifeq ($(PART),850)
-FUNCTION_CHECKS ?= lock,design,bench
-else
+# Sign-off function checks run in CI. The released parts' RTL is frozen, so CI runs their benches alone
+# and keeps coverage and mutants for revision 3's RTL. make signoff runs all of them on every part.
+ifeq ($(PART),rev3)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+else
+FUNCTION_CHECKS ?= lock,design,bench
 endif
 
 .SECONDEXPANSION:
@@ -365,13 +368,13 @@ signoff-early: $(BUILD)/global_place/$(TOP).def
 signoff-timing: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff_timing$(SUFFIX)
 
-# Power of the workload by part, from the last whole sign-off run of release 1.1 unless POWER_RUN and
-# POWER_DEF name another
-POWER_RUN ?= build/signoff_full
+# Power of the workload by part and by macro, from the part's last whole sign-off run unless POWER_RUN
+# and POWER_DEF name another, with the assumed macro power of the part's own limits
+POWER_RUN ?= $(SIGNOFF_OUT)
 POWER_DEF ?= $(FINAL)/$(TOP).def
 power-split:
 	python3 scripts/power_split.py --instances $(POWER_RUN)/power/instances.tsv --def $(POWER_DEF) \
-	  --limits signoff/dammam_wge.limits.toml
+	  --limits $(PART_LIMITS)
 .PHONY: power-split
 
 # Threshold-voltage flavours by region and hold buffers by what they feed, on the part's final layout,
@@ -382,74 +385,98 @@ region-report:
 .PHONY: region-report
 
 # Committed hand-off views, which sign-off holds equal to the ones just built: revision 2's in views/,
-# and the 950 MHz part's in views_950/
+# the 950 MHz part's in views_950/ and revision 3's in views_rev3/. No part commits its netlist, GDS or
+# SPEFs, which make views builds.
 ifeq ($(PART),850)
 HANDOFF := views
 HANDOFF_FROM := $(ECO)/final
 handoff: eco-views eco-timing-reports
 else
-HANDOFF := views_950
+HANDOFF := views$(SUFFIX)
 HANDOFF_FROM := $(FINAL)
 handoff: views timing-reports
 endif
 HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_scan_ss.lib $(TOP)_scan_ff.lib \
   $(foreach mode,func scan,$(foreach corner,ss ff,$(TOP)_$(mode)_$(corner).sdc timing/$(mode)_$(corner).rpt))
-# The 950 MHz part's folder also holds the netlist, compressed, and the spare lists. Its scan-mode skew
-# comes from sign-off's extraction and is copied from the last make scan-skew when present.
-ifeq ($(PART),950)
-HANDOFF_VIEWS += $(TOP).v.gz spares.tsv spare_clusters.tsv
-handoff: $(FINAL)/$(TOP).v.gz
+# The 950 MHz parts' folders also hold the spare lists. Their scan-mode skew comes from sign-off's
+# extraction and is copied from the last make scan-skew when present.
+ifneq ($(PART),850)
+HANDOFF_VIEWS += spares.tsv spare_clusters.tsv
 endif
 handoff:
 	@mkdir -p $(HANDOFF)/timing
 	@for file in $(HANDOFF_VIEWS); do cp $(HANDOFF_FROM)/$$file $(HANDOFF)/$$file; done
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views copied from $(HANDOFF_FROM)/ to $(HANDOFF)/"
-	@if [ "$(PART)" = 950 ] && [ -f $(SCAN_SKEW)/summary.txt ]; then \
+	@if [ "$(PART)" != 850 ] && [ -f $(SCAN_SKEW)/summary.txt ]; then \
 	  cp $(SCAN_SKEW)/summary.txt $(HANDOFF)/scan_skew.txt; echo "handoff: $(HANDOFF)/scan_skew.txt from $(SCAN_SKEW)"; fi
 .PHONY: handoff
 
-# Netlist, compressed without a time stamp so that a rebuild gives the same bytes
-$(FINAL)/$(TOP).v.gz: $(FINAL)/$(TOP).v
-	gzip -n -9 -c $< > $@.new
-	@mv $@.new $@
-
-# Everything from a clean checkout: release 1.1's layout and views, revision 2's ECO and views, the whole
-# sign-off of each in turn, the project's own checks on both layouts, then the same for the 950 MHz part
+# Every part from a clean checkout, side by side: release 1.1 and revision 2 in one lane, since
+# revision 2's ECO starts from release 1.1's layout, and the 950 MHz part and revision 3 in lanes of
+# their own. The layout keeps its pinned threads in every lane, so that each rebuilds to its record, and
+# the sign-off runs share the rest. Each lane's log is build/signoff_lane_PART.log.
+SIGNOFF_LANES := 850 950 rev3
+SIGNOFF_LANE_JOBS := 5
 ifeq ($(PART),850)
-signoff: views timing-reports check-final eco
+signoff:
+	@mkdir -p build
+	@lanes=""; \
+	for part in $(SIGNOFF_LANES); do \
+	  $(MAKE) --no-print-directory PART=$$part SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) signoff-part \
+	    > build/signoff_lane_$$part.log 2>&1 & \
+	  lanes="$$lanes $$part:$$!"; \
+	  echo "signoff: PART=$$part started, its log is build/signoff_lane_$$part.log"; \
+	done; \
+	status=0; \
+	for lane in $$lanes; do \
+	  if wait $${lane#*:}; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "signoff: PART=$${lane%%:*} ended, $$result"; \
+	done; \
+	for lane in $$lanes; do \
+	  echo "signoff: PART=$${lane%%:*}, final lines"; \
+	  grep -E '^(SIGNOFF |own-checks: |check-[a-z0-9.-]+: |check_record: PASS|check_record: FAIL|clear_cover: |readout|gating|scan-skew: |signoff-part: )' \
+	    build/signoff_lane_$${lane%%:*}.log; \
+	done; \
+	exit $$status
+else
+signoff: signoff-part
+endif
+
+# One lane: release 1.1 and revision 2, whose layouts, views, whole sign-off and own checks are held to
+# their records, and the readout mutant of revision 2's sweep at both periods
+ifeq ($(PART),850)
+signoff-part: views timing-reports check-final eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_rev2 || status=1; \
-	$(MAKE) --no-print-directory check-release-1.1 || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory clear-cover || status=1; \
-	$(MAKE) --no-print-directory rerouted-nets || status=1; \
-	$(MAKE) --no-print-directory check-liberty LIBERTY_VIEWS=$(FINAL) LIBERTY_CHECK=build/checks/liberty_1.1 || status=1; \
-	$(MAKE) --no-print-directory check-liberty || status=1; \
-	$(MAKE) --no-print-directory check-pin-access || status=1; \
-	$(MAKE) --no-print-directory scan-skew || status=1; \
-	$(MAKE) --no-print-directory scan-skew SCAN_SKEW=build/scan_skew_rev2 SCAN_SKEW_ODB=$(ECO)/layout/$(TOP).odb \
-	  SCAN_SKEW_SPEF_slow=build/signoff_rev2/parasitics/SS.spef \
-	  SCAN_SKEW_SPEF_fast=build/signoff_rev2/parasitics/FF.spef || status=1; \
-	$(MAKE) --no-print-directory signoff-edge-feed || status=1; \
-	$(MAKE) --no-print-directory PART=950 signoff || status=1; \
+	for step in check-release-1.1 check-release-1.2 own-checks eco-own-checks clear-cover readout-mutant \
+	  rerouted-nets check-liberty check-pin-access scan-skew scan-skew-rev2 signoff-edge-feed; do \
+	  case $$step in \
+	    check-liberty) $(MAKE) --no-print-directory check-liberty LIBERTY_VIEWS=$(FINAL) LIBERTY_CHECK=build/checks/liberty_1.1 \
+	      && $(MAKE) --no-print-directory check-liberty ;; \
+	    scan-skew-rev2) $(MAKE) --no-print-directory scan-skew SCAN_SKEW=build/scan_skew_rev2 SCAN_SKEW_ODB=$(ECO)/layout/$(TOP).odb \
+	      SCAN_SKEW_SPEF_slow=build/signoff_rev2/parasitics/SS.spef SCAN_SKEW_SPEF_fast=build/signoff_rev2/parasitics/FF.spef ;; \
+	    *) $(MAKE) --no-print-directory $$step ;; \
+	  esac || { status=1; echo "signoff-part: $$step FAIL"; }; \
+	done; \
+	echo "signoff-part: PART=$(PART) $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 else
-# The 950 MHz part alone: its layout, views and whole sign-off, then the project's own checks on it. The
+# One lane: a 950 MHz part's layout, views and whole sign-off, then the project's own checks on it. The
 # scan-mode skew comes from sign-off's extraction, so it is held to its committed copy after the run.
-signoff: views timing-reports check-final $(FINAL)/$(TOP).v.gz
+PART_STEPS_950 := check-release-1.3
+PART_STEPS_rev3 := check-gating check-unloaded
+signoff-part: views timing-reports check-final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory check-liberty || status=1; \
-	$(MAKE) --no-print-directory check-pin-access || status=1; \
-	$(MAKE) --no-print-directory scan-skew || status=1; \
-	$(MAKE) --no-print-directory check-scan-skew-view || status=1; \
-	$(MAKE) --no-print-directory check-pins || status=1; \
-	$(MAKE) --no-print-directory signoff-edge-feed || status=1; \
+	for step in $(PART_STEPS_$(PART)) own-checks clear-cover check-liberty check-pin-access scan-skew \
+	  check-scan-skew-view check-pins signoff-edge-feed; do \
+	  $(MAKE) --no-print-directory $$step || { status=1; echo "signoff-part: $$step FAIL"; }; \
+	done; \
+	echo "signoff-part: PART=$(PART) $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 endif
+.PHONY: signoff-part
 
 # Static drop with the supplies fed at the strap ends alone, which the parent may choose. It is given for
 # integration beside sign-off's three-point feed, and held to the same limit.
@@ -461,15 +488,15 @@ signoff-edge-feed: views eco-views
 else
 signoff-edge-feed: views
 	signoff run signoff/dammam_wge_edge_feed.toml -j $(SIGNOFF_JOBS) --only ir --out build/signoff_edge_feed$(SUFFIX) \
-	  -D layout=$(BUILD) -D design=design_950.json
+	  -D layout=$(BUILD) -D design=$(PART_DESIGN) -D limits=$(PART_LIMITS)
 endif
 .PHONY: signoff-edge-feed
 
-# Every pin of the 950 MHz part's committed abstract against revision 2's, so that a parent keeps its
+# Every pin of a 950 MHz part's committed abstract against revision 2's, so that a parent keeps its
 # pins, then the same on broken copies
 check-pins:
-	python3 scripts/compare_pins.py --reference views/$(TOP).lef --lef views_950/$(TOP).lef
-	REFERENCE=views/$(TOP).lef LEF=views_950/$(TOP).lef WORK=build/checks/compare_pins scripts/test_compare_pins.sh
+	python3 scripts/compare_pins.py --reference views/$(TOP).lef --lef $(HANDOFF)/$(TOP).lef
+	REFERENCE=views/$(TOP).lef LEF=$(HANDOFF)/$(TOP).lef WORK=build/checks/compare_pins$(SUFFIX) scripts/test_compare_pins.sh
 .PHONY: check-pins
 
 # The scan-mode skew that the committed views give against the one just derived
@@ -487,6 +514,23 @@ check-release-1.1: $(BUILD)/eco/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).g
 	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release-1.1.sha256
 	@echo "check-release-1.1: PASS"
 .PHONY: check-release-1.1
+
+# Cells of the part's final netlist that drive nothing, spares aside, then the check on small netlists
+UNLOADED_ALLOW ?= 0
+check-unloaded:
+	python3 scripts/check_unloaded.py --netlist $(FINAL)/$(TOP).v --allow $(UNLOADED_ALLOW)
+	WORK=build/checks/unloaded$(SUFFIX) scripts/test_check_unloaded.sh
+.PHONY: check-unloaded
+
+# Revision 2's hand-off files against release 1.2's record, and the 950 MHz part's against release 1.3's,
+# then the check on broken copies. The files are read as they stand, so that no stage starts.
+check-release-1.2:
+	python3 scripts/check_record.py --record runs/release-1.2.sha256 --dir $(ECO)
+	WORK=build/checks/record_1.2 scripts/test_check_record.sh
+check-release-1.3:
+	python3 scripts/check_record.py --record runs/release-1.3.sha256 --dir build/flow_950/final
+	WORK=build/checks/record_1.3 scripts/test_check_record.sh
+.PHONY: check-release-1.2 check-release-1.3
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/floorplan/$(TOP).def $(BUILD)/global_place/$(TOP).def
@@ -518,14 +562,14 @@ $(ECO)/final/layout.png: $(ECO)/final/$(TOP).def $(ECO)/plan/edits.tcl scripts/p
 runs/layout.png: $(ECO)/final/layout.png
 	cp $< $@
 else
-# Floorplan picture of the 950 MHz part's layout, at the scale of the copy in runs/
+# Floorplan picture of a 950 MHz part's layout, at the scale of the copy in runs/
 picture: $(FINAL)/layout.png
 $(FINAL)/layout.png: $(FINAL)/$(TOP).def scripts/picture.tcl flow/settings.tcl
 	DEF=$< IMAGE=$@ ECO_NETS= $(PICTURE) -gui scripts/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
 	@grep '^picture:' $(@D)/picture.log
 
 # Replace the committed picture only when asked
-runs/layout_950.png: $(FINAL)/layout.png
+runs/layout$(SUFFIX).png: $(FINAL)/layout.png
 	cp $< $@
 endif
 
@@ -574,19 +618,19 @@ check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC) $(MACRO_DERATE_V
 .PHONY: check-macro-derate
 
 # CI: every step runs, and any failure fails the whole
-# The 950 MHz part's steps run in its own session, as PART=950 STEP, after the 850 MHz part's
-CI_STEPS := check-macro-derate signoff-function eco-signoff-function clear-cover ci-flow equivalence signoff-early check-floorplan
-CI_STEPS_950 := check-macro-derate check-pins signoff-function ci-flow equivalence signoff-early check-floorplan
+# Revision 3 is covered in full. Of the released parts, whose RTL and layouts are frozen, CI keeps the
+# benches and the checks of the committed views, and make signoff runs the rest.
+CI_STEPS_850 := check-macro-derate signoff-function eco-signoff-function
+CI_STEPS_950 := check-macro-derate check-pins signoff-function
+CI_STEPS_rev3 := check-macro-derate check-pins signoff-function check-gating clear-cover ci-flow equivalence \
+  signoff-early check-floorplan
 ci: tool-versions
 	@failed=""; \
-	for step in $(CI_STEPS) $(addprefix PART=950:,$(CI_STEPS_950)); do \
-	  echo "ci: $$step"; \
+	for step in $(foreach part,850 950 rev3,$(addprefix $(part):,$(CI_STEPS_$(part)))); do \
+	  echo "ci: PART=$${step%%:*} $${step#*:}"; \
 	  start=$$(date +%s); \
-	  case $$step in \
-	    PART=950:*) $(MAKE) --no-print-directory PART=950 $${step#PART=950:} || failed="$$failed $$step" ;; \
-	    *) $(MAKE) --no-print-directory $$step || failed="$$failed $$step" ;; \
-	  esac; \
-	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	  $(MAKE) --no-print-directory PART=$${step%%:*} $${step#*:} || failed="$$failed PART=$$step"; \
+	  echo "ci: PART=$${step%%:*} $${step#*:} took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
 	echo "ci: PASS"

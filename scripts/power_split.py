@@ -65,6 +65,7 @@ def main():
     totals = {"cells": 0.0, "clock": 0.0, "macros": 0.0}
     assumed = 0.0
     counts = {"cells": 0, "clock": 0, "macros": 0}
+    macros = []
     with open(args.instances) as handle:
         reader = csv.DictReader(handle, delimiter="\t")
         needed = {"instance", "cell", "total_w"}
@@ -76,6 +77,7 @@ def main():
             if row["cell"] in macro_mw:
                 part = "macros"
                 assumed += macro_mw[row["cell"]]
+                macros.append((name, row["cell"], float(row["total_w"]) * 1e3, macro_mw[row["cell"]]))
             elif name in clock:
                 part = "clock"
             else:
@@ -93,6 +95,10 @@ def main():
     print(f"power_split: SRAM macros {totals['macros']:.1f} mW from their Liberty, "
           f"{assumed:.1f} mW assumed for {counts['macros']} macros")
     print(f"power_split: total {total:.1f} mW")
+
+    # Give each macro's Liberty power, with its assumed share
+    for name, cell, liberty, share in sorted(macros):
+        print(f"power_split: macro {name} ({cell}) {liberty:.2f} mW from its Liberty, {share:.1f} mW assumed")
     return 0
 
 

@@ -40,6 +40,10 @@ else ifeq ($(PART),rev3)
 BUILD := build/flow_rev3
 SIGNOFF_CONFIG := signoff/dammam_wge_rev3.toml
 PART_LIMITS := signoff/dammam_wge_rev3.limits.toml
+# The clock tree's own targets, which keep margin for the movement seen between two 950 MHz layouts
+CLOCK_SKEW_TARGET := 65
+PORT_OFFSET_TARGET := 30
+HOLD_BUFFER_LIMIT := 1150
 DESIGN_RTL := $(REV3_RTL_FILES)
 SUFFIX := _rev3
 else

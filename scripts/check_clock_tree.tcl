@@ -22,6 +22,14 @@ set max_skew 80.0
 set max_port_offset 50.0
 set max_loop_skew 15.0
 
+# A part's own targets, tighter than the limits, take their place where given
+if {[info exists ::env(SKEW_TARGET)] && $::env(SKEW_TARGET) ne ""} {
+  set max_skew $::env(SKEW_TARGET)
+}
+if {[info exists ::env(PORT_OFFSET_TARGET)] && $::env(PORT_OFFSET_TARGET) ne ""} {
+  set max_port_offset $::env(PORT_OFFSET_TARGET)
+}
+
 # Read the corner's libraries
 # The SRAM macros have a typical view only, which both corners share.
 set corner_files [dict get [dict create ss $liberty_files ff $fast_liberty_files] $corner]

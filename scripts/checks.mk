@@ -55,7 +55,10 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
-# Clock tree at each corner, one session a corner
+# Clock tree at each corner, one session a corner, against the part's own skew and port register
+# targets where it sets them
+CLOCK_SKEW_TARGET ?=
+PORT_OFFSET_TARGET ?=
 check-clock-tree: scripts/check_clock_tree.tcl
 	@$(call require,$(CHECK_ODB))
 	@mkdir -p $(CHECK_OUT)/clock_tree
@@ -63,6 +66,7 @@ check-clock-tree: scripts/check_clock_tree.tcl
 	for corner in $(CLOCK_CORNERS); do \
 	  echo "clock_tree $$corner: $(CHECK_ODB)"; \
 	  CORNER=$$corner CHECK_LAYOUT=$(CHECK_ODB) REPORT=$(CHECK_OUT)/clock_tree/$$corner.rpt \
+	    SKEW_TARGET=$(CLOCK_SKEW_TARGET) PORT_OFFSET_TARGET=$(PORT_OFFSET_TARGET) \
 	    timeout $(CHECK_TIMEOUT) $(PNR_SIDE) scripts/check_clock_tree.tcl \
 	    > $(CHECK_OUT)/clock_tree/$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	  grep '^clock_tree' $(CHECK_OUT)/clock_tree/$$corner.log || tail -5 $(CHECK_OUT)/clock_tree/$$corner.log; \

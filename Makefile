@@ -453,7 +453,7 @@ signoff-part: views timing-reports check-final eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_rev2 || status=1; \
-	for step in check-release-1.1 check-release-1.2 own-checks eco-own-checks clear-cover readout-mutant \
+	for step in check-release-1.1 check-release-1.2 own-checks eco-own-checks clear-cover readout-mutant readout-mutant-selftest \
 	  rerouted-nets check-liberty check-pin-access scan-skew scan-skew-rev2 signoff-edge-feed; do \
 	  case $$step in \
 	    check-liberty) $(MAKE) --no-print-directory check-liberty LIBERTY_VIEWS=$(FINAL) LIBERTY_CHECK=build/checks/liberty_1.1 \
@@ -624,7 +624,7 @@ check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC) $(MACRO_DERATE_V
 # CI: every step runs, and any failure fails the whole
 # Revision 3 is covered in full. Of the released parts, whose RTL and layouts are frozen, CI keeps the
 # benches and the checks of the committed views, and make signoff runs the rest.
-CI_STEPS_850 := check-macro-derate signoff-function eco-signoff-function
+CI_STEPS_850 := check-macro-derate signoff-function eco-signoff-function readout-mutant readout-mutant-selftest
 CI_STEPS_950 := check-macro-derate check-pins signoff-function
 CI_STEPS_rev3 := check-macro-derate check-pins signoff-function check-gating clear-cover ci-flow equivalence \
   signoff-early check-floorplan

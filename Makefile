@@ -266,6 +266,14 @@ $(BUILD)/equivalence/pass: $(BUILD)/global_place/$(TOP).v $(DESIGN_RTL) $(EQUIV)
 	@EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) $< $(BUILD)/equivalence $(BUILD)/synth/stages $(DESIGN_RTL)
 	@touch $@
 
+# Equivalence of the final netlist with the RTL
+final-equivalence: $(BUILD)/equivalence_final/pass
+$(BUILD)/equivalence_final/pass: $(FINAL)/$(TOP).v $(DESIGN_RTL) $(EQUIV)
+	@rm -f $@
+	@EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) $< $(BUILD)/equivalence_final $(BUILD)/synth/stages $(DESIGN_RTL)
+	@touch $@
+.PHONY: final-equivalence
+
 # Routed design after the ECO
 route: $(BUILD)/eco/$(TOP).odb
 
@@ -469,7 +477,7 @@ else
 # One lane: a 950 MHz part's layout, views and whole sign-off, then the project's own checks on it. The
 # scan-mode skew comes from sign-off's extraction, so it is held to its committed copy after the run.
 PART_STEPS_950 := check-release-1.3
-PART_STEPS_rev3 := check-gating check-unloaded
+PART_STEPS_rev3 := check-gating check-unloaded final-equivalence
 signoff-part: views timing-reports check-final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \

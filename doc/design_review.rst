@@ -12,7 +12,10 @@ R47 to R51 come from the same reading of release 1.1's hand-off, and R52 to R56 
 revision 2's change and of its mapping onto the spare cells, each case timed on the ECO's layout. R57 to
 R61 come from a reading of release 1.2, its testbench and its records. R62 to R67 were found while the
 950 MHz part was built. Its floorplan, power grid and clock tree structure are release 1.1's, so those
-sections of the plan are unchanged and were not reviewed again.
+sections of the plan are unchanged and were not reviewed again. R68 to R73 come from a review of revision
+3's plan section, its RTL patch, its flow changes and its gating check against the requirements, made
+apart from their writing, with the routed layout of R48 in hand. None was serious. Each row says what was
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -505,11 +508,17 @@ sections of the plan are unchanged and were not reviewed again.
    * - R64
      - At 1.052 ns a mutant that holds ``pipeline_busy`` at 0 survived, because the readout run with seed
        1 no longer writes ``READOUT`` while steps are still in the array's pipeline. No APB phase from
-       0.25 to 4.75 ns brought it back
+       0.25 to 4.75 ns brought it back. Running the test with seed 2 instead, as release 1.3 did, caught
+       it by chance
      - minor
-     - The 950 MHz part's design file runs the readout test with seed 2 in place of seed 1, within the
-       testbench's 12 runs. It catches the mutant at 1.052 ns and passes without it at both periods
-     - Sign-off ``mutants`` on the 950 MHz part (R34 found it, R36)
+     - The readout test ends with a directed sweep: a lone tile is delivered, and ``READOUT`` is written
+       one core cycle at a time across the end of the drain, each access aligned to a core edge, from 48
+       cycles before the first accepted cycle to 32 after it. Every point before it must be refused and
+       every later one accepted and read out exactly. The three design files run seed 1 again, in one
+       list
+     - ``make readout-mutant``: the mutant fails at 1.176 and 1.052 ns with seeds 1 and 2, and revision
+       2's RTL passes the same four runs (R41). Sign-off ``mutants`` on revision 2, the 950 MHz part and
+       revision 3 kill it (R42)
    * - R65
      - Release 1.1 has one spare flop in each cluster, on the nearest register's clock, and 30 of the 31
        are gated, so a metal change that needs a free-running register has one spare, which revision 2
@@ -537,3 +546,62 @@ sections of the plan are unchanged and were not reviewed again.
        (``scan_pin_positions``)
      - Comparison of every pin of the part's LEF with revision 2's: 502 of 502 equal in layer, shape and
        position (R37)
+   * - R68
+     - The plan's power section gave the gradient banks' share of the saving as 20.1 mW, where its own
+       table gives (10.23 - 0.11) + (10.23 - 0.40) = 19.9 mW, and called every gated wire a few microns,
+       where gradient bank 0's two gates stand about 16 um from their pins, west of bank 2
+     - minor
+     - The plan gives 19.9 mW (82% of the saving) and 2.7 to 4.5 um, 16 um for bank 0. The rest of the
+       table was recomputed: 2 x 1.345 pJ x 3,570 / 3,756.2 ns = 2.557 mW a pin, 35.79 mW for the 14
+       pins, 11.52 mW gated, 24.28 mW saved and 71.17 - 24.28 = 46.89 mW
+     - ``workload_counts.tsv`` of ``make check-gating`` (R43) and the macro rows of ``make PART=950
+       power-split`` (R37)
+   * - R69
+     - The saving and the prediction rest on the kit's abstract macro views, at the typical corner only,
+       which charge a constant 1.345 pJ on each clock edge whatever the enables. The plan did not call
+       them estimates, and its statement about production SRAMs had no source. The goal of 50.0 mW needs
+       21.2 of the 24.3 mW, so it fails in a model that charges a deselected edge 13% or more of an access
+       edge
+     - minor
+     - The plan, the integration notes and the README call the power figures estimates on the kit's
+       views, give the 13% threshold, state the production SRAM's behaviour as an expectation without a
+       datasheet, and say that the goal is met in the kit's model only
+     - Sign-off ``power`` on revision 3 (R49) and ``make PART=rev3 power-split``. No run can give the
+       silicon figure
+   * - R70
+     - The plan said the SRAM gates' enables keep several hundred picoseconds and cited the ``into_*``
+       groups, which end at the macros' own pins. The gates' checks fall in the ``clock_gating`` group,
+       whose report lists only its worst paths, none at an SRAM gate
+     - minor
+     - The plan gives the bound that the report supports: none of the 14 SRAM gates is among the group's
+       three worst setup paths, the last of which keeps 120.3 ps at SS on the flow's extraction (R48).
+       Sign-off's ``slack`` times every gate's enable at every corner
+     - Sign-off ``slack`` on revision 3 (R49), ``views_rev3/timing/func_ss.rpt``
+   * - R71
+     - The flow reads the macros' SS hold time about 30 ps short, which the plan accepts because the SS
+       hold slack at the macro inputs is large. In revision 3 the gated clocks reach the banks later, and
+       the routed layout keeps +25.2 ps at SS into ``u_grad_bank1``, against +65.7 ps in the 950 MHz part,
+       so a further 26 ps loss would give an SS hold miss that only sign-off sees
+     - minor
+     - None in the flow. Sign-off times the macros' hold with their own SS values and passes revision 3
+       at SS (R49). The record gives each part's SS hold slack at the bank inputs, so that a later layout
+       is compared with it
+     - Sign-off ``slack`` at SS on revision 3 (R49), ``into_grad_bank_hold_ps`` in
+       ``views_rev3/timing/func_ss.rpt``
+   * - R72
+     - The plan set the clock tree's own targets (65 ps of skew, port registers within 30 ps, 1,150 hold
+       buffers), but the checks failed only at the limits (80 ps, 50 ps, 1,500), so a layout with none
+       of the margin would have passed
+     - minor
+     - ``PART=rev3`` holds ``make check-clock-tree`` and ``make check-hold-buffers`` to the targets. The
+       routed layout reads 56.0 ps, 22.5 ps and 1,042 buffers, and the clock check fails with targets of
+       50 and 20 ps
+     - ``make PART=rev3 own-checks`` (R48), and the same check with the tighter targets (R48)
+   * - R73
+     - The plan and a commit quoted runs R43 and R44, but the table of runs ended at R39 and no record
+       described revision 3's runs
+     - minor
+     - Runs R40 to R53 are in the table of runs, with the record of revision 3's runs and the release
+       record. The layout that the commit calls R44 is R48 in the table, where R44 to R47 are the trials
+       before it
+     - ``runs/runs.rst``, ``runs/r40-revision-3.rst``

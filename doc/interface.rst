@@ -379,7 +379,9 @@ valid only in the cycle in which ``apb_pready`` completes a read without error, 
 Revisions
 ~~~~~~~~~
 
-Two revisions of the engine exist, and software tells them apart by the version field of ``ID``.
+Three revisions of the engine exist. Software tells revisions 1 and 2 apart by the version field of
+``ID``. Revision 3 gates the SRAM macros' clocks inside the block and is revision 2 at the ports in
+every cycle, so it reads revision 2's ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +396,16 @@ Two revisions of the engine exist, and software tells them apart by the version 
      - 0x5747_0104
      - Reads 0
    * - 2
-     - 1.2
+     - 1.2, 1.2.1 and 1.3
+     - 0x5747_0204
+     - ``SATURATED``
+   * - 3
+     - 1.4
      - 0x5747_0204
      - ``SATURATED``
 
-Everything else, ports and timing included, is the same in both. This document describes revision 2.
+Everything else, ports and timing included, is the same in all three. This document describes revision 2,
+and so revision 3.
 
 Clocks and resets
 -----------------

@@ -702,6 +702,148 @@ padded the inputs of the main registers behind the skid buffers and of the gradi
 registers, where a pin's path meets a register's (188 and 81 buffers). The part's repair put 97 on the
 first and none on the second.
 
+Revision 3
+~~~~~~~~~~
+
+Revision 3 (``dammam_wge_rev3``) is the 950 MHz part with every SRAM clock pin gated on its own port's
+accesses. Its RTL is revision 2's with ``eco/rev3.patch``, which changes only the three SRAM wrappers and
+their instances. The ports see no change in any cycle. It is laid out anew at a ``core_clk`` period of
+1.052 ns in release 1.1's outline, with the same pins and macro positions, and ``PART=rev3`` selects it in
+make, with ``flow/part_rev3.tcl`` on top of the 950 MHz part's settings.
+
+Clock-pin power
+^^^^^^^^^^^^^^^
+
+The kit's Liberty views of the macros charge 1.345 pJ on the rising and on the falling edge at each clock
+pin, whatever the enables say, so a pin clocked in every cycle of the workload run draws
+2 x 1.345 pJ x 3,570 cycles / 3,756 ns = 2.56 mW. The nine macros have 14 such pins: one on each tile
+SRAM and a write and a read clock on each register file. In the 950 MHz part they draw 35.8 mW, and with
+the macros' leakage and data pins the Liberty power of the macros is 37.1 mW (R37, ``make PART=950
+power-split``). Sign-off adds 2.5 mW for each macro on top (22.5 mW in all).
+
+A gated pin draws 2.56 mW times the share of cycles in which its port is accessed. ``make check-gating``
+counts those cycles on the workload run (R43), which lasts 3,570 core cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 15 15
+
+   * - Pin
+     - Pins
+     - Accesses
+     - Share
+     - Ungated, mW
+     - Gated, mW
+   * - Tile SRAM ``clk`` (``chip_enable``)
+     - 4
+     - 2,560
+     - 71.7%
+     - 10.23
+     - 7.33
+   * - Gradient bank ``wclk`` (``write_enable``)
+     - 4
+     - 40
+     - 1.1%
+     - 10.23
+     - 0.11
+   * - Gradient bank ``rclk`` (``read_enable``)
+     - 4
+     - 140
+     - 3.9%
+     - 10.23
+     - 0.40
+   * - Quantizer register file ``wclk`` and ``rclk``
+     - 2
+     - 2,560
+     - 71.7%
+     - 5.11
+     - 3.67
+   * - All 14 pins
+     - 14
+     -
+     -
+     - 35.79
+     - 11.51
+
+The gates save 24.3 mW. Each of the 14 clock gates sees ``core_clk`` in every cycle, and the gated wires
+are 2.7 to 4.5 um long, 16 um for gradient bank 0, so the gates and their wires add well under 0.1 mW, and
+the tree drives 14 gate clock pins in place of 14 macro pins. The predicted workload power is therefore
+71.2 - 24.3 = 46.9 mW, 3.1 mW under the goal of 50.0 mW, with the cells and clock tree as in the 950 MHz
+part. Most of the saving is the gradient banks' (19.9 mW, 82%), whose ports are idle except while a tile
+is drained into them and while the gradients are read out.
+
+These figures are estimates on the kit's abstract macro views, which give the typical corner only and
+charge one constant 1.345 pJ on each clock edge whatever the enables, the slew or the macro's size. No
+datasheet of a production macro is at hand. A production SRAM normally stops its internal clock when it
+is not enabled, so a deselected edge costs it much less than an access, and on silicon the saving from
+these gates would be smaller than the model shows. The goal of 50.0 mW needs 21.2 of the 24.3 mW, so it
+holds in the model only while a deselected edge costs less than 13% of an access edge. The goal is
+therefore met in the kit's model, and says nothing of the silicon.
+
+Gates
+^^^^^
+
+Each wrapper gates each clock pin of its macro with the project's clock gate (``wge_clock_gate``, an
+ICGx2): the tile SRAM's ``clk`` on ``chip_enable``, each register file's ``wclk`` on ``write_enable`` and
+``rclk`` on ``read_enable``. The gate's test enable is ``scan_en``, as for every other gate, so in scan
+shift every macro pin sees every edge, as in the 950 MHz part. In capture the gates follow their enables.
+
+Each gate is fixed on the free site nearest its pin before placement (``macro_gates_at_pins``), so that the
+gated wire stays short and placement builds the enable's logic around it. The gates of 12 pins stand
+2.7 to 4.5 um from their pins. Gradient bank 0's pins face the 4.65 um gap between the bank columns, which
+the two halos fill, so its two gates stand west of bank 2, 15.8 and 16.0 um from the pins.
+
+The gate latches its enable while ``core_clk`` is low, so the enable must settle one setup time (about 45
+to 60 ps at SS for the slews seen here) before the rising edge at the gate, which comes one gate delay
+before the edge at the macro. Every enable is decoded from registers in the cycle before the access
+(``wge_tile_ctrl``, ``wge_grad_acc``, ``wge_grad_out``, ``wge_err_quant``), as the macros' own enable
+pins already required. The gates' enable checks fall in the ``clock_gating`` group with the other 40
+gates, and in the routed layout (R48) none of the 14 is among that group's three worst setup paths, the
+last of which keeps 120.3 ps at SS on the flow's extraction. The macros' own enable pins are still driven and timed against the gated clock
+(the ``into_*`` groups).
+
+Clock tree
+^^^^^^^^^^
+
+The tree builder sees each gate's clock pin instead of the macro pin, and the flow hangs each gate on the
+register tree as it hangs the SRAM pins in the 850 MHz parts. The gate adds its delay to the pin's
+arrival, so the feed may climb two levels of the tree, instead of one, while the pins come later than every
+register (``clock_sram_feed_levels``).
+
+Between R35 and R37, two 950 MHz layouts that differed only from the scan stitching on, skew moved by
+12 ps, the port-register offset by 17 ps and the hold buffers by 320. Record r31 names the causes: the
+east banks' clock pins came late, the reset synchronizer was the latest port register, and the
+free-running spare flops widened the tree builder's own skew. Revision 3's tree therefore keeps at least
+that much margin on each figure, which the project's clock check measures at SS and FF on the routed
+layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Figure
+     - Limit
+     - Target
+     - Margin kept for
+   * - Skew, late, core registers and SRAM pins
+     - 80 ps
+     - 65 ps
+     - 12 ps moved between two layouts
+   * - Port registers from the mean arrival
+     - 50 ps
+     - 30 ps
+     - 17 ps moved
+   * - Hold buffers
+     - 1,500
+     - 1,150
+     - 320 moved
+
+``PART=rev3`` makes the project's clock check and hold buffer count hold the layout to these targets
+instead of the limits (``CLOCK_SKEW_TARGET``, ``PORT_OFFSET_TARGET``, ``HOLD_BUFFER_LIMIT``).
+
+No cell may drive nothing: cells that the repairs leave without a load are removed after them
+(``remove_unloaded``), and ``make PART=rev3 check-unloaded`` holds the final netlist to it.
+
 Verification
 ------------
 

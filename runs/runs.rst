@@ -442,6 +442,114 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 2 tracks
      - 0
      - 16,388 (59.7%)
+   * - R40
+     - e20a624
+     - CLEAR cover and four-state reset simulation at each part's period, all three parts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R41
+     - 575f0a1
+     - Readout sweep at 1.176 and 1.052 ns, seeds 1 and 2, with the ``pipeline_busy`` mutant
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R42
+     - 575f0a1
+     - Sign-off ``mutants`` and ``bench`` of revision 2, the 950 MHz part and revision 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R43
+     - e20a624
+     - Clock gating check on revision 3's RTL, workload and stall runs, two mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R44
+     - e20a624
+     - Revision 3, detailed placement with the placer's gate positions; the clock tree stage stopped
+     - -35.7
+     - -101.4
+     - -5.6
+     - 
+     - 
+     - 16,388
+   * - R45
+     - trial of e22fa81
+     - Revision 3, gates beside their pins, SRAM feed one level up, routed, own checks (skew 96.1 ps)
+     - +24.7
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 16,388
+   * - R46
+     - trial of e22fa81
+     - The same, feed up to three levels (skew 75.0 ps)
+     - +29.3
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 16,388
+   * - R47
+     - trial of e22fa81
+     - The same, feed up to two levels (skew 55.7 ps, 13 cells driving nothing)
+     - +27.0
+     - 0
+     - +7.0
+     - 
+     - 0
+     - 16,388
+   * - R48
+     - e22fa81
+     - Revision 3's final layout, unloaded cells removed, own checks, final equivalence
+     - +27.3
+     - 0
+     - +9.2
+     - 2 tracks
+     - 0
+     - 16,388 (59.6%)
+   * - R49
+     - e22fa81
+     - Revision 3, whole sign-off of R48 with ``--record``
+     - +40.2
+     - 0
+     - +9.4
+     - 2 tracks
+     - 0
+     - 16,388 (59.6%)
+   * - R50
+     - 0c57c49
+     - Release 1.1, revision 2 and the 950 MHz part rebuilt with this release's scripts, checksums held
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R51
+     - 575f0a1
+     - 950 MHz part, whole sign-off of the rebuilt R37 layout with ``--record``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -534,3 +642,8 @@ R38 and R39 are release 1.3's runs: ``make signoff`` on a fresh clone of c40aea6
 folder, which rebuilt release 1.1's layout to the bytes of its record, revision 2's to the bytes of
 release 1.2's and the 950 MHz part's to the bytes of R37, and signed off all three, and the release run
 of the 950 MHz part's configuration on that build. Their record is ``r38-release-1.3.rst``.
+
+R40 to R51 are revision 3's runs and the 950 MHz part's corrected checks, recorded in
+``r40-revision-3.rst``. R44 to R47 were trials of the revision 3 flow before its commit, and R48 is its
+final layout, which that commit's message calls R44. The flow's slack columns of R45 to R48 are on the
+flow's extraction.

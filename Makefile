@@ -428,7 +428,7 @@ handoff:
 # their own. The layout keeps its pinned threads in every lane, so that each rebuilds to its record, and
 # the sign-off runs share the rest. Each lane's log is build/signoff_lane_PART.log.
 SIGNOFF_LANES := 850 950 rev3
-SIGNOFF_LANE_JOBS := 5
+SIGNOFF_LANE_JOBS := 4
 ifeq ($(PART),850)
 signoff:
 	@mkdir -p build
@@ -455,12 +455,16 @@ signoff: signoff-part
 endif
 
 # One lane: release 1.1 and revision 2, whose layouts, views, whole sign-off and own checks are held to
-# their records, and the readout mutant of revision 2's sweep at both periods
+# their records, and the readout mutant of revision 2's sweep at both periods. The two sign-off runs go
+# side by side, since both read layouts that are already built.
 ifeq ($(PART),850)
 signoff-part: views timing-reports check-final eco
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_rev2 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full > build/signoff_full.log 2>&1 & full=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_rev2 > build/signoff_rev2.log 2>&1 & rev2=$$!; \
+	wait $$full || status=1; \
+	wait $$rev2 || status=1; \
+	cat build/signoff_full.log build/signoff_rev2.log; \
 	for step in check-release-1.1 check-release-1.2 own-checks eco-own-checks clear-cover readout-mutant readout-mutant-selftest \
 	  rerouted-nets check-liberty check-pin-access scan-skew scan-skew-rev2 signoff-edge-feed; do \
 	  case $$step in \

@@ -915,10 +915,10 @@ edges, where the feeder's data enters each row and the results leave through the
      - 4 ``apb_clk``, 2 ``core_clk``
      - (34, 6), (34, 20), (120, 10), (50, 63)
 
-The part's hand-off folder is ``views_950/``, which holds the same text views as ``views/``, the netlist
-compressed (``dammam_wge.v.gz``) and the two spare lists. ``make PART=950 views`` builds its GDS and its
-SS and FF SPEFs into ``build/flow_950/final/``, and they are not committed because of their size (GDS
-68 MB, each SPEF 48 MB). ``make check-pins`` compares every pin of ``views_950/dammam_wge.lef`` with
+The part's hand-off folder is ``views_950/``, which holds the same text views as ``views/`` and the two
+spare lists. ``make PART=950 views`` builds its netlist, GDS and SS and FF SPEFs into
+``build/flow_950/final/``, and they are not committed, as for revision 2 (GDS 68 MB, each SPEF 48 MB).
+Release 1.3 committed the netlist compressed, and release 1.4 took it out of git. ``make check-pins`` compares every pin of ``views_950/dammam_wge.lef`` with
 revision 2's abstract, and ``make PART=950 check-pin-access`` routes a parent to all 500 signal pins
 (R37). ``make PART=950 check-liberty`` finds every interface of the part's views within its budget, with
 at least +104.5 ps of setup (``grad_tready``, SS) and +37.3 ps of hold (``apb_rst_n`` in scan mode, FF)
@@ -942,6 +942,133 @@ are the outputs of the 31 ``free_flop`` spares, of control cluster 1's spare flo
 and of the eleven inverters, less four inverters of release 1.1's layout that drive nothing. Sign-off's
 ``constrained`` check found no unconstrained endpoint in R36, whose layout has the same eleven inverters
 and the same 209 in its timing reports.
+
+Revision 3
+----------
+
+Revision 3, sign-off configuration ``dammam_wge_rev3``, is the 950 MHz part with every SRAM clock pin
+gated on its own port's accesses. It has revision 2's function and registers, ``ID`` included, at a
+``core_clk`` period of 1.052 ns, and takes the 950 MHz part's place and connections in the NPU: the same
+outline, macro positions and power grid, and all 502 pins equal to revision 2's in layer, shape and
+position (``make PART=rev3 check-pins``). It was laid out anew from synthesis, so no cell position, clock
+tree or routing is shared with the 950 MHz part. Its final layout is R48, signed off by R49.
+
+Each SRAM wrapper holds one clock gate (``ICGx2_ASAP7_75t_L``) per macro clock pin, 14 in all:
+``u_act_tile0.u_clock_gate`` and its three siblings gate the tile SRAMs' ``clk`` on ``chip_enable``, and
+``u_grad_bank0.u_write_gate`` and ``u_read_gate`` (and those of the other banks and of ``u_quant_rf``)
+gate each register file's ``wclk`` on ``write_enable`` and ``rclk`` on ``read_enable``. Their test enable is
+``scan_en``, so in scan shift every macro pin sees every edge, as in the 950 MHz part, and in capture
+the gates follow their enables. The macros' own enable pins are driven as before. Each gate stands on
+the free site nearest its pin, 2.7 to 4.5 um away, and 16 um for gradient bank 0, whose pins face the
+gap between the bank columns. The ports see no change in any cycle. That revision 3 equals revision 2
+rests on the testbench, which passes on both at the gate level, and on ``make check-gating``, since the
+macros' clock pins differ and no proof compares the two netlists. The final netlist is proved equal to
+revision 3's RTL.
+
+Revision 3's Liberty views (``views_rev3/``) have the same arcs as the 950 MHz part's, with its own
+figures. Like every view of the block they carry no power. Use the workload power below, which is that
+of the testbench's workload at the typical corner over a run of 3,756.2 ns at 1.052 ns (R49):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - 950 MHz part (R37)
+     - Revision 3 (R49)
+     - Run
+   * - Standard cells, with fill, taps and spares
+     - 8.8 mW
+     - 8.6 mW
+     - R49
+   * - Clock tree, buffers and clock gates
+     - 2.8 mW
+     - 2.7 mW
+     - R49
+   * - SRAM macros, their Liberty power
+     - 37.1 mW
+     - 12.8 mW
+     - R49
+   * - Each tile SRAM, its Liberty power
+     - 2.70 to 2.74 mW
+     - 1.97 to 2.02 mW
+     - R49
+   * - Each gradient bank, its Liberty power
+     - 5.24 to 5.25 mW
+     - 0.26 mW
+     - R49
+   * - Quantizer register file, its Liberty power
+     - 5.25 mW
+     - 3.81 mW
+     - R49
+   * - SRAM macros, 2.5 mW assumed for each of nine
+     - 22.5 mW
+     - 22.5 mW
+     - assumed
+   * - Total (revision 3's limit 50.0 mW)
+     - 71.17 mW
+     - 46.59 mW
+     - R49
+   * - Static drop, three points along each strap
+     - 1.295% on ``VDD``, 1.307% on ``VSS``
+     - 1.06% on ``VDD``, 1.07% on ``VSS``
+     - R49
+
+The saving is an estimate on the kit's abstract macro views, which charge 1.345 pJ on every edge at each
+macro clock pin, whatever the enables. A production SRAM normally stops its own clock when it is not
+enabled, so on silicon the saving would be smaller, and no datasheet was at hand to size it. Revision 3's
+goal of 50.0 mW is met in the kit's model only: a model that charged a deselected edge 13% of an access
+would miss it (*Dammam-WGE implementation plan*, section Revision 3).
+
+Clock and timing figures of the routed layout, from the project's own clock check (R48) and sign-off
+(R49). The project holds revision 3's tree to targets of 65 ps of skew and 30 ps of port register offset,
+and its hold buffers to 1,150, to keep margin for the movement seen between two 950 MHz layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - Insertion delay to the latest sink, with the late derate
+     - 268.4 ps
+     - 175.0 ps
+     - R48
+   * - Skew among the late arrivals, registers and SRAM clock pins
+     - 56.0 ps
+     - 51.4 ps
+     - R48
+   * - SRAM clock pins, against the registers' mean arrival
+     - 237.5 to 249.6 ps, mean 214.7 ps
+     - 132.6 to 147.1 ps, mean 132.5 ps
+     - R48
+   * - Offset of the stream port registers from the mean arrival
+     - 22.5 ps
+     - 12.2 ps
+     - R48
+   * - Worst setup slack, functional mode
+     - +40.2 ps
+     -
+     - R49
+   * - Worst setup slack, accumulate loop
+     - +50.5 ps
+     -
+     - R49
+   * - Worst hold slack, both modes
+     - +21.7 ps
+     - +9.4 ps
+     - R49
+
+Revision 3 has 1,042 hold buffers (371 at SRAM inputs, 67 at scan inputs), SLVT on 9.12% of its 40,388
+logic cells, and no cell that drives nothing (R48). Its spares are the 950 MHz part's mix, 62 flops of
+which 29 sit behind clock gates, listed in ``views_rev3/spares.tsv`` and ``views_rev3/spare_clusters.tsv``.
+On sign-off's extraction its layout allows ``core_clk`` to reach its pin up to 54.1 ps after ``apb_clk``
+or 114.9 ps before it in scan mode (``views_rev3/scan_skew.txt``), beyond the constraints' 40 and 100 ps.
+``make PART=rev3 views`` builds its netlist, GDS and SPEFs into ``build/flow_rev3/final/``, and
+``make PART=rev3 handoff`` copies the text views into ``views_rev3/``. What is not checked below holds
+for revision 3 too.
 
 What is not checked
 -------------------
@@ -988,9 +1115,11 @@ them. The text views are committed in ``views/`` at the root of the repository. 
 ``make eco-views`` and ``make eco-timing-reports`` build the same files from its routed database in
 ``build/eco/layout/`` into ``build/eco/final/``, and ``make handoff`` copies its text views into
 ``views/``. For the 950 MHz part, ``make PART=950 views`` and ``make PART=950 timing-reports`` build them
-into ``build/flow_950/final/``, and ``make PART=950 handoff`` copies its text views, the compressed
-netlist, the spare lists and the last scan-mode skew into ``views_950/``. The sign-off of revision 2 and
-of the 950 MHz part holds every committed view but the scan-mode skew equal to the one that it builds.
+into ``build/flow_950/final/``, and ``make PART=950 handoff`` copies its text views, the spare lists and
+the last scan-mode skew into ``views_950/``. Revision 3's are built the same way with ``PART=rev3`` into
+``build/flow_rev3/final/`` and copied into ``views_rev3/``, which holds the same files as
+``views_950/``. The sign-off of revision 2, the 950 MHz part and revision 3 holds every committed view
+but the scan-mode skew equal to the one that it builds.
 
 .. list-table::
    :header-rows: 1
@@ -999,7 +1128,7 @@ of the 950 MHz part holds every committed view but the scan-mode skew equal to t
    * - View
      - Built by
      - In ``views/``
-     - In ``views_950/``
+     - In ``views_950/`` and ``views_rev3/``
      - Checked by
    * - GDS
      - ``make views``
@@ -1025,7 +1154,7 @@ of the 950 MHz part holds every committed view but the scan-mode skew equal to t
    * - Netlist
      - ``make views``
      - no; the release record gives its checksum
-     - compressed, ``dammam_wge.v.gz``
+     - no; the release record gives its checksum
      - Sign-off, ``equiv``, ``rtl`` and ``gatesim`` on the same layout
    * - Spare cells, one line a cell (``spares.tsv``) and by cluster (``spare_clusters.tsv``)
      - ``make views``
@@ -1051,10 +1180,10 @@ of the 950 MHz part holds every committed view but the scan-mode skew equal to t
      - yes
      - Sign-off, ``slack``, which times the same layout
    * - Scan-mode skew between the clock pins (``scan_skew.txt``)
-     - ``make PART=950 scan-skew``, on sign-off's extraction
+     - ``make PART=950 scan-skew`` or ``make PART=rev3 scan-skew``, on sign-off's extraction
      - no
      - yes
-     - ``make PART=950 check-scan-skew-view`` holds it equal to the last run's summary
+     - ``make check-scan-skew-view`` of the part holds it equal to the last run's summary
 
 Each register instance in the netlist, the DEF, the SPEF, the mode constraints and the timing reports is
 named after its RTL register and bit, under its module path, as in
@@ -1155,6 +1284,15 @@ none, and every interface within its budget. In the scan mode it drives both clo
 
 Releases
 --------
+
+Release 1.4 adds revision 3, whose views are those in ``views_rev3/``, and corrects the 950 MHz part's
+hand-off: its netlist leaves git, every path report names the period file and the extraction that it
+read, the four-state reset simulation and the CLEAR cover run at each part's period, and the readout
+test sweeps ``READOUT`` across the end of the drain with seed 1 in every part's list. The layout files of
+release 1.1, revision 2 and the 950 MHz part keep the checksums of their records, the path reports
+compared without the two lines that their heads gained. Its record, ``runs/r52-release-1.4.rst``, names
+the release commit, holds ``make signoff`` from a clean checkout of it (R52), which signs off all four
+configurations, and the release run of revision 3 (R53), and compares the 950 MHz part with revision 3.
 
 Release 1.3 is commit c40aea6 (``git checkout c40aea6``), signed off by ``make signoff`` from a clean
 checkout (R38), which signs off release 1.1, revision 2 and the 950 MHz part, and by the release run of

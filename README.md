@@ -4,72 +4,104 @@ Dammam-WGE is the block floating-point weight-gradient engine of the on-device t
 step of a rank-1 update per cycle, eight activations sharing one exponent and four rows of BF16 errors
 that it quantizes in 32-step blocks, accumulates the 32 products in a 4 x 8 array of 24-bit accumulators,
 and adds each 256-step tile, converted to FP32, into one of 32 gradient slots that you read out on a
-stream. It is hardened flat on ASAP7 at the SS corner with nine SRAM macros, in two speed grades that
-share one outline, one pin map and one function:
+stream. It is hardened flat on ASAP7 at the SS corner with nine SRAM macros, in two speed grades and
+three revisions that share one outline, one pin map and one function:
 
 | Part | Core clock | Layout | Sign-off configuration | Hand-off views |
 |---|---|---|---|---|
-| 950 MHz part (newest) | 1.052 ns | revision 2's RTL laid out anew from synthesis, `build/flow_950` | `signoff/dammam_wge_950.toml` | `views_950/` |
+| Revision 3 (newest), the 950 MHz part with gated SRAM clocks | 1.052 ns | revision 3's RTL laid out anew from synthesis, `build/flow_rev3` | `signoff/dammam_wge_rev3.toml` | `views_rev3/` |
+| 950 MHz part | 1.052 ns | revision 2's RTL laid out anew from synthesis, `build/flow_950` | `signoff/dammam_wge_950.toml` | `views_950/` |
 | Revision 2, 850 MHz | 1.176 ns | metal-only change of release 1.1's layout, `build/eco` | `signoff/dammam_wge_rev2.toml` | `views/` |
 | Release 1.1, 850 MHz | 1.176 ns | `build/flow`, base layers taped out | `signoff/dammam_wge.toml` | in its record |
 
-<img src="runs/layout_950.png" alt="The 950 MHz part's layout: macros with their halos, feeder, array and drain cells, decap, spare clusters, and pins by interface" width="480">
+<img src="runs/layout_rev3.png" alt="Revision 3's layout: macros with their halos, feeder, array and drain cells, decap, spare clusters, and pins by interface" width="480">
 
-The picture is the 950 MHz part's layout, drawn by `make PART=950 picture`: the nine SRAM macros with
-their halos, the feeder (green), array (cyan) and drain (magenta) cells, the decap cells (blue), the 31
-spare cell clusters (red rings), and the pins coloured by interface. Revision 2's picture, with the
-spares and wires of its change, is `runs/layout.png`.
+The picture is revision 3's layout, drawn by `make PART=rev3 picture`: the nine SRAM macros with their
+halos, the feeder (green), array (cyan) and drain (magenta) cells, the decap cells (blue), the 31 spare
+cell clusters (red rings), and the pins coloured by interface. The 950 MHz part's picture is
+`runs/layout_950.png`, and revision 2's, with the spares and wires of its change, `runs/layout.png`.
 
-**Status: release 1.3, the 950 MHz part.** The 950 MHz part is revision 2's function (*Dammam-WGE
-interface*, section Revisions) closed at 950 MHz, for a faster grade of the engine that drops into the
-same slot. It keeps release 1.1's outline, pins, macros, floorplan, power grid and clock tree structure,
-and every target of the specification but the period and the power goal, which scales with it (74.2 mW,
-the 850 MHz part's 66.4 mW at the same energy per cycle). The constraints take the core clock's period
-from one file per part, `constraints/period_850.sdc` or `constraints/period_950.sdc`, and the flow
-settings that differ by part stand in `flow/part_850.tcl` and `flow/part_950.tcl`. Three settings differ:
-every placed cell that belongs to no group and stands inside a placement guide joins that guide's group,
-so that legalization leaves the repair and clock buffers among them beside the cells they drive, each
-spare cluster holds a second flop on a free-running clock, and the scan chain ends keep release 1.1's
-positions.
-Release 1.1 and revision 2 stay as they were, and `make signoff` rebuilds them to their records.
+**Status: release 1.4, revision 3.** Revision 3 is the 950 MHz part with each of the 14 SRAM clock pins
+gated on its own port's accesses (*Dammam-WGE interface*, section Revisions). The kit's macro views
+charge every clock edge, so the gates bring the workload power from 71.2 mW to 46.6 mW, under its goal of
+50.0 mW, in the kit's model. A production SRAM stops its own clock when it is not enabled, so on silicon
+the saving would be smaller. Its RTL is revision 2's with `eco/rev3.patch`, which changes only the three
+SRAM wrappers, and its settings stand in `flow/part_rev3.tcl` on top of the 950 MHz part's: each gate is
+fixed beside its pin, the gates rather than the macro pins hang on the register tree, and the cells that
+the repairs leave driving nothing are removed. Its ports see no change in any cycle, and its equality
+with revision 2 rests on the testbench and on `make check-gating`, since the macros' clock pins differ.
+Release 1.1, revision 2 and the 950 MHz part stay as they were, and `make signoff` rebuilds them to their
+records and signs off all four configurations.
 
-Release 1.3 is commit c40aea6. That commit does not hold the part's documents: its README still
-describes release 1.2.1, and the plan's section on the part, the integration notes' section, review rows
-R62 to R67 and the records of R31 to R39 came in the later commits 31edf2f and 7b1309e.
-`make signoff` on a fresh clone of c40aea6 with an empty build folder (R38)
-rebuilt release 1.1's layout to the checksums of its record and revision 2's hand-off files to those of
-release 1.2's record, built the 950 MHz part to the bytes of R37, and gave SIGNOFF PASS for all three
-configurations: `signoff/dammam_wge.toml` (release 1.1), `signoff/dammam_wge_rev2.toml` (revision 2) and
-`signoff/dammam_wge_950.toml` (the 950 MHz part). The own checks passed on all three layouts, but two of
-them did not run at the 950 MHz part's period: the four-state reset simulation ran its final netlist at a
-fixed core period of 1.176 ns, and `make clear-cover` ran only on revision 2's sources, at the 1.176 ns
-of its design file. Both now take the period from the part's design file, and R40 ran them at 1.052 ns,
-as release 1.3's record gives. The release run of the 950 MHz part (R39) gave SIGNOFF PASS, and CI passed
-on a fresh clone. The committed views in `views/` are revision 2's and those in `views_950/` the 950 MHz
-part's. `tb/pending` is empty.
+Release 1.4 also corrects the 950 MHz part's hand-off: its netlist leaves git, every path report names the
+period file and the extraction that it read, the CLEAR cover and the four-state reset simulation run at
+each part's period, the readout test sweeps `READOUT` across the end of the drain with seed 1 in every
+part's list, and sign-off's own worst paths of each part's release run are committed in
+`runs/signoff_paths/`. Its record, [runs/r52-release-1.4.rst](runs/r52-release-1.4.rst), names the
+release commit and holds the release runs. Release 1.3 is commit c40aea6. That commit does not hold the
+950 MHz part's documents: its README still describes release 1.2.1, and the plan's section on the part,
+the integration notes' section, review rows R62 to R67 and the records of R31 to R39 came in the later
+commits 31edf2f and 7b1309e. Its own checks ran the four-state reset simulation and the CLEAR cover at
+1.176 ns only, and R40 ran them at 1.052 ns. `tb/pending` is empty.
 
 These items are listed but do not fail:
 
-- Four mutants survive in every configuration, as explained in `runs/`.
+- Four mutants survive in every configuration (26, 96, 106 and 108, R42), as explained in `runs/`.
 - A mutant in which `CLEAR` wins over a saturation in the same cycle dies only on the RTL's assertion.
   The testbench's own checks can't see it from the ports, because the specification fixes the latency of
   neither the saturation nor the `CLEAR`.
-- The 950 MHz part's readout run uses seed 2 where the 850 MHz parts use seed 1, because at 1.052 ns
-  seed 1 no longer catches a mutant that holds the pipeline's busy flag at 0 (R36).
 - The 950 MHz part passes its clock skew, port register offset and hold buffer limits with little to
-  spare (77.1 of 80 ps, 41.7 of 50 ps, 1,490 of 1,500), as the targets table below says.
+  spare (77.1 of 80 ps, 41.7 of 50 ps, 1,490 of 1,500). Revision 3 keeps its own targets, with 56.0 of
+  65 ps, 22.5 of 30 ps and 1,042 of 1,150 (R48).
+- The 950 MHz part's final netlist has eleven cells that drive nothing and release 1.1's four, left by
+  the scan stitching (integration notes, section 950 MHz part). Revision 3 has none.
 - In release 1.1 and revision 2, 30 of the 31 spare flops sit behind clock gates, and the only
-  free-running one is in use. Of the 950 MHz part's 62 spare flops, 29 are gated and 33 free-running.
+  free-running one is in use. Of the 62 spare flops of the 950 MHz part and of revision 3, 29 are gated
+  and 33 free-running.
 - The flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners.
-- The SRAM figures are estimates.
+  Sign-off times it with the SS values.
+- The SRAM figures, and with them every power figure, are estimates on the kit's abstract macro views.
 
-The records are [runs/r31-950-mhz.rst](runs/r31-950-mhz.rst) for the 950 MHz part's runs,
+The records are [runs/r40-revision-3.rst](runs/r40-revision-3.rst) for revision 3's runs and the 950 MHz
+part's corrected checks, [runs/r31-950-mhz.rst](runs/r31-950-mhz.rst) for the 950 MHz part's runs,
 [runs/r38-release-1.3.rst](runs/r38-release-1.3.rst) for release 1.3, with a table of revision 2 against
 the 950 MHz part and the hand-off files' checksums,
 [runs/r22-revision-2.rst](runs/r22-revision-2.rst) for revision 2's runs,
 [runs/r26-release-1.2.rst](runs/r26-release-1.2.rst) for release 1.2, and
 [runs/r28-release-1.2.1.rst](runs/r28-release-1.2.1.rst) for release 1.2.1, with a table of release 1.1
 against revision 2, the rerouted nets and the hand-off files' checksums.
+
+## Revision 3: targets and results
+
+Measured figures come from R48, revision 3's final layout, with the project's own checks on it, and from
+R49, the whole sign-off of that layout (SIGNOFF PASS, 30 checks passed), which wrote its rows of
+`runs/signoff.csv`. Sign-off's own worst paths of R49 are in
+[runs/signoff_paths/r49_dammam_wge_rev3.txt](runs/signoff_paths/r49_dammam_wge_rev3.txt), and the
+routed reports by path group, on the flow's extraction, in `views_rev3/timing/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, `func` | 1.052 ns (950 MHz), setup slack >= 0 | +40.2 ps, group `core_clk`, cell (1,5)'s `product_exp[2]` into its `accumulator[22]` | R49, sign-off `setup/func/SS` |
+| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +50.5 ps, sign-off's own report | R49 |
+| Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,780 ps | R49, sign-off `setup/scan/SS` |
+| Hold, both modes | >= 0 | +9.4 ps at FF, +21.7 ps at SS | R49, sign-off `hold` |
+| Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 54.1 and 114.9 ps that the crossings allow on sign-off's extraction | R49, `make PART=rev3 scan-skew`, `views_rev3/scan_skew.txt` |
+| Clock insertion delay, latest sink with the late derate | <= 350 ps | 268.4 ps SS, 175.0 ps FF | R48, own check |
+| Clock skew among the late arrivals, registers and SRAM clock pins | <= 80 ps, revision 3's target 65 ps | 56.0 ps SS, 51.4 ps FF | R48, own check |
+| Skew among each array cell's loop registers | <= 15 ps at SS | 2.1 ps, cell (2,7) | R48, own check |
+| Port registers from the mean arrival | <= 50 ps, target 30 ps | 22.5 ps SS, 12.2 ps FF, at `u_grad_out.entry_valid[1]` | R48, own check |
+| Hold buffers | <= 1,500, target 1,150 | 1,042 (371 at SRAM inputs, 67 at scan inputs) | R48, own check |
+| SLVT share | <= 25% of instances | 9.12% of 40,388 logic cells | R48, own check |
+| Cells that drive nothing | none | none | R48, `make PART=rev3 check-unloaded` |
+| Macro clock pins against their ports' accesses | each pin clocked in exactly its port's access cycles | 14 pins, workload and stall runs, no mismatch; a gate held open and an enable one cycle late fail | R43, `make check-gating` |
+| Die area and pins | <= 17,523 um2, release 1.1's pins | 17,522.6 um2; all 502 pins equal to revision 2's | R48, `make PART=rev3 check-pins` |
+| Static IR drop per rail, fed at three points per strap | <= 3% | 1.06% VDD, 1.07% VSS | R49, sign-off `ir` |
+| Power at the workload, typical corner | <= 50.0 mW | 46.6 mW (predicted 46.9 mW): 8.6 mW in standard cells, 2.7 mW in the clock tree and 35.3 mW in the nine macros (12.8 mW from their Liberty, 22.5 mW assumed), an estimate on the kit's macro views | R49, sign-off `power`, `make PART=rev3 power-split` |
+| Equivalence | final netlist equal to the RTL | proved, with `scan_en` at 0 | R48, `make PART=rev3 final-equivalence`; R49, sign-off `rtl` |
+| Multiply-accumulates per cycle, cycles per tile | >= 32, <= 272 | 32.0, 272 | R49 |
+| Cells | at most 100,000 | 36,175 synthesized, 40,388 placed logic cells, and 496 spare and tie cells in 31 clusters | R49, R48 |
+| DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R49 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | passed; 29 of 30 and 17 of 20 killed | R49, R42 |
 
 ## The 950 MHz part: targets and results
 
@@ -78,13 +110,16 @@ and sign-off's parasitics, slack, electrical, clock, drop and power checks. R38,
 same layout on a fresh clone, repeated each of those figures and passed every other check. Coverage, mutants
 and the testbench's figures depend only on the RTL and the testbench, and come from R36, the whole
 sign-off of the layout before the scan pins were fixed. Sign-off's figures are recorded in
-`runs/signoff.csv` under `dammam_wge_950` (R36), and each later run is held within 2% of them. The routed
-reports by path group are in `views_950/timing/`.
+`runs/signoff.csv` under `dammam_wge_950` from R51, the whole sign-off of the released layout rebuilt by
+this release's scripts (R36's rows came from the layout before the scan pins were fixed), and each later
+run is held within 2% of them. Sign-off's own worst setup, hold and loop paths of R38 are in
+[runs/signoff_paths/r38_dammam_wge_950.txt](runs/signoff_paths/r38_dammam_wge_950.txt). The routed
+reports by path group, on the flow's extraction, are in `views_950/timing/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, `func` | 1.052 ns (950 MHz), setup slack >= 0 | +47.4 ps, the crossing bound from `request_select[0]` to `answer_value[5]` | R37, sign-off `setup/func/SS` |
-| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +55.4 ps worst, cell (1,2), on sign-off's extraction; +44.5 ps on the flow's | R37, `make PART=950 correlation` |
+| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +59.9 ps in sign-off's own report, cell (1,2); +55.4 ps with the flow's timer on sign-off's SPEF and +44.5 ps on the flow's extraction | R38, `runs/signoff_paths/r38_dammam_wge_950.txt`; R37, `make PART=950 correlation` |
 | Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,915 ps, `apb_rst_n` through the test bypass to `apb_prdata[16]` | R37, sign-off `setup/scan/SS` |
 | Hold, both modes, FF | >= 0 | +6.9 ps, `u_feeder.fetch_act[56]` into `fetch_act[59]`'s scan input | R37, sign-off `hold/func/FF` and `hold/scan/FF` |
 | Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 57.1 and 118.1 ps that the crossings allow on sign-off's extraction | R37, `make PART=950 scan-skew`, `views_950/scan_skew.txt` |
@@ -110,7 +145,7 @@ reports by path group are in `views_950/timing/`.
 | Cells | at most 100,000 | 36,028 synthesized (36,019 in sign-off's count), 40,775 placed logic cells with 465 spare cells in 31 clusters and a tie cell each | R37 |
 | DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R38 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | R36 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85.0%, with release 1.1's four survivors | R36 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85.0%, with release 1.1's four survivors | R36, R42 |
 
 The worst path of each main group at 1.052 ns on the flow's extraction and on sign-off's (R37,
 `make PART=950 correlation`), against revision 2's at 1.176 ns on the flow's extraction (R25). The groups
@@ -146,7 +181,7 @@ within 2% of its own (a slack within 2% of the period). Paths are named by their
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, `func` | 1.176 ns (850 MHz), setup slack >= 0 | +50.6 ps, group `core_clk` | R25, sign-off `setup/func/SS` |
-| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +62.3 ps worst, cell (1,7) | R25, `make correlation` on sign-off's SPEF |
+| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +62.3 ps worst, cell (1,7), with the flow's timer on sign-off's SPEF; +63.8 ps in sign-off's own report | R25, `make correlation` on sign-off's SPEF; R38, `runs/signoff_paths/r38_dammam_wge_rev2.txt` |
 | Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,859 ps, `apb_rst_n` through the test bypass to `apb_prdata[14]` | R25, sign-off `setup/scan/SS` |
 | Hold, both modes, FF | >= 0 | +10.1 ps, drain stage 2 | R25, sign-off `hold/func/FF` and `hold/scan/FF` |
 | Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 50.8 and 112.2 ps that the crossings allow on sign-off's extraction | R28, `make scan-skew` |
@@ -227,18 +262,22 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the SRAM macro derates in every constraint file and hand-off SDC, runs the sign-off command's
-function checks of release 1.1 and of revision 2 (lock, design, bench, revision 2's on the patched
-copies), the count of cycles in which a saturation meets a `CLEAR` (`make clear-cover`), synthesis and
-the layout flow through global placement with the flow's checks, the equivalence proof of the placed
-netlist against the RTL, the early sign-off on the placed DEF and the floorplan and scan check. It then
-runs the same steps for the 950 MHz part (`PART=950`) and checks its pins against revision 2's. The 950
-MHz part's function checks add coverage and mutants, on revision 2's RTL at 1.052 ns, and its
-equivalence proof compares its placed netlist with revision 2's RTL. Release 1.1's coverage and mutant
-runs are left to `make signoff`, because its RTL is frozen and CI would otherwise take about 30 minutes. Other targets:
+It covers revision 3 in full: the SRAM macro derates in every constraint file and in its hand-off SDCs,
+its pins against revision 2's, the sign-off command's function checks (lock, design, bench, coverage and
+mutants) on its RTL, the clock gating check (`make check-gating`), the CLEAR cover at 1.052 ns, synthesis
+and the layout flow through global placement with the flow's checks, the equivalence proof of the placed
+netlist against its RTL, the early sign-off on the placed DEF and the floorplan and scan check. Of the
+released parts, whose RTL and layouts are frozen, CI keeps the macro derates of their constraints and
+views, the function checks without coverage and mutants (lock, design and bench of release 1.1, revision
+2 and the 950 MHz part), the 950 MHz part's pins against revision 2's, and revision 2's readout sweep at
+both periods with its mutant (`make readout-mutant`) and its self-test. Their layout flows, equivalence
+proofs, early sign-offs, coverage and mutants moved to `make signoff`, which runs them on every part,
+because CI would otherwise take well over its 20 minutes and these results cannot change while the
+parts' files keep the checksums of their records. Other targets:
 
 | Target | What it does |
 |---|---|
+| `make PART=rev3 TARGET` | Any layout, view, check or sign-off target below for revision 3, in `build/flow_rev3`, from revision 3's RTL at 1.052 ns |
 | `make PART=950 TARGET` | Any layout, view, check or sign-off target below for the 950 MHz part, in `build/flow_950`, from revision 2's RTL at 1.052 ns |
 | `make synth` | Synthesis at SS, with each register named after its RTL register and bit |
 | `make place` | Floorplan, power grid, scan flop swap, global placement, spare cells and detailed placement, with timing reports in each mode |
@@ -247,9 +286,14 @@ runs are left to `make signoff`, because its RTL is frozen and CI would otherwis
 | `make eco` | Revision 2 from release 1.1's routed database: the patched sources, their synthesis, the mapping onto spare cells with its random-pattern check, the metal-only ECO, and revision 2's views and routed reports |
 | `make eco-views`, `make eco-timing-reports` | The same views and reports as for release 1.1, of revision 2's routed database in `build/eco/layout/`, into `build/eco/final/` |
 | `make handoff` | Copies revision 2's text views and timing reports into `views/`, which sign-off holds equal to a rebuild |
-| `make PART=950 handoff` | Copies the 950 MHz part's text views, timing reports, compressed netlist, spare lists and scan-mode skew into `views_950/` |
-| `make signoff` | Everything from a clean checkout: release 1.1's layout and revision 2's ECO, the whole sign-off of each (`signoff/dammam_wge.toml`, `signoff/dammam_wge_rev2.toml`), release 1.1's checksums, the project's own checks on both layouts, the CLEAR cover and rerouted-net checks, the scan-mode skew of both layouts, and the strap-end drop analysis of both, then the same for the 950 MHz part (`make PART=950 signoff`, `signoff/dammam_wge_950.toml`) with its scan-mode skew held to `views_950/scan_skew.txt` |
+| `make PART=950 handoff`, `make PART=rev3 handoff` | Copies the part's text views, timing reports, spare lists and scan-mode skew into `views_950/` or `views_rev3/` |
+| `make signoff` | Everything from a clean checkout, in three lanes side by side (logs `build/signoff_lane_PART.log`): release 1.1's layout and revision 2's ECO with the whole sign-off of each (`signoff/dammam_wge.toml`, `signoff/dammam_wge_rev2.toml`), their checksums, own checks, CLEAR cover, readout sweep, rerouted nets, scan-mode skew and strap-end drop; the 950 MHz part (`signoff/dammam_wge_950.toml`) with its checksums; and revision 3 (`signoff/dammam_wge_rev3.toml`) with its gating check, unloaded cells and final equivalence. Each 950 MHz lane runs the own checks, CLEAR cover, Liberty, pin access, scan-mode skew held to its committed copy, pins and strap-end drop. It ends with each lane's final lines |
 | `make check-release-1.1` | Release 1.1's database, DEF, GDS, netlist and SPEFs, as rebuilt here, against the checksums of its record (`runs/release-1.1.sha256`) |
+| `make check-release-1.2`, `make PART=950 check-release-1.3` | Revision 2's 16 hand-off files against release 1.2's checksums, and the 950 MHz part's 20 against release 1.3's (R37's), each path report without the two lines that this release added to its head (`runs/release-1.2.sha256`, `runs/release-1.3.sha256`), then the check on broken copies |
+| `make check-gating` | Revision 3's RTL with a checker bound into the SRAM wrappers that holds each of the 14 macro clock pins to its port's access cycles on the workload and a stall run, then the same on a gate held open and on an enable one cycle late, which must fail |
+| `make readout-mutant` | The readout test at 1.176 and 1.052 ns with seeds 1 and 2 on revision 2's RTL, and on the mutant that holds `pipeline_busy` at 0, which every run must catch |
+| `make check-unloaded` | The cells of the part's final netlist that drive nothing, spares aside |
+| `make final-equivalence` | The equivalence proof of the part's final netlist against its RTL |
 | `make eco-own-checks` | The project's own checks on revision 2's layout and RTL |
 | `make signoff-edge-feed` | The static drop with the supplies fed at the strap ends alone, on the last layout |
 | `make own-checks` | Clock tree with the loop skew of each array cell, threshold-voltage share, utilization, scan chains, scan shift, hold-buffer count, four-state simulations and the names in the hand-off views |
@@ -259,11 +303,11 @@ runs are left to `make signoff`, because its RTL is frozen and CI would otherwis
 | `make scan-skew` | The skew between the `core_clk` and `apb_clk` pins that the scan-mode crossings allow, from their worst slacks at SS and FF on a routed layout (`SCAN_SKEW_ODB`, release 1.1's by default) and sign-off's SPEFs of it |
 | `make clear-cover` | The part's register map run at the core period of its design file, with a probe that counts the cycles in which a saturation meets a `CLEAR`, a run without the sweep that must fail the count, and the mutant in which `CLEAR` wins, with and without assertions |
 | `make rerouted-nets` | The nets whose wiring revision 2's ECO changed, against its plan, with every clock net held to release 1.1's wiring, and the same check on broken copies |
-| `make power-split` | The workload's power by standard cells, clock tree and macros, from the last whole sign-off of release 1.1 (`POWER_RUN` and `POWER_DEF` name another run and its DEF) |
+| `make power-split` | The workload's power by standard cells, clock tree and macros, and of each macro, from the part's last whole sign-off and with its own limits' assumed macro power (`POWER_RUN` and `POWER_DEF` name another run and its DEF) |
 | `make picture` | The floorplan picture of revision 2's layout, with the ECO's spares and wires |
-| `make PART=950 picture` | The floorplan picture of the 950 MHz part's layout |
+| `make PART=950 picture`, `make PART=rev3 picture` | The floorplan picture of the part's layout |
 | `make region-report` | The threshold-voltage flavours of the logic cells by region and the hold buffers by what they feed, on the part's final layout, for the plan's tables |
-| `make check-pins` | Every pin of the 950 MHz part's committed abstract against revision 2's, in layer, shape and position, then the same on broken copies |
+| `make PART=950 check-pins`, `make PART=rev3 check-pins` | Every pin of the part's committed abstract against revision 2's, in layer, shape and position, then the same on broken copies |
 | `make decap-table` | The decap cells' capacitance from the kit's cell netlists, which the decap step reads |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), the installed `signoff`
@@ -271,6 +315,7 @@ command, which is the project's sign-off, ngspice for `make decap-table`, and th
 simulation and equivalence tools that [tools/README.rst](tools/README.rst) names with their versions. Build
 results go to `build/`.
 
+Release 1.4 is the commit that its record, `runs/r52-release-1.4.rst`, names, and it adds revision 3.
 Release 1.3 is commit c40aea6, which adds the 950 MHz part and leaves release 1.1's and revision 2's
 files unchanged. Its documents are those of the later commits 31edf2f and 7b1309e. Releases 1.2 and
 1.2.1 are revision 2, built by `make eco` on release 1.1's database, which `make signoff` rebuilds from
@@ -291,12 +336,12 @@ because the limits have gained the 66.4 mW bound since that release.
 | `doc/` | The specification (`interface.rst`), the plan with floorplan and clocking (`plan.rst`), the integration notes (`integration.rst`) and the design review (`design_review.rst`) |
 | `rtl/` | The RTL, one module per file, and `rtl/models/`, the simulation models of the macros and kit cells |
 | `model/`, `tb/`, `tests/` | The bit-exact reference model, the testbench, the generated test cases, and `tb/pending`, the list of open items |
-| `constraints/` | Constraints for the `func` and `scan` modes and the flow's own, and each part's core clock period (`period_850.sdc`, `period_950.sdc`) |
-| `flow/` | One script per layout stage, the flow's settings, each part's own settings (`part_850.tcl`, `part_950.tcl`) and the decap capacitance table |
+| `constraints/` | Constraints for the `func` and `scan` modes and the flow's own, and each part's core clock period (`period_850.sdc`, `period_950.sdc`, `period_rev3.sdc`) |
+| `flow/` | One script per layout stage, the flow's settings, each part's own settings (`part_850.tcl`, `part_950.tcl`, `part_rev3.tcl`) and the decap capacitance table |
 | `scripts/` | The project's own checks and reports |
-| `signoff/` | The sign-off configurations of release 1.1, revision 2 and the 950 MHz part with their shared settings, the strap-end drop analysis and the locked limits of both speed grades |
-| `eco/` | Revision 2: the patches to the RTL, the model and the testbench, the plan that maps the change onto spare cells, and the ECO script |
+| `signoff/` | The sign-off configurations of release 1.1, revision 2, the 950 MHz part and revision 3 with their shared settings, the strap-end drop analysis and the locked limits of each |
+| `eco/` | Revision 2: the patches to the RTL, the model and the testbench, the plan that maps the change onto spare cells, and the ECO script; and revision 3's patch to the SRAM wrappers (`rev3.patch`) |
 | `views/` | Revision 2's hand-off text views: LEF, SS and FF Liberty of both modes, SDC for each mode and corner, and the routed timing reports |
-| `views_950/` | The 950 MHz part's hand-off views: the same files, the netlist (compressed), the spare lists and the scan-mode skew between the clock pins. Its GDS and SPEFs are built by `make PART=950 views` |
-| `runs/` | The table of runs and a record of each run that decided something |
+| `views_950/`, `views_rev3/` | The 950 MHz part's and revision 3's hand-off views: the same files, the spare lists and the scan-mode skew between the clock pins. Their netlists, GDS and SPEFs are built by `make PART=950 views` and `make PART=rev3 views` |
+| `runs/` | The table of runs, a record of each run that decided something, the release records' checksums, and sign-off's own worst paths of the release runs (`runs/signoff_paths/`) |
 | `tools/` | Everything that names a particular tool |

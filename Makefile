@@ -370,7 +370,7 @@ check-final: $(BUILD)/floorplan/$(TOP).def $(FINAL)/$(TOP).def
 
 # Sign-off runs
 SIGNOFF_JOBS := 8
-signoff-function:
+signoff-function: $(PART_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff_function$(SUFFIX)
 
 signoff-early: $(BUILD)/global_place/$(TOP).def
@@ -636,8 +636,8 @@ check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC) $(MACRO_DERATE_V
 # CI: every step runs, and any failure fails the whole
 # Revision 3 is covered in full. Of the released parts, whose RTL and layouts are frozen, CI keeps the
 # benches and the checks of the committed views, and make signoff runs the rest.
-CI_STEPS_850 := check-macro-derate signoff-function eco-signoff-function readout-mutant readout-mutant-selftest
-CI_STEPS_950 := check-macro-derate check-pins signoff-function
+CI_STEPS_850 := check-macro-derate eco-signoff-function readout-mutant readout-mutant-selftest
+CI_STEPS_950 := check-macro-derate check-pins
 CI_STEPS_rev3 := check-macro-derate check-pins signoff-function check-gating clear-cover ci-flow equivalence \
   signoff-early check-floorplan
 ci: tool-versions

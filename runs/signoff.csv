@@ -16,19 +16,19 @@ dammam_wge,timed_endpoints,30162
 dammam_wge,wire_length_um,275159
 dammam_wge_950,bench_macs_per_cycle,32
 dammam_wge_950,bench_tile_cycles,272
-dammam_wge_950,cell_area_um2,5547.94
+dammam_wge_950,cell_area_um2,5561.66
 dammam_wge_950,core_area_um2,16388.4
 dammam_wge_950,die_area_um2,17522.6
 dammam_wge_950,excepted_endpoints,12250
 dammam_wge_950,exceptions,19
-dammam_wge_950,hold_slack_ns,0.007749
+dammam_wge_950,hold_slack_ns,0.006926
 dammam_wge_950,max_delays_ns,16.052
 dammam_wge_950,period_ns,1.052
-dammam_wge_950,power_mw,71.1203
-dammam_wge_950,setup_slack_ns,0.047585
+dammam_wge_950,power_mw,71.1692
+dammam_wge_950,setup_slack_ns,0.047375
 dammam_wge_950,synth_cells,36019
 dammam_wge_950,timed_endpoints,30167
-dammam_wge_950,wire_length_um,281540
+dammam_wge_950,wire_length_um,282584
 dammam_wge_rev2,bench_macs_per_cycle,32
 dammam_wge_rev2,bench_tile_cycles,272
 dammam_wge_rev2,cell_area_um2,5492.59

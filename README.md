@@ -268,10 +268,11 @@ mutants) on its RTL, the clock gating check (`make check-gating`), the CLEAR cov
 and the layout flow through global placement with the flow's checks, the equivalence proof of the placed
 netlist against its RTL, the early sign-off on the placed DEF and the floorplan and scan check. Of the
 released parts, whose RTL and layouts are frozen, CI keeps the macro derates of their constraints and
-views, the function checks without coverage and mutants (lock, design and bench of release 1.1, revision
-2 and the 950 MHz part), the 950 MHz part's pins against revision 2's, and revision 2's readout sweep at
-both periods with its mutant (`make readout-mutant`) and its self-test. Their layout flows, equivalence
-proofs, early sign-offs, coverage and mutants moved to `make signoff`, which runs them on every part,
+views, revision 2's lock, design and bench on the patched copies at 1.176 ns, the 950 MHz part's pins
+against revision 2's, and revision 2's readout sweep at both periods with its mutant (`make
+readout-mutant`) and its self-test. Release 1.1's and the 950 MHz part's function checks, and the
+released parts' layout flows, equivalence proofs, early sign-offs, coverage and mutants, moved to `make
+signoff`, which runs them on every part,
 because CI would otherwise take well over its 20 minutes and these results cannot change while the
 parts' files keep the checksums of their records. Other targets:
 

@@ -1013,6 +1013,10 @@ of the testbench's workload at the typical corner over a run of 3,756.2 ns at 1.
      - 1.295% on ``VDD``, 1.307% on ``VSS``
      - 1.06% on ``VDD``, 1.07% on ``VSS``
      - R49
+   * - Static drop, north and south ends of each strap
+     - 2.21% on ``VDD`` and on ``VSS``
+     - 1.82% on ``VDD`` and on ``VSS``
+     - R48, strap-end analysis
 
 The saving is an estimate on the kit's abstract macro views, which charge 1.345 pJ on every edge at each
 macro clock pin, whatever the enables. A production SRAM normally stops its own clock when it is not

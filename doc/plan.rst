@@ -862,3 +862,18 @@ that saturates in one drain word, then steps ``CLEAR`` one core cycle at a time 
 point meets the saturation's cycle. Which point that is can't be seen at the ports, so ``make
 clear-cover`` binds a probe into the register block that counts those cycles, and the RTL's assertion
 checks the bit there.
+
+The readout run ends with a sweep across the end of the drain: a lone tile is delivered, and ``READOUT`` is
+written one core cycle at a time, each access aligned to a core edge, from before the pipeline empties to
+well after the engine goes idle. Every point must be refused until the first one that is accepted, and
+every later one read out exactly. ``make readout-mutant`` runs it at both periods with seeds 1 and 2, on
+revision 2's RTL and on a mutant that holds ``pipeline_busy`` at 0, which every run must catch. Release
+1.3 caught that mutant at 1.052 ns only by running the test with seed 2, which the sweep replaced.
+
+Revision 3 runs the same testbench and patch as revision 2, on its RTL and its final netlist. Its ports
+match revision 2's in every cycle, so the testbench cannot see a gate that stays open or lets an edge
+through late. ``make check-gating`` therefore binds a checker into the three SRAM wrappers that holds each
+macro clock pin to exactly the cycles of its port's accesses, on the workload run and a stall run, and
+sees it fail on a gate held open and on an enable one cycle late. No proof compares revision 3 with
+revision 2, since the macros' clock pins differ: their equality rests on the testbench, while the final
+netlist is proved equal to revision 3's own RTL.

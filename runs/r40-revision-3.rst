@@ -302,7 +302,16 @@ check-release-1.3``), the four path reports compared without the two lines that 
 
 R51 is the whole sign-off of the 950 MHz part's rebuilt layout with ``--record``, which renewed its rows
 of ``signoff.csv`` from the released layout. R36's rows came from the layout before the scan pins were
-fixed.
+fixed. It ended:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=5561.7 ... power_mw=71.169 period_ns=1.052 setup_slack_ns=0.047375
+     hold_slack_ns=0.006926 ...
+   SIGNOFF PASS dammam_wge_950: 30 passed; not applicable: frozen, antenna, levels, record
+
+Revision 3's strap-end drop, fed at the north and south ends of each strap alone, is 1.82% on both
+rails (``make PART=rev3 signoff-edge-feed``), against 2.21% for the 950 MHz part.
 
 What was not run
 ----------------

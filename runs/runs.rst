@@ -544,12 +544,12 @@ utilization in brackets. The records beside this file give the causes and fixes.
    * - R51
      - 575f0a1
      - 950 MHz part, whole sign-off of the rebuilt R37 layout with ``--record``
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - +47.4
+     - 0
+     - +6.9
+     - 2 tracks
+     - 0
+     - 16,388 (59.7%)
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for

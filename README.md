@@ -96,6 +96,7 @@ routed reports by path group, on the flow's extraction, in `views_rev3/timing/`.
 | Macro clock pins against their ports' accesses | each pin clocked in exactly its port's access cycles | 14 pins, workload and stall runs, no mismatch; a gate held open and an enable one cycle late fail | R43, `make check-gating` |
 | Die area and pins | <= 17,523 um2, release 1.1's pins | 17,522.6 um2; all 502 pins equal to revision 2's | R48, `make PART=rev3 check-pins` |
 | Static IR drop per rail, fed at three points per strap | <= 3% | 1.06% VDD, 1.07% VSS | R49, sign-off `ir` |
+| The same, fed at the strap ends alone | <= 3% | 1.82% VDD, 1.82% VSS | R48, `make PART=rev3 signoff-edge-feed` |
 | Power at the workload, typical corner | <= 50.0 mW | 46.6 mW (predicted 46.9 mW): 8.6 mW in standard cells, 2.7 mW in the clock tree and 35.3 mW in the nine macros (12.8 mW from their Liberty, 22.5 mW assumed), an estimate on the kit's macro views | R49, sign-off `power`, `make PART=rev3 power-split` |
 | Equivalence | final netlist equal to the RTL | proved, with `scan_en` at 0 | R48, `make PART=rev3 final-equivalence`; R49, sign-off `rtl` |
 | Multiply-accumulates per cycle, cycles per tile | >= 32, <= 272 | 32.0, 272 | R49 |

@@ -426,11 +426,12 @@ handoff:
 # Every part from a clean checkout, side by side: release 1.1 and revision 2 in one lane, since
 # revision 2's ECO starts from release 1.1's layout, and the 950 MHz part and revision 3 in lanes of
 # their own. The layout keeps its pinned threads in every lane, so that each rebuilds to its record, and
-# the sign-off runs share the rest. Each lane's log is build/signoff_lane_PART.log.
+# the sign-off runs share the rest. The patched sources and the cell models, which two lanes read, are
+# made first, so that no two lanes write them at once. Each lane's log is build/signoff_lane_PART.log.
 SIGNOFF_LANES := 850 950 rev3
 SIGNOFF_LANE_JOBS := 4
 ifeq ($(PART),850)
-signoff:
+signoff: eco-sources rev3-sources $$(CELL_MODELS)
 	@mkdir -p build
 	@lanes=""; \
 	for part in $(SIGNOFF_LANES); do \

@@ -1067,7 +1067,10 @@ and its hold buffers to 1,150, to keep margin for the movement seen between two 
 
 Revision 3 has 1,042 hold buffers (371 at SRAM inputs, 67 at scan inputs), SLVT on 9.12% of its 40,388
 logic cells, and no cell that drives nothing (R48). Its spares are the 950 MHz part's mix, 62 flops of
-which 29 sit behind clock gates, listed in ``views_rev3/spares.tsv`` and ``views_rev3/spare_clusters.tsv``.
+which 27 sit behind clock gates and 35 run free, listed in ``views_rev3/spares.tsv`` and
+``views_rev3/spare_clusters.tsv``. A cluster's first flop takes the clock of the register nearest the
+cluster, which in revision 3's placement is free-running for one more array cluster and one more control
+cluster than in the 950 MHz part.
 On sign-off's extraction its layout allows ``core_clk`` to reach its pin up to 54.1 ps after ``apb_clk``
 or 114.9 ps before it in scan mode (``views_rev3/scan_skew.txt``), beyond the constraints' 40 and 100 ps.
 ``make PART=rev3 views`` builds its netlist, GDS and SPEFs into ``build/flow_rev3/final/``, and
@@ -1109,6 +1112,11 @@ requires them.
      - The workload's activity comes from a simulation without cell delays
    * - Fanout
      - Neither the Liberty nor the constraints limit fanout
+   * - Equivalence in scan mode, and a full proof of every part
+     - Every proof of a final netlist against its RTL holds ``scan_en`` at 0, so the scan paths rest on
+       the project's chain and shift checks. Sign-off's ``rtl`` check leaves 384 to 395 of about 18,240
+       compare points of each part to 20,000 random cycles. The project's own proof, complete, was run
+       on revision 3's final netlist in the release runs
 
 Hand-off files
 --------------

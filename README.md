@@ -56,8 +56,14 @@ These items are listed but do not fail:
 - The 950 MHz part's final netlist has eleven cells that drive nothing and release 1.1's four, left by
   the scan stitching (integration notes, section 950 MHz part). Revision 3 has none.
 - In release 1.1 and revision 2, 30 of the 31 spare flops sit behind clock gates, and the only
-  free-running one is in use. Of the 62 spare flops of the 950 MHz part and of revision 3, 29 are gated
-  and 33 free-running.
+  free-running one is in use. Of the 62 spare flops of the 950 MHz part, 29 are gated and 33
+  free-running, and of revision 3's, 27 and 35: a cluster's first flop takes the clock of the register
+  nearest the cluster, and in revision 3's placement that register is free-running for one more array
+  cluster and one more control cluster (R52, the spare report of each final layout).
+- Sign-off's `rtl` check is not a full proof in any part: it leaves 384 to 395 of about 18,240 compare
+  points of the final netlist against the RTL, among them the array's products and the drain's sums, to 20,000
+  random cycles (R52). The project's own proof of a final netlist (`make final-equivalence`) is complete, with
+  `scan_en` at 0, and `make signoff` runs it on revision 3's alone (R52).
 - The flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners.
   Sign-off times it with the SS values.
 - The SRAM figures, and with them every power figure, are estimates on the kit's abstract macro views.
@@ -98,7 +104,7 @@ routed reports by path group, on the flow's extraction, in `views_rev3/timing/`.
 | Static IR drop per rail, fed at three points per strap | <= 3% | 1.06% VDD, 1.07% VSS | R49, sign-off `ir` |
 | The same, fed at the strap ends alone | <= 3% | 1.82% VDD, 1.82% VSS | R48, `make PART=rev3 signoff-edge-feed` |
 | Power at the workload, typical corner | <= 50.0 mW | 46.6 mW (predicted 46.9 mW): 8.6 mW in standard cells, 2.7 mW in the clock tree and 35.3 mW in the nine macros (12.8 mW from their Liberty, 22.5 mW assumed), an estimate on the kit's macro views | R49, sign-off `power`, `make PART=rev3 power-split` |
-| Equivalence | final netlist equal to the RTL | proved, with `scan_en` at 0 | R48, `make PART=rev3 final-equivalence`; R49, sign-off `rtl` |
+| Equivalence | final netlist equal to the RTL | proved with `scan_en` at 0 by the project's proof; sign-off's `rtl` check passes with 384 of 18,251 compare points on random cycles | R48, `make PART=rev3 final-equivalence`; R49, sign-off `rtl` |
 | Multiply-accumulates per cycle, cycles per tile | >= 32, <= 272 | 32.0, 272 | R49 |
 | Cells | at most 100,000 | 36,175 synthesized, 40,388 placed logic cells, and 496 spare and tie cells in 31 clusters | R49, R48 |
 | DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R49 |

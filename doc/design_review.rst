@@ -14,8 +14,9 @@ R61 come from a reading of release 1.2, its testbench and its records. R62 to R6
 950 MHz part was built. Its floorplan, power grid and clock tree structure are release 1.1's, so those
 sections of the plan are unchanged and were not reviewed again. R68 to R73 come from a review of revision
 3's plan section, its RTL patch, its flow changes and its gating check against the requirements, made
-apart from their writing, with the routed layout of R48 in hand. None was serious. Each row says what was
-changed.
+apart from their writing, with the routed layout of R48 in hand. None was serious. R74 to R76 were found
+by reading the logs of R52, the first release run of release 1.4, against the documents; none was
+serious. Each row says what was changed.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +602,33 @@ changed.
      - The plan and a commit quoted runs R43 and R44, but the table of runs ended at R39 and no record
        described revision 3's runs
      - minor
-     - Runs R40 to R53 are in the table of runs, with the record of revision 3's runs and the release
+     - Runs R40 to R55 are in the table of runs, with the record of revision 3's runs and the release
        record. The layout that the commit calls R44 is R48 in the table, where R44 to R47 are the trials
        before it
      - ``runs/runs.rst``, ``runs/r40-revision-3.rst``
+   * - R74
+     - The README and the integration notes gave revision 3 the 950 MHz part's split of its 62 spare
+       flops, 29 behind clock gates and 33 free-running. A cluster's first flop takes the clock of the
+       register nearest the cluster, and revision 3's placement differs, so its spare report gives 27 and
+       35. A metal change that counts on a gated spare flop in the array or in the control region would
+       find one fewer
+     - minor
+     - Both documents give each part's own split and its cause
+     - The spare report of each final layout in R52 (``spare_report``, per region)
+   * - R75
+     - The README called revision 3's final netlist proved equal to its RTL and named sign-off's ``rtl``
+       check beside the project's proof, but that check leaves 384 of its 18,251 compare points to 20,000
+       random cycles, and 385 to 395 in the other parts, which the documents did not say
+     - minor
+     - The README lists the partial proof for every part, and the integration notes list it under what is
+       not checked; the project's own proof of revision 3's final netlist, which is complete with
+       ``scan_en`` at 0, runs in ``make signoff``
+     - ``make PART=rev3 final-equivalence`` in R52 (``Verdict: EQUIVALENT``) and sign-off's ``rtl`` notes
+       in R52
+   * - R76
+     - The plan said that the testbench can't see a gate that lets an edge through late. The gating
+       check's late-enable case (the tile SRAMs' gates behind a register) drops accesses, and the bench
+       fails on it; only a gate held open passes the bench
+     - minor
+     - The plan says which of the two cases the bench sees, and that the gating check fails on both
+     - ``make check-gating`` in R52: ``gate_open`` with ``BENCH PASS``, ``enable_late`` with ``BENCH FAIL``

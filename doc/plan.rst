@@ -871,8 +871,10 @@ revision 2's RTL and on a mutant that holds ``pipeline_busy`` at 0, which every 
 1.3 caught that mutant at 1.052 ns only by running the test with seed 2, which the sweep replaced.
 
 Revision 3 runs the same testbench and patch as revision 2, on its RTL and its final netlist. Its ports
-match revision 2's in every cycle, so the testbench cannot see a gate that stays open or lets an edge
-through late. ``make check-gating`` therefore binds a checker into the three SRAM wrappers that holds each
+match revision 2's in every cycle, so the testbench cannot see a gate that stays open, which only costs
+power: with the quantizer register file's write gate held open the bench still passes. An enable one
+cycle late drops accesses, which the bench sees only where a dropped access changes a result.
+``make check-gating`` therefore binds a checker into the three SRAM wrappers that holds each
 macro clock pin to exactly the cycles of its port's accesses, on the workload run and a stall run, and
 sees it fail on a gate held open and on an enable one cycle late. No proof compares revision 3 with
 revision 2, since the macros' clock pins differ: their equality rests on the testbench, while the final

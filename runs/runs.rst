@@ -550,6 +550,51 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 2 tracks
      - 0
      - 16,388 (59.7%)
+   * - CI
+     - b3acf9d
+     - Revision 3, global placement
+     - -66.2
+     - -220.5
+     - -5.7
+     -
+     -
+     - 16,388
+   * - R52
+     - b3acf9d
+     - ``make signoff`` on a fresh clone, all four configurations (revision 3's figures)
+     - +40.2
+     - 0
+     - +9.4
+     - 2 tracks
+     - 0
+     - 16,388 (59.6%)
+   * - R53
+     - b3acf9d
+     - Release run of revision 3 (``--release``)
+     - +40.2
+     - 0
+     - +9.4
+     - 2 tracks
+     - 0
+     - 16,388 (59.6%)
+   * - R54
+     - 8cb4dc2
+     - ``make signoff`` on a fresh clone, all four configurations (revision 3's figures)
+     - +40.2
+     - 0
+     - +9.4
+     - 2 tracks
+     - 0
+     - 16,388 (59.6%)
+   * - R55
+     - 8cb4dc2
+     - Release run of revision 3 (``--release``)
+     - +40.2
+     - 0
+     - +9.4
+     - 2 tracks
+     - 0
+     - 16,388 (59.6%)
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -647,3 +692,10 @@ R40 to R51 are revision 3's runs and the 950 MHz part's corrected checks, record
 ``r40-revision-3.rst``. R44 to R47 were trials of the revision 3 flow before its commit, and R48 is its
 final layout, which that commit's message calls R44. The flow's slack columns of R45 to R48 are on the
 flow's extraction.
+
+R52 to R55 are release 1.4's runs, recorded in ``r52-release-1.4.rst``: ``make signoff`` on fresh clones
+with empty build folders, which rebuilt release 1.1's layout to the bytes of its record, revision 2's to
+release 1.2's, the 950 MHz part's to R37's and revision 3's to R48's, and signed off all four, and the
+release run of revision 3's configuration on each build. R52 and R53 ran on b3acf9d, whose documents R74
+to R76 then corrected, and R54 and R55 on the release commit 8cb4dc2. The CI row is revision 3's flow
+through global placement in CI's run on b3acf9d.

@@ -37,9 +37,11 @@ Release 1.4 also corrects the 950 MHz part's hand-off: its netlist leaves git, e
 period file and the extraction that it read, the CLEAR cover and the four-state reset simulation run at
 each part's period, the readout test sweeps `READOUT` across the end of the drain with seed 1 in every
 part's list, and sign-off's own worst paths of each part's release run are committed in
-`runs/signoff_paths/`. Its record, [runs/r52-release-1.4.rst](runs/r52-release-1.4.rst), names the
-release commit and holds the release runs. Release 1.3 is commit c40aea6. That commit does not hold the
-950 MHz part's documents: its README still describes release 1.2.1, and the plan's section on the part,
+`runs/signoff_paths/`. Release 1.4 is commit 8cb4dc2, which `make signoff` on a fresh clone signed off
+for all four configurations (R54) and whose release run of revision 3 passed (R55). Its record,
+[runs/r52-release-1.4.rst](runs/r52-release-1.4.rst), holds the release runs, a table of the 950 MHz part
+against revision 3 and revision 3's hand-off checksums; only the record came after that commit.
+Release 1.3 is commit c40aea6. That commit does not hold the 950 MHz part's documents: its README still describes release 1.2.1, and the plan's section on the part,
 the integration notes' section, review rows R62 to R67 and the records of R31 to R39 came in the later
 commits 31edf2f and 7b1309e. Its own checks ran the four-state reset simulation and the CLEAR cover at
 1.176 ns only, and R40 ran them at 1.052 ns. `tb/pending` is empty.

@@ -623,7 +623,7 @@ serious. Each row says what was changed.
      - The README lists the partial proof for every part, and the integration notes list it under what is
        not checked; the project's own proof of revision 3's final netlist, which is complete with
        ``scan_en`` at 0, runs in ``make signoff``
-     - ``make PART=rev3 final-equivalence`` in R52 (``Verdict: EQUIVALENT``) and sign-off's ``rtl`` notes
+     - ``make PART=rev3 final-equivalence`` in R52 (``equivalence: PASS``) and sign-off's ``rtl`` notes
        in R52
    * - R76
      - The plan said that the testbench can't see a gate that lets an edge through late. The gating

@@ -222,7 +222,7 @@ R48's own checks, with the clock tree held to revision 3's targets:
    check_unloaded: PASS, 0 cells drive nothing, 0 allowed
 
 With targets of 50 and 20 ps the same clock check fails at SS and FF. The final netlist is equal to
-revision 3's RTL (``make PART=rev3 final-equivalence``: ``Verdict: EQUIVALENT``, with ``scan_en`` at 0).
+revision 3's RTL (``make PART=rev3 final-equivalence``: ``equivalence: PASS``, with ``scan_en`` at 0).
 
 Sign-off of R48 (R49)
 ---------------------

@@ -14,7 +14,9 @@ on revision 3, the interface specification's Revisions row, the integration note
 3, review rows R68 to R76 and the record of R40 to R51. Only this record, its rows in the run table, the
 excerpts ``runs/signoff_paths/r54_*.txt``, the checksums ``runs/release-1.4.sha256``, the script that
 printed the path group table below (``scripts/group_table.py``) and the README's sentence that names the
-commit came after it.
+commit came after it, and a later commit that quotes the project's own message of the final proof
+(``equivalence: PASS``) in review row R75 and in the records, where they quoted the proof tool's own
+words; it changed no figure, script or view.
 
 The 950 MHz part against revision 3
 -----------------------------------
@@ -348,7 +350,7 @@ and revision 3's pins against revision 2's, and the strap-end drop of each layou
 and revision 2, 2.21% for the 950 MHz part, 1.82% for revision 3). On revision 3 alone, ``make
 check-gating`` (14 pins, 16,080 edges against 49,980 ungated on the workload run, no mismatch on the
 workload and stall runs, and both faults caught), ``make check-unloaded`` (no cell drives nothing) and
-``make final-equivalence`` (``Verdict: EQUIVALENT``, with ``scan_en`` at 0) passed. In release 1.1's
+``make final-equivalence`` (``equivalence: PASS``, with ``scan_en`` at 0) passed. In release 1.1's
 lane, ``make readout-mutant`` killed the ``pipeline_busy`` mutant at 1.176 and 1.052 ns with seeds 1 and
 2, and its self-test failed as it must on a mutant that changes only a comment.
 

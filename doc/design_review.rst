@@ -104,8 +104,8 @@ serious. Each row says what was changed.
      - An accumulate-cycle counter that counted only valid steps gave 32 whatever the array did, and three
        rows had no formats
      - minor
-     - ``ACC_CYCLES`` counts from a tile's first step in C2 to its last, stalls included. The formats and
-       figures are given for three and four rows
+     - ``ACC_CYCLES`` counts every cycle from a tile's first step in C2 to its last, so a bubble inside a
+       tile shows. The formats and figures are given for three and four rows
      - Run ``test=workload`` prints both figures and fails below the goals. The sign-off fault
        ``tests/faults/tile_bubble.patch`` adds a bubble inside every tile, and every run then fails
        (31.88 multiply-accumulates per cycle, 273 cycles per tile)
@@ -181,7 +181,7 @@ serious. Each row says what was changed.
        stalled both streams for good
      - minor
      - No change to the RTL. The specification now requires both streams to be offered independently, or
-       alternated in blocks of at most 32 steps
+       alternated in blocks of at most 32 steps that keep either stream at most 32 steps ahead of the other
      - Run ``test=paces``: 32-step blocks in both orders over several tiles, with exact gradients
    * - R23
      - A READOUT written just as a short core reset ended was answered with ``apb_pslverr``, because the

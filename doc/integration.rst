@@ -17,13 +17,15 @@ Stream progress
 .. warning::
 
    Offer both input streams independently, or alternate between them in blocks of at most 32 steps
-   (32 activation beats or 16 error beats). A source that sends a whole tile on one stream before it
+   that keep either stream at most 32 steps ahead of the other (for example 32 activation beats, then
+   16 error beats). A source that sends a whole tile on one stream before it
    starts the other stalls both streams for good.
 
 The engine pairs the tiles of the two streams in order and accepts neither stream more than 64 steps
 ahead of the other (*Dammam-WGE interface*, section Error stream). The activation and error sources in
 the NPU must therefore never wait for one stream to finish a tile before they serve the other. Two
-independent channels meet the rule, and so does one channel that switches streams at least every 32 steps.
+independent channels meet the rule, and so does one channel that sends the same number of steps, at most
+32, on each stream in turn.
 
 You read the gradients by writing ``COMMAND.READOUT``. The engine accepts the command only while it is
 idle, and refuses it otherwise with ``apb_pslverr``, in which case nothing else happens. Your driver must

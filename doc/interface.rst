@@ -150,12 +150,15 @@ otherwise ignored. With ``ARRAY_ROWS`` = 3 the formats are unchanged and row 3 i
 The quantizer writes one step a cycle, so it accepts at most one beat every two cycles. The n-th tile of the
 error stream since a core reset is paired with the n-th tile of the activation stream. The streams may run
 at different paces. Neither is accepted more than 64 steps ahead of the other. The error stream is
-accepted until it is exactly 64 steps ahead. The activation stream is accepted at least until it is 64
+accepted until it is 64 steps ahead, or 68 steps ahead of the end of the last complete 32-step block of
+the activation stream if that comes first, because the quantizer frees a block of its buffer only once
+the exponents of all its steps have arrived. The activation stream is accepted at least until it is 64
 steps ahead of the last complete 32-step block of the error stream, because its exponents wait in a 64-entry
 queue until the quantizer writes their block, so it can be held from 32 steps ahead. Where it stops between
 these two bounds is free. Beyond them ``tready`` is held low until the other stream catches up. A source
 must therefore offer both streams independently, or alternate between them in blocks of at most 32 steps
-(32 activation beats or 16 error beats). A source that sends a whole tile on one stream before the other
+that keep either stream at most 32 steps ahead of the other (for example 32 activation beats, then 16
+error beats). A source that sends a whole tile on one stream before the other
 stalls both for good.
 
 Gradient stream
@@ -269,7 +272,11 @@ Tiles and slots
 Two tile sets are used in turn. While the array computes one, the input side fills the other. A tile waits
 in its set until both streams have delivered it, and is then computed when the array is free and no readout
 is running. In steady state a tile takes 272 cycles (268 with ``ARRAY_ROWS`` = 3): 256 accumulate cycles
-and a drain of ``4 x ARRAY_ROWS`` cycles that adds the accumulators into the slot.
+and a drain of ``4 x ARRAY_ROWS`` cycles that adds the accumulators into the slot. Once started, a tile
+is accumulated in 256 consecutive cycles. Its step 0 is accumulated at most 45 cycles after the tile
+counts as waiting (Readout), 6 cycles after the beat with ``grad_tlast`` of a readout that held it, or
+272 cycles (268 with ``ARRAY_ROWS`` = 3) after the previous tile's step 0, whichever is latest, and its
+slot update ends 24 cycles (20) after its step 255 is accumulated.
 
 Any tile may name any slot. Tiles update their slots in the order in which they arrived, and the update of
 one tile ends before that of the next begins, so several tiles in flight may name the same slot. The header
@@ -320,7 +327,7 @@ is not a multiple of 4 is refused.
    * - 0x008
      - ``STATUS``
      - RO, core
-     - 0
+     - 0x0000_0008
      - Bit 0 ``NONFINITE``, bit 1 ``ACT_FRAME``, bit 2 ``ERR_FRAME`` (sticky), bit 3 ``IDLE``,
        bit 4 ``READOUT`` (a readout is running), bit 5 ``SATURATED`` (sticky). Other bits read 0
    * - 0x00C
@@ -342,11 +349,11 @@ is not a multiple of 4 is refused.
 ``STATUS.SATURATED`` is set when a drain lane's FP32 conversion of an accumulator saturates (an exponent
 of 255 or more, FP32 conversion), whether the tile adds or overwrites, or when a slot sum saturates
 (Slot update, rule 3). It is set a few cycles after the lane converts or adds the value, and always by the time
-``TILES`` counts the tile. Software uses it to scale its loss down.
+``TILES`` counts the tile. Software uses it to scale its loss down. Each of the other sticky bits is set
+by the time ``TILES`` counts the tile whose value or beat caused it.
 
 ``ACC_CYCLES`` counts every ``core_clk`` cycle from the cycle in which a tile's step 0 is accumulated to
-the cycle in which its step 255 is, both included and stalls included. It grows by exactly 256 for each
-tile when the array runs without a bubble.
+the cycle in which its step 255 is, both included. It grows by exactly 256 for each tile.
 
 Access rules:
 
@@ -361,11 +368,15 @@ Access rules:
    * - Write of ``CONTROL``
      - Completes in the first access cycle. Bit 0 is written only if ``apb_pstrb[0]`` is 1
    * - Read of ``STATUS``, ``TILES`` or ``ACC_CYCLES``
-     - ``apb_pready`` is low until the core has answered, a few cycles of each clock. The value is that of
-       the cycle in which the core took the request, whole
+     - ``apb_pready`` is low until the core has answered, at most six cycles of each clock after its setup
+       phase begins, away from resets, with one more cycle of a clock for each synchronizer into its domain
+       that takes its input an edge late. The value is that of the cycle in which the core took the
+       request, whole
    * - Write of ``COMMAND`` with ``apb_pstrb[0]`` = 1 and bit 0 or 1 set
-     - ``apb_pready`` is low until the core has taken the command. ``apb_pslverr`` is 1 if ``READOUT`` was
-       refused. ``CLEAR`` is carried out in either case, and a sticky bit set in the same cycle stays set
+     - ``apb_pready`` is low until the core has taken the command, at most six cycles of each clock after
+       its setup phase begins, away from resets, with one more cycle of a clock for each synchronizer into
+       its domain that takes its input an edge late. ``apb_pslverr`` is 1 if ``READOUT`` was refused.
+       ``CLEAR`` is carried out in either case, and a sticky bit set in the same cycle stays set
    * - Any other write of ``COMMAND``
      - Completes in the first access cycle and does nothing
    * - Write of ``ID``, ``STATUS``, ``TILES`` or ``ACC_CYCLES``
@@ -411,8 +422,9 @@ Clocks and resets
 -----------------
 
 Commands and reads cross from ``apb_clk`` to ``core_clk`` as a four-phase request and acknowledge, and the
-core acts on the rise of its synchronized request. ``CONTROL.ENABLE`` crosses as a synchronized level, so
-the streams see a change a few ``core_clk`` cycles after the write completes.
+core acts on the rise of its synchronized request. ``CONTROL.ENABLE`` crosses as a synchronized level.
+``act_tready`` and ``err_tready`` follow the new value after the third ``core_clk`` edge after the write
+completes, or the fourth if the synchronizer takes it an edge late.
 
 The two resets are independent. Either may be asserted at any time, alone or with the other. Each port
 reset is resampled by two registers on its own clock, falling and rising alike, so every output changes
@@ -432,13 +444,15 @@ A core reset alone:
 - ends a running readout without ``grad_tlast``. No readout starts again without a new command;
 - clears ``STATUS`` and the counters, and leaves ``CONTROL`` and the gradient banks as they are;
 - makes every access to a core register, new or already waiting, end with ``apb_pslverr``, unless the core
-  answered it before the reset. An access ends at most five ``core_clk`` cycles and six ``apb_clk`` cycles
-  after ``core_rst_n`` falls, with one more cycle of a clock for each synchronizer into its domain that
-  takes its input an edge late. A new access is refused by the APB side once that has seen the reset, and
-  the core refuses every request that it sees while in reset, so a command that ends with
-  ``apb_pslverr`` has not been carried out, or is a readout that the reset ended. An access that starts in
-  the first ``apb_clk`` cycle after ``core_rst_n`` rises either is refused or completes normally with a
-  correct value. None hangs;
+  answered it before the reset or, after a reset too short for the APB side to see, after it. An access
+  ends at most five ``core_clk`` cycles and six ``apb_clk`` cycles after ``core_rst_n`` falls, with one
+  more cycle of a clock for each synchronizer into its domain that takes its input an edge late. A new
+  access is refused by the APB side once that has seen the reset, and the core refuses every request that
+  it sees while in reset, so a command that ends with ``apb_pslverr`` has not been carried out, or is a
+  readout that the reset ended. The engine leaves reset at the second ``core_clk`` edge after
+  ``core_rst_n`` rises (the third, as above). An access whose setup phase begins before the second
+  ``apb_clk`` edge after that, or one edge later if the synchronizer takes its input an edge late, either
+  is refused or completes normally with a correct value, and a later one completes normally. None hangs;
 - refuses a request that is still high when the engine leaves reset, and that the core had not answered
   before it. A reset too short for the APB side to see therefore ends a waiting access either normally,
   with a value taken before or after the reset, or with ``apb_pslverr``.
@@ -461,8 +475,8 @@ Two figures state the throughput, and the sustained-workload test measures them 
 always valid and ``grad_tready`` always 1.
 
 - ``tile_cycles`` is the number of ``core_clk`` cycles between the transfers of the first activation beats
-  of two consecutive tiles, from the third tile of the run on. It must be at most ``256 + 4 x ARRAY_ROWS``
-  (272).
+  of tiles n and n + 1, for every n from 3 on, where tile 1 is the first of the run. It must be at most
+  ``256 + 4 x ARRAY_ROWS`` (272).
 - ``macs_per_cycle`` is ``8 x ARRAY_ROWS`` times the number of steps of the tiles whose gradients the test
   has read out and found exact, divided by the growth of ``ACC_CYCLES`` over the same tiles. It must be
-  ``8 x ARRAY_ROWS`` (32), which holds only if no tile has a bubble.
+  ``8 x ARRAY_ROWS`` (32).

@@ -262,7 +262,8 @@ timing, power and layout.
 
 Both resets are synchronized inside the block in both directions, so each must be held low for at least
 two cycles of its clock with the clock running. Offer both input streams independently, or alternate them
-in blocks of at most 32 steps. The integration notes, `doc/integration.rst`, give the pins, budgets,
+in blocks of at most 32 steps that keep either stream at most 32 steps ahead of the other (for example 32
+activation beats, then 16 error beats). The integration notes, `doc/integration.rst`, give the pins, budgets,
 supplies, test protocol, spare cells and hand-off files.
 
 ## Using the repository

@@ -12,7 +12,8 @@ RTL_FILES := $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wild
 ECO_SRC := $(ECO)/src
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-# Revision 3's sources: revision 2's with eco/rev3.patch on top, which gates the SRAM macros' clocks
+# Revision 3's sources: revision 2's with eco/rev3.patch on top, which gates the SRAM macros' clocks, the
+# crossing mend and the testbench's added tests
 REV3 := build/rev3
 REV3_SRC := $(REV3)/src
 REV3_RTL_FILES := $(addprefix $(REV3_SRC)/,$(RTL_FILES))
@@ -482,7 +483,7 @@ else
 # One lane: a 950 MHz part's layout, views and whole sign-off, then the project's own checks on it. The
 # scan-mode skew comes from sign-off's extraction, so it is held to its committed copy after the run.
 PART_STEPS_950 := check-release-1.3
-PART_STEPS_rev3 := check-gating check-unloaded final-equivalence
+PART_STEPS_rev3 := check-gating check-apb-reset check-crossing-resets check-unloaded final-equivalence
 signoff-part: views timing-reports check-final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
@@ -639,7 +640,8 @@ check-macro-derate: scripts/macro_derate.py $(MACRO_DERATE_SDC) $(MACRO_DERATE_V
 # benches and the checks of the committed views, and make signoff runs the rest.
 CI_STEPS_850 := check-macro-derate eco-signoff-function readout-mutant readout-mutant-selftest
 CI_STEPS_950 := check-macro-derate check-pins
-CI_STEPS_rev3 := check-macro-derate check-pins signoff-function check-gating clear-cover ci-flow equivalence \
+CI_STEPS_rev3 := check-macro-derate check-pins signoff-function check-gating check-apb-reset check-crossing-resets clear-cover \
+  ci-flow equivalence \
   signoff-early check-floorplan
 ci: tool-versions
 	@failed=""; \
@@ -659,8 +661,8 @@ clean:
 # Revision 2: the RTL, model and testbench with eco/'s patches applied to copies, which the revision's
 # sign-off configuration names
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
-# Revision 3: revision 2's patches, then eco/rev3.patch
-REV3_PATCHES := $(ECO_PATCHES) eco/rev3.patch
+# Revision 3: revision 2's patches, then eco/rev3.patch, the crossing mend and the testbench's added tests
+REV3_PATCHES := $(ECO_PATCHES) eco/rev3.patch eco/rev3_crossing.patch eco/rev3_tb.patch
 
 # Copies of the sources with patches applied: the target's name, the folder and the patches
 define patched_sources
@@ -759,5 +761,7 @@ endif
 -include scripts/checks.mk
 -include scripts/gating.mk
 -include scripts/readout.mk
+-include scripts/apb_reset.mk
+-include scripts/crossing_resets.mk
 
 FORCE:

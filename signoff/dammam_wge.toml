@@ -1,6 +1,7 @@
 # Dammam-WGE sign-off
 
-include = ["signoff/dammam_wge.limits.toml", "signoff/dammam_wge_common.toml"]
+include = ["signoff/dammam_wge.limits.toml", "signoff/dammam_wge_common.toml",
+  "signoff/dammam_wge_crossing_rev2.toml"]
 design = "design.json"
 
 [vars]

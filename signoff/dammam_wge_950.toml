@@ -1,7 +1,8 @@
 # Dammam-WGE 950 MHz sign-off
 # Revision 2's function, laid out anew at 950 MHz in release 1.1's outline, with the same pins and macros
 
-include = ["signoff/dammam_wge_950.limits.toml", "signoff/dammam_wge_common.toml"]
+include = ["signoff/dammam_wge_950.limits.toml", "signoff/dammam_wge_common.toml",
+  "signoff/dammam_wge_crossing_rev2.toml"]
 name = "dammam_wge_950"
 design = "design_950.json"
 

@@ -127,21 +127,14 @@ scheme = "synchroniser"
 from = ["u_apb_regs.request", "u_apb_regs.control_enable"]
 reason = "request level and enable level, each through a two-flop wge_sync into the core"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.request_select", "u_apb_regs.request_readout", "u_apb_regs.request_clear"]
-reason = "held from before the request rises until its acknowledge falls, and read only on the synchronized request"
-
 # Core to APB
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.acknowledge", "u_apb_regs.refusal", "u_core_rst.second_stage"]
 reason = "the two acknowledge levels and the core's reset state, each through a two-flop wge_sync into the APB side"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.answer_value"]
-reason = "the answer register loads only when it takes a request and holds until the acknowledge has crossed"
+# The request's qualifiers and the answer register are qualified crossings, which each part's
+# configuration lists, since the APB reset's handling of the request differs between revisions
 
 # Scan, stitched after the first placement
 [[inserted]]

@@ -80,3 +80,21 @@ built = "build/flow_rev3/final/spare_clusters.tsv"
 patch = "tests/faults/tile_bubble.patch"
 build = "make rev3-sources"
 fails = "bench"
+
+# The APB side's crossings of revision 3. An APB reset drops the request and raises a flush, which the
+# core returns once its request synchronizer has seen the drop, so that no answer to the dropped request
+# can complete a later access.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.flush_request", "u_apb_regs.flush_delay"]
+reason = "the flush level into the core and its return into the APB side, each through a two-flop wge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_select", "u_apb_regs.request_readout", "u_apb_regs.request_clear"]
+reason = "loaded at least one edge before the request rises, and never while a flush runs, so they hold from before the request rises until the core can no longer take it, a dropped request included; read only on the rise of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.answer_value"]
+reason = "the answer register loads only when the core takes a request, and the next request rises only after this one's acknowledge has fallen and, after an APB reset, after the flush, so it holds until the APB side has read it"

@@ -162,25 +162,35 @@ estimate_parasitics -placement
 
 # Feed an SRAM from one level nearer the root where its pins come later than every register of
 # its clock, since the wire to a far macro can outweigh a buffer stage, and again up to the part's
-# number of levels
-set register_latest [dict create]
+# number of levels. A part may instead bound the pins at a lead above the registers' mean.
+set register_bound [dict create]
 foreach clock {core_clk apb_clk} {
   set latest 0
+  set total 0.0
+  set count 0
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
     if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set found [arrival $pin]
-    if {$found ne "" && [lindex $found 1] > $latest} {
+    if {$found eq ""} continue
+    set total [expr {$total + [lindex $found 1]}]
+    incr count
+    if {[lindex $found 1] > $latest} {
       set latest [lindex $found 1]
     }
   }
-  dict set register_latest $clock $latest
+  if {$clock_sram_feed_above ne "" && $count} {
+    dict set register_bound $clock [expr {$total / $count + $clock_sram_feed_above}]
+  } else {
+    dict set register_bound $clock $latest
+  }
 }
+set bound_name [expr {$clock_sram_feed_above eq "" ? "the latest register" : "the registers' bound"}]
 for {set level 1} {$level <= $clock_sram_feed_levels} {incr level} {
   dict for {macro pins} $macro_clocks {
     set buffer [$block findInst clkbuf_sram_[string map {. _} [$macro getName]]]
     set found [arrival [get_pins [lindex $pins 0 2]]]
     lassign $found clock time
-    if {$found eq "" || $time <= [dict get $register_latest $clock]} continue
+    if {$found eq "" || $time <= [dict get $register_bound $clock]} continue
     set feed [[$buffer findITerm A] getNet]
     set driver ""
     foreach term [$feed getITerms] {
@@ -191,8 +201,8 @@ for {set level 1} {$level <= $clock_sram_feed_levels} {incr level} {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    puts [format "clock tree: %s at %.1f ps, after the latest register at %.1f ps, fed %d level%s up" \
-      [$macro getName] $time [dict get $register_latest $clock] $level [expr {$level > 1 ? "s" : ""}]]
+    puts [format "clock tree: %s at %.1f ps, after %s at %.1f ps, fed %d level%s up" \
+      [$macro getName] $time $bound_name [dict get $register_bound $clock] $level [expr {$level > 1 ? "s" : ""}]]
   }
   estimate_parasitics -placement
 }
@@ -248,6 +258,18 @@ proc launch_slack {registers} {
   return $worst
 }
 
+# Return the worst setup slack of the paths that a set of registers capture
+proc capture_slack {registers} {
+  set worst ""
+  foreach register $registers {
+    set slack [get_property [get_pins [$register getName]/D] slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Delay the leaves that are reached well ahead of their clock's mean by one buffer more, in front
 # of the buffer or clock gate that drives them, but only where the paths that their registers
 # launch can spare the later launch. The early leaves are mostly ungated ones of the control
@@ -286,6 +308,48 @@ dict for {clock values} $times {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $means $clock]]
 }
 puts "clock tree: $delayed early leaves delayed, $kept left early for their launch slack, $kept_for_inputs for their inputs' hold"
+
+# Feed the leaves that are reached well after their clock's mean from one level nearer the root, past
+# the buffer that drives them, where a part sets the lead and where the paths into their registers can
+# spare the earlier capture. A clock gate is never passed: a leaf behind a gate moves the gate's clock
+# input up instead.
+proc clock_driver {term} {
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+if {$clock_late_leaf_lead ne ""} {
+  set climbed 0
+  set kept_late 0
+  set moved [dict create]
+  foreach leaf $leaves {
+    lassign $leaf inst input clock time registers
+    if {$time <= [dict get $means $clock] + $clock_late_leaf_lead} continue
+    if {[string match clkbuf_loop_* [$inst getName]]} continue
+    set term [$inst findITerm $input]
+    set driver [clock_driver $term]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set term [$driver findITerm CLK]
+      set driver [clock_driver $term]
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set moved_name [[$term getInst] getName]/[[$term getMTerm] getName]
+    if {[dict exists $moved $moved_name]} continue
+    set slack [capture_slack $registers]
+    if {$slack ne "" && $slack < $clock_lag_slack} {
+      incr kept_late
+      continue
+    }
+    $term disconnect
+    $term connect [[$driver findITerm A] getNet]
+    dict set moved $moved_name 1
+    incr climbed
+  }
+  puts "clock tree: $climbed late leaves fed one level up, $kept_late left late for their capture slack"
+}
 join_guides
 detailed_placement
 

@@ -8,8 +8,14 @@ set macro_gates_at_pins 1
 
 # Clock tree
 # The gate in front of each SRAM clock pin adds its own delay to the pin's arrival, so an SRAM feed may
-# climb up to two levels while its pins come later than every register.
-set clock_sram_feed_levels 2
+# climb up to three levels. It climbs while its pins come later than the registers' mean by more than the
+# lead at which an early leaf is delayed, since the latest register can stand 50 ps above the mean and
+# pins held only under it took up most of the skew.
+set clock_sram_feed_levels 3
+set clock_sram_feed_above $clock_leaf_lead
+# The latest leaves, a spare flop's and the tile counter's among them, stood 40 ps after the mean behind
+# an extra buffer, so they skip one buffer where their capture slack allows
+set clock_late_leaf_lead [expr {2 * $clock_leaf_lead}]
 
 # Timing repair
 set remove_unloaded 1

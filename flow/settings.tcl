@@ -197,10 +197,14 @@ set clock_cluster_diameter 10
 set clock_leaf_lead 15
 set clock_lag_slack 60
 set clock_lag_buffer BUFx4_ASAP7_75t_L
+# Leaves reached this many ps after the mean are fed from one level nearer the root, where a part sets it
+set clock_late_leaf_lead ""
 # Each micron between an SRAM and the leaf that it hangs beside counts as this many ps of lateness
 set clock_sram_wire_ps 0.5
-# Levels up the tree that an SRAM feed may climb while its pins come later than every register
+# Levels up the tree that an SRAM feed may climb while its pins come later than every register, or,
+# where a part sets the lead, later than the registers' mean by more than that many ps
 set clock_sram_feed_levels 1
+set clock_sram_feed_above ""
 
 # Timing repair
 # Cells that the repairs leave driving nothing are removed after them

@@ -16,7 +16,8 @@ sections of the plan are unchanged and were not reviewed again. R68 to R73 come 
 3's plan section, its RTL patch, its flow changes and its gating check against the requirements, made
 apart from their writing, with the routed layout of R48 in hand. None was serious. R74 to R76 were found
 by reading the logs of R52, the first release run of release 1.4, against the documents; none was
-serious. Each row says what was changed.
+serious. R77 comes from simulations of an APB reset alone at slow core clocks, and R78 to R80 were found
+while it was mended in revision 3 for release 1.5. Each row says what was changed.
 
 .. list-table::
    :header-rows: 1
@@ -632,3 +633,46 @@ serious. Each row says what was changed.
      - minor
      - The plan says which of the two cases the bench sees, and that the gating check fails on both
      - ``make check-gating`` in R52: ``gate_open`` with ``BENCH PASS``, ``enable_late`` with ``BENCH FAIL``
+   * - R77
+     - An APB reset alone dropped the request and returned its select and command bits to their reset
+       values at one edge, while the core's synchronizer had already sampled the request. With
+       ``core_clk`` slower than about 1.3 times the frequency of ``apb_clk``, the core took it late as a
+       ``STATUS`` read, and its acknowledge arrived after ``ACCESS_WAIT`` had raised the next request, which
+       completed on it: a read returned another register's value, or a ``READOUT`` write ended without
+       ``apb_pslverr`` and no readout ran
+     - serious
+     - Revision 3 from release 1.5: the reset raises a flush, which the core returns three edges after its
+       request synchronizer has seen it, and no request rises and the select and command bits hold until
+       the flush has fallen. Revisions 1 and 2 and release 1.4's revision 3 keep the fault, which the
+       specification gives (*Dammam-WGE interface*, section Revisions)
+     - Run ``test=apb_reset`` of revision 3's testbench, 216 reset points at ``core_clk`` 5.003 and
+       20.011 ns with ``READOUT`` writes, reads and reads held through the reset, and ``make
+       check-apb-reset``, which fails on revision 3's RTL without the mend
+   * - R78
+     - A first mend kept a raised request through the APB reset until the core answered it, but dropped it
+       at once while the APB side saw the core in reset, since nothing else gave the request a known value
+       at power-up in a four-state simulation. A core reset that ended as the APB reset began let the core
+       take the dropped request after leaving reset, and its answer completed the next read. The same
+       overlap of the resets fails revision 2's register block
+     - serious
+     - The flush replaced that mend. It starts from a reset value, so it needs no exception, and it runs
+       through a core reset
+     - ``make check-crossing-resets``: a testbench of the register block alone sweeps both resets across a
+       waiting read at nine ``core_clk`` periods, and revision 2's block must fail it
+   * - R79
+     - A requester that drops ``apb_psel`` as ``apb_rst_n`` falls, in the cycle after its read was answered,
+       finds the answer on ``apb_prdata`` with ``apb_pready`` high until the block sees the reset, against
+       the rule that ``apb_prdata`` is 0 outside a completing read
+     - minor
+     - No change to the RTL, since the requester is itself in reset. The specification gives the exception
+       (Registers), and the testbench's requester lets go at the edge at which the block sees the reset
+     - Seen in a trial of the crossing sweep with the requester letting go at the fall; no committed test
+   * - R80
+     - Revision 3's first layout with the mend put the SRAM clock pins up to 53 ps after the registers'
+       mean, for 71.3 ps of skew against the target of 65 ps and 1,588 hold buffers against 1,150,
+       because an SRAM feed climbed the tree only while its pins came later than the latest register
+     - minor
+     - A feed climbs up to three levels while its pins come more than 15 ps after the mean, and the latest
+       leaves are fed one level up where their capture slack allows (*Dammam-WGE implementation plan*,
+       section Revision 3)
+     - ``make PART=rev3 own-checks`` on R57 to R64

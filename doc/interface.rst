@@ -385,38 +385,54 @@ Access rules:
      - Refused in the first access cycle, ``apb_prdata`` 0
 
 Refused means that the access completes with ``apb_pslverr`` = 1 and changes nothing. ``apb_prdata`` is
-valid only in the cycle in which ``apb_pready`` completes a read without error, and is 0 otherwise.
+valid only in the cycle in which ``apb_pready`` completes a read without error, and is 0 otherwise, except
+that a read which the requester abandons at an APB reset can leave its value there, with ``apb_pready``
+high, until the block sees the reset.
 
 Revisions
 ~~~~~~~~~
 
 Three revisions of the engine exist. Software tells revisions 1 and 2 apart by the version field of
-``ID``. Revision 3 gates the SRAM macros' clocks inside the block and is revision 2 at the ports in
-every cycle, so it reads revision 2's ``ID``.
+``ID``. Revision 3 gates the SRAM macros' clocks inside the block and reads revision 2's ``ID``. In
+release 1.5 it also holds the first core-register access after an APB reset until the core has seen the
+abandoned request fall (section Clocks and resets). Revisions 1 and 2, and revision 3 in release 1.4, do
+not. When ``core_clk`` runs slower than about 1.3 times the frequency of ``apb_clk`` (about 270 MHz and
+below against 200 MHz), which none of the parts' own clocks does, the core can then answer the abandoned
+request late, and that answer completes the next core-register access: a read returns the value of
+another register, or a ``READOUT`` write ends without ``apb_pslverr`` and no readout runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 20 40
+   :widths: 12 20 18 22 28
 
    * - Revision
      - Releases
      - ``ID``
      - ``STATUS`` bit 5
+     - First core-register access after an APB reset
    * - 1
      - 1.0 and 1.1
      - 0x5747_0104
      - Reads 0
+     - May complete on a late answer
    * - 2
      - 1.2, 1.2.1 and 1.3
      - 0x5747_0204
      - ``SATURATED``
+     - May complete on a late answer
    * - 3
      - 1.4
      - 0x5747_0204
      - ``SATURATED``
+     - May complete on a late answer
+   * - 3
+     - 1.5
+     - 0x5747_0204
+     - ``SATURATED``
+     - Waits until the crossing is clear
 
-Everything else, ports and timing included, is the same in all three. This document describes revision 2,
-and so revision 3.
+Everything else, ports and timing included, is the same in all three. This document describes revision 3
+as released in 1.5, and so revision 2 in all but the APB reset.
 
 Clocks and resets
 -----------------
@@ -461,11 +477,16 @@ An APB reset alone:
 
 - holds ``apb_pready`` low from the second ``apb_clk`` edge after ``apb_rst_n`` falls (or the third, as
   above) until two ``apb_clk`` edges after it rises, so an access that starts in that time waits and then
-  completes normally. An access can still complete at the edges before the reset is seen;
+  completes normally. A requester that is not reset with the block may keep its access on the bus
+  through the reset, and the access then completes after the reset as one that starts in that time. An
+  access can still complete at the edges before the reset is seen;
 - sets ``CONTROL`` to its reset value, so both streams are enabled;
 - abandons a waiting access. A command whose request had been raised may or may not be carried out, and
   its outcome is not reported. A readout that the core had taken runs to its end. No command is carried
   out that was not written before the reset;
+- makes a core-register access that starts after the reset wait until the core has seen the abandoned
+  request fall, so that no late answer to it can complete the access. The access then completes with its
+  own value or outcome, at any ratio of the clocks;
 - leaves the core running, with its tiles, status and counters.
 
 Throughput

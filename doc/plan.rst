@@ -707,9 +707,11 @@ Revision 3
 
 Revision 3 (``dammam_wge_rev3``) is the 950 MHz part with every SRAM clock pin gated on its own port's
 accesses. Its RTL is revision 2's with ``eco/rev3.patch``, which changes only the three SRAM wrappers and
-their instances. The ports see no change in any cycle. It is laid out anew at a ``core_clk`` period of
-1.052 ns in release 1.1's outline, with the same pins and macro positions, and ``PART=rev3`` selects it in
-make, with ``flow/part_rev3.tcl`` on top of the 950 MHz part's settings.
+their instances, and, from release 1.5, ``eco/rev3_crossing.patch``, which clears the register crossing
+after an APB reset (Crossing after an APB reset, below). The gates change nothing at the ports. It is
+laid out anew at a ``core_clk`` period of 1.052 ns in release 1.1's outline, with the same pins and macro
+positions, and ``PART=rev3`` selects it in make, with ``flow/part_rev3.tcl`` on top of the 950 MHz part's
+settings.
 
 Clock-pin power
 ^^^^^^^^^^^^^^^
@@ -807,8 +809,18 @@ Clock tree
 
 The tree builder sees each gate's clock pin instead of the macro pin, and the flow hangs each gate on the
 register tree as it hangs the SRAM pins in the 850 MHz parts. The gate adds its delay to the pin's
-arrival, so the feed may climb two levels of the tree, instead of one, while the pins come later than every
-register (``clock_sram_feed_levels``).
+arrival, so the feed may climb up to three levels of the tree, instead of one
+(``clock_sram_feed_levels``). It climbs while the pins come later than the registers' mean by more than
+15 ps, the lead at which an early leaf is delayed (``clock_sram_feed_above``), where the other parts stop
+at the latest register. In release 1.5's first layout (R57) the latest register stood 55 ps above the
+mean on the placement's wires, and feeds held only under it left the routed SRAM pins up to 53 ps after
+the mean: 71.3 ps of skew and 1,588 hold buffers, 673 of them at SRAM inputs.
+
+Leaves that the placement's wires put more than 30 ps after their clock's mean are fed from one level
+nearer the root, where the paths into their registers keep 60 ps of setup slack
+(``clock_late_leaf_lead``). A clock gate is never passed: a late leaf behind a gate moves the gate's
+clock input up instead. With the SRAM feeds at the mean, the latest sinks of R61 were a spare flop two
+buffers below a row gate and the tile counter, whose gate hangs one buffer below its neighbours.
 
 Between R35 and R37, two 950 MHz layouts that differed only from the scan stitching on, skew moved by
 12 ps, the port-register offset by 17 ps and the hold buffers by 320. Record r31 names the causes: the
@@ -844,6 +856,35 @@ instead of the limits (``CLOCK_SKEW_TARGET``, ``PORT_OFFSET_TARGET``, ``HOLD_BUF
 No cell may drive nothing: cells that the repairs leave without a load are removed after them
 (``remove_unloaded``), and ``make PART=rev3 check-unloaded`` holds the final netlist to it.
 
+Crossing after an APB reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An APB reset drops the request at one edge, whatever the core has seen of it. A request that the core's
+synchronizer has already sampled is then taken late, and in revisions 1 and 2 its acknowledge can cross
+back after ``ACCESS_WAIT`` has seen both acknowledges at 0 and raised the next request, which then
+completes on it. Those revisions also return the select and command bits to their reset values, so the
+late take reads ``STATUS``. With ``core_clk`` faster than about 1.3 times the frequency of ``apb_clk`` the
+late acknowledge is always seen before the wait ends, so the parts at their own clocks never show it.
+
+From release 1.5, revision 3 clears the crossing before the next request. The reset raises a flush level
+(``flush_request``), which crosses into the core through its own ``wge_sync`` and comes back three
+``core_clk`` edges later through another (``flush_delay``, ``flush_done_sync``). The request and the
+flush change at the same APB edge and pass through synchronizers of equal depth, so when the flush
+returns, the core's request synchronizer has seen the drop, even if it took the request one edge later
+than the flush, and any acknowledge or refusal of the dropped request has already risen. The APB side
+lowers the flush when it returns and raises no request until the return has fallen, by which time such a
+late answer has been seen rising and falling, or was too short to be seen at all. The select and command
+bits have no reset and load only while no flush runs, at least one edge before their request rises, so a
+late take reads the abandoned access's own bits.
+
+The flush runs in a core reset too, since its three registers have no reset, and it gives the request
+path known values at power-up in a four-state simulation, because it starts from a reset value and not
+from the unknown request. An access that is waiting for the flush is held in ``ACCESS_WAIT``, so the first
+core-register access after an APB reset can take up to about ten ``core_clk`` and five ``apb_clk`` cycles
+longer than others.
+Away from the reset nothing changes. A requester that keeps its access on the bus through the reset has
+it taken afterwards as a new access.
+
 Verification
 ------------
 
@@ -870,12 +911,24 @@ every later one read out exactly. ``make readout-mutant`` runs it at both period
 revision 2's RTL and on a mutant that holds ``pipeline_busy`` at 0, which every run must catch. Release
 1.3 caught that mutant at 1.052 ns only by running the test with seed 2, which the sweep replaced.
 
-Revision 3 runs the same testbench and patch as revision 2, on its RTL and its final netlist. Its ports
-match revision 2's in every cycle, so the testbench cannot see a gate that stays open, which only costs
-power: with the quantizer register file's write gate held open the bench still passes. An enable one
+Revision 3 runs the same testbench and patch as revision 2, on its RTL and its final netlist, with the
+tests that ``eco/rev3_tb.patch`` adds. The gates change nothing at its ports, so the testbench cannot see
+a gate that stays open, which only costs power: with the quantizer register file's write gate held open the bench still passes. An enable one
 cycle late drops accesses, which the bench sees only where a dropped access changes a result.
 ``make check-gating`` therefore binds a checker into the three SRAM wrappers that holds each
 macro clock pin to exactly the cycles of its port's accesses, on the workload run and a stall run, and
 sees it fail on a gate held open and on an enable one cycle late. No proof compares revision 3 with
 revision 2, since the macros' clock pins differ: their equality rests on the testbench, while the final
 netlist is proved equal to revision 3's own RTL.
+
+Revision 3's run ``test=apb_reset`` ends with a sweep across the register crossing. From an idle engine
+whose three core registers read different values, a ``STATUS`` read is followed at once by a ``TILES``
+read, and ``apb_rst_n`` falls for two or three cycles at 216 points across that read, at ``core_clk``
+5.003 and 20.011 ns against ``apb_clk`` at 5 ns, the points stepped through four phases of the core
+clock. After each reset one of three accesses follows: a ``READOUT`` write, which must be accepted and
+read out exactly once, a read of ``ACC_CYCLES``, or the read held on the bus through the reset, which
+must return its own register's value. ``make check-apb-reset`` runs it on revision 3 and on revision 3's
+RTL without the mend, where it must fail. ``make check-crossing-resets`` runs a testbench of the register
+block alone that sweeps an APB reset and a short core reset, each of two or three cycles, across a
+waiting read at nine ``core_clk`` periods from 1.052 to 20.011 ns: the next access must be refused or
+return its own value, and revision 2's block must fail.

@@ -595,6 +595,96 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 2 tracks
      - 0
      - 16,388 (59.6%)
+   * - R56
+     - trial
+     - Revision 3 with a first crossing mend, final layout, own checks, and a sign-off that failed its record only
+     - +36.7
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 16,388 (59.6%)
+   * - R57
+     - 2ab9136, trial
+     - Revision 3 with the flush, release 1.4's settings: skew 71.3 ps, 1,588 hold buffers
+     - +41.2
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 16,388 (59.6%)
+   * - R58
+     - 2ab9136, trial
+     - R57 with three levels for the SRAM feeds, unchanged
+     - +41.2
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 16,388 (59.6%)
+   * - R59
+     - 2ab9136, trial
+     - SRAM feeds bounded at the mean: skew 65.3 ps, 1,153 hold buffers
+     - +45.0
+     - 0
+     - +2.3
+     - 
+     - 0
+     - 16,388 (59.6%)
+   * - R60
+     - 2ab9136, trial
+     - R59 with an early-leaf lead of 10 ps: 64.9 ps, 1,235
+     - +28.0
+     - 0
+     - +10.3
+     - 
+     - 0
+     - 16,388 (59.6%)
+   * - R61
+     - 2ab9136, trial
+     - R59 with three levels: 71.3 ps, 840
+     - +38.4
+     - 0
+     - +10.3
+     - 
+     - 0
+     - 16,388 (59.6%)
+   * - R62
+     - 2ab9136, trial
+     - R61 with late leaves fed up past buffers: 66.2 ps, 870
+     - +24.8
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 16,388 (59.6%)
+   * - R63
+     - 2ab9136, trial
+     - R62 with a builder skew target of 30 ps, unchanged
+     - +24.8
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 16,388 (59.6%)
+   * - R64
+     - 3b719f7
+     - Revision 3's final layout in release 1.5, own checks, crossing checks, final equivalence: 62.5 ps, 865
+     - +26.6
+     - 0
+     - +11.0
+     - 1 track
+     - 0
+     - 16,388 (59.6%)
+   * - R65
+     - 3b719f7
+     - Revision 3, whole sign-off of R64 with ``--record``
+     - +36.7
+     - 0
+     - +10.6
+     - 1 track
+     - 0
+     - 16,388 (59.6%)
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -692,6 +782,12 @@ R40 to R51 are revision 3's runs and the 950 MHz part's corrected checks, record
 ``r40-revision-3.rst``. R44 to R47 were trials of the revision 3 flow before its commit, and R48 is its
 final layout, which that commit's message calls R44. The flow's slack columns of R45 to R48 are on the
 flow's extraction.
+
+R56 to R67 are release 1.5's runs, recorded in ``r56-release-1.5.rst``. R56 to R63 were trials of
+revision 3 with the crossing mend: R56 with a first mend that was dropped, and R57 to R63 with the flush
+of 2ab9136 and clock tree settings before their commit, each row naming the skew and hold buffers that
+decided it. R64 is revision 3's final layout and R65 its whole sign-off. The flow's slack columns of R56
+to R64 are on the flow's extraction, and the global router's overflow was read for R64 alone.
 
 R52 to R55 are release 1.4's runs, recorded in ``r52-release-1.4.rst``: ``make signoff`` on fresh clones
 with empty build folders, which rebuilt release 1.1's layout to the bytes of its record, revision 2's to

@@ -21,23 +21,34 @@ halos, the feeder (green), array (cyan) and drain (magenta) cells, the decap cel
 cell clusters (red rings), and the pins coloured by interface. The 950 MHz part's picture is
 `runs/layout_950.png`, and revision 2's, with the spares and wires of its change, `runs/layout.png`.
 
-**Status: release 1.4, revision 3.** Revision 3 is the 950 MHz part with each of the 14 SRAM clock pins
+**Status: release 1.5, revision 3.** Revision 3 is the 950 MHz part with each of the 14 SRAM clock pins
 gated on its own port's accesses (*Dammam-WGE interface*, section Revisions). The kit's macro views
 charge every clock edge, so the gates bring the workload power from 71.2 mW to 46.6 mW, under its goal of
 50.0 mW, in the kit's model. A production SRAM stops its own clock when it is not enabled, so on silicon
 the saving would be smaller. Its RTL is revision 2's with `eco/rev3.patch`, which changes only the three
-SRAM wrappers, and its settings stand in `flow/part_rev3.tcl` on top of the 950 MHz part's: each gate is
-fixed beside its pin, the gates rather than the macro pins hang on the register tree, and the cells that
-the repairs leave driving nothing are removed. Its ports see no change in any cycle, and its equality
-with revision 2 rests on the testbench and on `make check-gating`, since the macros' clock pins differ.
-Release 1.1, revision 2 and the 950 MHz part stay as they were, and `make signoff` rebuilds them to their
-records and signs off all four configurations.
+SRAM wrappers, and `eco/rev3_crossing.patch`, which mends the register crossing after an APB reset. Its
+settings stand in `flow/part_rev3.tcl` on top of the 950 MHz part's: each gate is fixed beside its pin,
+the gates rather than the macro pins hang on the register tree, held near the registers' mean arrival,
+the latest leaves are fed from one level higher, and the cells that the repairs leave driving nothing are
+removed. The gates change nothing at the ports, and that part of its equality with revision 2 rests on
+the testbench and on `make check-gating`, since the macros' clock pins differ.
 
-Release 1.4 also corrects the 950 MHz part's hand-off: its netlist leaves git, every path report names the
+Release 1.5 mends revision 3's register crossing. An APB reset drops a waiting request while the core may
+still take it, and with `core_clk` slower than about 1.3 times the frequency of `apb_clk` the core's late
+answer completed the next core-register access: a read returned another register's value, or a `READOUT`
+write ended without `apb_pslverr` and no readout ran. Revision 3 now flushes the crossing after the reset,
+so the first core-register access after it waits until no answer to the abandoned request can arrive.
+Its testbench gains a sweep of APB resets across waiting reads at 5 and 20 ns core clocks, and its layout
+was made anew from synthesis (R64, signed off by R65). Release 1.1, revision 2 and the 950 MHz part keep
+the fault, which none of them shows at its own core clock, and stay as they were: `make signoff` rebuilds
+them to their records and signs off all four configurations.
+
+Release 1.4 corrected the 950 MHz part's hand-off: its netlist left git, every path report names the
 period file and the extraction that it read, the CLEAR cover and the four-state reset simulation run at
 each part's period, the readout test sweeps `READOUT` across the end of the drain with seed 1 in every
 part's list, and sign-off's own worst paths of each part's release run are committed in
-`runs/signoff_paths/`. Release 1.4 is commit 8cb4dc2, which `make signoff` on a fresh clone signed off
+`runs/signoff_paths/`. Its revision 3 hand-off checksums (`runs/release-1.4.sha256`) are those of the
+layout before the crossing mend, which release 1.5 replaces. Release 1.4 is commit 8cb4dc2, which `make signoff` on a fresh clone signed off
 for all four configurations (R54) and whose release run of revision 3 passed (R55). Its record,
 [runs/r52-release-1.4.rst](runs/r52-release-1.4.rst), holds the release runs, a table of the 950 MHz part
 against revision 3 and revision 3's hand-off checksums; only the record came after that commit.
@@ -48,29 +59,40 @@ commits 31edf2f and 7b1309e. Its own checks ran the four-state reset simulation 
 
 These items are listed but do not fail:
 
-- Four mutants survive in every configuration (26, 96, 106 and 108, R42), as explained in `runs/`.
+- Four mutants survive in every configuration (26, 96, 106 and 108, R42), as explained in `runs/`. In
+  revision 3's draw since release 1.5 the first of them, the lost reset of row 0's `c1_valid`, is number
+  28 (R65).
 - A mutant in which `CLEAR` wins over a saturation in the same cycle dies only on the RTL's assertion.
   The testbench's own checks can't see it from the ports, because the specification fixes the latency of
   neither the saturation nor the `CLEAR`.
 - The 950 MHz part passes its clock skew, port register offset and hold buffer limits with little to
-  spare (77.1 of 80 ps, 41.7 of 50 ps, 1,490 of 1,500). Revision 3 keeps its own targets, with 56.0 of
-  65 ps, 22.5 of 30 ps and 1,042 of 1,150 (R48).
+  spare (77.1 of 80 ps, 41.7 of 50 ps, 1,490 of 1,500). Revision 3 keeps its own targets, with 62.5 of
+  65 ps, 15.4 of 30 ps and 865 of 1,150 (R64).
 - The 950 MHz part's final netlist has eleven cells that drive nothing and release 1.1's four, left by
   the scan stitching (integration notes, section 950 MHz part). Revision 3 has none.
 - In release 1.1 and revision 2, 30 of the 31 spare flops sit behind clock gates, and the only
   free-running one is in use. Of the 62 spare flops of the 950 MHz part, 29 are gated and 33
   free-running, and of revision 3's, 27 and 35: a cluster's first flop takes the clock of the register
   nearest the cluster, and in revision 3's placement that register is free-running for one more array
-  cluster and one more control cluster (R52, the spare report of each final layout).
-- Sign-off's `rtl` check is not a full proof in any part: it leaves 384 to 395 of about 18,240 compare
-  points of the final netlist against the RTL, among them the array's products and the drain's sums, to 20,000
-  random cycles (R52). The project's own proof of a final netlist (`make final-equivalence`) is complete, with
-  `scan_en` at 0, and `make signoff` runs it on revision 3's alone (R52).
+  cluster and one more control cluster (R52 and R64, the spare report of each final layout).
+- Sign-off's `rtl` check is not a full proof in any part: it leaves 384 to 398 of about 18,250 compare
+  points of the final netlist against the RTL, among them the array's products and the drain's sums, to
+  20,000 random cycles (R52, R65). The project's own proof of a final netlist (`make final-equivalence`) is
+  complete, with `scan_en` at 0, and `make signoff` runs it on revision 3's alone (R52).
+- Release 1.1, revision 2 and the 950 MHz part keep the register crossing's fault after an APB reset
+  (*Dammam-WGE interface*, section Revisions). The integration notes say how long a driver of those parts
+  should wait after an APB reset if its `core_clk` can run slower than about 1.3 times `apb_clk`'s
+  frequency. That wait is reasoned from the design, and no committed test checks it.
+- In revision 3 the first core-register access after an APB reset takes up to about ten `core_clk` and
+  five `apb_clk` cycles longer than others. A read that the requester abandons at an APB reset can leave
+  its value on `apb_prdata` until the block sees the reset, in every part (review row R79).
 - The flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners.
   Sign-off times it with the SS values.
 - The SRAM figures, and with them every power figure, are estimates on the kit's abstract macro views.
 
-The records are [runs/r40-revision-3.rst](runs/r40-revision-3.rst) for revision 3's runs and the 950 MHz
+The records are [runs/r56-release-1.5.rst](runs/r56-release-1.5.rst) for release 1.5, with revision 3's
+crossing mend, its new layout and the release runs, [runs/r52-release-1.4.rst](runs/r52-release-1.4.rst)
+for release 1.4, [runs/r40-revision-3.rst](runs/r40-revision-3.rst) for revision 3's first runs and the 950 MHz
 part's corrected checks, [runs/r31-950-mhz.rst](runs/r31-950-mhz.rst) for the 950 MHz part's runs,
 [runs/r38-release-1.3.rst](runs/r38-release-1.3.rst) for release 1.3, with a table of revision 2 against
 the 950 MHz part and the hand-off files' checksums,
@@ -81,36 +103,37 @@ against revision 2, the rerouted nets and the hand-off files' checksums.
 
 ## Revision 3: targets and results
 
-Measured figures come from R48, revision 3's final layout, with the project's own checks on it, and from
-R49, the whole sign-off of that layout (SIGNOFF PASS, 30 checks passed), which wrote its rows of
-`runs/signoff.csv`. Sign-off's own worst paths of R49 are in
-[runs/signoff_paths/r49_dammam_wge_rev3.txt](runs/signoff_paths/r49_dammam_wge_rev3.txt), and the
+Measured figures come from R64, revision 3's final layout in release 1.5, with the project's own checks
+on it, and from R65, the whole sign-off of that layout (SIGNOFF PASS, 30 checks passed), which wrote its
+rows of `runs/signoff.csv`. Sign-off's own worst paths of R65 are in
+[runs/signoff_paths/r65_dammam_wge_rev3.txt](runs/signoff_paths/r65_dammam_wge_rev3.txt), and the
 routed reports by path group, on the flow's extraction, in `views_rev3/timing/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, `func` | 1.052 ns (950 MHz), setup slack >= 0 | +40.2 ps, group `core_clk`, cell (1,5)'s `product_exp[2]` into its `accumulator[22]` | R49, sign-off `setup/func/SS` |
-| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +50.5 ps, sign-off's own report | R49 |
-| Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,780 ps | R49, sign-off `setup/scan/SS` |
-| Hold, both modes | >= 0 | +9.4 ps at FF, +21.7 ps at SS | R49, sign-off `hold` |
-| Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 54.1 and 114.9 ps that the crossings allow on sign-off's extraction | R49, `make PART=rev3 scan-skew`, `views_rev3/scan_skew.txt` |
-| Clock insertion delay, latest sink with the late derate | <= 350 ps | 268.4 ps SS, 175.0 ps FF | R48, own check |
-| Clock skew among the late arrivals, registers and SRAM clock pins | <= 80 ps, revision 3's target 65 ps | 56.0 ps SS, 51.4 ps FF | R48, own check |
-| Skew among each array cell's loop registers | <= 15 ps at SS | 2.1 ps, cell (2,7) | R48, own check |
-| Port registers from the mean arrival | <= 50 ps, target 30 ps | 22.5 ps SS, 12.2 ps FF, at `u_grad_out.entry_valid[1]` | R48, own check |
-| Hold buffers | <= 1,500, target 1,150 | 1,042 (371 at SRAM inputs, 67 at scan inputs) | R48, own check |
-| SLVT share | <= 25% of instances | 9.12% of 40,388 logic cells | R48, own check |
-| Cells that drive nothing | none | none | R48, `make PART=rev3 check-unloaded` |
-| Macro clock pins against their ports' accesses | each pin clocked in exactly its port's access cycles | 14 pins, workload and stall runs, no mismatch; a gate held open and an enable one cycle late fail | R43, `make check-gating` |
-| Die area and pins | <= 17,523 um2, release 1.1's pins | 17,522.6 um2; all 502 pins equal to revision 2's | R48, `make PART=rev3 check-pins` |
-| Static IR drop per rail, fed at three points per strap | <= 3% | 1.06% VDD, 1.07% VSS | R49, sign-off `ir` |
-| The same, fed at the strap ends alone | <= 3% | 1.82% VDD, 1.82% VSS | R48, `make PART=rev3 signoff-edge-feed` |
-| Power at the workload, typical corner | <= 50.0 mW | 46.6 mW (predicted 46.9 mW): 8.6 mW in standard cells, 2.7 mW in the clock tree and 35.3 mW in the nine macros (12.8 mW from their Liberty, 22.5 mW assumed), an estimate on the kit's macro views | R49, sign-off `power`, `make PART=rev3 power-split` |
-| Equivalence | final netlist equal to the RTL | proved with `scan_en` at 0 by the project's proof; sign-off's `rtl` check passes with 384 of 18,251 compare points on random cycles | R48, `make PART=rev3 final-equivalence`; R49, sign-off `rtl` |
-| Multiply-accumulates per cycle, cycles per tile | >= 32, <= 272 | 32.0, 272 | R49 |
-| Cells | at most 100,000 | 36,175 synthesized, 40,388 placed logic cells, and 496 spare and tie cells in 31 clusters | R49, R48 |
-| DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R49 |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | passed; 29 of 30 and 17 of 20 killed | R49, R42 |
+| Core clock at SS, `func` | 1.052 ns (950 MHz), setup slack >= 0 | +36.7 ps, group `core_clk`, row 2's error mantissa into cell (2,5)'s `product[14]` | R65, sign-off `setup/func/SS` |
+| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +37.1 ps, sign-off's own report | R65 |
+| Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,869 ps, `apb_rst_n` through the test bypass to `apb_prdata[16]` | R65, sign-off `setup/scan/SS` |
+| Hold, both modes | >= 0 | +10.6 ps at FF, +27.0 ps at SS | R65, sign-off `hold` |
+| Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 52.2 and 121.5 ps that the crossings allow on sign-off's extraction | R65, `make PART=rev3 scan-skew`, `views_rev3/scan_skew.txt` |
+| Clock insertion delay, latest sink with the late derate | <= 350 ps | 283.3 ps SS, 175.0 ps FF | R64, own check |
+| Clock skew among the late arrivals, registers and SRAM clock pins | <= 80 ps, revision 3's target 65 ps | 62.5 ps SS, 52.1 ps FF | R64, own check |
+| Skew among each array cell's loop registers | <= 15 ps at SS | 2.1 ps, cell (0,0) | R64, own check |
+| Port registers from the mean arrival | <= 50 ps, target 30 ps | 15.4 ps SS at `u_act_in.skid_beat[55]`, 8.5 ps FF | R64, own check |
+| Hold buffers | <= 1,500, target 1,150 | 865 (117 at SRAM inputs, 87 at scan inputs) | R64, own check |
+| SLVT share | <= 25% of instances | 5.96% of 40,488 logic cells | R64, own check |
+| Cells that drive nothing | none | none | R64, `make PART=rev3 check-unloaded` |
+| Macro clock pins against their ports' accesses | each pin clocked in exactly its port's access cycles | 14 pins, workload and stall runs, no mismatch; a gate held open and an enable one cycle late fail | R64, `make check-gating` |
+| Register crossing after an APB reset | no access completes on another request's answer | 216 points of the testbench's sweep pass, and fail without the mend; 193,772 points of both resets in the register block's own testbench pass, and revision 2's block fails 85 | R64, `make check-apb-reset`, `make check-crossing-resets` |
+| Die area and pins | <= 17,523 um2, release 1.1's pins | 17,522.6 um2; all 502 pins equal to revision 2's | R64, `make PART=rev3 check-pins` |
+| Static IR drop per rail, fed at three points per strap | <= 3% | 1.06% VDD, 1.07% VSS | R65, sign-off `ir` |
+| The same, fed at the strap ends alone | <= 3% | 1.82% VDD, 1.81% VSS | R64, `make PART=rev3 signoff-edge-feed` |
+| Power at the workload, typical corner | <= 50.0 mW | 46.6 mW (predicted 46.9 mW): 8.6 mW in standard cells, 2.7 mW in the clock tree and 35.3 mW in the nine macros (12.8 mW from their Liberty, 22.5 mW assumed), an estimate on the kit's macro views | R65, sign-off `power`, `make PART=rev3 power-split` |
+| Equivalence | final netlist equal to the RTL | proved with `scan_en` at 0 by the project's proof; sign-off's `rtl` check passes with 398 of 18,278 compare points on random cycles | R64, `make PART=rev3 final-equivalence`; R65, sign-off `rtl` |
+| Multiply-accumulates per cycle, cycles per tile | >= 32, <= 272 | 32.0, 272 | R65 |
+| Cells | at most 100,000 | 36,041 synthesized, 40,488 placed logic cells, and 496 spare and tie cells in 31 clusters | R65, R64 |
+| DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R65 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of 570 lines and 242 branches; 29 of 30 and 17 of 20 killed | R65 |
 
 ## The 950 MHz part: targets and results
 
@@ -274,7 +297,8 @@ The test command, which CI runs, is:
 
 It covers revision 3 in full: the SRAM macro derates in every constraint file and in its hand-off SDCs,
 its pins against revision 2's, the sign-off command's function checks (lock, design, bench, coverage and
-mutants) on its RTL, the clock gating check (`make check-gating`), the CLEAR cover at 1.052 ns, synthesis
+mutants) on its RTL, the clock gating check (`make check-gating`), the crossing checks after an APB reset
+(`make check-apb-reset`, `make check-crossing-resets`), the CLEAR cover at 1.052 ns, synthesis
 and the layout flow through global placement with the flow's checks, the equivalence proof of the placed
 netlist against its RTL, the early sign-off on the placed DEF and the floorplan and scan check. Of the
 released parts, whose RTL and layouts are frozen, CI keeps the macro derates of their constraints and
@@ -298,10 +322,12 @@ parts' files keep the checksums of their records. Other targets:
 | `make eco-views`, `make eco-timing-reports` | The same views and reports as for release 1.1, of revision 2's routed database in `build/eco/layout/`, into `build/eco/final/` |
 | `make handoff` | Copies revision 2's text views and timing reports into `views/`, which sign-off holds equal to a rebuild |
 | `make PART=950 handoff`, `make PART=rev3 handoff` | Copies the part's text views, timing reports, spare lists and scan-mode skew into `views_950/` or `views_rev3/` |
-| `make signoff` | Everything from a clean checkout, in three lanes side by side (logs `build/signoff_lane_PART.log`): release 1.1's layout and revision 2's ECO with the whole sign-off of each (`signoff/dammam_wge.toml`, `signoff/dammam_wge_rev2.toml`), their checksums, own checks, CLEAR cover, readout sweep, rerouted nets, scan-mode skew and strap-end drop; the 950 MHz part (`signoff/dammam_wge_950.toml`) with its checksums; and revision 3 (`signoff/dammam_wge_rev3.toml`) with its gating check, unloaded cells and final equivalence. Each 950 MHz lane runs the own checks, CLEAR cover, Liberty, pin access, scan-mode skew held to its committed copy, pins and strap-end drop. It ends with each lane's final lines |
+| `make signoff` | Everything from a clean checkout, in three lanes side by side (logs `build/signoff_lane_PART.log`): release 1.1's layout and revision 2's ECO with the whole sign-off of each (`signoff/dammam_wge.toml`, `signoff/dammam_wge_rev2.toml`), their checksums, own checks, CLEAR cover, readout sweep, rerouted nets, scan-mode skew and strap-end drop; the 950 MHz part (`signoff/dammam_wge_950.toml`) with its checksums; and revision 3 (`signoff/dammam_wge_rev3.toml`) with its gating check, crossing checks, unloaded cells and final equivalence. Each 950 MHz lane runs the own checks, CLEAR cover, Liberty, pin access, scan-mode skew held to its committed copy, pins and strap-end drop. It ends with each lane's final lines |
 | `make check-release-1.1` | Release 1.1's database, DEF, GDS, netlist and SPEFs, as rebuilt here, against the checksums of its record (`runs/release-1.1.sha256`) |
 | `make check-release-1.2`, `make PART=950 check-release-1.3` | Revision 2's 16 hand-off files against release 1.2's checksums, and the 950 MHz part's 20 against release 1.3's (R37's), each path report without the two lines that this release added to its head (`runs/release-1.2.sha256`, `runs/release-1.3.sha256`), then the check on broken copies |
 | `make check-gating` | Revision 3's RTL with a checker bound into the SRAM wrappers that holds each of the 14 macro clock pins to its port's access cycles on the workload and a stall run, then the same on a gate held open and on an enable one cycle late, which must fail |
+| `make check-apb-reset` | Revision 3's `apb_reset` run, whose crossing sweep must pass, and the same run on revision 3's RTL without `eco/rev3_crossing.patch`, which must fail in the sweep |
+| `make check-crossing-resets` | The register block alone in its own testbench, with an APB reset and a short core reset swept across a waiting read at nine `core_clk` periods: revision 3's block must pass and revision 2's must return wrong values |
 | `make readout-mutant` | The readout test at 1.176 and 1.052 ns with seeds 1 and 2 on revision 2's RTL, and on the mutant that holds `pipeline_busy` at 0, which every run must catch |
 | `make check-unloaded` | The cells of the part's final netlist that drive nothing, spares aside |
 | `make final-equivalence` | The equivalence proof of the part's final netlist against its RTL |
@@ -326,7 +352,8 @@ command, which is the project's sign-off, ngspice for `make decap-table`, and th
 simulation and equivalence tools that [tools/README.rst](tools/README.rst) names with their versions. Build
 results go to `build/`.
 
-Release 1.4 is the commit that its record, `runs/r52-release-1.4.rst`, names, and it adds revision 3.
+Release 1.5 is the commit that its record, `runs/r56-release-1.5.rst`, names, and it mends revision 3's
+register crossing and lays revision 3 out anew. Release 1.4 is commit 8cb4dc2, and it adds revision 3.
 Release 1.3 is commit c40aea6, which adds the 950 MHz part and leaves release 1.1's and revision 2's
 files unchanged. Its documents are those of the later commits 31edf2f and 7b1309e. Releases 1.2 and
 1.2.1 are revision 2, built by `make eco` on release 1.1's database, which `make signoff` rebuilds from
@@ -346,12 +373,12 @@ because the limits have gained the 66.4 mW bound since that release.
 |---|---|
 | `doc/` | The specification (`interface.rst`), the plan with floorplan and clocking (`plan.rst`), the integration notes (`integration.rst`) and the design review (`design_review.rst`) |
 | `rtl/` | The RTL, one module per file, and `rtl/models/`, the simulation models of the macros and kit cells |
-| `model/`, `tb/`, `tests/` | The bit-exact reference model, the testbench, the generated test cases, and `tb/pending`, the list of open items |
+| `model/`, `tb/`, `tests/` | The bit-exact reference model, the testbench, the generated test cases, the own checks' benches and patches, and `tb/pending`, the list of open items |
 | `constraints/` | Constraints for the `func` and `scan` modes and the flow's own, and each part's core clock period (`period_850.sdc`, `period_950.sdc`, `period_rev3.sdc`) |
 | `flow/` | One script per layout stage, the flow's settings, each part's own settings (`part_850.tcl`, `part_950.tcl`, `part_rev3.tcl`) and the decap capacitance table |
 | `scripts/` | The project's own checks and reports |
 | `signoff/` | The sign-off configurations of release 1.1, revision 2, the 950 MHz part and revision 3 with their shared settings, the strap-end drop analysis and the locked limits of each |
-| `eco/` | Revision 2: the patches to the RTL, the model and the testbench, the plan that maps the change onto spare cells, and the ECO script; and revision 3's patch to the SRAM wrappers (`rev3.patch`) |
+| `eco/` | Revision 2: the patches to the RTL, the model and the testbench, the plan that maps the change onto spare cells, and the ECO script; and revision 3's patches: the SRAM wrappers (`rev3.patch`), the register crossing (`rev3_crossing.patch`) and the tests that its testbench adds (`rev3_tb.patch`) |
 | `views/` | Revision 2's hand-off text views: LEF, SS and FF Liberty of both modes, SDC for each mode and corner, and the routed timing reports |
 | `views_950/`, `views_rev3/` | The 950 MHz part's and revision 3's hand-off views: the same files, the spare lists and the scan-mode skew between the clock pins. Their netlists, GDS and SPEFs are built by `make PART=950 views` and `make PART=rev3 views` |
 | `runs/` | The table of runs, a record of each run that decided something, the release records' checksums, and sign-off's own worst paths of the release runs (`runs/signoff_paths/`) |

@@ -8,6 +8,11 @@ checks, and R65 its whole sign-off, which wrote revision 3's rows of ``runs/sign
 runs are R66, ``make signoff`` on a fresh clone of the release commit with an empty build folder, and
 R67, ``signoff run signoff/dammam_wge_rev3.toml --release`` on R66's build.
 
+The release commit is 5163d1a. It holds every document of the release and the record of R56 to R65.
+Only R66 and R67 in this record and in the run table, sign-off's own worst paths of R66
+(``runs/signoff_paths/r66_*.txt``), revision 3's hand-off checksums (``runs/release-1.5.sha256``) and the
+README's sentence that names the commit came after it.
+
 The fault
 ---------
 
@@ -253,6 +258,37 @@ the record not compared because it was written. Its own worst paths are in
 The workload run lasts 3,761.4 ns against 3,756.2 ns, because its first register access after the
 power-up reset now waits for the flush. The mutant that survives in the first draw is release 1.1's
 mutant 26, the lost reset of row 0's ``c1_valid``, which the edits renumbered 28.
+
+The release runs
+----------------
+
+R66 is ``make signoff`` on a fresh clone of 5163d1a with an empty build folder, in 51 min 27 s, all three
+lanes passing::
+
+    SIGNOFF PASS dammam_wge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dammam_wge_rev2: 32 passed; not applicable: antenna, levels
+    check-release-1.1: PASS
+    check_record: PASS, 16 files match runs/release-1.2.sha256
+    SIGNOFF PASS dammam_wge_950: 31 passed; not applicable: frozen, antenna, levels
+    check_record: PASS, 20 files match runs/release-1.3.sha256
+    SIGNOFF PASS dammam_wge_rev3: 31 passed; not applicable: frozen, antenna, levels
+    apb_reset_crossing: PASS, 216 points pass on build/rev3/src and the unmended RTL fails: ...
+    crossing_resets: PASS, 193772 points pass on build/rev3/src and build/eco/src returns 85 wrong values
+    equivalence: PASS
+    check-scan-skew-view: PASS, views_rev3/scan_skew.txt equals build/scan_skew_rev3/summary.txt
+    signoff-part: PART=rev3 PASS
+
+Every lane's own checks, CLEAR cover, Liberty, pin access and pin checks passed, the readout sweep
+killed its mutant in 4 of 4 runs, and the strap-end drop was 1.82% and 1.81% for revision 3, 2.21% for
+the 950 MHz part and 2.05% for release 1.1 and revision 2. Revision 3's sign-off compared its figures
+with R65's record and passed, and its 20 hand-off files equal R64's bytes in the main build
+(``runs/release-1.5.sha256``, checked with ``scripts/check_record.py``). Sign-off's own worst paths of
+the four configurations are in ``runs/signoff_paths/r66_*.txt``: revision 3's equal R65's, and the other
+three equal R54's.
+
+R67 is ``signoff run signoff/dammam_wge_rev3.toml --release`` on R66's build: SIGNOFF PASS, 31 passed,
+in 20 min 57 s. CI (``.ci/run`` with an empty HOME on a fresh clone of 5163d1a) passed in 10 min 47 s,
+with 6 s for the two crossing checks.
 
 What failed or went unchecked
 -----------------------------

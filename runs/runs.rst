@@ -685,6 +685,24 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 1 track
      - 0
      - 16,388 (59.6%)
+   * - R66
+     - 5163d1a
+     - ``make signoff`` on a fresh clone: all four configurations signed off, checksums held
+     - +36.7
+     - 0
+     - +10.6
+     - 1 track
+     - 0
+     - 16,388 (59.6%)
+   * - R67
+     - 5163d1a
+     - Release run of revision 3 (``--release``)
+     - +36.7
+     - 0
+     - +10.6
+     - 1 track
+     - 0
+     - 16,388 (59.6%)
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -787,7 +805,8 @@ R56 to R67 are release 1.5's runs, recorded in ``r56-release-1.5.rst``. R56 to R
 revision 3 with the crossing mend: R56 with a first mend that was dropped, and R57 to R63 with the flush
 of 2ab9136 and clock tree settings before their commit, each row naming the skew and hold buffers that
 decided it. R64 is revision 3's final layout and R65 its whole sign-off. The flow's slack columns of R56
-to R64 are on the flow's extraction, and the global router's overflow was read for R64 alone.
+to R64 are on the flow's extraction, and the global router's overflow was read for R64 alone. R66 and
+R67 are the release runs on the release commit 5163d1a, with revision 3's slack in their rows.
 
 R52 to R55 are release 1.4's runs, recorded in ``r52-release-1.4.rst``: ``make signoff`` on fresh clones
 with empty build folders, which rebuilt release 1.1's layout to the bytes of its record, revision 2's to

@@ -41,7 +41,9 @@ so the first core-register access after it waits until no answer to the abandone
 Its testbench gains a sweep of APB resets across waiting reads at 5 and 20 ns core clocks, and its layout
 was made anew from synthesis (R64, signed off by R65). Release 1.1, revision 2 and the 950 MHz part keep
 the fault, which none of them shows at its own core clock, and stay as they were: `make signoff` rebuilds
-them to their records and signs off all four configurations.
+them to their records and signs off all four configurations. Release 1.5 is commit 5163d1a, which
+`make signoff` on a fresh clone signed off for all four configurations (R66) and whose release run of
+revision 3 passed (R67); only its record's release runs, the checksums and the excerpts came after it.
 
 Release 1.4 corrected the 950 MHz part's hand-off: its netlist left git, every path report names the
 period file and the extraction that it read, the CLEAR cover and the four-state reset simulation run at

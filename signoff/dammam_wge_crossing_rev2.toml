@@ -1,7 +1,8 @@
 # Qualified crossings of revisions 1 and 2
 
 # An APB reset alone drops a raised request and returns its qualifiers to their reset values at one
-# edge, while the core may still take the request. Revision 3 keeps the request from release 1.5 on.
+# edge, while the core may still take the request. Revision 3 flushes the crossing after the reset from
+# release 1.5 on.
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.request_select", "u_apb_regs.request_readout", "u_apb_regs.request_clear"]

@@ -27,8 +27,9 @@
  
 +  // An APB reset drops the request whatever the core has seen of it, so the core may still take it
 +  // and answer late. The reset therefore raises a flush request, which the core returns only once its
-+  // request synchronizer has seen the drop and any answer to the dropped request has risen. Until the
-+  // flush has been returned and has fallen, no request rises and the qualifiers hold.
++  // request synchronizer has seen the drop and any answer to the dropped request has risen. The flush
++  // is a four-phase handshake of its own, and until it has been returned and the return has fallen, no
++  // request rises and the qualifiers hold.
 +  assign crossing_busy = flush_request | flush_done_sync;
 +
 +  // Load the qualifiers of an access that waits for the core, at least one edge before its request
@@ -54,21 +55,10 @@
 -      request_clear   <= 1'b0;
 +      control_enable <= 1'b1;
 +      request        <= 1'b0;
-+      flush_request  <= 1'b1;
  
        // Answer an access that is already on the bus and needs no core, so that it completes
        // at the first edge after the reset. The output AND keeps apb_pready low until then.
-@@ -151,15 +175,18 @@
-         access_data  <= 32'd0;
-       end
-     end else begin
-+      // End the flush once the core has returned it
-+      if (flush_done_sync) begin
-+        flush_request <= 1'b0;
-+      end
-+
-       case (access_state)
-         // Take an access in its setup cycle
+@@ -156,10 +180,8 @@
          ACCESS_IDLE: begin
            if (apb_psel) begin
              if (core_access & !core_in_reset) begin
@@ -81,7 +71,7 @@
              end else begin
                access_state <= ACCESS_DONE;
                access_ready <= 1'b1;
-@@ -169,13 +196,15 @@
+@@ -169,13 +191,15 @@
            end
          end
  
@@ -99,7 +89,30 @@
              access_state <= ACCESS_REQUEST;
              request      <= 1'b1;
            end
-@@ -236,6 +265,12 @@
+@@ -213,6 +237,22 @@
+     end
+   end
+ 
++  // Run the flush. A request rises only while the flush is idle, so a reset that drops one raises the
++  // flush at the same edge. A reset raises no flush while the last one's return is still high, and one
++  // that comes while a flush runs keeps it up, so a return can end only the flush that it answers:
++  // flush_request rises only while flush_done_sync reads 0, and falls only when it reads 1 out of reset.
++  always_ff @(posedge apb_clk) begin
++    if (!apb_rst_n) begin
++      if (flush_done_sync) begin
++        flush_request <= flush_request;
++      end else begin
++        flush_request <= 1'b1;
++      end
++    end else if (flush_done_sync) begin
++      flush_request <= 1'b0;
++    end
++  end
++
+   assign apb_pready  = access_ready;
+   assign apb_pslverr = access_error;
+   assign apb_prdata  = access_data;
+@@ -236,6 +276,12 @@
      .data_out (core_running)
    );
  
@@ -112,7 +125,7 @@
    // Bring the request and the enable into the core
    wge_sync u_request_sync (
      .clk      (core_clk),
-@@ -249,6 +284,20 @@
+@@ -249,6 +295,20 @@
      .data_out (enable)
    );
  

@@ -101,7 +101,7 @@ INPUTS_clock_tree := $(BUILD)/scan_chains/$(TOP).odb flow/clock_tree.tcl flow/sc
 INPUTS_global_route := $(BUILD)/clock_tree/$(TOP).odb flow/global_route.tcl flow/decap_cells.tsv constraints/flow.sdc $(COMMON)
 INPUTS_detail_route := $(BUILD)/global_route/$(TOP).odb flow/detail_route.tcl constraints/flow.sdc $(COMMON)
 INPUTS_fill := $(BUILD)/detail_route/$(TOP).odb flow/fill.tcl $(COMMON)
-INPUTS_eco := $(BUILD)/fill/$(TOP).odb flow/eco.tcl constraints/flow.sdc $(COMMON)
+INPUTS_eco := $(BUILD)/fill/$(TOP).odb flow/eco.tcl flow/clock_moves.tcl constraints/flow.sdc $(COMMON)
 
 $(BUILD)/%/inputs.sha256: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)

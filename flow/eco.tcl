@@ -30,24 +30,22 @@ proc extract_and_count {spef} {
 }
 set misses [extract_and_count $out_dir/routed.spef]
 
-# Repair on the extracted wires, then route the changed nets and fill again
-if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
-  # Remove the plain fillers by name. The tool's own filler removal takes the decap cells too, and the
-  # refill puts back plain fillers alone.
+# Remove the plain fillers by name. The tool's own filler removal takes the decap cells too, and the
+# refill puts back plain fillers alone.
+proc remove_fillers {} {
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $filler_cells} {
+    if {[[$inst getMaster] getName] in $::filler_cells} {
       odb::dbInst_destroy $inst
       incr removed
     }
   }
   puts "eco: $removed fillers removed"
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-  join_guides
-  detailed_placement
+}
+
+# Route the nets changed since the incremental session began
+proc route_changes {} {
+  global signal_layer_bottom signal_layer_top out_dir
   global_route -end_incremental
   detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
     -output_drc $out_dir/route_drc.rpt
@@ -55,6 +53,41 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
   if {$markers > 0} {
     error "$markers routing violations left after the ECO, listed in $out_dir/route_drc.rpt"
   }
+}
+
+# Even out the clock tree on the routed wires, where a part sets a lead. The placement's wires can put an
+# SRAM pin or a leaf tens of ps from where the routing does, so a sink that the routing leaves more than
+# the lead from the registers' mean moves by one stage. An early SRAM gate or leaf gets one buffer more
+# in front of it, and a late one takes its clock from one level nearer the root, where the setup slack of
+# the paths that the move shortens allows. Leaves that capture from the inputs stay early for their hold.
+set filled 1
+if {$clock_eco_lead ne ""} {
+  source flow/clock_moves.tcl
+  if {[llength $clock_moves]} {
+    remove_fillers
+    set filled 0
+    global_route -start_incremental
+    apply_clock_moves $clock_moves
+    join_guides
+    detailed_placement
+    route_changes
+    set misses [extract_and_count $out_dir/clock.spef]
+  }
+}
+
+# Repair on the extracted wires, then route the changed nets and fill again
+if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
+  if {$filled} {
+    remove_fillers
+    set filled 0
+  }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  join_guides
+  detailed_placement
+  route_changes
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
@@ -64,6 +97,11 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
   }
 } else {
   puts "eco: nothing to repair"
+  if {!$filled} {
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+  }
 }
 
 report_tns

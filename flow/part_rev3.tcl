@@ -16,6 +16,9 @@ set clock_sram_feed_above $clock_leaf_lead
 # The latest leaves, a spare flop's and the tile counter's among them, stood 40 ps after the mean behind
 # an extra buffer, so they skip one buffer where their capture slack allows
 set clock_late_leaf_lead [expr {2 * $clock_leaf_lead}]
+# The placement's wires put the SRAM pins up to 54 ps later than the routing does, and the registers 10 to
+# 18 ps, so the routed tree is evened out once more in the timing ECO
+set clock_eco_lead 25
 
 # Timing repair
 set remove_unloaded 1

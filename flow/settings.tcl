@@ -205,6 +205,9 @@ set clock_sram_wire_ps 0.5
 # where a part sets the lead, later than the registers' mean by more than that many ps
 set clock_sram_feed_levels 1
 set clock_sram_feed_above ""
+# Sinks that the routed wires leave more than this many ps from the registers' mean are moved by one
+# stage in the timing ECO, where a part sets it
+set clock_eco_lead ""
 
 # Timing repair
 # Cells that the repairs leave driving nothing are removed after them

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# APB reset across core reads
+# APB resets across core reads
 set -uo pipefail
 
 fail() {
@@ -8,12 +8,13 @@ fail() {
 }
 
 # Check the inputs
-for name in SIM_RUN SRC WORK UNMENDED_PATCHES; do
+for name in SIM_RUN SRC WORK UNMENDED_PATCHES FIRST_MEND_PATCHES; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
 design=design_rev3.json
 limit=${APB_RESET_TIMEOUT:-600}
-for file in "$SRC/rtl/files.f" "$SRC/tb/dammam_wge_tb.sv" $UNMENDED_PATCHES "$design"; do
+burst_periods="7.001 10.007"
+for file in "$SRC/rtl/files.f" "$SRC/tb/dammam_wge_tb.sv" $UNMENDED_PATCHES $FIRST_MEND_PATCHES "$design"; do
   [ -f "$file" ] || fail "no $file"
 done
 for folder in rtl model tb; do
@@ -44,12 +45,12 @@ sources() {
   echo "$tree/model/wge_model_pkg.sv" "$tree/tb/wge_tb_pkg.sv" "$tree/tb/dammam_wge_tb.sv"
 }
 
-# Run the apb_reset run on a tree into a log, leaving the exit status in $status
+# Run a bench run on a tree into a log, leaving the exit status in $status
 simulate() {
-  local label=$1 tree=$2 log=$3 start
-  echo "apb_reset_crossing: $label: $run +period_ns=$period on $tree"
+  local label=$1 tree=$2 log=$3 plusargs=$4 start
+  echo "apb_reset_crossing: $label: $plusargs +period_ns=$period on $tree"
   start=$EPOCHREALTIME
-  timeout "$limit" $SIM_RUN --top dammam_wge_tb $(sources "$tree") $run +period_ns="$period" > "$log" 2>&1
+  timeout "$limit" $SIM_RUN --top dammam_wge_tb $(sources "$tree") $plusargs +period_ns="$period" > "$log" 2>&1
   status=$?
   seconds=$(awk -v start="$start" -v stop="$EPOCHREALTIME" 'BEGIN { printf "%.1f", stop - start }')
   echo "apb_reset_crossing: $label: exit status $status in $seconds s"
@@ -75,12 +76,33 @@ sweep_points() {
   echo "$passed $points"
 }
 
-# Match the crossing sweep's failures, which name the core period, reset length and fall
+# Print the passed and checked trials of the burst sweeps in a log, or why they cannot be counted
+burst_points() {
+  local log=$1 line seen="" passed=0 points=0 total
+  while read -r line; do
+    if [[ $line =~ APB\ reset\ bursts,\ core_clk\ ([0-9.]+)\ ns:\ ([0-9]+)\ of\ ([0-9]+)\ trials\ passed ]]; then
+      seen="$seen ${BASH_REMATCH[1]}"
+      passed=$((passed + BASH_REMATCH[2]))
+      points=$((points + BASH_REMATCH[3]))
+    else
+      echo "unread burst line '$line'"
+      return 1
+    fi
+  done < <(grep 'APB reset bursts, ' "$log")
+  [ "${seen# }" = "$burst_periods" ] || { echo "burst sweeps at core_clk '${seen# }' in the log, not '$burst_periods'"; return 1; }
+  total=$(sed -n 's/.*APB reset bursts: \([0-9]*\) points checked.*/\1/p' "$log")
+  [ -n "$total" ] || { echo "no burst summary in the log"; return 1; }
+  [ "$total" -eq "$points" ] && [ "$points" -gt 0 ] || { echo "$total points in the summary, $points in the sweeps"; return 1; }
+  echo "$passed $points"
+}
+
+# Match the failures of the crossing and burst sweeps, which name the core period and the resets
 crossing_error='error: core_clk [0-9.]* ns, APB reset of [0-9]* cycles [0-9.]* ns into the'
+burst_error='error: core_clk [0-9.]* ns, APB resets [0-9]* and [0-9]* apb_clk cycles apart'
 
 # Run the mended RTL
 log=$WORK/mended.log
-simulate mended "$SRC" "$log"
+simulate mended "$SRC" "$log" "$run"
 [ "$status" -ne 124 ] || fail "the run on $SRC timed out after $limit s"
 [ "$status" -eq 0 ] || fail "the run on $SRC ended with exit status $status, see $log"
 verdict=$(grep '^BENCH ' "$log" | tail -1)
@@ -88,7 +110,10 @@ verdict=$(grep '^BENCH ' "$log" | tail -1)
 counts=$(sweep_points "$log") || fail "mended: $counts, see $log"
 read -r passed points <<< "$counts"
 [ "$passed" -eq "$points" ] || fail "mended: $passed of $points points passed, see $log"
-echo "apb_reset_crossing: mended: pass, $points points in 4 sweeps"
+counts=$(burst_points "$log") || fail "mended bursts: $counts, see $log"
+read -r burst_passed burst_checked <<< "$counts"
+[ "$burst_passed" -eq "$burst_checked" ] || fail "mended bursts: $burst_passed of $burst_checked trials passed, see $log"
+echo "apb_reset_crossing: mended: pass, $points points in 4 sweeps and $burst_checked burst trials at core_clk ${burst_periods// / and } ns"
 
 # Build revision 3 without the crossing mend
 unmended=$WORK/unmended
@@ -105,7 +130,7 @@ echo "apb_reset_crossing: unmended: $(wc -w <<< "$UNMENDED_PATCHES") patches app
 
 # Run the unmended RTL
 log=$WORK/unmended.log
-simulate unmended "$unmended" "$log"
+simulate unmended "$unmended" "$log" "$run"
 [ "$status" -ne 124 ] || fail "the run on the unmended RTL timed out after $limit s"
 [ "$status" -le 1 ] || fail "the run on the unmended RTL crashed with exit status $status, see $log"
 verdict=$(grep '^BENCH ' "$log" | tail -1)
@@ -115,4 +140,37 @@ first=$(grep -m1 'error:' "$log" | sed 's/^\[[^]]*\] //')
 grep -m1 'error:' "$log" | grep -q "$crossing_error" || fail "the unmended RTL fails outside the crossing sweep: $first"
 echo "apb_reset_crossing: unmended: fails as expected with $(grep -c "$crossing_error" "$log") crossing errors, the first: $first"
 
-echo "apb_reset_crossing: PASS, $points points pass on $SRC and the unmended RTL fails: $first"
+
+# Build revision 3 with the first mend, whose flush is a level
+first_mend=$WORK/first_mend
+mkdir -p "$first_mend"
+cp -r rtl model tb "$first_mend/"
+for patch in $FIRST_MEND_PATCHES; do
+  patch -s -p1 -d "$first_mend" --no-backup-if-mismatch < "$patch" || fail "$patch does not apply"
+done
+if diff -rq "$SRC/rtl" "$first_mend/rtl" > /dev/null; then
+  fail "the first mend's RTL is the same as that of $SRC"
+fi
+if diff -rq "$unmended/rtl" "$first_mend/rtl" > /dev/null; then
+  fail "the first mend's RTL is the same as the unmended RTL"
+fi
+cmp -s "$SRC/tb/dammam_wge_tb.sv" "$first_mend/tb/dammam_wge_tb.sv" || fail "the first mend's bench differs from that of $SRC"
+echo "apb_reset_crossing: first mend: $(wc -w <<< "$FIRST_MEND_PATCHES") patches applied in $first_mend"
+
+# Run the same run on the first mend, which must pass the crossing sweeps and fail in the burst sweeps
+log=$WORK/first_mend.log
+simulate "first mend" "$first_mend" "$log" "$run"
+[ "$status" -ne 124 ] || fail "the run on the first mend timed out after $limit s"
+[ "$status" -le 1 ] || fail "the run on the first mend crashed with exit status $status, see $log"
+verdict=$(grep '^BENCH ' "$log" | tail -1)
+[ -n "$verdict" ] || fail "no verdict from the run on the first mend, see $log"
+[ "$verdict" = "BENCH FAIL" ] || fail "the burst sweeps pass on the first mend, see $log"
+counts=$(sweep_points "$log") || fail "first mend: $counts, see $log"
+read -r first_passed first_points <<< "$counts"
+[ "$first_passed" -eq "$first_points" ] || fail "first mend: $first_passed of $first_points crossing points passed, see $log"
+first_burst=$(grep -m1 'error:' "$log" | sed 's/^\[[^]]*\] //')
+grep -m1 'error:' "$log" | grep -q "$burst_error" || fail "the first mend fails outside the burst sweeps: $first_burst"
+echo "apb_reset_crossing: first mend bursts: fails as expected with $(grep -c "$burst_error" "$log") burst errors, the first: $first_burst"
+
+echo "apb_reset_crossing: PASS, $points crossing points and $burst_checked burst trials pass on $SRC, the unmended RTL fails: $first"
+echo "apb_reset_crossing: the first mend fails: $first_burst"

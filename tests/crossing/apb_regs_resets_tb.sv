@@ -1,4 +1,4 @@
-// Both resets across a waiting core read
+// Both resets across the register crossing
 
 `timescale 1ns/1ps
 
@@ -53,6 +53,28 @@ module apb_regs_resets_tb;
   int total_refused = 0;
   int periods_run = 0;
   int setup_failures = 0;
+
+  // Burst sweeps, by kind: counts of the running period and totals
+  localparam int QUICK = 0;
+  localparam int MIXED = 1;
+  localparam int QUIET_READS = 48;
+  int burst_points [2] = '{0, 0};
+  int burst_wrong [2] = '{0, 0};
+  int burst_refused [2] = '{0, 0};
+  int burst_hangs [2] = '{0, 0};
+  int total_burst_points [2] = '{0, 0};
+  int total_burst_wrong [2] = '{0, 0};
+  int total_burst_refused [2] = '{0, 0};
+  int total_burst_hangs [2] = '{0, 0};
+  string burst_names [2] = '{"APB resets in quick succession", "APB and core resets mixed"};
+
+  // State that the requester and the resets of a burst trial share
+  int      apb_rises = 0;
+  bit      resets_over = 1'b0;
+  realtime last_apb_rise = 0.0;
+  realtime settled_at = 0.0;
+  realtime core_fall_at = -1.0;
+  realtime refusal_end = -1.0;
 
   wge_apb_regs dut (
     .apb_clk         (apb_clk),
@@ -110,6 +132,7 @@ module apb_regs_resets_tb;
   function automatic string value_name(logic [31:0] data);
     if (data === STATUS_VALUE) return ", the value of STATUS";
     if (data === TILES_VALUE) return ", the value of TILES";
+    if (data === ACC_CYCLES_VALUE) return ", the value of ACC_CYCLES";
     return "";
   endfunction
 
@@ -405,6 +428,290 @@ module apb_regs_resets_tb;
     periods_run++;
   endtask
 
+  // Run one read of a burst trial, driven now, just after an edge. A reset drops it at its fall, and the
+  // bus is left as it is at the edge that ends it, as read_register does.
+  task automatic burst_read(logic [11:0] address, output logic [31:0] data, output logic error,
+                            output bit dropped, output bit hung);
+    realtime limit;
+
+    limit = $realtime + watchdog;
+    data = 32'd0;
+    error = 1'b0;
+    dropped = 1'b0;
+    hung = 1'b0;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = address;
+    @(posedge apb_clk);
+    if (!psel) begin
+      dropped = 1'b1;
+      return;
+    end
+    #(DRIVE_DELAY) if (psel) penable = 1'b1;
+    forever begin
+      @(posedge apb_clk);
+      if (!psel) begin
+        dropped = 1'b1;
+        return;
+      end
+      if (pready) begin
+        data = prdata;
+        error = pslverr;
+        return;
+      end
+      if ($realtime > limit) begin
+        hung = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Read STATUS, TILES and ACC_CYCLES in turn, back to back, as a requester that is reset with the block.
+  // A reset drops the read at its fall, and the next read starts at the first edge after the rise. The
+  // requester stops after two reads that begin once every reset is over and any refusal has ended. It
+  // gives the time that the first read after the last APB reset takes from the edge that begins its
+  // setup phase, or -1 if that read is refused.
+  task automatic burst_requester(string where, output real first_time, output bit failed, output bit any_refused,
+                                 output bit hung);
+    logic [11:0] addresses [3] = '{STATUS_ADDRESS, TILES_ADDRESS, ACC_CYCLES_ADDRESS};
+    logic [31:0] values [3] = '{STATUS_VALUE, TILES_VALUE, ACC_CYCLES_VALUE};
+    string       names [3] = '{"STATUS", "TILES", "ACC_CYCLES"};
+    int          index = 0;
+    int          settled_reads = 0;
+    bit          timed = 1'b0;
+    logic [31:0] data;
+    logic        error;
+    bit          dropped;
+    bit          settled;
+    bit          late;
+    realtime     start;
+
+    first_time = -1.0;
+    failed = 1'b0;
+    any_refused = 1'b0;
+    #(DRIVE_DELAY);
+    while (settled_reads < 2) begin
+      start = $realtime;
+      settled = resets_over && start > settled_at;
+      late = apb_rises == 3 && start > last_apb_rise;
+      burst_read(addresses[index], data, error, dropped, hung);
+      if (hung) begin
+        report_failure($sformatf("%s: %s hangs", where, names[index]));
+        return;
+      end
+
+      // Start the next read at the first edge after the rise
+      if (dropped) begin
+        wait (apb_rst_n);
+        @(posedge apb_clk);
+        #(DRIVE_DELAY);
+        index = (index + 1) % 3;
+        continue;
+      end
+
+      // Allow a refusal only for a read that ends after a core reset falls and begins before the core
+      // can have answered again
+      if (error && core_fall_at >= 0.0 && $realtime > core_fall_at && (refusal_end < 0.0 || start < refusal_end)) begin
+        any_refused = 1'b1;
+      end else if (error) begin
+        failed = 1'b1;
+        report_failure($sformatf("%s: %s refused with no core reset near it", where, names[index]));
+      end else if (data !== values[index]) begin
+        failed = 1'b1;
+        report_failure($sformatf("%s: %s returns %h%s", where, names[index], data, value_name(data)));
+      end
+      if (late && !timed && !error) first_time = $realtime - (start - DRIVE_DELAY);
+      if (late) timed = 1'b1;
+      if (settled) settled_reads++;
+      #(DRIVE_DELAY);
+      index = (index + 1) % 3;
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  // Assert three APB resets of two cycles, the first just after edge first_edge from now and the others
+  // gap2 and gap3 edges after the one before. A core_at of 0 or more adds a core reset of core_cycles,
+  // falling just after the first core_clk edge past apb_clk edge core_at from the first APB reset.
+  task automatic burst_resets(int first_edge, int gap2, int gap3, int core_at, int core_cycles);
+    int gaps [3] = '{first_edge, gap2 - 2, gap3 - 2};
+
+    fork
+      begin
+        foreach (gaps[k]) begin
+          repeat (gaps[k]) @(posedge apb_clk);
+          #(RESET_DELAY) apb_rst_n = 1'b0;
+          repeat (2) @(posedge apb_clk);
+          #(RESET_DELAY) apb_rst_n = 1'b1;
+          last_apb_rise = $realtime;
+          apb_rises++;
+        end
+      end
+
+      if (core_at >= 0) begin
+        repeat (first_edge + core_at) @(posedge apb_clk);
+        #(0.01);
+        @(posedge core_clk);
+        #(RESET_DELAY) core_rst_n = 1'b0;
+        core_fall_at = $realtime;
+        repeat (core_cycles) @(posedge core_clk);
+        #(RESET_DELAY) core_rst_n = 1'b1;
+        refusal_end = $realtime + 3.0 * (core_period + APB_PERIOD);
+      end
+    join
+    settled_at = (refusal_end > last_apb_rise) ? refusal_end : last_apb_rise;
+    resets_over = 1'b1;
+  endtask
+
+  // Time reads with no reset near them in pairs, the first after an idle cycle and the second back to
+  // back, from the edge that begins each setup phase
+  task automatic time_quiet_reads(int reads, inout real longest, output bit failed, output bit hung);
+    logic [11:0] addresses [3] = '{STATUS_ADDRESS, TILES_ADDRESS, ACC_CYCLES_ADDRESS};
+    logic [31:0] values [3] = '{STATUS_VALUE, TILES_VALUE, ACC_CYCLES_VALUE};
+    string       names [3] = '{"STATUS", "TILES", "ACC_CYCLES"};
+    logic [31:0] data;
+    logic        error;
+    realtime     start;
+
+    failed = 1'b0;
+    for (int k = 0; k < reads; k++) begin
+      if (k % 2 == 0) begin
+        @(posedge apb_clk);
+        #(DRIVE_DELAY);
+      end
+      start = $realtime - DRIVE_DELAY;
+      read_register(addresses[k % 3], data, error, hung);
+      if (hung) begin
+        report_failure($sformatf("read with no reset near it: %s hangs", names[k % 3]));
+        recover();
+        return;
+      end
+      if (error) begin
+        failed = 1'b1;
+        report_failure($sformatf("read with no reset near it: %s refused", names[k % 3]));
+      end else if (data !== values[k % 3]) begin
+        failed = 1'b1;
+        report_failure($sformatf("read with no reset near it: %s returns %h%s", names[k % 3], data,
+                                 value_name(data)));
+      end
+      if ($realtime - start > longest) longest = $realtime - start;
+      if (k % 2 == 0) #(DRIVE_DELAY);
+      else idle_bus();
+    end
+  endtask
+
+  // Run a burst trial with reads back to back from the next edge. After APB resets alone, it times the
+  // first read after the last reset, and a pair of reads away from the resets at the phase of the clocks
+  // that the trial has reached.
+  task automatic burst_trial(int kind, int first_edge, int gap2, int gap3, int core_at, int core_cycles,
+                             inout real first_longest, inout real quiet_longest);
+    string where;
+    real   first_time;
+    bit    failed;
+    bit    quiet_failed = 1'b0;
+    bit    any_refused;
+    bit    hung;
+
+    apb_rises = 0;
+    resets_over = 1'b0;
+    settled_at = 0.0;
+    core_fall_at = -1.0;
+    refusal_end = -1.0;
+    where = $sformatf("APB resets of 2 cycles after edges %0d, +%0d and +%0d", first_edge, gap2, gap3);
+    if (core_at >= 0)
+      where = $sformatf("%s, core reset of %0d cycles after apb_clk edge +%0d from the first", where, core_cycles,
+                        core_at);
+
+    @(posedge apb_clk);
+    fork
+      burst_requester(where, first_time, failed, any_refused, hung);
+      burst_resets(first_edge, gap2, gap3, core_at, core_cycles);
+    join
+    burst_points[kind]++;
+    if (hung) begin
+      burst_hangs[kind]++;
+      recover();
+      return;
+    end
+    settle();
+
+    if (kind == QUICK) begin
+      if (first_time > first_longest) first_longest = first_time;
+      time_quiet_reads(2, quiet_longest, quiet_failed, hung);
+      if (hung) begin
+        burst_hangs[kind]++;
+        return;
+      end
+    end
+    if (failed || quiet_failed) burst_wrong[kind]++;
+    if (any_refused) burst_refused[kind]++;
+  endtask
+
+  // Sweep APB resets in threes, alone and with a core reset among them, with reads back to back. The
+  // gaps run past the round trip of two flushes, about seven core_clk and three apb_clk cycles each way.
+  task automatic burst_sweeps(real period);
+    int  longest_gap = int'($ceil(2.0 * (7.0 * period + 3.0 * APB_PERIOD) / APB_PERIOD)) + 4;
+    int  core_step = (period > APB_PERIOD) ? int'($floor(period / APB_PERIOD)) : 1;
+    int  first_edges;
+    int  trial = 0;
+    real quiet = 0.0;
+    real first_longest = 0.0;
+    real beyond;
+    bit  failed;
+    bit  hung;
+
+    foreach (burst_points[kind]) begin
+      burst_points[kind] = 0;
+      burst_wrong[kind] = 0;
+      burst_refused[kind] = 0;
+      burst_hangs[kind] = 0;
+    end
+    shown = 0;
+    time_quiet_reads(QUIET_READS, quiet, failed, hung);
+    if (failed || hung) begin
+      setup_failures++;
+      return;
+    end
+    settle();
+    first_edges = int'($ceil(quiet / APB_PERIOD)) + 1;
+    $display("[%t] core_clk %0.3f ns: reads with no reset near them take up to %0.3f ns, APB resets 3 to %0d cycles apart",
+             $realtime, period, quiet, longest_gap);
+
+    // APB resets alone, the first falling at each edge of a read in turn
+    for (int gap2 = 3; gap2 <= longest_gap; gap2++) begin
+      for (int gap3 = 3; gap3 <= longest_gap; gap3++) begin
+        repeat (2) begin
+          burst_trial(QUICK, 1 + trial % first_edges, gap2, gap3, -1, 0, first_longest, quiet);
+          trial++;
+        end
+      end
+    end
+    beyond = first_longest - quiet;
+    $display("[%t] core_clk %0.3f ns: first read after the last APB reset takes up to %0.3f ns, %0.3f ns beyond the longest with no reset near it (%0.3f ns), or %0.2f apb_clk or %0.2f core_clk cycles",
+             $realtime, period, first_longest, beyond, quiet, beyond / APB_PERIOD, beyond / period);
+
+    // A core reset of two or three cycles among them
+    shown = 0;
+    for (int gap2 = 3; gap2 <= longest_gap; gap2 += 2) begin
+      for (int gap3 = 3; gap3 <= longest_gap; gap3 += 2) begin
+        for (int core_at = 0; core_at <= gap2 + gap3 + 2; core_at += core_step) begin
+          burst_trial(MIXED, 1 + trial % first_edges, gap2, gap3, core_at, 2 + trial % 2, first_longest, quiet);
+          trial++;
+        end
+      end
+    end
+
+    foreach (burst_points[kind]) begin
+      $display("[%t] core_clk %0.3f ns, %s: %0d points, %0d wrong, %0d refused, %0d hangs", $realtime, period,
+               burst_names[kind], burst_points[kind], burst_wrong[kind], burst_refused[kind], burst_hangs[kind]);
+      total_burst_points[kind] += burst_points[kind];
+      total_burst_wrong[kind] += burst_wrong[kind];
+      total_burst_refused[kind] += burst_refused[kind];
+      total_burst_hangs[kind] += burst_hangs[kind];
+    end
+  endtask
+
   initial begin
     string text;
 
@@ -421,11 +728,20 @@ module apb_regs_resets_tb;
         setup_failures++;
       end else begin
         sweep(core_periods[i]);
+        burst_sweeps(core_periods[i]);
       end
     end
 
     $display("[%t] %0d core_clk periods: %0d points, %0d wrong, %0d refused, %0d hangs", $realtime, periods_run,
              total_points, total_wrong, total_refused, total_hangs);
+    foreach (total_burst_points[kind]) begin
+      $display("[%t] %0d core_clk periods, %s: %0d points, %0d wrong, %0d refused, %0d hangs", $realtime,
+               periods_run, burst_names[kind], total_burst_points[kind], total_burst_wrong[kind],
+               total_burst_refused[kind], total_burst_hangs[kind]);
+      total_wrong += total_burst_wrong[kind];
+      total_hangs += total_burst_hangs[kind];
+      if (total_burst_points[kind] == 0) setup_failures++;
+    end
     if (setup_failures == 0 && total_wrong == 0 && total_hangs == 0 && total_points > 0) begin
       $display("CROSSING PASS");
     end else begin

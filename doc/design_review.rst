@@ -17,7 +17,9 @@ sections of the plan are unchanged and were not reviewed again. R68 to R73 come 
 apart from their writing, with the routed layout of R48 in hand. None was serious. R74 to R76 were found
 by reading the logs of R52, the first release run of release 1.4, against the documents; none was
 serious. R77 comes from simulations of an APB reset alone at slow core clocks, and R78 to R80 were found
-while it was mended in revision 3 for release 1.5. Each row says what was changed.
+while it was mended in revision 3 for release 1.5. R81 comes from simulations of APB resets in quick
+succession on release 1.5's revision 3, and R82 was found while it was mended for release 1.6. Each row
+says what was changed.
 
 .. list-table::
    :header-rows: 1
@@ -676,3 +678,27 @@ while it was mended in revision 3 for release 1.5. Each row says what was change
        leaves are fed one level up where their capture slack allows (*Dammam-WGE implementation plan*,
        section Revision 3)
      - ``make PART=rev3 own-checks`` on R57 to R64
+   * - R81
+     - In revision 3 every APB reset raised the flush and any return of it ended the flush. A second reset
+       that fell while the first flush's return was still high had its flush ended by that return at the
+       first edge after the reset, so accesses raised requests in the gap, and a third reset dropped one
+       that the core then took and answered late. With ``core_clk`` at 7 or 10 ns against a 5 ns
+       ``apb_clk``, a read after the third reset returned another register's value, or a ``READOUT`` write
+       ended without ``apb_pslverr`` and no readout ran
+     - serious
+     - The flush is a four-phase handshake of its own from release 1.6: a reset raises it only while its
+       return reads 0 and keeps a running one up, and it falls only on its return out of reset
+       (*Dammam-WGE implementation plan*, section Revision 3). Release 1.5's revision 3 keeps the fault,
+       which the specification gives (*Dammam-WGE interface*, section Revisions)
+     - Run ``test=apb_reset_bursts`` of revision 3's testbench and the resets in quick succession of
+       ``make check-crossing-resets``, both of which fail on release 1.5's crossing; ``make
+       check-apb-reset`` runs the first on both
+   * - R82
+     - Revision 3's first layout with the handshake (R68), made with release 1.5's settings, had 75.4 ps of
+       skew against the target of 65 ps. Three climbs of the SRAM feeds left the routed SRAM pins 33 ps
+       ahead of the registers' mean, since the placement's wires read them up to 54 ps later than the
+       routing does, and row 3's leaves came 32 ps after it
+     - minor
+     - The timing ECO moves each SRAM pin or leaf that the routed wires leave more than 25 ps from the
+       mean by one stage, where the setup slack allows, and routes the moved nets again
+     - ``make PART=rev3 own-checks`` on R68 to R70, and sign-off ``clocks`` and ``slack`` in R71

@@ -953,8 +953,9 @@ gated on its own port's accesses. It has revision 2's function and registers, ``
 ``core_clk`` period of 1.052 ns, and takes the 950 MHz part's place and connections in the NPU: the same
 outline, macro positions and power grid, and all 502 pins equal to revision 2's in layer, shape and
 position (``make PART=rev3 check-pins``). It was laid out anew from synthesis, so no cell position, clock
-tree or routing is shared with the 950 MHz part. Its final layout in release 1.5 is R64, signed off by R65,
-and replaces release 1.4's (R48), whose views and checksums are those of its record.
+tree or routing is shared with the 950 MHz part. Its final layout in release 1.6 is R70, signed off by R71,
+and replaces release 1.5's (R64) and release 1.4's (R48), whose views and checksums are those of their
+records.
 
 Each SRAM wrapper holds one clock gate (``ICGx2_ASAP7_75t_L``) per macro clock pin, 14 in all:
 ``u_act_tile0.u_clock_gate`` and its three siblings gate the tile SRAMs' ``clk`` on ``chip_enable``, and
@@ -968,26 +969,28 @@ rests on the testbench, which passes on both at the gate level, and on ``make ch
 macros' clock pins differ and no proof compares the two netlists. The final netlist is proved equal to
 revision 3's RTL.
 
-Release 1.5's revision 3 also clears the register crossing after an APB reset (*Dammam-WGE interface*,
-sections Revisions and Clocks and resets). The reset drops a waiting request whatever the core has seen of
-it, and the first core-register access after the reset now waits until the core has seen the drop, so that
-no late answer to the abandoned request can complete it. That access takes up to about ten ``core_clk``
-and five ``apb_clk`` cycles longer than others, and every other access takes the cycles that it took
-before. The mend adds four registers on the APB side (``u_apb_regs.flush_request``,
-``qualifiers_loaded`` and the two of ``u_flush_done_sync``) and five in the core (the two of
-``u_flush_sync`` and the three of ``flush_delay``), so scan chain 7 holds 54 flops.
+Revision 3 also clears the register crossing after an APB reset (*Dammam-WGE interface*, sections
+Revisions and Clocks and resets). The reset drops a waiting request whatever the core has seen of it, and
+the first core-register access after the reset waits until the core has seen the drop, so that no late
+answer to the abandoned request can complete it. From release 1.6 this holds however closely the resets
+follow each other. That access takes up to about ten ``core_clk`` and five ``apb_clk`` cycles longer than
+others, and every other access takes the cycles that it took before. The mend adds four registers on the
+APB side (``u_apb_regs.flush_request``, ``qualifiers_loaded`` and the two of ``u_flush_done_sync``) and
+five in the core (the two of ``u_flush_sync`` and the three of ``flush_delay``), so scan chain 7 holds 54
+flops.
 
 Release 1.1, revision 2, the 950 MHz part and release 1.4's revision 3 keep the fault, which none of them
-shows at its own ``core_clk``. If your NPU can run ``core_clk`` slower than about 1.3 times the frequency
-of ``apb_clk`` with one of them, wait at least five ``core_clk`` cycles and three ``apb_clk`` cycles after
-``apb_rst_n`` rises before the first core-register access. The late answer then has risen and fallen
-before the access raises its request. This wait is reasoned from the design: the answer rises within three
+shows at its own ``core_clk``, and release 1.5's revision 3 keeps it after APB resets in quick succession.
+If your NPU can run ``core_clk`` slower than about 1.3 times the frequency of ``apb_clk`` with one of
+them, wait at least five ``core_clk`` cycles and three ``apb_clk`` cycles after every rise of ``apb_rst_n``
+before the first core-register access. The late answer then has risen and fallen before the access raises
+its request. This wait is reasoned from the design: the answer rises within three
 ``core_clk`` cycles of the reset being seen and reaches the APB side two ``apb_clk`` edges later. No
 committed test checks it.
 
 Revision 3's Liberty views (``views_rev3/``) have the same arcs as the 950 MHz part's, with its own
 figures. Like every view of the block they carry no power. Use the workload power below, which is that
-of the testbench's workload at the typical corner over a run of 3,761.4 ns at 1.052 ns (R65):
+of the testbench's workload at the typical corner over a run of 3,761.4 ns at 1.052 ns (R71):
 
 .. list-table::
    :header-rows: 1
@@ -995,48 +998,48 @@ of the testbench's workload at the typical corner over a run of 3,761.4 ns at 1.
 
    * - Figure
      - 950 MHz part (R37)
-     - Revision 3 (R65)
+     - Revision 3 (R71)
      - Run
    * - Standard cells, with fill, taps and spares
      - 8.8 mW
      - 8.6 mW
-     - R65
+     - R71
    * - Clock tree, buffers and clock gates
      - 2.8 mW
      - 2.7 mW
-     - R65
+     - R71
    * - SRAM macros, their Liberty power
      - 37.1 mW
      - 12.8 mW
-     - R65
+     - R71
    * - Each tile SRAM, its Liberty power
      - 2.70 to 2.74 mW
-     - 1.97 to 2.01 mW
-     - R65
+     - 1.97 to 2.02 mW
+     - R71
    * - Each gradient bank, its Liberty power
      - 5.24 to 5.25 mW
      - 0.26 mW
-     - R65
+     - R71
    * - Quantizer register file, its Liberty power
      - 5.25 mW
      - 3.80 mW
-     - R65
+     - R71
    * - SRAM macros, 2.5 mW assumed for each of nine
      - 22.5 mW
      - 22.5 mW
      - assumed
    * - Total (revision 3's limit 50.0 mW)
      - 71.17 mW
-     - 46.61 mW
-     - R65
+     - 46.66 mW
+     - R71
    * - Static drop, three points along each strap
      - 1.295% on ``VDD``, 1.307% on ``VSS``
      - 1.06% on ``VDD``, 1.07% on ``VSS``
-     - R65
+     - R71
    * - Static drop, north and south ends of each strap
      - 2.21% on ``VDD`` and on ``VSS``
-     - 1.82% on ``VDD``, 1.81% on ``VSS``
-     - R64, strap-end analysis
+     - 1.82% on ``VDD`` and on ``VSS``
+     - R70, strap-end analysis
 
 The saving is an estimate on the kit's abstract macro views, which charge 1.345 pJ on every edge at each
 macro clock pin, whatever the enables. A production SRAM normally stops its own clock when it is not
@@ -1044,8 +1047,8 @@ enabled, so on silicon the saving would be smaller, and no datasheet was at hand
 goal of 50.0 mW is met in the kit's model only: a model that charged a deselected edge 13% of an access
 would miss it (*Dammam-WGE implementation plan*, section Revision 3).
 
-Clock and timing figures of the routed layout, from the project's own clock check (R64) and sign-off
-(R65). The project holds revision 3's tree to targets of 65 ps of skew and 30 ps of port register offset,
+Clock and timing figures of the routed layout, from the project's own clock check (R70) and sign-off
+(R71). The project holds revision 3's tree to targets of 65 ps of skew and 30 ps of port register offset,
 and its hold buffers to 1,150, to keep margin for the movement seen between two 950 MHz layouts.
 
 .. list-table::
@@ -1057,42 +1060,42 @@ and its hold buffers to 1,150, to keep margin for the movement seen between two 
      - FF
      - Run
    * - Insertion delay to the latest sink, with the late derate
-     - 283.3 ps
-     - 175.0 ps
-     - R64
+     - 281.9 ps
+     - 185.8 ps
+     - R70
    * - Skew among the late arrivals, registers and SRAM clock pins
-     - 62.5 ps
-     - 52.1 ps
-     - R64
+     - 56.8 ps
+     - 51.1 ps
+     - R70
    * - SRAM clock pins, against the registers' mean arrival
-     - 207.3 to 220.4 ps, mean 228.8 ps
-     - 115.6 to 127.3 ps, mean 137.9 ps
-     - R64
+     - 212.2 to 242.3 ps, mean 231.4 ps
+     - 126.5 to 139.1 ps, mean 144.9 ps
+     - R70
    * - Offset of the stream port registers from the mean arrival
-     - 15.4 ps
-     - 8.5 ps
-     - R64
+     - 14.8 ps
+     - 17.4 ps
+     - R70
    * - Worst setup slack, functional mode
-     - +36.7 ps
+     - +33.7 ps
      -
-     - R65
+     - R71
    * - Worst setup slack, accumulate loop
-     - +37.1 ps
+     - +46.0 ps
      -
-     - R65
+     - R71
    * - Worst hold slack, both modes
-     - +27.0 ps
-     - +10.6 ps
-     - R65
+     - +20.2 ps
+     - +4.5 ps
+     - R71
 
-Revision 3 has 865 hold buffers (117 at SRAM inputs, 87 at scan inputs), SLVT on 5.96% of its 40,488
-logic cells, and no cell that drives nothing (R64). Its spares are the 950 MHz part's mix, 62 flops of
-which 27 sit behind clock gates and 35 run free, listed in ``views_rev3/spares.tsv`` and
+Revision 3 has 1,085 hold buffers (228 at SRAM inputs, 87 at scan inputs), SLVT on 8.44% of its 40,716
+logic cells, and no cell that drives nothing (R70). Its spares are the 950 MHz part's mix, 62 flops of
+which 26 sit behind clock gates and 36 run free, listed in ``views_rev3/spares.tsv`` and
 ``views_rev3/spare_clusters.tsv``. A cluster's first flop takes the clock of the register nearest the
-cluster, which in revision 3's placement is free-running for one more array cluster and one more control
-cluster than in the 950 MHz part (R48 and R64 alike).
-On sign-off's extraction its layout allows ``core_clk`` to reach its pin up to 52.2 ps after ``apb_clk``
-or 121.5 ps before it in scan mode (``views_rev3/scan_skew.txt``), beyond the constraints' 40 and 100 ps.
+cluster, which in revision 3's placement is free-running for two more array clusters and one more control
+cluster than in the 950 MHz part (R70).
+On sign-off's extraction its layout allows ``core_clk`` to reach its pin up to 59.6 ps after ``apb_clk``
+or 118.8 ps before it in scan mode (``views_rev3/scan_skew.txt``), beyond the constraints' 40 and 100 ps.
 ``make PART=rev3 views`` builds its netlist, GDS and SPEFs into ``build/flow_rev3/final/``, and
 ``make PART=rev3 handoff`` copies the text views into ``views_rev3/``. What is not checked below holds
 for revision 3 too.
@@ -1317,12 +1320,17 @@ none, and every interface within its budget. In the scan mode it drives both clo
 Releases
 --------
 
-Release 1.5 mends revision 3's register crossing after an APB reset and lays revision 3 out anew, with
-its testbench's crossing sweep and the register block's own check across both resets. Its views are
-those in ``views_rev3/``, and the layout files of release 1.1, revision 2 and the 950 MHz part keep the
-checksums of their records. Its record, ``runs/r56-release-1.5.rst``, names the release commit and holds
-the new layout's runs, ``make signoff`` from a clean checkout, which signs off all four configurations,
-the release run of revision 3, and revision 3's hand-off checksums.
+Release 1.6 mends revision 3's register crossing after APB resets in quick succession and lays revision 3
+out anew, with a testbench run of three resets and resets in quick succession in the register block's own
+check. Its views are those in ``views_rev3/``, and the layout files of release 1.1, revision 2 and the
+950 MHz part keep the checksums of their records. Its record, ``runs/r68-release-1.6.rst``, names the
+release commit and holds the new layout's runs, ``make signoff`` from a clean checkout, which signs off all
+four configurations, the release run of revision 3, and revision 3's hand-off checksums.
+
+Release 1.5 is commit 5163d1a (``git checkout 5163d1a``). It mends revision 3's register crossing after a
+single APB reset and lays revision 3 out anew. Its record, ``runs/r56-release-1.5.rst``, holds ``make
+signoff`` from a clean checkout (R66), which signs off all four configurations, the release run of
+revision 3 (R67), and revision 3's hand-off checksums.
 
 Release 1.4 is commit 8cb4dc2 (``git checkout 8cb4dc2``). It adds revision 3, before the crossing mend,
 and corrects the 950 MHz part's hand-off: its netlist leaves git, every path report names the period file and the extraction that it

@@ -394,12 +394,15 @@ Revisions
 
 Three revisions of the engine exist. Software tells revisions 1 and 2 apart by the version field of
 ``ID``. Revision 3 gates the SRAM macros' clocks inside the block and reads revision 2's ``ID``. In
-release 1.5 it also holds the first core-register access after an APB reset until the core has seen the
-abandoned request fall (section Clocks and resets). Revisions 1 and 2, and revision 3 in release 1.4, do
-not. When ``core_clk`` runs slower than about 1.3 times the frequency of ``apb_clk`` (about 270 MHz and
-below against 200 MHz), which none of the parts' own clocks does, the core can then answer the abandoned
-request late, and that answer completes the next core-register access: a read returns the value of
-another register, or a ``READOUT`` write ends without ``apb_pslverr`` and no readout runs.
+release 1.6 it also holds the first core-register access after an APB reset until the core has seen the
+abandoned request fall, however closely the resets follow each other (section Clocks and resets).
+Revisions 1 and 2, and revision 3 in release 1.4, do not. When ``core_clk`` runs slower than about 1.3
+times the frequency of ``apb_clk`` (about 270 MHz and below against 200 MHz), which none of the parts' own
+clocks does, the core can then answer the abandoned request late, and that answer completes the next
+core-register access: a read returns the value of another register, or a ``READOUT`` write ends without
+``apb_pslverr`` and no readout runs. Revision 3 in release 1.5 holds the access after a single APB reset,
+but not after three that follow each other within about 20 ``apb_clk`` cycles, and then fails in the same
+way with ``core_clk`` at about the frequency of ``apb_clk`` or slower.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +432,15 @@ another register, or a ``READOUT`` write ends without ``apb_pslverr`` and no rea
      - 1.5
      - 0x5747_0204
      - ``SATURATED``
+     - Waits after a single reset, and may complete on a late answer after resets in quick succession
+   * - 3
+     - 1.6
+     - 0x5747_0204
+     - ``SATURATED``
      - Waits until the crossing is clear
 
 Everything else, ports and timing included, is the same in all three. This document describes revision 3
-as released in 1.5, and so revision 2 in all but the APB reset.
+as released in 1.6, and so revision 2 in all but the APB reset.
 
 Clocks and resets
 -----------------
@@ -486,7 +494,8 @@ An APB reset alone:
   out that was not written before the reset;
 - makes a core-register access that starts after the reset wait until the core has seen the abandoned
   request fall, so that no late answer to it can complete the access. The access then completes with its
-  own value or outcome, at any ratio of the clocks;
+  own value or outcome, at any ratio of the clocks and however closely resets of either domain follow
+  each other;
 - leaves the core running, with its tiles, status and counters.
 
 Throughput

@@ -822,6 +822,16 @@ nearer the root, where the paths into their registers keep 60 ps of setup slack
 clock input up instead. With the SRAM feeds at the mean, the latest sinks of R61 were a spare flop two
 buffers below a row gate and the tile counter, whose gate hangs one buffer below its neighbours.
 
+Both rules read the placement's wires, which put the SRAM pins up to 54 ps later than the routing does and
+the registers 10 to 18 ps later, so the outcome moves with small changes of the netlist. The timing ECO
+therefore evens out the routed tree once more (``clock_eco_lead``, ``flow/clock_moves.tcl``). On the
+extracted wires at SS, an SRAM pin or a leaf whose registers come more than 25 ps ahead of the registers'
+mean gets one more buffer in front of its gate or leaf, and a leaf more than 25 ps after the mean, or the
+feed of such an SRAM pin, takes its clock from one level nearer the root. The conditions of the two rules
+above hold here too: 60 ps of setup slack on the paths that a move shortens, and no lag for registers that
+capture from the inputs. The moved nets are routed again, and the hold repair follows on the extracted
+wires. In release 1.6's layout (R70) the moves took the skew from 75.4 to 56.8 ps.
+
 Between R35 and R37, two 950 MHz layouts that differed only from the scan stitching on, skew moved by
 12 ps, the port-register offset by 17 ps and the hold buffers by 320. Record r31 names the causes: the
 east banks' clock pins came late, the reset synchronizer was the latest port register, and the
@@ -866,22 +876,27 @@ completes on it. Those revisions also return the select and command bits to thei
 late take reads ``STATUS``. With ``core_clk`` faster than about 1.3 times the frequency of ``apb_clk`` the
 late acknowledge is always seen before the wait ends, so the parts at their own clocks never show it.
 
-From release 1.5, revision 3 clears the crossing before the next request. The reset raises a flush level
+Revision 3 clears the crossing before the next request. The reset raises a flush level
 (``flush_request``), which crosses into the core through its own ``wge_sync`` and comes back three
-``core_clk`` edges later through another (``flush_delay``, ``flush_done_sync``). The request and the
-flush change at the same APB edge and pass through synchronizers of equal depth, so when the flush
-returns, the core's request synchronizer has seen the drop, even if it took the request one edge later
-than the flush, and any acknowledge or refusal of the dropped request has already risen. The APB side
-lowers the flush when it returns and raises no request until the return has fallen, by which time such a
-late answer has been seen rising and falling, or was too short to be seen at all. The select and command
-bits have no reset and load only while no flush runs, at least one edge before their request rises, so a
-late take reads the abandoned access's own bits.
+``core_clk`` edges later through another (``flush_delay``, ``flush_done_sync``). A request rises only while
+no flush runs, so the reset that drops it raises the flush at the same APB edge. The two pass through
+synchronizers of equal depth, so when the flush returns, the core's request synchronizer has seen the
+drop, even if it took the request one edge later than the flush, and any acknowledge or refusal of the
+dropped request has already risen. The APB side lowers the flush when it returns and raises no request
+until the return has fallen, by which time such a late answer has been seen rising and falling, or was
+too short to be seen at all. The select and command bits have no reset and load only while no flush runs,
+at least one edge before their request rises, so a late take reads the abandoned access's own bits.
 
-The flush runs in a core reset too, since its three registers have no reset, and it gives the request
-path known values at power-up in a four-state simulation, because it starts from a reset value and not
-from the unknown request. An access that is waiting for the flush is held in ``ACCESS_WAIT``, so the first
-core-register access after an APB reset can take up to about ten ``core_clk`` and five ``apb_clk`` cycles
-longer than others.
+The flush is a four-phase handshake of its own. ``flush_request`` has no reset: a reset raises it only
+while ``flush_done_sync`` reads 0 and holds it while it is up, and it falls only on ``flush_done_sync``
+out of reset. A return is therefore never taken for a later flush's: a reset that comes while a flush
+runs leaves it running, and one that comes while a return is still high raises no flush, which it needs
+none of, since no request can have risen. At power-up a four-state
+simulation raises the flush during the reset, whose unknown return selects the branch that raises it.
+
+The flush runs in a core reset too, since its registers in the core have no reset. An access that is
+waiting for the flush is held in ``ACCESS_WAIT``, so the first core-register access after an APB reset can
+take up to about ten ``core_clk`` and five ``apb_clk`` cycles longer than others.
 Away from the reset nothing changes. A requester that keeps its access on the bus through the reset has
 it taken afterwards as a new access.
 

@@ -703,6 +703,42 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 1 track
      - 0
      - 16,388 (59.6%)
+   * - R68
+     - 8ab8b65
+     - Revision 3 with the handshake, release 1.5's settings: 75.4 ps, 910
+     - +30.3
+     - 0
+     - +6.2
+     - 3 tracks
+     - 0
+     - 16,388
+   * - R69
+     - 8ab8b65
+     - Trial, SRAM feeds bounded at the mean + 45 ps: 73.5 ps, 978
+     - +36.3
+     - 0
+     - +3.0
+     -
+     - 0
+     - 16,388
+   * - R70
+     - f544e53
+     - Revision 3's final layout in release 1.6, routed clock moves, own checks, crossing checks, final equivalence: 56.8 ps, 1,085
+     - +23.0
+     - 0
+     - +6.4
+     - 3 tracks
+     - 0
+     - 16,388 (59.7%)
+   * - R71
+     - 7ab9628
+     - Revision 3, whole sign-off of R70 with ``--record``
+     - +33.7
+     - 0
+     - +4.5
+     - 3 tracks
+     - 0
+     - 16,388 (59.7%)
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -807,6 +843,12 @@ of 2ab9136 and clock tree settings before their commit, each row naming the skew
 decided it. R64 is revision 3's final layout and R65 its whole sign-off. The flow's slack columns of R56
 to R64 are on the flow's extraction, and the global router's overflow was read for R64 alone. R66 and
 R67 are the release runs on the release commit 5163d1a, with revision 3's slack in their rows.
+
+R68 to R73 are release 1.6's runs, recorded in ``r68-release-1.6.rst``. R68 is revision 3's first layout
+with the crossing's handshake and R69 a trial of its clock tree settings, each row naming the skew and hold
+buffers that decided it. R70 is revision 3's final layout and R71 its whole sign-off. The flow's slack
+columns of R68 to R70 are on the flow's extraction. R72 and R73 are the release runs on the release
+commit, with revision 3's slack in their rows.
 
 R52 to R55 are release 1.4's runs, recorded in ``r52-release-1.4.rst``: ``make signoff`` on fresh clones
 with empty build folders, which rebuilt release 1.1's layout to the bytes of its record, revision 2's to

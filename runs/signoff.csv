@@ -46,16 +46,16 @@ dammam_wge_rev2,timed_endpoints,30167
 dammam_wge_rev2,wire_length_um,275641
 dammam_wge_rev3,bench_macs_per_cycle,32
 dammam_wge_rev3,bench_tile_cycles,272
-dammam_wge_rev3,cell_area_um2,5531.17
+dammam_wge_rev3,cell_area_um2,5556.22
 dammam_wge_rev3,core_area_um2,16388.4
 dammam_wge_rev3,die_area_um2,17522.6
 dammam_wge_rev3,excepted_endpoints,12304
 dammam_wge_rev3,exceptions,19
-dammam_wge_rev3,hold_slack_ns,0.010628
+dammam_wge_rev3,hold_slack_ns,0.004451
 dammam_wge_rev3,max_delays_ns,16.052
 dammam_wge_rev3,period_ns,1.052
-dammam_wge_rev3,power_mw,46.6072
-dammam_wge_rev3,setup_slack_ns,0.036725
-dammam_wge_rev3,synth_cells,36041
+dammam_wge_rev3,power_mw,46.6584
+dammam_wge_rev3,setup_slack_ns,0.033673
+dammam_wge_rev3,synth_cells,36560
 dammam_wge_rev3,timed_endpoints,30254
-dammam_wge_rev3,wire_length_um,276030
+dammam_wge_rev3,wire_length_um,271765

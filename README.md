@@ -21,37 +21,47 @@ halos, the feeder (green), array (cyan) and drain (magenta) cells, the decap cel
 cell clusters (red rings), and the pins coloured by interface. The 950 MHz part's picture is
 `runs/layout_950.png`, and revision 2's, with the spares and wires of its change, `runs/layout.png`.
 
-**Status: release 1.5, revision 3.** Revision 3 is the 950 MHz part with each of the 14 SRAM clock pins
+**Status: release 1.6, revision 3.** Revision 3 is the 950 MHz part with each of the 14 SRAM clock pins
 gated on its own port's accesses (*Dammam-WGE interface*, section Revisions). The kit's macro views
-charge every clock edge, so the gates bring the workload power from 71.2 mW to 46.6 mW, under its goal of
+charge every clock edge, so the gates bring the workload power from 71.2 mW to 46.7 mW, under its goal of
 50.0 mW, in the kit's model. A production SRAM stops its own clock when it is not enabled, so on silicon
 the saving would be smaller. Its RTL is revision 2's with `eco/rev3.patch`, which changes only the three
 SRAM wrappers, and `eco/rev3_crossing.patch`, which mends the register crossing after an APB reset. Its
 settings stand in `flow/part_rev3.tcl` on top of the 950 MHz part's: each gate is fixed beside its pin,
 the gates rather than the macro pins hang on the register tree, held near the registers' mean arrival,
-the latest leaves are fed from one level higher, and the cells that the repairs leave driving nothing are
-removed. The gates change nothing at the ports, and that part of its equality with revision 2 rests on
-the testbench and on `make check-gating`, since the macros' clock pins differ.
+the latest leaves are fed from one level higher, the routed tree is evened out once more in the timing
+ECO, and the cells that the repairs leave driving nothing are removed. The gates change nothing at the
+ports, and that part of its equality with revision 2 rests on the testbench and on `make check-gating`,
+since the macros' clock pins differ.
 
-Release 1.5 mends revision 3's register crossing. An APB reset drops a waiting request while the core may
-still take it, and with `core_clk` slower than about 1.3 times the frequency of `apb_clk` the core's late
-answer completed the next core-register access: a read returned another register's value, or a `READOUT`
-write ended without `apb_pslverr` and no readout ran. Revision 3 now flushes the crossing after the reset,
-so the first core-register access after it waits until no answer to the abandoned request can arrive.
-Its testbench gains a sweep of APB resets across waiting reads at 5 and 20 ns core clocks, and its layout
-was made anew from synthesis (R64, signed off by R65). Release 1.1, revision 2 and the 950 MHz part keep
-the fault, which none of them shows at its own core clock, and stay as they were: `make signoff` rebuilds
-them to their records and signs off all four configurations. Release 1.5 is commit 5163d1a, which
-`make signoff` on a fresh clone signed off for all four configurations (R66) and whose release run of
-revision 3 passed (R67); only its record's release runs, the checksums and the excerpts came after it.
+An APB reset drops a waiting request while the core may still take it, and with `core_clk` slower than
+about 1.3 times the frequency of `apb_clk` the core's late answer can complete the next core-register
+access: a read returns another register's value, or a `READOUT` write ends without `apb_pslverr` and no
+readout runs. Revision 3 flushes the crossing after the reset, so the first core-register access after it
+waits until no answer to the abandoned request can arrive. Release 1.6 runs that flush as a four-phase
+handshake of its own, so that it holds however closely the resets follow each other. Release 1.5's
+revision 3 had the flush, but a flush that a reset raised while an earlier flush's return was still high
+was ended by that return, and three APB resets in quick succession let a late answer through again. The
+testbench's `apb_reset` run gains a sweep of such resets at 7 and 10 ns core clocks, the register block's
+own check gains resets in quick succession of either domain, and both fail on release 1.5's crossing. The
+layout was made anew from synthesis (R70, signed off by R71). Release 1.1, revision 2 and the 950 MHz part
+keep the fault, which none of them shows at its own core clock, and stay as they were: `make signoff`
+rebuilds them to their records and signs off all four configurations. Release 1.6 is the commit that its
+record, `runs/r68-release-1.6.rst`, names.
+
+Revision 3's layout is made by the flow alone, with no functional ECO or metal change, so no such script
+or patch stands outside the build. Release 1.5's crossing patch stays in
+the tree as `tests/crossing/first_mend.patch`, which the two crossing checks must find failing, and
+release 1.5 itself is commit 5163d1a, signed off by `make signoff` on a fresh clone (R66) and by the
+release run of revision 3 (R67).
 
 Release 1.4 corrected the 950 MHz part's hand-off: its netlist left git, every path report names the
 period file and the extraction that it read, the CLEAR cover and the four-state reset simulation run at
 each part's period, the readout test sweeps `READOUT` across the end of the drain with seed 1 in every
 part's list, and sign-off's own worst paths of each part's release run are committed in
 `runs/signoff_paths/`. Its revision 3 hand-off checksums (`runs/release-1.4.sha256`) are those of the
-layout before the crossing mend, which release 1.5 replaces. Release 1.4 is commit 8cb4dc2, which `make signoff` on a fresh clone signed off
-for all four configurations (R54) and whose release run of revision 3 passed (R55). Its record,
+layout before the crossing mend, which releases 1.5 and 1.6 replace. Release 1.4 is commit 8cb4dc2, which
+`make signoff` on a fresh clone signed off for all four configurations (R54) and whose release run of revision 3 passed (R55). Its record,
 [runs/r52-release-1.4.rst](runs/r52-release-1.4.rst), holds the release runs, a table of the 950 MHz part
 against revision 3 and revision 3's hand-off checksums; only the record came after that commit.
 Release 1.3 is commit c40aea6. That commit does not hold the 950 MHz part's documents: its README still describes release 1.2.1, and the plan's section on the part,
@@ -63,37 +73,40 @@ These items are listed but do not fail:
 
 - Four mutants survive in every configuration (26, 96, 106 and 108, R42), as explained in `runs/`. In
   revision 3's draw since release 1.5 the first of them, the lost reset of row 0's `c1_valid`, is number
-  28 (R65).
+  28 (R71).
 - A mutant in which `CLEAR` wins over a saturation in the same cycle dies only on the RTL's assertion.
   The testbench's own checks can't see it from the ports, because the specification fixes the latency of
   neither the saturation nor the `CLEAR`.
 - The 950 MHz part passes its clock skew, port register offset and hold buffer limits with little to
-  spare (77.1 of 80 ps, 41.7 of 50 ps, 1,490 of 1,500). Revision 3 keeps its own targets, with 62.5 of
-  65 ps, 15.4 of 30 ps and 865 of 1,150 (R64).
+  spare (77.1 of 80 ps, 41.7 of 50 ps, 1,490 of 1,500). Revision 3 keeps its own targets, with 56.8 of
+  65 ps, 14.8 of 30 ps and 1,085 of 1,150 (R70).
 - The 950 MHz part's final netlist has eleven cells that drive nothing and release 1.1's four, left by
   the scan stitching (integration notes, section 950 MHz part). Revision 3 has none.
 - In release 1.1 and revision 2, 30 of the 31 spare flops sit behind clock gates, and the only
   free-running one is in use. Of the 62 spare flops of the 950 MHz part, 29 are gated and 33
-  free-running, and of revision 3's, 27 and 35: a cluster's first flop takes the clock of the register
-  nearest the cluster, and in revision 3's placement that register is free-running for one more array
-  cluster and one more control cluster (R52 and R64, the spare report of each final layout).
+  free-running, and of revision 3's, 26 and 36: a cluster's first flop takes the clock of the register
+  nearest the cluster, and in revision 3's placement that register is free-running for two more array
+  clusters and one more control cluster (R52 and R70, the spare report of each final layout).
 - Sign-off's `rtl` check is not a full proof in any part: it leaves 384 to 398 of about 18,250 compare
   points of the final netlist against the RTL, among them the array's products and the drain's sums, to
-  20,000 random cycles (R52, R65). The project's own proof of a final netlist (`make final-equivalence`) is
+  20,000 random cycles (R52, R71). The project's own proof of a final netlist (`make final-equivalence`) is
   complete, with `scan_en` at 0, and `make signoff` runs it on revision 3's alone (R52).
-- Release 1.1, revision 2 and the 950 MHz part keep the register crossing's fault after an APB reset
-  (*Dammam-WGE interface*, section Revisions). The integration notes say how long a driver of those parts
-  should wait after an APB reset if its `core_clk` can run slower than about 1.3 times `apb_clk`'s
-  frequency. That wait is reasoned from the design, and no committed test checks it.
+- Release 1.1, revision 2 and the 950 MHz part keep the register crossing's fault after an APB reset,
+  and release 1.5's revision 3 after resets in quick succession (*Dammam-WGE interface*, section
+  Revisions). The integration notes say how long a driver of those parts should wait after each APB reset
+  if its `core_clk` can run slower than about 1.3 times `apb_clk`'s frequency. That wait is reasoned from
+  the design, and no committed test checks it.
 - In revision 3 the first core-register access after an APB reset takes up to about ten `core_clk` and
-  five `apb_clk` cycles longer than others. A read that the requester abandons at an APB reset can leave
+  five `apb_clk` cycles longer than others (the register block's own testbench, R70). A read that the requester abandons at an APB reset can leave
   its value on `apb_prdata` until the block sees the reset, in every part (review row R79).
 - The flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners.
   Sign-off times it with the SS values.
 - The SRAM figures, and with them every power figure, are estimates on the kit's abstract macro views.
 
-The records are [runs/r56-release-1.5.rst](runs/r56-release-1.5.rst) for release 1.5, with revision 3's
-crossing mend, its new layout and the release runs, [runs/r52-release-1.4.rst](runs/r52-release-1.4.rst)
+The records are [runs/r68-release-1.6.rst](runs/r68-release-1.6.rst) for release 1.6, with the crossing's
+handshake, revision 3's new layout and the release runs,
+[runs/r56-release-1.5.rst](runs/r56-release-1.5.rst) for release 1.5, with revision 3's first crossing
+mend, [runs/r52-release-1.4.rst](runs/r52-release-1.4.rst)
 for release 1.4, [runs/r40-revision-3.rst](runs/r40-revision-3.rst) for revision 3's first runs and the 950 MHz
 part's corrected checks, [runs/r31-950-mhz.rst](runs/r31-950-mhz.rst) for the 950 MHz part's runs,
 [runs/r38-release-1.3.rst](runs/r38-release-1.3.rst) for release 1.3, with a table of revision 2 against
@@ -105,37 +118,37 @@ against revision 2, the rerouted nets and the hand-off files' checksums.
 
 ## Revision 3: targets and results
 
-Measured figures come from R64, revision 3's final layout in release 1.5, with the project's own checks
-on it, and from R65, the whole sign-off of that layout (SIGNOFF PASS, 30 checks passed), which wrote its
-rows of `runs/signoff.csv`. Sign-off's own worst paths of R65 are in
-[runs/signoff_paths/r65_dammam_wge_rev3.txt](runs/signoff_paths/r65_dammam_wge_rev3.txt), and the
+Measured figures come from R70, revision 3's final layout in release 1.6, with the project's own checks
+on it, and from R71, the whole sign-off of that layout (SIGNOFF PASS, 30 checks passed), which wrote its
+rows of `runs/signoff.csv`. Sign-off's own worst paths of R71 are in
+[runs/signoff_paths/r71_dammam_wge_rev3.txt](runs/signoff_paths/r71_dammam_wge_rev3.txt), and the
 routed reports by path group, on the flow's extraction, in `views_rev3/timing/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, `func` | 1.052 ns (950 MHz), setup slack >= 0 | +36.7 ps, group `core_clk`, row 2's error mantissa into cell (2,5)'s `product[14]` | R65, sign-off `setup/func/SS` |
-| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +37.1 ps, sign-off's own report | R65 |
-| Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,869 ps, `apb_rst_n` through the test bypass to `apb_prdata[16]` | R65, sign-off `setup/scan/SS` |
-| Hold, both modes | >= 0 | +10.6 ps at FF, +27.0 ps at SS | R65, sign-off `hold` |
-| Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 52.2 and 121.5 ps that the crossings allow on sign-off's extraction | R65, `make PART=rev3 scan-skew`, `views_rev3/scan_skew.txt` |
-| Clock insertion delay, latest sink with the late derate | <= 350 ps | 283.3 ps SS, 175.0 ps FF | R64, own check |
-| Clock skew among the late arrivals, registers and SRAM clock pins | <= 80 ps, revision 3's target 65 ps | 62.5 ps SS, 52.1 ps FF | R64, own check |
-| Skew among each array cell's loop registers | <= 15 ps at SS | 2.1 ps, cell (0,0) | R64, own check |
-| Port registers from the mean arrival | <= 50 ps, target 30 ps | 15.4 ps SS at `u_act_in.skid_beat[55]`, 8.5 ps FF | R64, own check |
-| Hold buffers | <= 1,500, target 1,150 | 865 (117 at SRAM inputs, 87 at scan inputs) | R64, own check |
-| SLVT share | <= 25% of instances | 5.96% of 40,488 logic cells | R64, own check |
-| Cells that drive nothing | none | none | R64, `make PART=rev3 check-unloaded` |
-| Macro clock pins against their ports' accesses | each pin clocked in exactly its port's access cycles | 14 pins, workload and stall runs, no mismatch; a gate held open and an enable one cycle late fail | R64, `make check-gating` |
-| Register crossing after an APB reset | no access completes on another request's answer | 216 points of the testbench's sweep pass, and fail without the mend; 193,772 points of both resets in the register block's own testbench pass, and revision 2's block fails 85 | R64, `make check-apb-reset`, `make check-crossing-resets` |
-| Die area and pins | <= 17,523 um2, release 1.1's pins | 17,522.6 um2; all 502 pins equal to revision 2's | R64, `make PART=rev3 check-pins` |
-| Static IR drop per rail, fed at three points per strap | <= 3% | 1.06% VDD, 1.07% VSS | R65, sign-off `ir` |
-| The same, fed at the strap ends alone | <= 3% | 1.82% VDD, 1.81% VSS | R64, `make PART=rev3 signoff-edge-feed` |
-| Power at the workload, typical corner | <= 50.0 mW | 46.6 mW (predicted 46.9 mW): 8.6 mW in standard cells, 2.7 mW in the clock tree and 35.3 mW in the nine macros (12.8 mW from their Liberty, 22.5 mW assumed), an estimate on the kit's macro views | R65, sign-off `power`, `make PART=rev3 power-split` |
-| Equivalence | final netlist equal to the RTL | proved with `scan_en` at 0 by the project's proof; sign-off's `rtl` check passes with 398 of 18,278 compare points on random cycles | R64, `make PART=rev3 final-equivalence`; R65, sign-off `rtl` |
-| Multiply-accumulates per cycle, cycles per tile | >= 32, <= 272 | 32.0, 272 | R65 |
-| Cells | at most 100,000 | 36,041 synthesized, 40,488 placed logic cells, and 496 spare and tie cells in 31 clusters | R65, R64 |
-| DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R65 |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of 570 lines and 242 branches; 29 of 30 and 17 of 20 killed | R65 |
+| Core clock at SS, `func` | 1.052 ns (950 MHz), setup slack >= 0 | +33.7 ps, group `core_clk`, cell (3,5)'s `first` into its `accumulator[22]` | R71, sign-off `setup/func/SS` |
+| Accumulate loop (group `accumulate_loop`) | one cycle in all 32 cells | +46.0 ps, sign-off's own report | R71 |
+| Test mode at SS, `scan` | 10 ns, setup slack >= 0 | +2,806 ps, `apb_rst_n` to `apb_pready` (group `path delay`) | R71, sign-off `setup/scan/SS` |
+| Hold, both modes | >= 0 | +4.5 ps at FF, +20.2 ps at SS | R71, sign-off `hold` |
+| Scan-mode skew between the clock pins | the block's own | `core_clk` 40 ps late to 100 ps early against `apb_clk`, under the 59.6 and 118.8 ps that the crossings allow on sign-off's extraction | R71, `make PART=rev3 scan-skew`, `views_rev3/scan_skew.txt` |
+| Clock insertion delay, latest sink with the late derate | <= 350 ps | 281.9 ps SS, 185.8 ps FF | R70, own check |
+| Clock skew among the late arrivals, registers and SRAM clock pins | <= 80 ps, revision 3's target 65 ps | 56.8 ps SS, 51.1 ps FF | R70, own check |
+| Skew among each array cell's loop registers | <= 15 ps at SS | 2.2 ps, cell (1,6) | R70, own check |
+| Port registers from the mean arrival | <= 50 ps, target 30 ps | 14.8 ps SS at `u_err_quant.lead[4]`, 17.4 ps FF | R70, own check |
+| Hold buffers | <= 1,500, target 1,150 | 1,085 (228 at SRAM inputs, 87 at scan inputs) | R70, own check |
+| SLVT share | <= 25% of instances | 8.44% of 40,716 logic cells | R70, own check |
+| Cells that drive nothing | none | none | R70, `make PART=rev3 check-unloaded` |
+| Macro clock pins against their ports' accesses | each pin clocked in exactly its port's access cycles | 14 pins, workload and stall runs, no mismatch; a gate held open and an enable one cycle late fail | R70, `make check-gating` |
+| Register crossing after APB resets | no access completes on another request's answer | 216 points of the testbench's crossing sweep and 324 trials of its burst sweep pass; the first fails without the mend and the second on release 1.5's crossing. 259,238 points of both resets, alone and in quick succession, in the register block's own testbench pass, revision 2's block fails 7,495 and release 1.5's 50 | R70, `make check-apb-reset`, `make check-crossing-resets` |
+| Die area and pins | <= 17,523 um2, release 1.1's pins | 17,522.6 um2; all 502 pins equal to revision 2's | R70, `make PART=rev3 check-pins` |
+| Static IR drop per rail, fed at three points per strap | <= 3% | 1.06% VDD, 1.07% VSS | R71, sign-off `ir` |
+| The same, fed at the strap ends alone | <= 3% | 1.82% VDD, 1.82% VSS | R70, `make PART=rev3 signoff-edge-feed` |
+| Power at the workload, typical corner | <= 50.0 mW | 46.7 mW (predicted 46.9 mW): 8.6 mW in standard cells, 2.7 mW in the clock tree and 35.3 mW in the nine macros (12.8 mW from their Liberty, 22.5 mW assumed), an estimate on the kit's macro views | R71, sign-off `power`, `make PART=rev3 power-split` |
+| Equivalence | final netlist equal to the RTL | proved with `scan_en` at 0 by the project's proof; sign-off's `rtl` check passes with 385 of 18,278 compare points on random cycles | R70, `make PART=rev3 final-equivalence`; R71, sign-off `rtl` |
+| Multiply-accumulates per cycle, cycles per tile | >= 32, <= 272 | 32.0, 272 | R71 |
+| Cells | at most 100,000 | 36,560 synthesized, 40,716 placed logic cells, and 496 spare and tie cells in 31 clusters | R71, R70 |
+| DRC, LVS, routing | clean | 0 violations beyond the stock blocks' | R71 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of 575 lines and 245 branches; 29 of 30 and 17 of 20 killed | R71 |
 
 ## The 950 MHz part: targets and results
 
@@ -328,8 +341,8 @@ parts' files keep the checksums of their records. Other targets:
 | `make check-release-1.1` | Release 1.1's database, DEF, GDS, netlist and SPEFs, as rebuilt here, against the checksums of its record (`runs/release-1.1.sha256`) |
 | `make check-release-1.2`, `make PART=950 check-release-1.3` | Revision 2's 16 hand-off files against release 1.2's checksums, and the 950 MHz part's 20 against release 1.3's (R37's), each path report without the two lines that this release added to its head (`runs/release-1.2.sha256`, `runs/release-1.3.sha256`), then the check on broken copies |
 | `make check-gating` | Revision 3's RTL with a checker bound into the SRAM wrappers that holds each of the 14 macro clock pins to its port's access cycles on the workload and a stall run, then the same on a gate held open and on an enable one cycle late, which must fail |
-| `make check-apb-reset` | Revision 3's `apb_reset` run, whose crossing sweep must pass, and the same run on revision 3's RTL without `eco/rev3_crossing.patch`, which must fail in the sweep |
-| `make check-crossing-resets` | The register block alone in its own testbench, with an APB reset and a short core reset swept across a waiting read at nine `core_clk` periods: revision 3's block must pass and revision 2's must return wrong values |
+| `make check-apb-reset` | Revision 3's `apb_reset` run, whose crossing and burst sweeps must pass, the same run on revision 3's RTL without `eco/rev3_crossing.patch`, which must fail in the crossing sweep, and on release 1.5's crossing (`tests/crossing/first_mend.patch`), which must fail in the burst sweep |
+| `make check-crossing-resets` | The register block alone in its own testbench at nine `core_clk` periods: an APB reset and a short core reset swept across a waiting read, three APB resets in quick succession, and APB and core resets mixed, with reads back to back. Revision 3's block must pass, revision 2's must return wrong values, and release 1.5's must return wrong values with resets in quick succession. It prints how much longer the first read after the last reset takes |
 | `make readout-mutant` | The readout test at 1.176 and 1.052 ns with seeds 1 and 2 on revision 2's RTL, and on the mutant that holds `pipeline_busy` at 0, which every run must catch |
 | `make check-unloaded` | The cells of the part's final netlist that drive nothing, spares aside |
 | `make final-equivalence` | The equivalence proof of the part's final netlist against its RTL |
@@ -354,8 +367,10 @@ command, which is the project's sign-off, ngspice for `make decap-table`, and th
 simulation and equivalence tools that [tools/README.rst](tools/README.rst) names with their versions. Build
 results go to `build/`.
 
-Release 1.5 is the commit that its record, `runs/r56-release-1.5.rst`, names, and it mends revision 3's
-register crossing and lays revision 3 out anew. Release 1.4 is commit 8cb4dc2, and it adds revision 3.
+Release 1.6 is the commit that its record, `runs/r68-release-1.6.rst`, names, and it mends revision 3's
+register crossing after APB resets in quick succession and lays revision 3 out anew. Release 1.5 is commit
+5163d1a, and it mends the crossing after a single APB reset. Release 1.4 is commit 8cb4dc2, and it adds
+revision 3.
 Release 1.3 is commit c40aea6, which adds the 950 MHz part and leaves release 1.1's and revision 2's
 files unchanged. Its documents are those of the later commits 31edf2f and 7b1309e. Releases 1.2 and
 1.2.1 are revision 2, built by `make eco` on release 1.1's database, which `make signoff` rebuilds from

@@ -1320,12 +1320,12 @@ none, and every interface within its budget. In the scan mode it drives both clo
 Releases
 --------
 
-Release 1.6 mends revision 3's register crossing after APB resets in quick succession and lays revision 3
-out anew, with a testbench run of three resets and resets in quick succession in the register block's own
-check. Its views are those in ``views_rev3/``, and the layout files of release 1.1, revision 2 and the
-950 MHz part keep the checksums of their records. Its record, ``runs/r68-release-1.6.rst``, names the
-release commit and holds the new layout's runs, ``make signoff`` from a clean checkout, which signs off all
-four configurations, the release run of revision 3, and revision 3's hand-off checksums.
+Release 1.6 is commit 456649a (``git checkout 456649a``). It mends revision 3's register crossing after
+APB resets in quick succession and lays revision 3 out anew, with a testbench run of three resets and
+resets in quick succession in the register block's own check. Its views are those in ``views_rev3/``, and the layout files of release 1.1, revision 2 and the
+950 MHz part keep the checksums of their records. Its record, ``runs/r68-release-1.6.rst``, holds the
+new layout's runs, ``make signoff`` from a clean checkout (R72), which signs off all four configurations,
+the release run of revision 3 (R73), and revision 3's hand-off checksums.
 
 Release 1.5 is commit 5163d1a (``git checkout 5163d1a``). It mends revision 3's register crossing after a
 single APB reset and lays revision 3 out anew. Its record, ``runs/r56-release-1.5.rst``, holds ``make

@@ -8,7 +8,8 @@ project's own checks, and R71 its whole sign-off, which wrote revision 3's rows 
 The release runs are R72, ``make signoff`` on a fresh clone of the release commit with an empty build
 folder, and R73, ``signoff run signoff/dammam_wge_rev3.toml --release`` on R72's build.
 
-The release commit holds every document of the release and the record of R68 to R71.
+The release commit is 456649a, which holds every document of the release and the record of R68 to R71.
+The release runs, the checksums and the excerpts came after it.
 
 The fault
 ---------
@@ -257,6 +258,39 @@ set is 291 cycles after the last beat, and the mutant in which ``CLEAR`` wins di
 the Liberty views in a parent, the abstract's pin access, the scan-mode skew, which ``views_rev3/`` now
 holds, and the static drop with the supplies fed at the strap ends alone (1.82% on ``VDD`` and on
 ``VSS``).
+
+The release runs
+----------------
+
+R72 is ``make signoff`` on a fresh clone of 456649a with an empty build folder, in 51 min 43 s, all three
+lanes passing::
+
+    SIGNOFF PASS dammam_wge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dammam_wge_rev2: 32 passed; not applicable: antenna, levels
+    check-release-1.1: PASS
+    check_record: PASS, 16 files match runs/release-1.2.sha256
+    SIGNOFF PASS dammam_wge_950: 31 passed; not applicable: frozen, antenna, levels
+    check_record: PASS, 20 files match runs/release-1.3.sha256
+    SIGNOFF PASS dammam_wge_rev3: 31 passed; not applicable: frozen, antenna, levels
+    apb_reset_crossing: PASS, 216 crossing points and 324 burst trials pass on build/rev3/src, ...
+    crossing_resets: PASS, 193772, 16648 and 48818 points pass on build/rev3/src, ...
+    equivalence: PASS
+    check-scan-skew-view: PASS, views_rev3/scan_skew.txt equals build/scan_skew_rev3/summary.txt
+    signoff-part: PART=rev3 PASS
+
+Every lane's own checks, CLEAR cover, Liberty, pin access and pin checks passed, the readout sweep
+killed its mutant in 4 of 4 runs, and the strap-end drop was 1.82% on both supplies for revision 3,
+2.21% for the 950 MHz part and 2.05% for release 1.1 and revision 2. Revision 3's sign-off compared its
+figures with R71's record and passed. Its 20 hand-off files are in ``runs/release-1.6.sha256``, and the
+views, path reports and spare lists among them equal the bytes of R70 that ``views_rev3/`` holds, as does
+the scan-mode skew. Sign-off's own worst paths of the four configurations are in ``runs/signoff_paths/r72_*.txt``:
+revision 3's equal R71's, and the other three equal R66's. An earlier ``make signoff`` on the same commit
+also passed every lane, but its build folder was lost with the machine before its checksums were taken,
+so R72 repeats it.
+
+R73 is ``signoff run signoff/dammam_wge_rev3.toml --release`` on R72's build: SIGNOFF PASS, 31 passed,
+in 21 min 35 s. CI (``.ci/run`` with an empty HOME on a fresh clone of 456649a) passed in 25 min 9 s,
+beside the earlier ``make signoff``.
 
 What failed or went unchecked
 -----------------------------

@@ -739,6 +739,24 @@ utilization in brackets. The records beside this file give the causes and fixes.
      - 3 tracks
      - 0
      - 16,388 (59.7%)
+   * - R72
+     - 456649a
+     - ``make signoff`` on a fresh clone: all four configurations signed off, checksums held
+     - +33.7
+     - 0
+     - +4.5
+     - 3 tracks
+     - 0
+     - 16,388 (59.7%)
+   * - R73
+     - 456649a
+     - Release run of revision 3 (``--release``)
+     - +33.7
+     - 0
+     - +4.5
+     - 3 tracks
+     - 0
+     - 16,388 (59.7%)
 
 R03 to R05 ran with the RTL of the commit given and with layout scripts that were committed later, in
 12445ea (R03 and R04 before its grid change). R05 lacks slack figures in this table because its run was read only for
@@ -848,7 +866,7 @@ R68 to R73 are release 1.6's runs, recorded in ``r68-release-1.6.rst``. R68 is r
 with the crossing's handshake and R69 a trial of its clock tree settings, each row naming the skew and hold
 buffers that decided it. R70 is revision 3's final layout and R71 its whole sign-off. The flow's slack
 columns of R68 to R70 are on the flow's extraction. R72 and R73 are the release runs on the release
-commit, with revision 3's slack in their rows.
+commit 456649a, with revision 3's slack in their rows.
 
 R52 to R55 are release 1.4's runs, recorded in ``r52-release-1.4.rst``: ``make signoff`` on fresh clones
 with empty build folders, which rebuilt release 1.1's layout to the bytes of its record, revision 2's to

@@ -46,8 +46,9 @@ testbench's `apb_reset` run gains a sweep of such resets at 7 and 10 ns core clo
 own check gains resets in quick succession of either domain, and both fail on release 1.5's crossing. The
 layout was made anew from synthesis (R70, signed off by R71). Release 1.1, revision 2 and the 950 MHz part
 keep the fault, which none of them shows at its own core clock, and stay as they were: `make signoff`
-rebuilds them to their records and signs off all four configurations. Release 1.6 is the commit that its
-record, `runs/r68-release-1.6.rst`, names.
+rebuilds them to their records and signs off all four configurations. Release 1.6 is commit 456649a, which
+`make signoff` on a fresh clone signed off for all four configurations (R72) and whose release run of
+revision 3 passed (R73); only its record's release runs, the checksums and the excerpts came after it.
 
 Revision 3's layout is made by the flow alone, with no functional ECO or metal change, so no such script
 or patch stands outside the build. Release 1.5's crossing patch stays in
@@ -367,10 +368,9 @@ command, which is the project's sign-off, ngspice for `make decap-table`, and th
 simulation and equivalence tools that [tools/README.rst](tools/README.rst) names with their versions. Build
 results go to `build/`.
 
-Release 1.6 is the commit that its record, `runs/r68-release-1.6.rst`, names, and it mends revision 3's
-register crossing after APB resets in quick succession and lays revision 3 out anew. Release 1.5 is commit
-5163d1a, and it mends the crossing after a single APB reset. Release 1.4 is commit 8cb4dc2, and it adds
-revision 3.
+Release 1.6 is commit 456649a, and it mends revision 3's register crossing after APB resets in quick
+succession and lays revision 3 out anew. Release 1.5 is commit 5163d1a, and it mends the crossing after a
+single APB reset. Release 1.4 is commit 8cb4dc2, and it adds revision 3.
 Release 1.3 is commit c40aea6, which adds the 950 MHz part and leaves release 1.1's and revision 2's
 files unchanged. Its documents are those of the later commits 31edf2f and 7b1309e. Releases 1.2 and
 1.2.1 are revision 2, built by `make eco` on release 1.1's database, which `make signoff` rebuilds from

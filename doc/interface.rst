@@ -470,10 +470,11 @@ A core reset alone:
 - makes every access to a core register, new or already waiting, end with ``apb_pslverr``, unless the core
   answered it before the reset or, after a reset too short for the APB side to see, after it. An access
   ends at most five ``core_clk`` cycles and six ``apb_clk`` cycles after ``core_rst_n`` falls, with one
-  more cycle of a clock for each synchronizer into its domain that takes its input an edge late. A new
-  access is refused by the APB side once that has seen the reset, and the core refuses every request that
-  it sees while in reset, so a command that ends with ``apb_pslverr`` has not been carried out, or is a
-  readout that the reset ended. The engine leaves reset at the second ``core_clk`` edge after
+  more cycle of a clock for each synchronizer into its domain that takes its input an edge late. The first
+  core-register access after an APB reset can instead end as late as it would without the core reset. A
+  new access is refused by the APB side once that has seen the reset, and the core refuses every request
+  that it sees while in reset, so a command that ends with ``apb_pslverr`` has not been carried out, or is
+  a readout that the reset ended. The engine leaves reset at the second ``core_clk`` edge after
   ``core_rst_n`` rises (the third, as above). An access whose setup phase begins before the second
   ``apb_clk`` edge after that, or one edge later if the synchronizer takes its input an edge late, either
   is refused or completes normally with a correct value, and a later one completes normally. None hangs;

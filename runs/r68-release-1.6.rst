@@ -1,4 +1,4 @@
-R68 to R73: release 1.6
+R68 to R74: release 1.6
 =======================
 
 Release 1.6 mends revision 3's register crossing after APB resets in quick succession and lays revision 3
@@ -10,6 +10,7 @@ folder, and R73, ``signoff run signoff/dammam_wge_rev3.toml --release`` on R72's
 
 The release commit is 456649a, which holds every document of the release and the record of R68 to R71.
 The release runs, the checksums and the excerpts came after it.
+R74, a simulation probe after the release, corrected one sentence of the specification.
 
 The fault
 ---------
@@ -291,6 +292,42 @@ so R72 repeats it.
 R73 is ``signoff run signoff/dammam_wge_rev3.toml --release`` on R72's build: SIGNOFF PASS, 31 passed,
 in 21 min 35 s. CI (``.ci/run`` with an empty HOME on a fresh clone of 456649a) passed in 25 min 9 s,
 beside the earlier ``make signoff``.
+
+After the release
+-----------------
+
+*Dammam-WGE interface*, section Clocks and resets, gave for a core reset alone that an access ends at most
+five ``core_clk`` cycles and six ``apb_clk`` cycles after ``core_rst_n`` falls, with one more cycle of a
+clock for each synchronizer that takes its input an edge late. That is false of the first core-register
+access after an APB reset when a short core reset follows the APB reset. The access waits for the
+crossing's flush, whose registers have no reset, and the APB side ends a waiting access at once only when
+it sees the core in reset. A core reset of two or three ``core_clk`` cycles, once resampled, can lie
+between two ``apb_clk`` edges, so the APB side never sees it and the access completes as it would have
+without the core reset, with a correct value. The access cannot end within the core reset's figure unless
+the APB side sees that reset, so the design stays as it is, and the specification now adds that this
+access can instead end as late as it would without the core reset.
+
+R74 is the probe that shows it, ``runs/r74-core-reset-probe.sv`` on revision 3's RTL of release 1.6 (built
+by ``make rev3-sources`` at a0ecd64, whose sources equal 456649a's), at ``core_clk`` 1.052 ns and
+``apb_clk`` 5 ns with the engine idle. The requester is reset with the block: a ``STATUS`` read waits for
+the core, ``apb_rst_n`` is low at two ``apb_clk`` edges and the requester drops the read, the setup phase
+of a ``TILES`` read is sampled at the second edge after the reset rises (edge 4), and ``core_rst_n`` falls
+after edge 4. It swept 20 ``core_clk`` phases (0 to 0.999 ns in steps of 0.0526 ns), 20 falls after edge 4
+(0.17 ns, and 0.25 to 4.75 ns in steps of 0.25 ns) and core resets of 2.104 and 3.156 ns, 800 points, and
+ran each phase once without the core reset:
+
+- 424 points end with ``apb_pslverr``, 16.25 to 20.25 ns after ``core_rst_n`` falls, within the figure
+  (35.3 ns, or 41.3 ns with an edge late in each synchronizer);
+- 376 points complete normally with ``apb_prdata`` 0, which is ``TILES`` after the core reset, 45.25 to
+  59.83 ns after ``core_rst_n`` falls, each at the same ``apb_clk`` edge (14, 15 or 16, by phase) as the
+  read without the core reset. With the fall 0.17 ns after edge 4 and a core reset of two ``core_clk``
+  cycles, the read ends at edge 14, 49.83 ns after the fall, at 10 of the 20 phases.
+
+``ARRAY_ROWS`` 3 gave the same 800 lines as 4. No access hung, and none returned the dropped ``STATUS`` read's
+answer, which reads 0x0000_0008 with the engine idle.
+The probe covers this pair of clocks and one APB reset before the core reset. It is a probe and not a
+committed test: no check of the project measures when an access ends after a core reset that follows an
+APB reset.
 
 What failed or went unchecked
 -----------------------------

@@ -867,6 +867,8 @@ with the crossing's handshake and R69 a trial of its clock tree settings, each r
 buffers that decided it. R70 is revision 3's final layout and R71 its whole sign-off. The flow's slack
 columns of R68 to R70 are on the flow's extraction. R72 and R73 are the release runs on the release
 commit 456649a, with revision 3's slack in their rows.
+R74 is a simulation probe of revision 3's RTL after the release, in the same record's section After the
+release, with its bench in ``r74-core-reset-probe.sv``. It has no row, since it ran no layout.
 
 R52 to R55 are release 1.4's runs, recorded in ``r52-release-1.4.rst``: ``make signoff`` on fresh clones
 with empty build folders, which rebuilt release 1.1's layout to the bytes of its record, revision 2's to

@@ -98,8 +98,11 @@ These items are listed but do not fail:
   if its `core_clk` can run slower than about 1.3 times `apb_clk`'s frequency. That wait is reasoned from
   the design, and no committed test checks it.
 - In revision 3 the first core-register access after an APB reset takes up to about ten `core_clk` and
-  five `apb_clk` cycles longer than others (the register block's own testbench, R70). A read that the requester abandons at an APB reset can leave
-  its value on `apb_prdata` until the block sees the reset, in every part (review row R79).
+  five `apb_clk` cycles longer than others (the register block's own testbench, R70). With a short core
+  reset after the APB reset, that access can end as late as it would without the core reset, later than
+  the core reset's figure in the interface (R74, a probe at `core_clk` 1.052 ns and `apb_clk` 5 ns, not a
+  committed test). A read that the requester abandons at an APB reset can leave its value on `apb_prdata`
+  until the block sees the reset, in every part (review row R79).
 - The flow times the SRAM hold time at SS with the FF factor, since it sets one derate for both corners.
   Sign-off times it with the SS values.
 - The SRAM figures, and with them every power figure, are estimates on the kit's abstract macro views.
